@@ -1,0 +1,354 @@
+.. ======================================================================
+.. interface.rst: ports and registers of both levels
+.. ======================================================================
+
+========================
+Duvetyn-ES interface
+========================
+
+1 Conventions
+=============
+
+Every signal is active high unless its name ends in ``_n``. A cycle is one
+period of ``core_clk`` unless the text names ``apb_clk``. Cycle 0 is the cycle in
+which a value is on the top-level pins, and a register captures at the rising
+edge that ends the cycle. Channel, slot and segment numbers are binary. The
+sizes used throughout are given in the following table.
+
+.. table:: Sizes
+
+   =============  =======  =============================================
+   Name           Value    Meaning
+   =============  =======  =============================================
+   ``N_PORT``     8        ports, one partition each
+   ``N_SLOT``     80       calendar slots per multiframe, numbered 0 to 79
+   ``N_CHAN``     80       channels per port, numbered 0 to 79
+   ``N_SEG``      128      segments per port, numbered 0 to 127
+   ``SEG_WORDS``  4        128-bit words per segment
+   =============  =======  =============================================
+
+A rate is an unsigned fraction in Q16: 65536 means one data word for every
+grant of the channel. A step is a signed 18-bit two's-complement Q16 value.
+
+2 Top level ``duvetyn_es``
+==========================
+
+2.1 Pins
+--------
+
+The pins are listed in the following table. ``<p>`` runs from 0 to 7. The
+switch core drives every input through a BUFx2_ASAP7_75t_R and loads every
+output with 4 fF.
+
+.. table:: Top-level pins
+
+   ==========================  ====  ======  ======================================================
+   Pin                         Dir   Width   Function
+   ==========================  ====  ======  ======================================================
+   ``ing<p>_valid``            in    1       ingress word present in this cycle
+   ``ing<p>_slot``             in    7       calendar slot of the ingress word
+   ``ing<p>_data``             in    128     ingress word
+   ``gnt<p>_valid``            in    1       fabric grant present in this cycle
+   ``gnt<p>_slot``             in    7       calendar slot granted
+   ``egr<p>_valid``            out   1       a data word answers the grant of cycle -6
+   ``egr<p>_data``             out   128     egress word, zero when ``egr<p>_valid`` is low
+   ``mf_start``                in    1       this cycle carries slot 0 of a multiframe
+   ``edge_clk``                out   1       core clock for the switch core's edge registers
+   ``apb_clk``                 in    1       APB clock, 100 MHz, asynchronous to the core
+   ``apb_rst_n``               in    1       APB domain reset, asserted asynchronously
+   ``apb_psel``                in    1       APB select
+   ``apb_penable``             in    1       APB enable
+   ``apb_pwrite``              in    1       APB write
+   ``apb_paddr``               in    16      APB byte address
+   ``apb_pwdata``              in    32      APB write data
+   ``apb_prdata``              out   32      APB read data
+   ``apb_pready``              out   1       APB ready
+   ``apb_pslverr``             out   1       APB error
+   ``apb_irq``                 out   1       interrupt, level
+   ``rst_n``                   in    1       core domain reset, asserted asynchronously
+   ``ref_clk``                 in    1       PLL reference, 156.25 MHz, area pin next to the PLL
+   ``scan_en``                 in    1       scan shift enable
+   ``test_mode``               in    1       test mode: PLL bypass, resets held inactive
+   ``scan_in``                 in    17      scan chain inputs
+   ``scan_out``                out   17      scan chain outputs
+   ==========================  ====  ======  ======================================================
+
+All eight ports see the same calendar, so ``ing<p>_slot`` and ``gnt<p>_slot``
+carry the same number on every port in a given cycle, and ``mf_start`` is high
+exactly when that number is 0. A grant with ``gnt<p>_valid`` high in cycle 0
+is answered in cycle 6, on ``egr<p>_valid`` and ``egr<p>_data``. The latency is
+fixed and does not depend on the channel, the fill or a resize.
+
+``edge_clk`` is the core clock, taken from the tree at the mean arrival time of
+the edge registers. The switch core clocks its own interface registers from it,
+so the 350 ps external delays of the ingress, grant and egress pins count from
+the same edge as the edge registers of this block.
+
+2.2 APB
+-------
+
+The APB slave follows APB3. Every register is 32 bits wide at a byte address
+that is a multiple of 4, and ``apb_paddr[1:0]`` is ignored. ``apb_paddr[15:12]``
+selects the window given in the following table.
+
+.. table:: APB windows
+
+   =====================  ==========================  =====================================
+   ``apb_paddr[15:12]``   Window                      Clock domain of the registers
+   =====================  ==========================  =====================================
+   0, offsets below 0x100 top registers               ``apb_clk``
+   0, offsets 0x100 up    top core registers          ``core_clk``, through the bridge
+   1 to 8                 port ``apb_paddr[15:12]-1`` ``core_clk``, through the bridge
+   9 to 15                none                        completes with ``apb_pslverr``
+   =====================  ==========================  =====================================
+
+An access to an APB-domain register completes in its access phase with no wait
+state. An access to a core-domain register holds ``apb_pready`` low until the
+core has answered through the bridge, which takes at most 16 ``apb_clk``
+cycles. Such an access completes at once with ``apb_pslverr`` when the core
+domain is in reset, and it completes with ``apb_pslverr`` if the core domain
+enters reset before it answers. An unmapped address in any window, a write to
+a read-only register and a refused write complete with ``apb_pslverr`` and
+change nothing. A read that completes with ``apb_pslverr`` returns zero.
+
+While ``apb_rst_n`` is asserted, and until the APB reset has been released by
+its synchronizer, ``apb_pready`` is low and the APB-domain registers return to
+their reset values. The core domain keeps running, and no access is taken.
+
+2.3 Top registers in the APB domain
+-----------------------------------
+
+The following table lists the APB-domain registers. RW1C bits clear where a 1 is
+written.
+
+.. table:: Top registers, ``apb_clk`` domain
+
+   ========  ================  ======  ===========  ================================================
+   Offset    Name              Access  Reset        Fields
+   ========  ================  ======  ===========  ================================================
+   0x000     ``ID``            RO      0x4445_5331  block identifier
+   0x004     ``CTRL``          RW      0x0          [0] ``CORE_SOFT_RESET``: holds the core domain in reset
+   0x008     ``PLL_CFG``       RW      0x0000_5120  [7:0] feedback divider N, [11:8] reference divider M, [15:12] output divider P
+   0x00C     ``PLL_BYPASS``    RW      0x0          [0] the core clock is ``ref_clk``
+   0x010     ``STATUS``        RO      --           [0] ``PLL_LOCK``, [1] ``CORE_IN_RESET``
+   0x014     ``IRQ_STATUS``    mixed   0x0          [7:0] ``PORT_IRQ`` (RO, each port's ``irq``), [8] ``LOCK_LOST`` (RW1C)
+   0x018     ``IRQ_ENABLE``    RW      0x0          [8:0] enables for ``IRQ_STATUS``
+   ========  ================  ======  ===========  ================================================
+
+``apb_irq`` is high while any bit of ``IRQ_STATUS`` and the same bit of
+``IRQ_ENABLE`` are both set. ``LOCK_LOST`` is set when ``PLL_LOCK`` falls outside
+bypass.
+
+``PLL_CFG`` and ``PLL_BYPASS`` accept a write only while ``CORE_IN_RESET`` is 1;
+any other write to them completes with ``apb_pslverr`` and leaves them unchanged.
+They return to their reset values only while ``apb_rst_n`` and ``rst_n`` are
+both asserted, and they keep their values through a reset of one domain alone.
+The reset setting gives 156.25 MHz x 32 / (1 x 5) = 1.0 GHz.
+
+2.4 Top registers in the core domain
+------------------------------------
+
+The following table lists the top's core-domain registers.
+
+.. table:: Top registers, ``core_clk`` domain
+
+   ============  ==================  ======  =====  ================================================
+   Offset        Name                Access  Reset  Fields
+   ============  ==================  ======  =====  ================================================
+   0x100         ``MAP_ARM``         RW      0x0    [7:0] write 1 to arm port p's map switch; reads the pending arms
+   0x104         ``SWITCH_STATUS``   RO      0x0    [7:0] ports of the last switch, [31:16] switches taken
+   0x140 + 4p    ``FREE_COUNT<p>``   RO      128    [7:0] free segments of port p
+   ============  ==================  ======  =====  ================================================
+
+Writing 0 to a bit of ``MAP_ARM`` has no effect, and a bit clears by itself when
+its port has switched. The switch sequence is given in section 4.
+
+2.5 Reset and clock behaviour at the pins
+-----------------------------------------
+
+The core domain is in reset while any of the following holds: ``rst_n`` is
+asserted, ``CORE_SOFT_RESET`` is 1, or the PLL is not locked while
+``PLL_BYPASS`` is 0. Its reset is released 3 ``core_clk`` cycles after the last
+of these conditions ends. While it is in reset, ingress words and grants are
+ignored, ``egr<p>_valid`` and ``egr<p>_data`` are 0, and every core-domain
+register returns to its reset value. A grant in the first cycle after the
+release is answered as usual, and a channel that was open before the reset is
+closed.
+
+While ``test_mode`` is 1, the PLL is bypassed, so the core clock is ``ref_clk``,
+and every reset is held inactive. After ``test_mode`` falls, ``rst_n`` and
+``apb_rst_n`` must be asserted together, with both clocks running for at least
+8 cycles of ``apb_clk``, before functional use. Only that returns ``PLL_CFG``
+and ``PLL_BYPASS`` to their reset values, which scan shifting leaves
+arbitrary.
+
+3 Partition ``es_port``
+=======================
+
+3.1 Ports
+---------
+
+Every signal port is registered inside the partition, on the input side or the
+output side. The following table lists the ports of ``es_port``.
+
+.. table:: Partition ports
+
+   ==================  ====  =====  ==============================================================
+   Port                Dir   Width  Function
+   ==================  ====  =====  ==============================================================
+   ``clk``             in    1      core clock, from the top's tree
+   ``rst_n``           in    1      synchronous core reset from the top, active low
+   ``ing_valid``       in    1      ingress word, from the top's W0 register
+   ``ing_slot``        in    7      its slot
+   ``ing_data``        in    128    the word
+   ``gnt_valid``       in    1      grant, from the top's G0 register
+   ``gnt_slot``        in    7      granted slot
+   ``egr_valid``       out   1      answer, to the top's G6 register
+   ``egr_data``        out   128    egress word
+   ``mf_start``        in    1      retimed multiframe start, beside slot 0 of ``ing_slot``
+   ``map_arm``         in    1      swap the maps at the next multiframe start
+   ``map_ready``       out   1      the partition may switch
+   ``irq``             out   1      interrupt, level
+   ``cfg_req``         in    1      configuration access, one cycle
+   ``cfg_write``       in    1      it is a write
+   ``cfg_addr``        in    10     word address, byte offset [11:2]
+   ``cfg_wdata``       in    32     write data
+   ``cfg_ack``         out   1      access answered, one cycle
+   ``cfg_err``         out   1      with ``cfg_ack``: the access was refused
+   ``cfg_rdata``       out   32     with ``cfg_ack``: read data
+   ``seg_req``         out   1      a free segment is wanted, held until ``seg_gnt``
+   ``seg_empty``       in    1      the free-segment list of this port is empty
+   ``seg_gnt``         in    1      a segment is granted, one cycle
+   ``seg_gnt_id``      in    7      the granted segment
+   ``seg_ret``         out   1      a segment is returned, one cycle
+   ``seg_ret_id``      out   7      the returned segment
+   ``scan_en``         in    1      scan shift enable, test enable of every clock gate
+   ``test_mode``       in    1      test mode
+   ``scan_in``         in    2      scan chain inputs
+   ``scan_out``        out   2      scan chain outputs, 0 until the chains are stitched
+   ==================  ====  =====  ==============================================================
+
+``mf_start``, ``ing_*`` and ``gnt_*`` come through registers of equal depth at
+the top, so slot 0 and ``mf_start`` reach the partition in the same cycle.
+
+3.2 Configuration bus
+---------------------
+
+The top's bridge issues one access at a time. ``cfg_req`` is high for one cycle
+with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``. The partition answers with
+one cycle of ``cfg_ack``, with ``cfg_err`` and ``cfg_rdata``, between 2 and 8
+cycles later, and takes effect at the same time as the answer. A second
+``cfg_req`` comes only after the answer. While the partition is in reset it
+gives no answer and takes no access.
+
+3.3 Segment interface
+---------------------
+
+``seg_req`` is held high until a cycle of ``seg_gnt``; the top answers within
+4 cycles, with the lowest-numbered free segment. A partition raises
+``seg_req`` only while ``seg_empty`` is 0, and only the partition's own resize
+unit requests. ``seg_ret`` returns one segment in a cycle. A segment returned in
+the same cycle as a request is granted no earlier than the next request.
+Returning a segment that is already free is an error of the design, and the
+testbench checks that it never happens.
+
+3.4 Register map of a port
+--------------------------
+
+Each port's registers lie in its 4 KiB window. The following table lists them,
+with offsets inside the window.
+
+.. table:: Port registers
+
+   ===============  =====================  ======  =======  ===================================================
+   Offset           Name                   Access  Reset    Fields
+   ===============  =====================  ======  =======  ===================================================
+   0x000 + 4s       ``ING_MAP<s>``         RW      0x0      standby ingress map of slot s: [7] ``VALID``, [6:0] ``CHANNEL``
+   0x200 + 4s       ``GNT_MAP<s>``         RW      0x0      standby grant map of slot s, same fields
+   0x400 + 4s       ``ING_MAP_ACTIVE<s>``  RO      0x0      active ingress map of slot s
+   0x600 + 4s       ``GNT_MAP_ACTIVE<s>``  RO      0x0      active grant map of slot s
+   0x800 + 4c       ``CHAN_STATUS<c>``     RO      0x0      [0] ``ACTIVE``, [1] ``PRIMED``, [14:8] ``SEGMENTS``, [31:16] ``FILL``
+   0xC00            ``CMD``                WO      --       [2:0] ``OP`` (1 open, 2 close, 3 grow, 4 shrink), [14:8] ``CHANNEL``
+   0xC04            ``RESIZE_STATUS``      RO      0x0      [0] ``BUSY``, [1] ``READY``, [7:4] ``PHASE``, [10:8] ``ERROR``, [22:16] ``CHANNEL``
+   0xC08            ``IRQ_STATUS``         RW1C    0x0      [0] ``DONE``, [1] ``REFUSED``, [2] ``READY``, [3] ``SWITCHED``, [4] ``OVERFLOW``, [5] ``UNDERFLOW``
+   0xC0C            ``IRQ_ENABLE``         RW      0x0      [5:0] enables for ``IRQ_STATUS``
+   0xC10            ``RAMP_START``         RW      0x10000  [16:0] nominal rate at the first ramp step
+   0xC14            ``RAMP_STEP``          RW      0x0      [17:0] signed change of the nominal rate at each step
+   0xC18            ``RAMP_COUNT``         RW      0x0      [7:0] number of steps after the first
+   0xC1C            ``RAMP_INTERVAL``      RW      0x100    [15:0] cycles between steps, 1 or more
+   0xC20            ``OVERFLOW_COUNT``     RW      0x0      [15:0] words dropped, saturating; a write clears it
+   0xC24            ``UNDERFLOW_COUNT``    RW      0x0      [15:0] grants answered idle on an empty primed channel; a write clears it
+   0xC28            ``SWITCH_COUNT``       RO      0x0      [15:0] map switches taken
+   ===============  =====================  ======  =======  ===================================================
+
+Slots 80 to 127 of the map windows and channels 80 to 127 of ``CHAN_STATUS``
+are unmapped. A ``CMD`` write with an ``OP`` outside 1 to 4 or a ``CHANNEL`` above
+79 is refused with ``ERROR`` 5 and changes nothing else.
+
+``FILL`` is the write count less the read count of the channel. ``PHASE`` is 0
+when idle, and its other values are given in the specification. ``ERROR``
+holds the reason of the last refused command, as in the following table.
+
+.. table:: Refusal codes
+
+   ====  ===========================================================
+   Code  Reason
+   ====  ===========================================================
+   1     open of an active channel, or other command on an inactive one
+   2     a resize or another command is running
+   3     shrink below one segment, or growth beyond 80
+   4     the free-segment list is empty
+   5     bad operation or channel number
+   ====  ===========================================================
+
+``irq`` is high while any bit of ``IRQ_STATUS`` and the same bit of
+``IRQ_ENABLE`` are both set. ``map_ready`` equals ``READY``.
+
+4 Map switch
+============
+
+Software writes the standby maps, waits for ``READY`` on every port that it
+will switch, and writes their bits into ``MAP_ARM``. The top raises
+``map_arm`` of every armed port in the same cycle, once every armed port shows
+``map_ready``, and holds it until 4 cycles after the next multiframe start has
+passed its edge register. Each partition with ``map_arm`` high copies both
+standby maps into the active maps in the cycle in which ``mf_start`` is in W2,
+so slot 0 is the first slot looked up through the new maps, two cycles after
+``mf_start`` on the pins. All switched partitions switch in the same cycle. A
+partition that is not armed keeps its maps. The top then clears the switched
+bits of ``MAP_ARM``, records them in ``SWITCH_STATUS``, and each switched
+partition sets ``SWITCHED``. A partition switches at most once for each rise
+of ``map_arm``.
+
+5 Where requests meet
+=====================
+
+The following table gives the outcome wherever two requests can meet on one
+address or resource.
+
+.. table:: Conflicting requests
+
+   ==============================================================  ====================================================================================
+   Requests                                                        Outcome
+   ==============================================================  ====================================================================================
+   Context write from a command, and a read-modify-write of        The command's write is made in a cycle in which the pipeline writes nothing to that
+   the same channel                                                context memory. The next read-modify-write of the channel takes it through the bypass
+                                                                   register if it follows in the next cycle, and from the memory after that.
+   Two read-modify-writes of one channel in consecutive cycles     The second takes the first one's result through the bypass register.
+   Relink and the pointers that read it                            A link is changed only by the write path, as its writer leaves a segment, so the
+                                                                   changed link lies at the writer's edge of the occupied span and no unread word
+                                                                   depends on it.
+   APB write to a standby map in the cycle of a switch             The copy to the active map takes the standby value from before the write. The write
+                                                                   lands in the standby map only.
+   Segment requests of two partitions                              Each port has its own list, so both are answered, in the same cycle if they come in
+                                                                   the same cycle.
+   Segment request and return on one port in one cycle             Both are taken. The returned segment is free from the next cycle.
+   Read and write of one data address                              Never in the same cycle: a word is readable only after its write has landed, and a
+                                                                   write that would overwrite an unread word is dropped and counted.
+   Command while a command or resize runs                          Refused with ``ERROR`` 2. The running one continues unchanged.
+   ``MAP_ARM`` write while arms are raised                         The new bits wait, and are raised after the current switch has completed.
+   ``CMD`` write and a ``RAMP_*`` write in one access sequence      The ramp registers are read when the ramp starts, so a write to them during a resize
+                                                                   affects only later resizes.
+   APB access to a core register while the core is in reset        Completes at once with ``apb_pslverr``.
+   Write to ``PLL_CFG`` or ``PLL_BYPASS`` while the core runs       Refused with ``apb_pslverr``, register unchanged.
+   ==============================================================  ====================================================================================

@@ -1,0 +1,418 @@
+.. ======================================================================
+.. specification.rst: Duvetyn-ES design specification
+.. ======================================================================
+
+===============================
+Duvetyn-ES design specification
+===============================
+
+1 Overview
+==========
+
+Duvetyn-ES is the elastic store that carries eight ODU4 ports of the switch
+chip through hitless ODUflex resizing. Each port is served by one hardened
+partition, ``es_port``, placed eight times as ``u_port0`` to ``u_port7`` in the
+top level ``duvetyn_es``. The top also holds the APB registers and the bridge to
+the core clock, one free-segment list for each port, the map switchover, the
+edge retiming registers, and the clock and reset unit with the PLL ``u_pll``.
+The kit is ASAP7 and the core clock is 1.0 GHz. Pins and registers are given in
+the interface document, *Duvetyn-ES interface*.
+
+Every cycle each port takes one 128-bit ingress word tagged with its calendar
+slot and one fabric grant naming an egress slot, at 128 Gb/s in each
+direction. A port has 80 slots and up to 80 channels. A channel owns a ring of
+64-byte segments (four words each), one segment for each slot that it holds,
+taken from a pool of 128 segments per port. The remaining segments are spare
+for make-before-break growth.
+
+2 Pipeline
+==========
+
+2.1 Stages
+----------
+
+Each stage ends on a rising edge of ``core_clk``. The following table gives the
+work of each stage. W is the write path and G the grant path.
+
+.. table:: Pipeline stages
+
+   =======  ===========  ========================================================================
+   Stage    Level        Work
+   =======  ===========  ========================================================================
+   W0, G0   top          edge register captures the pins (with ``mf_start``)
+   W1, G1   ``es_port``  input register at the partition's south edge
+   W2, G2   ``es_port``  active slot map lookup, context memory read address
+   W3       ``es_port``  write context out, bypass, overflow check, pointer advance with link
+                         lookup and relink, context write-back, data memory write address and data
+   G3       ``es_port``  read context out, bypass, accumulator add, data or idle decision,
+                         pointer advance with link lookup, write-back, data memory read address
+   W4       ``es_port``  data memory write lands, write count of the channel updated
+   G4       ``es_port``  data memory read, pair select into the output register
+   G5       ``es_port``  output register drives the partition's egress port
+   G6       top          edge register drives the pins
+   =======  ===========  ========================================================================
+
+A grant on the pins in cycle 0 is looked up in cycle 2, decided in cycle 3 and
+answered on the pins in cycle 6. The limit is 8 cycles, and the two spare
+cycles are held in reserve for a register that a timing report calls for.
+
+2.2 Slot maps
+-------------
+
+Each port has an ingress map and a grant map, each with an active and a
+standby copy of 80 entries (``VALID`` and a 7-bit channel). W2 and G2 look up
+the active copies. Software writes only the standby copies. A map switch copies
+both standby maps into the active maps at once (section 5), so after a switch
+the standby copies equal the active ones. A slot whose entry is not valid, or
+names an inactive channel, is unassigned: an ingress word in it is dropped
+without a count, and a grant in it is answered idle.
+
+2.3 Contexts and bypass
+-----------------------
+
+Two memories hold the per-channel contexts, at the channel's number. The write
+context holds the write segment and the word offset. The read context holds the
+read segment, the word offset, the 16-bit rate accumulator and the 17-bit rate
+increment for the channel's next grant.
+
+Both context stages read, modify and write one memory entry in one cycle. A
+channel that holds adjacent slots is looked up in consecutive cycles, while the
+memory still holds the old entry, because the read of the second look-up and
+the write of the first fall on the same edge. W3 and G3 therefore compare their
+channel with the address of the previous cycle's write to their context
+memory, whatever its source, and take that write's data from a bypass register
+when they match. A context write from a command (open) is made in a cycle in
+which the stage writes nothing and is held in the same bypass register, so the
+next read-modify-write of the channel sees it.
+
+2.4 Counts, fill and order of data
+----------------------------------
+
+Each channel has a 16-bit write count and a 16-bit read count in flops. W4
+adds one to the write count when a word's data memory write has landed, and G3
+adds one to the read count when it decides to read a word. The fill is the
+write count less the read count, modulo 65536. A word can be read only once it
+is counted, so a read never meets a write to the same address in the same
+cycle.
+
+The write path drops a word when the channel's ring has no free place, that is
+when the fill plus the channel's words still in W3 and W4 equals the ring size
+(four words for each segment). The drop is counted in ``OVERFLOW_COUNT``. The
+grant path answers idle, and counts an underflow, when the accumulator carries
+on a primed channel whose fill is 0. Neither event occurs in normal operation.
+
+A segment ``s`` lies in data memory pair ``s / 32``, rows ``(s % 32) * 4`` to
+``(s % 32) * 4 + 3``, one row per word. Each pair is two memories side by side
+that hold bits 63:0 and 127:64 of a word. The pointer advance moves the offset
+from 0 to 3 and then follows the link table to the next segment of the ring.
+
+2.5 Rate loop
+-------------
+
+The grant path reads at most one word for each grant of a channel. The
+decision in G3 adds the stored increment to the accumulator. A carry out of 16
+bits reads a word, provided the channel is primed and its fill is above 0. The
+increment for the next grant is then computed from the fill after this grant:
+
+``increment = clamp(nominal + 8192 * (fill - target), 0, 65536)``
+
+where ``target`` is twice the number of segments in the ring, the centre of the
+ring in words, and during a shrink's rate ramp the centre of the ring after
+the shrink. The nominal rate is 65536 except for the channel of a running
+resize, whose nominal rate follows that resize's ramp (section 4). With a
+nominal rate of 65536 and every slot carrying data, every grant reads a word
+once the fill is at its target.
+
+A channel is primed when its fill first reaches its target after the channel
+was opened. Until then its grants are answered idle and count no underflow,
+so a new channel starts half full. An increment of 0 is stored at open.
+
+3 Memories
+==========
+
+Every memory is a ``fakeregfile_128x64`` (one read port and one write port, 128
+words of 64 bits, 8.36 x 33.6 um, pins on its left edge in M4), instantiated
+through the wrapper ``es_sram_1r1w``. The read data follows the read clock edge
+that captured the address, 218 ps later at the typical corner. A read and a
+write of one address at the same edge return the old word. The following table
+lists the memories of one partition.
+
+.. table:: Memories of a partition
+
+   ===============  =====  ===================  =========================================
+   Group            Count  Instances            Content
+   ===============  =====  ===================  =========================================
+   Data pairs       8      ``u_data<k>``        two memories per pair hold one 128-bit word
+   Write context    1      ``u_wr_ctx``         write segment and offset, per channel
+   Read context     1      ``u_rd_ctx``         read segment, offset, accumulator, increment
+   ===============  =====  ===================  =========================================
+
+The memory's only timing view is typical, so every figure that rests on it is
+an estimate, and sign-off derates those instances by 10%. Their inputs need 50
+ps of hold at every corner. The pool size ``N_SEG`` (96, 128, 160 or 192, one
+pair of memories a step) is decided in section 9.
+
+4 Channels and resizing
+=======================
+
+4.1 Channel state
+-----------------
+
+The core reset clears the state of every channel held in flops: active,
+primed, the number of segments, the first segment of the ring (its anchor), and
+the counts. The contexts in memory cannot be cleared and are ignored while a
+channel is inactive. The link table (128 entries of 7 bits) is in flops.
+
+4.2 Commands
+------------
+
+A write to ``CMD`` starts one command. One command runs at a time in a
+partition, and the following table lists them.
+
+.. table:: Commands
+
+   =======  ==========================================================================================
+   Command  Action
+   =======  ==========================================================================================
+   Open     Takes one free segment, links it to itself, writes fresh contexts (offset 0, accumulator 0,
+            increment 0), clears the counts, sets the channel active with one segment, unprimed.
+   Close    Clears the channel's active bit, then returns its segments one a cycle, walking the ring
+            from the anchor.
+   Grow     Adds one segment to the ring, reports ready, and after the map switch ramps the nominal
+            rate.
+   Shrink   Ramps the nominal rate down, drains the fill to the smaller ring's centre, reports ready,
+            and after the map switch removes one segment and returns it.
+   =======  ==========================================================================================
+
+A command is refused, with ``REFUSED`` and the code in ``ERROR``, for an open of
+an active channel or another command on an inactive one (1), while a command
+runs (2), for a shrink of a one-segment ring or a growth of an 80-segment one
+(3), and for an open or a growth while ``seg_empty`` is 1 (4). A refused
+command changes nothing else. A finished command sets ``DONE``.
+
+Software opens a channel, writes its slot into both standby maps and switches
+them. It closes a channel only after a switch has removed it from both active
+maps. Either order of the two maps' entries in one switch is safe, because a
+word or grant of an unassigned slot is ignored.
+
+4.3 Growth: LCR, then BWR
+-------------------------
+
+The unit requests a free segment from the top and hands it to the write path.
+The write path links it in at the next point where the writer leaves a segment
+``A``: the writer moves to the new segment ``S`` instead of ``A``'s successor
+``B``, and the link table takes ``A -> S`` and ``S -> B`` at the same edge. The
+ring then has one segment more, and the target fill rises by two words. The
+unit then reports ready (``READY``, ``map_ready``). After the map switch it
+ramps the nominal rate from ``RAMP_START`` by ``RAMP_STEP`` every
+``RAMP_INTERVAL`` cycles for ``RAMP_COUNT`` steps, and then returns the nominal
+rate to 65536 and finishes. For a channel growing from n to n + 1 slots,
+software sets ``RAMP_START`` to about 65536 * n / (n + 1) and the steps to end
+at 65536. The ingress source follows the same G.7044 BWR ramp, so part of its
+slots carry no word until the ramp ends.
+
+4.4 Shrink: BWR, then LCR
+-------------------------
+
+The unit ramps the nominal rate from ``RAMP_START`` by ``RAMP_STEP`` for
+``RAMP_COUNT`` steps, normally from 65536 down to about 65536 * (n - 1) / n,
+while the rate loop aims at the centre of the smaller ring. Once the ramp has
+ended and a grant of the channel has seen a fill no greater than that centre,
+it reports ready. The spare grants of the ramp make that drain possible at
+full load: after the switch the channel's grants only match its words, and the
+fill cannot fall. After the switch the nominal rate returns to 65536, and the
+write path removes the segment ``B`` that follows the writer's segment ``A``
+at the next point where the writer leaves ``A``, provided the fill plus the
+words in W3 and W4 is at most four words less than the ring. The writer moves
+to ``B``'s successor, the link table takes ``A`` past ``B``, and the unit returns
+``B`` to the top and finishes. If ``B`` is the anchor, the anchor moves to its
+successor.
+
+4.5 The relink rule
+-------------------
+
+A link may change only where no unread word depends on it. Unread words lie
+from the reader's position to the writer's, in data order, counting words still
+in W3, W4 and G3 to G4. The write path changes links only as its writer leaves
+a segment, which is the writer's end of that span: the link that it changes
+has not yet been followed by any word, and the reader reaches it only after
+every earlier word. A removal also needs the span to stay clear of the removed
+segment, which the condition in 4.4 gives. A one-segment ring whose reader and
+writer are in different laps of the same segment, which breaks a naive insert
+after the writer's segment at an arbitrary time, is safe here because the insert
+happens only at the moment that the writer leaves it. The link table is written
+by the write path and by the unit (open), never both in one cycle.
+
+A growth or a shrink waits for its writer to cross a segment boundary, so a
+channel whose source sends no words does not complete a resize.
+
+4.6 Phases
+----------
+
+``PHASE`` reads as in the following table.
+
+.. table:: Resize phases
+
+   =====  ================================================
+   Value  Phase
+   =====  ================================================
+   0      idle
+   1      open: waiting for a segment, writing contexts
+   2      close: returning segments
+   3      grow: waiting for a segment
+   4      grow: waiting for the writer to link it in
+   5      grow: ready, waiting for the switch
+   6      grow: ramp after the switch
+   7      shrink: ramp and drain
+   8      shrink: ready, waiting for the switch
+   9      shrink: waiting for the writer to unlink
+   =====  ================================================
+
+5 Map switch
+============
+
+Software arms a port's switch once its partition reports ready. A partition
+reports ready while no command runs, and in phases 5 and 8. The top raises the
+``map_arm`` level of every armed partition in the same cycle, once every armed
+partition is ready and in a cycle in which its own ``mf_start`` register is
+low, and releases the arms together 4 cycles after the next multiframe start
+has passed that register. Each armed partition copies both standby maps into
+the active maps in the cycle in which the retimed ``mf_start`` is in W2, so
+slot 0 is the first slot through the new maps in every armed partition, looked
+up two cycles after ``mf_start`` on the pins, against a limit of 5. A partition
+that is not armed keeps its maps, so a switch on one port never disturbs a
+resize on another.
+
+6 Clocks, modes and resets
+==========================
+
+6.1 Clocks
+----------
+
+The clocks are given in the following table. The names are used by the
+constraints and must not change.
+
+.. table:: Clocks
+
+   ============  ==========================================  ========  ==========================
+   Clock         Source                                      ``func``  ``shift``
+   ============  ==========================================  ========  ==========================
+   ``core_clk``  ``u_pll/clk_out`` at the top, ``clk`` at    1.0 ns    10.0 ns, ``ref_clk``
+                 ``es_port``                                           through the PLL bypass
+   ``ref_clk``   port ``ref_clk``                            6.4 ns    10.0 ns
+   ``apb_clk``   port ``apb_clk``                            10.0 ns   10.0 ns
+   ============  ==========================================  ========  ==========================
+
+Uncertainty is 30 ps for setup and 8 ps for hold in every mode. ``apb_clk`` is
+asynchronous to the others. Signals cross between ``apb_clk`` and ``core_clk``
+only through ``es_sync`` synchronizers, as a request and acknowledge toggle
+pair in the bridge with its address and data held stable, and as status
+levels. The PLL lock is asynchronous to both.
+
+Clock gates are ICGx1 cells behind the wrapper ``es_clock_gate``, with the test
+enable on ``scan_en``. They gate the slot map copies, the link table, the count
+arrays and the per-channel state.
+
+The top's tree is balanced so that its own registers are clocked at the same
+time as the partitions' registers, not at the partitions' ``clk`` pins. With up
+to 250 ps inside a partition and 300 ps to its pin, top registers aim at up to
+550 ps, and the 100 ps skew limit holds across both levels, as flat timing
+measures it. ``edge_clk`` is taken from the tree at the mean arrival of the
+edge registers.
+
+6.2 Modes
+---------
+
+The mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. The mode ``shift``
+holds both at 1, which forces the PLL bypass and holds every reset inactive.
+Full scan covers every flop except the synchronizers' first stages.
+
+6.3 Resets
+----------
+
+The core domain is reset by ``rst_n`` and the APB domain by ``apb_rst_n``. Each
+is asserted asynchronously, synchronized at the top, and used as a synchronous
+reset, because no ASAP7 scan flop has an asynchronous reset. The following table
+gives what a reset of one domain alone does.
+
+.. table:: Reset of one domain
+
+   ==========  ==============================================================================
+   Domain      Effect
+   ==========  ==============================================================================
+   Core        Ingress words are dropped, grants are answered idle (``egr<p>_valid`` low),
+               every channel closes, every free-segment list is full again, and an APB access
+               to a core register completes with ``apb_pslverr``. APB-domain registers keep
+               their values. A grant in the first cycle after the release is answered idle.
+   APB         ``apb_pready`` is low and no access is taken. The APB-domain registers other
+               than ``PLL_CFG`` and ``PLL_BYPASS`` return to reset. The core keeps running,
+               and its traffic is undisturbed.
+   ==========  ==============================================================================
+
+The core reset is also held while ``CORE_SOFT_RESET`` is set and while the PLL
+is unlocked outside bypass, and a loss of lock asserts it again. ``PLL_CFG``
+and ``PLL_BYPASS`` return to their reset values only while both domains are in
+reset, and accept writes only while the core is in reset, so the core clock
+never changes under a running core. Leaving test mode needs both resets
+together, because scan shifting leaves arbitrary bits in those two registers.
+
+6.4 PLL
+-------
+
+``u_pll`` is a 40 x 30 um black box, ``es_pll``, centred on the north edge with
+a 5 um keep-out free of cells and of M1 to M4 signal shapes. It is on its own
+supply ``VDDA`` at core voltage, fed from two bumps. Its pins are ``ref_clk``,
+``clk_out``, ``lock``, ``bypass`` and ``cfg[15:0]``. With ``bypass`` high,
+``clk_out`` is ``ref_clk``. Otherwise ``clk_out`` runs at ``ref_clk`` x N / (M x
+P) and ``lock`` rises 64 reference cycles after ``cfg`` last changed. The project
+writes its LEF, Liberty for SS, TT and FF with the bypass arc, and a
+behavioural model.
+
+7 Floorplan
+===========
+
+The die is a 3:1 rectangle with every interface pin on its south edge, in the
+switch core's order: ports 0, 4, 1, 5, the shared pins, ports 2, 6, 3, 7, and
+within a port the control pins (``ing_valid``, ``ing_slot``, ``gnt_valid``,
+``gnt_slot``, ``egr_valid``) before the data, bits ascending. A south band holds
+each port's edge registers directly above its pins. The eight partitions stand
+in one row above the band, each over its own pin group, so no port's wires
+cross another partition. The centre column holds the PLL on the north edge,
+the clock trunk below it, the APB registers, the bridge, the free-segment lists
+and the switchover. Plain channels between partitions are at most 10 um.
+
+Each partition is about 64 x 190 um at 52% utilization. Its ten memories stand
+in two columns of five against its west and east edges, the west column
+mirrored so that every memory's pins face the logic between them. The context
+memories take the lowest row, next to the pins, and the data pairs the four
+rows above, each pair split across the two columns at one height. Partitions
+route on M1 to M6, and the top on M1 to M7, with its M8 and M9 mesh carrying
+power to the partitions' M6 pins.
+
+8 Budgets
+=========
+
+The following table gives the main budgets of the plan. Figures measured on
+the design are in the README, each with its run.
+
+.. table:: Budgets
+
+   ==============================  ==========================================
+   Item                            Budget
+   ==============================  ==========================================
+   Grant to data                   6 cycles, limit 8
+   Slot-map switch                 slot 0 looked up 2 cycles after ``mf_start``, limit 5
+   Insertion delay, SS             300 ps top, 250 ps partition, limit 600
+   Skew, both levels               100 ps
+   Static IR drop                  0.5% partition, 2.0% top and ``VDDA``
+   SLVT share                      32% of cells
+   Partition utilization           52%
+   ==============================  ==========================================
+
+9 Sizing
+========
+
+``N_SEG`` is set from the first synthesis, to the value that brings the design
+nearest its planned size of 192,000 cells and 80 memories by the sum of both
+relative errors. The count and the decision are recorded here once the trial
+synthesis has run.

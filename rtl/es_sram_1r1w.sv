@@ -1,0 +1,27 @@
+// ======================================================================
+// es_sram_1r1w.sv: wrapper of the 128x64 one-read one-write memory
+// ======================================================================
+
+module es_sram_1r1w (
+  input  logic        clk,
+  input  logic        rd_en,
+  input  logic [6:0]  rd_addr,
+  output logic [63:0] rd_data,
+  input  logic        wr_en,
+  input  logic [6:0]  wr_addr,
+  input  logic [63:0] wr_data
+);
+
+  fakeregfile_128x64 u_mem (
+    .rclk      (clk),
+    .ren_in    (rd_en),
+    .raddr_in  (rd_addr),
+    .rdata_out (rd_data),
+    .wclk      (clk),
+    .wen_in    (wr_en),
+    .waddr_in  (wr_addr),
+    .wdata_in  (wr_data),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule

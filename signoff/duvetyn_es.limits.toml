@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------
+# duvetyn_es.limits.toml: top-level sign-off limits
+# ----------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 32000                   # twice the top's own estimate of 16,000
+
+# Core rails share 2.5% with the partitions, which hold 0.5%; VDDA allows 2%
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+# ----------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "ref_clk"
+modes          = ["func"]
+period_ns      = 6.4
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "apb_clk"
+modes          = ["func", "shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# Scan shift runs at 100 MHz from ref_clk through the PLL bypass
+[[timing.clock]]
+name           = ["core_clk", "ref_clk"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# ----------------------------------------------------------------------
+# Switch-core edge
+# ----------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["ing*", "gnt*", "mf_start"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.35]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["egr*"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.35]
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------
+# APB
+# ----------------------------------------------------------------------
+
+[[timing.port]]
+name      = ["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 4.5]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["apb_prdata", "apb_pready", "apb_pslverr", "apb_irq"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 4.5]
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------
+# Throughput
+# ----------------------------------------------------------------------
+
+# Least data words delivered per 1,000 cycles over the eight ports
+[[goal]]
+figure = "bench_words_per_kcycle"
+min    = 999.0

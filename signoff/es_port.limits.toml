@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------------
+# es_port.limits.toml: elastic-store partition sign-off limits
+# ----------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 44000                   # twice the partition estimate of 22,000
+
+# IR drop of 2.5% per core rail is shared with the top, which holds 2.0%
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+# ----------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
