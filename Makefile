@@ -28,3 +28,9 @@ lint:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ----------------------------------------------------------------------
+# Continuous integration: the test command
+# ----------------------------------------------------------------------
+test:
+	bash scripts/run_checks.sh

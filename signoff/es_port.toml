@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------
+# es_port.toml: sign-off of the elastic-store partition
+# ----------------------------------------------------------------------
+
+include = "signoff/es_port.limits.toml"
+design  = "designs/es_port.json"
+
+[files]
+synth = "build/es_port/synth/es_port.v"
+def   = "build/es_port/final/es_port.def"
+gds   = "build/es_port/final/es_port.gds"
+
+# ----------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/es_port.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/es_port.sdc"]
+vars = { MODE = "shift" }
+
+# ----------------------------------------------------------------------
+# Partition budgets
+# ----------------------------------------------------------------------
+
+# Every signal port is registered inside the partition, so half the cycle
+# goes to the top's register and wire in the band on either side.
+[[timing.port]]
+name      = ["ing_*", "gnt_*", "mf_start", "map_arm", "cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "seg_empty", "seg_gnt", "seg_gnt_id", "rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["egr_*", "map_ready", "irq", "cfg_ack", "cfg_err", "cfg_rdata", "seg_req", "seg_ret", "seg_ret_id"]
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+load_ff   = 4.0
+
+# Scan ports are timed in shift mode only, at 10 ns
+[[timing.port]]
+name      = ["scan_in", "scan_en", "test_mode"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------
+# Scan inserted in the layout flow
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
