@@ -1,0 +1,107 @@
+// ======================================================================
+// es_pll.sv: behavioural model of the core clock PLL
+// ======================================================================
+
+`timescale 1ns/1ps
+
+module es_pll (
+  input  logic        ref_clk,
+  input  logic        bypass,
+  input  logic [15:0] cfg,
+  output logic        clk_out,
+  output logic        lock
+);
+
+  localparam int      LOCK_CYCLES    = 64;
+  localparam realtime REF_PERIOD_NOM = 6.4;
+
+  realtime     ref_period;
+  realtime     ref_last_edge;
+  logic        vco_clk;
+  int          lock_count;
+  logic [15:0] cfg_seen;
+  logic        bypass_seen;
+
+  logic [7:0]  feedback;
+  logic [3:0]  reference;
+  logic [3:0]  output_div;
+  logic        dividers_valid;
+
+  assign feedback       = cfg[7:0];
+  assign reference      = cfg[11:8];
+  assign output_div     = cfg[15:12];
+  assign dividers_valid = (feedback != 0) && (reference != 0) && (output_div != 0);
+
+  initial begin
+    ref_period    = REF_PERIOD_NOM;
+    ref_last_edge = 0.0;
+    lock_count    = 0;
+    cfg_seen      = '0;
+    bypass_seen   = 1'b0;
+  end
+
+  // ------------------------------------------------------------------
+  // Reference period
+  // ------------------------------------------------------------------
+  always @(posedge ref_clk) begin
+    if (ref_last_edge > 0.0) begin
+      ref_period <= $realtime - ref_last_edge;
+    end
+    ref_last_edge <= $realtime;
+  end
+
+  // ------------------------------------------------------------------
+  // Output clock
+  // ------------------------------------------------------------------
+  function automatic int unsigned half_period_ps();
+    realtime half;
+    half = ref_period * 1000.0 * reference * output_div / (2.0 * feedback);
+    return (half < 1.0) ? 1 : int'(half);
+  endfunction
+
+  // The half period is counted out in constant steps, so that the model
+  // builds without zero-delay scheduling.
+  task automatic wait_ps(input int unsigned ps);
+    repeat (ps / 1000) #1ns;
+    repeat ((ps / 100) % 10) #100ps;
+    repeat ((ps / 10) % 10) #10ps;
+    repeat (ps % 10) #1ps;
+  endtask
+
+  // A zero divider stops the output until the setting changes
+  initial begin
+    vco_clk = 1'b0;
+    forever begin
+      if (dividers_valid) begin
+        wait_ps(half_period_ps());
+        vco_clk = ~vco_clk;
+      end else begin
+        vco_clk = 1'b0;
+        @(cfg);
+      end
+    end
+  end
+
+  assign clk_out = bypass ? ref_clk : vco_clk;
+
+  // ------------------------------------------------------------------
+  // Lock
+  // ------------------------------------------------------------------
+  always @(posedge ref_clk) begin
+    if (cfg != cfg_seen || bypass != bypass_seen || es_pll_control::force_unlock) begin
+      lock_count <= 0;
+    end else if (lock_count < LOCK_CYCLES) begin
+      lock_count <= lock_count + 1;
+    end
+    cfg_seen    <= cfg;
+    bypass_seen <= bypass;
+  end
+
+  // Lock falls as soon as the setting changes
+  assign lock = dividers_valid
+              && (lock_count == LOCK_CYCLES)
+              && (cfg == cfg_seen)
+              && (bypass == bypass_seen)
+              && !es_pll_control::force_unlock;
+
+endmodule

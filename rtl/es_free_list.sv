@@ -1,0 +1,170 @@
+// ======================================================================
+// es_free_list.sv: free-segment list of one port
+// ======================================================================
+
+module es_free_list
+  import es_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic             seg_req,
+  output logic             seg_empty,
+  output logic             seg_gnt,
+  output logic [SEG_W-1:0] seg_gnt_id,
+  input  logic             seg_ret,
+  input  logic [SEG_W-1:0] seg_ret_id,
+
+  output logic [7:0]       free_count
+);
+
+  localparam int GROUP   = 8;
+  localparam int N_GROUP = N_SEG / GROUP;
+  localparam int GROUP_W = $clog2(GROUP);
+
+  logic                 req_q;
+  logic                 ret_q;
+  logic [SEG_W-1:0]     ret_id_q;
+  logic                 wait_drop;
+  logic                 grant;
+
+  logic [N_SEG-1:0]     free_map;
+  logic [N_SEG-1:0]     free_map_next;
+  logic                 map_clk;
+
+  logic [N_GROUP-1:0]   group_free;
+  logic [GROUP_W-1:0]   group_lowest [N_GROUP];
+  logic [SEG_W-1:0]     lowest;
+  logic [SEG_W-1:0]     lowest_q;
+  logic                 any_free_q;
+
+  // ------------------------------------------------------------------
+  // Input registers
+  // ------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_q <= 1'b0;
+      ret_q <= 1'b0;
+    end else begin
+      req_q <= seg_req;
+      ret_q <= seg_ret;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ret_id_q <= seg_ret_id;
+  end
+
+  // ------------------------------------------------------------------
+  // Lowest free segment
+  // ------------------------------------------------------------------
+  // Searched in groups of eight and registered every cycle. The result
+  // is one cycle old, which is safe because a grant is followed by the
+  // wait for seg_req to fall.
+  always_comb begin
+    for (int g = 0; g < N_GROUP; g++) begin
+      group_free[g]   = |free_map[g*GROUP +: GROUP];
+      group_lowest[g] = '0;
+      for (int b = GROUP - 1; b >= 0; b--) begin
+        if (free_map[g*GROUP + b]) begin
+          group_lowest[g] = GROUP_W'(b);
+        end
+      end
+    end
+
+    lowest = '0;
+    for (int g = N_GROUP - 1; g >= 0; g--) begin
+      if (group_free[g]) begin
+        lowest = {(SEG_W-GROUP_W)'(g), group_lowest[g]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lowest_q   <= lowest;
+    any_free_q <= |group_free;
+  end
+
+  assign seg_empty = ~any_free_q;
+
+  // ------------------------------------------------------------------
+  // Grant
+  // ------------------------------------------------------------------
+  // The list grants once for each request. After a grant it waits to see
+  // seg_req low before it takes the next one.
+  assign grant = req_q & ~wait_drop & any_free_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seg_gnt   <= 1'b0;
+      wait_drop <= 1'b0;
+    end else begin
+      seg_gnt <= grant;
+      if (grant) begin
+        wait_drop <= 1'b1;
+      end else if (!req_q) begin
+        wait_drop <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      seg_gnt_id <= lowest_q;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Free map
+  // ------------------------------------------------------------------
+  always_comb begin
+    free_map_next = free_map;
+    if (grant) begin
+      free_map_next[lowest_q] = 1'b0;
+    end
+    if (ret_q) begin
+      free_map_next[ret_id_q] = 1'b1;
+    end
+  end
+
+  es_clock_gate u_map_gate (
+    .clk         (clk),
+    .enable      (grant | ret_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (map_clk)
+  );
+
+  always_ff @(posedge map_clk) begin
+    if (!rst_n) begin
+      free_map <= '1;
+    end else begin
+      free_map <= free_map_next;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Free count
+  // ------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= 8'(N_SEG);
+    end else if (grant != ret_q) begin
+      free_count <= grant ? free_count - 8'd1 : free_count + 8'd1;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Assertions
+  // ------------------------------------------------------------------
+  return_not_free: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    ret_q |-> !free_map[ret_id_q]
+  );
+
+  grant_is_free: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    grant |-> free_map[lowest_q]
+  );
+
+endmodule
