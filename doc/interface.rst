@@ -111,6 +111,15 @@ enters reset before it answers. An unmapped address in any window, a write to
 a read-only register and a refused write complete with ``apb_pslverr`` and
 change nothing. A read that completes with ``apb_pslverr`` returns zero.
 
+The bridge carries one access at a time on a request and acknowledge toggle
+pair. A core-domain access waits, within its 16 ``apb_clk`` cycles, until the
+bridge holds the answer to any earlier core access. An access that ended with
+``apb_pslverr`` after 16 cycles may still take effect in the core domain, and an
+access in flight when ``apb_rst_n`` is asserted completes in the core domain.
+While the core is in reset its side of the bridge follows the request toggle and
+answers with an error, and the toggles return to reset only when both domains
+are in reset.
+
 While ``apb_rst_n`` is asserted, and until the APB reset has been released by
 its synchronizer, ``apb_pready`` is low and the APB-domain registers return to
 their reset values. The core domain keeps running, and no access is taken.
@@ -137,12 +146,16 @@ written.
 
 ``apb_irq`` is high while any bit of ``IRQ_STATUS`` and the same bit of
 ``IRQ_ENABLE`` are both set. ``LOCK_LOST`` is set when ``PLL_LOCK`` falls outside
-bypass.
+bypass, which includes the relock after a write of ``PLL_CFG`` or a clear of
+``PLL_BYPASS``.
 
 ``PLL_CFG`` and ``PLL_BYPASS`` accept a write only while ``CORE_IN_RESET`` is 1;
 any other write to them completes with ``apb_pslverr`` and leaves them unchanged.
 They return to their reset values only while ``apb_rst_n`` and ``rst_n`` are
 both asserted, and they keep their values through a reset of one domain alone.
+The APB side sees the core leave reset up to 3 ``apb_clk`` cycles late, so
+software writes ``PLL_CFG`` and ``PLL_BYPASS`` only while ``CORE_SOFT_RESET`` is
+1.
 The reset setting gives 156.25 MHz x 32 / (1 x 5) = 1.0 GHz.
 
 2.4 Top registers in the core domain
@@ -245,10 +258,13 @@ gives no answer and takes no access.
 ---------------------
 
 ``seg_req`` is held high until a cycle of ``seg_gnt``; the top answers within
-4 cycles, with the lowest-numbered free segment. A partition raises
+4 cycles, with the lowest-numbered free segment. After ``seg_gnt`` the list takes
+a new request only once ``seg_req`` has been low for a cycle, and ``seg_empty``
+follows the list one cycle late. A partition raises
 ``seg_req`` only while ``seg_empty`` is 0, and only the partition's own resize
 unit requests. ``seg_ret`` returns one segment in a cycle. A segment returned in
-the same cycle as a request is granted no earlier than the next request.
+the same cycle as a request is in the list from the second cycle after
+``seg_ret`` and can be granted from the third.
 Returning a segment that is already free is an error of the design, and the
 testbench checks that it never happens.
 
@@ -342,7 +358,7 @@ address or resource.
                                                                    lands in the standby map only.
    Segment requests of two partitions                              Each port has its own list, so both are answered, in the same cycle if they come in
                                                                    the same cycle.
-   Segment request and return on one port in one cycle             Both are taken. The returned segment is free from the next cycle.
+   Segment request and return on one port in one cycle             Both are taken. The returned segment can be granted from the third cycle.
    Read and write of one data address                              Never in the same cycle: a word is readable only after its write has landed, and a
                                                                    write that would overwrite an unread word is dropped and counted.
    Command while a command or resize runs                          Refused with ``ERROR`` 2. The running one continues unchanged.
