@@ -1,0 +1,66 @@
+# ======================================================================
+# config.mk: layout flow settings of the top level duvetyn_es
+# ======================================================================
+
+export DESIGN_NAME        = duvetyn_es
+export DESIGN_NICKNAME    = duvetyn_es
+export PLATFORM           = asap7
+
+LEVEL_DIR                := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR              := $(abspath $(LEVEL_DIR)/../..)
+
+# ----------------------------------------------------------------------
+# Netlist, constraints and libraries
+# ----------------------------------------------------------------------
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/duvetyn_es/synth/duvetyn_es.v
+export VERILOG_FILES        = $(SYNTH_NETLIST_FILES)
+export SDC_FILE             = $(PROJECT_DIR)/constraints/duvetyn_es.sdc
+
+# Slow corner, with RVT first for taps, ties and hold buffers
+export CORNER              = WC
+export ASAP7_USE_VT        = RVT LVT SLVT
+
+# Partition abstract and timing view, and the PLL's views
+PORT_LEF                  ?= $(PROJECT_DIR)/build/es_port/views/es_port.lef
+PORT_LIB                  ?= $(PROJECT_DIR)/build/es_port/views/es_port_ss.lib
+PLL_LEF                   ?= $(PROJECT_DIR)/views/es_pll.lef
+PLL_LIB                   ?= $(PROJECT_DIR)/views/es_pll_ss.lib
+export ADDITIONAL_LEFS     = $(PORT_LEF) $(PLL_LEF)
+export ADDITIONAL_LIBS     = $(PORT_LIB) $(PLL_LIB)
+
+export NUM_CORES           = 6
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+# The outline follows the partition's abstract: a band of about 20 um
+# along the south edge, the partitions above it up to the north edge,
+# and a 3:1 die. 'tclsh outline.tcl die|core PARTITION.lef' gives these
+# figures, and the macro placement stops if they no longer match.
+export DIE_AREA            = 0 0 701.568 233.820
+export CORE_AREA           = 1.080 1.080 700.488 233.820
+
+export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
+export PRE_TAPCELL_TCL     = $(LEVEL_DIR)/band.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(LEVEL_DIR)/post_pdn.tcl
+
+# Rows stop 5.4 um beside a macro, so the channels and the side margins
+# hold none, and 5 um below it, which clears the PLL keep-out of rails
+# and leaves the partitions' pins a strip of their own.
+export MACRO_ROWS_HALO_X   = 5.4
+export MACRO_ROWS_HALO_Y   = 5
+
+# The band is only 20 um tall, so cells keep just 1 um off the macros.
+export MACRO_PLACE_HALO    = 1 1
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+export PLACE_DENSITY       = 0.60
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1

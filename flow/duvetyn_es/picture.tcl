@@ -1,0 +1,18 @@
+# ======================================================================
+# picture.tcl: layout picture of a placed DEF, supply nets hidden
+# ======================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach lef $::env(EXTRA_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+save_image -resolution 0.5 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(PNG)
