@@ -62,6 +62,32 @@ modes     = ["shift"]
 output_ns = [0.0, 2.0]
 load_ff   = 4.0
 
+# In func the test pins sit on the switch-core edge with the data pins'
+# budget; case analysis holds scan_en and test_mode at 0.
+[[timing.port]]
+name      = ["scan_in", "scan_en", "test_mode"]
+modes     = ["func"]
+input_ns  = [0.0, 0.35]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 0.35]
+load_ff   = 4.0
+
+# Clocks and asynchronous resets carry no budget, only the switch core's driver
+[[timing.port]]
+name      = ["apb_clk", "ref_clk", "rst_n", "apb_rst_n"]
+modes     = ["func", "shift"]
+driver    = "BUFx2_ASAP7_75t_R"
+
+# The forwarded core clock drives the switch core's edge registers
+[[timing.port]]
+name      = ["edge_clk"]
+modes     = ["func", "shift"]
+load_ff   = 4.0
+
 # ----------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------

@@ -40,17 +40,37 @@ vars = { MODE = "shift" }
 # goes to the top's register and wire in the band on either side.
 [[timing.port]]
 name      = ["ing_*", "gnt_*", "mf_start", "map_arm", "cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "seg_empty", "seg_gnt", "seg_gnt_id", "rst_n"]
-modes     = ["func"]
+modes     = ["func", "shift"]
 input_ns  = [0.0, 0.5]
 driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name      = ["egr_*", "map_ready", "irq", "cfg_ack", "cfg_err", "cfg_rdata", "seg_req", "seg_ret", "seg_ret_id"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.5]
+load_ff   = 4.0
+
+# The top's clock tree drives the clock pin
+[[timing.port]]
+name      = ["clk"]
+modes     = ["func", "shift"]
+driver    = "BUFx2_ASAP7_75t_R"
+
+# The flops' scan inputs are timed in every mode, so the scan ports carry
+# the data ports' budget in func
+[[timing.port]]
+name      = ["scan_in"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["scan_out"]
 modes     = ["func"]
 output_ns = [0.0, 0.5]
 load_ff   = 4.0
 
-# Scan ports are timed in shift mode only, at 10 ns
+# Scan ports in shift mode, at 10 ns
 [[timing.port]]
 name      = ["scan_in", "scan_en", "test_mode"]
 modes     = ["shift"]

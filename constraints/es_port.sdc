@@ -1,0 +1,109 @@
+# ======================================================================
+# es_port.sdc: partition constraints, modes func, shift and flow
+# ======================================================================
+
+# Times are in ps and loads in fF, the units of the cell Liberty. Sign-off
+# sets MODE to func or shift. The layout flow leaves it unset and runs
+# with scan_en and test_mode free, so that shift paths get hold repair.
+if {[info exists MODE]} {
+  set mode $MODE
+} elseif {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+} else {
+  set mode flow
+}
+
+# ----------------------------------------------------------------------
+# Core clock
+# ----------------------------------------------------------------------
+set core_period [dict get {func 1000 shift 10000 flow 1000} $mode]
+
+create_clock -name core_clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold  8  [get_clocks core_clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+
+# ----------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The memory has a typical view alone, so its cells take 10% either way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+# Functional mode: scan shift off and test mode off
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Shift mode: every scan flop takes its scan input, clock gates open
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# ----------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------
+# Switch-core words, grants and the multiframe start, retimed at the top
+set edge_inputs  [get_ports {ing_valid ing_slot* ing_data* gnt_valid gnt_slot* mf_start}]
+set edge_outputs [get_ports {egr_valid egr_data*}]
+
+# Reset, map switch, configuration bus and segment interface from the
+# top's centre column
+set control_inputs [get_ports {
+  rst_n map_arm cfg_req cfg_write cfg_addr* cfg_wdata* seg_empty seg_gnt seg_gnt_id*
+}]
+set control_outputs [get_ports {
+  map_ready irq cfg_ack cfg_err cfg_rdata* seg_req seg_ret seg_ret_id*
+}]
+
+# Scan
+set test_inputs  [get_ports {scan_en test_mode scan_in*}]
+set test_outputs [get_ports {scan_out*}]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $edge_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $control_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $test_inputs
+set_load 4 $edge_outputs
+set_load 4 $control_outputs
+set_load 4 $test_outputs
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+# Every signal port is registered on both sides of the partition's edge,
+# so each side has half of the 1.0 ns cycle, counted from the mean clock
+# arrival at the port registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Switch-core edge
+set_input_delay  {*}$outside -max 500 $edge_inputs
+set_input_delay  {*}$outside -min 0   $edge_inputs
+set_output_delay {*}$outside -max 500 $edge_outputs
+set_output_delay {*}$outside -min 0   $edge_outputs
+
+# Centre column
+set_input_delay  {*}$outside -max 500 $control_inputs
+set_input_delay  {*}$outside -min 0   $control_inputs
+set_output_delay {*}$outside -max 500 $control_outputs
+set_output_delay {*}$outside -min 0   $control_outputs
+
+# Scan ports come from the tester at the shift rate. Outside shift they
+# keep the core budget, because the flops' scan inputs are timed in
+# every mode.
+set test_budget [dict get {func 500 shift 2000 flow 500} $mode]
+
+set_input_delay  {*}$outside -max $test_budget $test_inputs
+set_input_delay  {*}$outside -min 0            $test_inputs
+set_output_delay {*}$outside -max $test_budget $test_outputs
+set_output_delay {*}$outside -min 0            $test_outputs

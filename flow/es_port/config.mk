@@ -1,0 +1,57 @@
+# ======================================================================
+# config.mk: layout flow settings of the partition es_port
+# ======================================================================
+
+export DESIGN_NAME        = es_port
+export DESIGN_NICKNAME    = es_port
+export PLATFORM           = asap7
+
+LEVEL_DIR                := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR              := $(abspath $(LEVEL_DIR)/../..)
+
+# ----------------------------------------------------------------------
+# Netlist, constraints and libraries
+# ----------------------------------------------------------------------
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/es_port/synth/es_port.v
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+export SDC_FILE            = $(PROJECT_DIR)/constraints/es_port.sdc
+
+# Slow corner, with RVT first for taps, ties and hold buffers
+export CORNER              = WC
+export ASAP7_USE_VT        = RVT LVT SLVT
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY     = fake.*
+
+export NUM_CORES           = 6
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+# Outline from the first synthesis: 7,712 um2 of cells, taps and
+# memories as placed, over 52% gives a core of 14,830 um2. The shape
+# keeps the top at 3:1, with eight partitions, a 56 um centre column and
+# 8 um channels across, and a 21 um band and margin below them:
+# 8 W + 120 = 3 (H + 21). Widths step by 0.432 um, on both the site and
+# the M5 pin grid, heights by one row.
+export DIE_AREA            = 0 0 72.576 212.49
+export CORE_AREA           = 1.08 1.08 71.496 211.41
+
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/scan_swap.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(LEVEL_DIR)/pins.tcl
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+export PLACE_DENSITY       = 0.62
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(LEVEL_DIR)/place_repair.tcl

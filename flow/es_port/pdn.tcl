@@ -1,0 +1,36 @@
+# ======================================================================
+# pdn.tcl: partition power grid, M1 to M6, pins on M6
+# ======================================================================
+
+# ----------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------
+# The M6 straps are the partition's supply pins, which the top's M7
+# straps drop onto from its M8 and M9 mesh.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ----------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------
+# Each memory's supply pins are M4 bars across its width, reached from
+# the M5 straps that pass over it.
+define_pdn_grid -name memory -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid memory -layers {M4 M5}
