@@ -42,10 +42,22 @@ signoff_early() {
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
-check lock            signoff lock
-check lint            make -s lint
-check port-function   signoff_only signoff/es_port.toml    lock,design,bench "$LOGS/es_port_function"
-check top-function    signoff_only signoff/duvetyn_es.toml lock,design,bench "$LOGS/duvetyn_es_function"
+check lock               signoff lock
+check lint               make -s lint
+check port-function      signoff_only signoff/es_port.toml    lock,design,bench "$LOGS/es_port_function"
+check top-function       signoff_only signoff/duvetyn_es.toml lock,design,bench "$LOGS/duvetyn_es_function"
+
+# Partition: synthesis, flow through global placement, equivalence
+check port-synthesis     make -s synth-es_port
+check port-placement     make -s gpl-es_port
+check port-equivalence   make -s eq-es_port
+check floorplan-selftest make -s check-floorplan-selftest
+check placement-selftest make -s check-gpl-selftest
+check port-early         signoff_early signoff/es_port.toml build/es_port/3_3_place_gp/es_port.def "$LOGS/es_port_early"
+
+# Top: synthesis with the partitions as black boxes, then its constraints
+check top-synthesis      make -s synth-duvetyn_es
+check top-early          signoff_early signoff/duvetyn_es.toml build/duvetyn_es/synth/duvetyn_es.v "$LOGS/duvetyn_es_early"
 
 echo
 for name in "${failures[@]}"; do
