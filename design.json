@@ -49,7 +49,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/es_ref_model.sv",
-  "macros": ["fakeregfile_128x64", "es_pll"],
+  "macros": ["fakeregfile_128x64", "es_pll", "es_port"],
   "platform": "asap7",
   "flow": {"config": "flow/duvetyn_es/config.mk", "sdc": ["constraints/duvetyn_es.sdc"]},
   "goal": {"figure": "bench_words_per_kcycle", "claimed": null},
