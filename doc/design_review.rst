@@ -13,9 +13,10 @@ The plan was reviewed before any design work by reviewers who had only the
 statement of work and the plan, each working concrete cases for one kind of
 failure: ordinary operation, limits, errors and mode changes, and the budgets.
 A second reading of the plan against the requirements added the cases of
-section 3. Every finding was fixed in the specification unless a reason is
-given. The last column names the bench run (``+test=...``) or the flow run that
-covers it, and section 4 gives the outcome of each.
+section 3, and the Murphi models of the resize protocol added those of
+section 4. Every finding was fixed in the specification unless a reason is
+given. The last column names the bench run (``+test=...``), model or flow run
+that covers it. Section 5 gives the outcome.
 
 2 First review
 ==============
@@ -24,33 +25,35 @@ The following table lists the findings of the first review.
 
 .. table:: First review
 
-   ====  ==================================================  ========  ===============================================  ======================================
-   No.   Failing case                                        Severity  Fix or reason                                    Test or run
-   ====  ==================================================  ========  ===============================================  ======================================
-   R1    A switch armed for port 1 swaps port 0's maps in    high      ``map_arm`` level and ``map_ready`` per           ``switchover``
-         the middle of its shrink ramp, and a word falls               partition, ``irq``, arms released together only
-         into an unassigned slot.                                      when every armed partition is ready.
-   R2    A shrink of a closed channel unlinks a segment      high      Per-channel state in flops cleared by reset,      ``refusals``
-         that another channel now owns.                                explicit open and close, refusal with an error
-                                                                       bit and interrupt.
-   R3    An APB reset alone returns the PLL setting to its   high      Core reset held while unlocked and on loss of     ``resets``
-         default under a running core.                                 lock; PLL registers reset only with both domains
-                                                                       in reset and written only in core reset.
-   R4    A context write in an unassigned slot just before   high      W3 and G3 bypass on the address of the previous   ``adjacent``, pipeline model
-         the channel's slot is lost.                                   cycle's context write, whatever its source.
-   R5    A pool of 160 or 192 segments does not fit the      medium    Pool size set by cells and memories together,     trial synthesis (specification
-         partition's two memory columns.                               new value only with a floorplan drawn for it.     section 9)
-   R6    A two-segment channel with four words of fill can   high      Closed rate loop brings the fill to the centre     ``adjacent``, both Murphi models
-         never free a segment.                                         of the smaller ring before the unlink.
-   R7    The switch reaches the lookup one or two slots      high      ``mf_start`` retimed beside the words; armed      ``switchover``
-         late.                                                         partitions swap at W2 and G2 with slot 0.
-   R8    An open-loop ramp overflows a grown ring.           high      Closed rate loop, count arrays in flops, drop     ``adjacent``
-                                                                       and count of a word that would overwrite.
-   R9    A window across a resize cannot carry one word      high      The measured window has all slots carrying data;  ``workload``
-         per cycle.                                                    resizes run in the same run outside it.
-   R10   If a port's pins were not contiguous, about 1,060   medium    No change: the frozen order lists ports, each     pin-order check, band congestion at
-         wires would cross the band.                                   contiguous; two spare grant cycles remain.        global route
-   ====  ==================================================  ========  ===============================================  ======================================
+   ====  ==============================================  ========  ==================================================  ==================================
+   No.   Failing case                                    Severity  Fix or reason                                       Test or run
+   ====  ==============================================  ========  ==================================================  ==================================
+   R1    A switch armed for port 1 swaps port 0's maps   high      A ``map_arm`` level and a ``map_ready`` output per  ``switchover``
+         in the middle of its shrink ramp, and a word              partition, an ``irq`` output, and arms released
+         falls into an unassigned slot.                            together only when every armed partition is ready.
+   R2    A shrink of a closed channel unlinks a segment  high      Per-channel state in flops cleared by reset,        ``refusals``
+         that another channel now owns.                            explicit open and close, and refusal of a bad
+                                                                   command with an error bit and interrupt.
+   R3    An APB reset alone returns the PLL setting to   high      Core reset held while unlocked and on loss of       ``resets``
+         its default under a running core.                         lock. PLL registers reset only with both domains
+                                                                   in reset, and are written only in core reset.
+   R4    A context write in an unassigned slot just      high      W3 and G3 bypass on the address of the previous     ``resize``, pipeline model
+         before the channel's slot is lost.                        cycle's context write, whatever its source. An
+                                                                   open writes no context at all.
+   R5    A pool of 160 or 192 segments does not fit the  medium    The pool size is set by cells and memories          trial synthesis (specification
+         partition's two memory columns.                           together, and a new value only with a floorplan     section 9)
+                                                                   drawn for it.
+   R6    A two-segment channel with four words of fill   high      The closed rate loop brings the fill to the centre  ``resize``, both Murphi models
+         can never free a segment.                                 of the smaller ring before the unlink.
+   R7    The switch reaches the lookup one or two slots  high      ``mf_start`` is retimed beside the words, and       ``switchover``
+         late.                                                     armed partitions swap at W2 and G2 with slot 0.
+   R8    An open-loop ramp overflows a grown ring.       high      Closed rate loop, count arrays in flops, and a      ``resize``
+                                                                   word that would overwrite is dropped and counted.
+   R9    A window across a resize cannot carry one word  high      The measured window has all slots carrying data,    ``workload``
+         per cycle.                                                and the resizes run in the same run outside it.
+   R10   If a port's pins were not contiguous, about     medium    No change. The frozen order lists ports, each       pin-order check, band congestion
+         1,060 wires would cross the band.                         contiguous, and two spare grant cycles remain.      at global route
+   ====  ==============================================  ========  ==================================================  ==================================
 
 3 Second review
 ===============
@@ -59,21 +62,45 @@ The following table lists the cases of the second reading.
 
 .. table:: Second review
 
-   ====  ==================================================  ========  ===============================================  ======================================
-   No.   Failing case                                        Severity  Fix or reason                                    Test or run
-   ====  ==================================================  ========  ===============================================  ======================================
-   S1    A shrink at full load cannot drain the ring after   high      The loop aims at the smaller ring's centre        ``adjacent``
-         the switch, so the segment is never returned.                 during the ramp, and ready waits for the fill.
-   S2    The switch core has no clock aligned with the       high      ``edge_clk`` output on the south edge, taken      flat timing of ``edge_clk`` against
-         edge registers, so its phase is unknown.                      from the tree at the edge registers' arrival.     the edge registers (layout)
-   S3    Top flops balanced to the partitions' ``clk`` pins  high      The top balances its registers to the arrival     flat timing and skew (layout)
-         are 250 ps ahead of the partitions' flops.                    at the partitions' flops.
-   S4    A core reset after scan leaves scan data in the     medium    Both resets must be asserted together after       scan exit simulation (layout)
-         PLL registers.                                                ``test_mode`` falls.
-   ====  ==================================================  ========  ===============================================  ======================================
+   ====  ==============================================  ========  ==================================================  ==================================
+   No.   Failing case                                    Severity  Fix or reason                                       Test or run
+   ====  ==============================================  ========  ==================================================  ==================================
+   S1    A shrink at full load cannot drain the ring     high      The loop aims at the smaller ring's centre during   ``resize``
+         after the switch, so the segment is never                 the ramp, and ready waits for the fill.
+         returned.
+   S2    The switch core has no clock aligned with the   high      An ``edge_clk`` output on the south edge, taken     flat timing of ``edge_clk``
+         edge registers, so its phase is unknown.                  from the tree at the edge registers' arrival.       (layout)
+   S3    Top flops balanced to the partitions' ``clk``   high      The top balances its registers to the arrival at    flat timing and skew (layout)
+         pins are 250 ps ahead of the partitions'                  the partitions' flops.
+         flops.
+   S4    A core reset after scan leaves scan data in     medium    Both resets must be asserted together after         scan exit simulation (layout)
+         the PLL registers.                                        ``test_mode`` falls.
+   ====  ==============================================  ========  ==================================================  ==================================
 
-4 Outcome
+4 Model checking
+================
+
+The following table lists the faults that the Murphi models of the resize
+protocol found in the specification while they were written.
+
+.. table:: Model checking
+
+   ====  ==============================================  ========  ==================================================  ==================================
+   No.   Failing case                                    Severity  Fix or reason                                       Test or run
+   ====  ==============================================  ========  ==================================================  ==================================
+   M1    After arming, software writes the next          high      Software writes no standby entry and issues no      message model, variant
+         resize's standby entry, and the earlier switch            command to an armed port until ``SWITCHED``.
+         carries it out before the resize.
+   M2    A command taken while ``map_arm`` is raised     high      A command is refused with ``ERROR`` 2 while         message model, ``refusals``
+         meets the switch in mid-command, and a shrink             ``map_arm`` is high.
+         never drains.
+   M3    An open waits for a cycle with no context       high      An open writes no context, and a channel starts     pipeline model, variant
+         write, which never comes when every slot                  from its anchor.
+         carries an open channel.
+   ====  ==============================================  ========  ==================================================  ==================================
+
+5 Outcome
 =========
 
 The outcome of each test and run is recorded with the runs that made it, in
-the run records and the README.
+the verification plan, the run records and the README.

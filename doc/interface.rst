@@ -93,14 +93,14 @@ selects the window given in the following table.
 
 .. table:: APB windows
 
-   =====================  ==========================  =====================================
-   ``apb_paddr[15:12]``   Window                      Clock domain of the registers
-   =====================  ==========================  =====================================
-   0, offsets below 0x100 top registers               ``apb_clk``
-   0, offsets 0x100 up    top core registers          ``core_clk``, through the bridge
-   1 to 8                 port ``apb_paddr[15:12]-1`` ``core_clk``, through the bridge
-   9 to 15                none                        completes with ``apb_pslverr``
-   =====================  ==========================  =====================================
+   ======================  ==============================  ==================================
+   ``apb_paddr[15:12]``    Window                          Clock domain of the registers
+   ======================  ==============================  ==================================
+   0, offsets below 0x100  top registers                   ``apb_clk``
+   0, offsets 0x100 up     top core registers              ``core_clk``, through the bridge
+   1 to 8                  port ``apb_paddr[15:12]`` - 1   ``core_clk``, through the bridge
+   9 to 15                 none                            completes with ``apb_pslverr``
+   ======================  ==============================  ==================================
 
 An access to an APB-domain register completes in its access phase with no wait
 state. An access to a core-domain register holds ``apb_pready`` low until the
@@ -311,7 +311,7 @@ holds the reason of the last refused command, as in the following table.
    Code  Reason
    ====  ===========================================================
    1     open of an active channel, or other command on an inactive one
-   2     a resize or another command is running
+   2     a resize or another command is running, or ``map_arm`` is high
    3     shrink below one segment, or growth beyond 80
    4     the free-segment list is empty
    5     bad operation or channel number
@@ -344,27 +344,27 @@ address or resource.
 
 .. table:: Conflicting requests
 
-   ==============================================================  ====================================================================================
-   Requests                                                        Outcome
-   ==============================================================  ====================================================================================
-   Context write from a command, and a read-modify-write of        The command's write is made in a cycle in which the pipeline writes nothing to that
-   the same channel                                                context memory. The next read-modify-write of the channel takes it through the bypass
-                                                                   register if it follows in the next cycle, and from the memory after that.
-   Two read-modify-writes of one channel in consecutive cycles     The second takes the first one's result through the bypass register.
-   Relink and the pointers that read it                            A link is changed only by the write path, as its writer leaves a segment, so the
-                                                                   changed link lies at the writer's edge of the occupied span and no unread word
-                                                                   depends on it.
-   APB write to a standby map in the cycle of a switch             The copy to the active map takes the standby value from before the write. The write
-                                                                   lands in the standby map only.
-   Segment requests of two partitions                              Each port has its own list, so both are answered, in the same cycle if they come in
-                                                                   the same cycle.
-   Segment request and return on one port in one cycle             Both are taken. The returned segment can be granted from the third cycle.
-   Read and write of one data address                              Never in the same cycle: a word is readable only after its write has landed, and a
-                                                                   write that would overwrite an unread word is dropped and counted.
-   Command while a command or resize runs                          Refused with ``ERROR`` 2. The running one continues unchanged.
-   ``MAP_ARM`` write while arms are raised                         The new bits wait, and are raised after the current switch has completed.
-   ``CMD`` write and a ``RAMP_*`` write in one access sequence      The ramp registers are read when the ramp starts, so a write to them during a resize
-                                                                   affects only later resizes.
-   APB access to a core register while the core is in reset        Completes at once with ``apb_pslverr``.
-   Write to ``PLL_CFG`` or ``PLL_BYPASS`` while the core runs       Refused with ``apb_pslverr``, register unchanged.
-   ==============================================================  ====================================================================================
+   ============================================================  ================================================================================
+   Requests                                                      Outcome
+   ============================================================  ================================================================================
+   Open of a channel, and a read-modify-write of its context     An open writes no context. The channel's first write-path look-up, and each
+                                                                 grant look-up until it is primed, start from the anchor with offset 0 and a
+                                                                 clear accumulator, whatever the memory holds.
+   Two read-modify-writes of one channel in consecutive cycles   The second takes the first one's result through the bypass register.
+   Relink and the pointers that read it                          A link is changed only by the write path, as its writer leaves a segment, so the
+                                                                 changed link lies at the writer's edge of the occupied span and no unread word
+                                                                 depends on it.
+   APB write to a standby map in the cycle of a switch           The copy to the active map takes the standby value from before the write. The
+                                                                 write lands in the standby map only.
+   Segment requests of two partitions                            Each port has its own list, so both are answered, in the same cycle if they come
+                                                                 in the same cycle.
+   Segment request and return on one port in one cycle           Both are taken. The returned segment can be granted from the third cycle.
+   Read and write of one data address                            Never in the same cycle. A word is readable only after its write has landed, and
+                                                                 a write that would overwrite an unread word is dropped and counted.
+   Command while a command runs or ``map_arm`` is high           Refused with ``ERROR`` 2. The running one, or the switch, continues unchanged.
+   ``MAP_ARM`` write while arms are raised                       The new bits wait, and are raised after the current switch has completed.
+   ``RAMP_*`` write during a resize                              The ramp registers are read when the ramp starts, so the write affects only
+                                                                 later resizes.
+   APB access to a core register while the core is in reset      Completes at once with ``apb_pslverr``.
+   Write to ``PLL_CFG`` or ``PLL_BYPASS`` while the core runs    Refused with ``apb_pslverr``, register unchanged.
+   ============================================================  ================================================================================

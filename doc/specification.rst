@@ -81,9 +81,13 @@ memory still holds the old entry, because the read of the second look-up and
 the write of the first fall on the same edge. W3 and G3 therefore compare their
 channel with the address of the previous cycle's write to their context
 memory, whatever its source, and take that write's data from a bypass register
-when they match. A context write from a command (open) is made in a cycle in
-which the stage writes nothing and is held in the same bypass register, so the
-next read-modify-write of the channel sees it.
+when they match.
+
+An open writes no context. A channel's first W3 after the open, and each G3
+until the channel is primed, start from the anchor segment with offset 0 and a
+clear accumulator, whatever the memory holds. A command's context write would
+need a cycle in which the stage writes nothing, and with every slot carrying an
+open channel that cycle never comes, so the open would wait for ever.
 
 2.4 Counts, fill and order of data
 ----------------------------------
@@ -96,8 +100,8 @@ is counted, so a read never meets a write to the same address in the same
 cycle.
 
 The write path drops a word when the channel's ring has no free place, that is
-when the fill plus the channel's words still in W3 and W4 equals the ring size
-(four words for each segment). The drop is counted in ``OVERFLOW_COUNT``. The
+when the fill plus the channel's word still in W4 equals the ring size (four
+words for each segment). The drop is counted in ``OVERFLOW_COUNT``. The
 grant path answers idle, and counts an underflow, when the accumulator carries
 on a primed channel whose fill is 0. Neither event occurs in normal operation.
 
@@ -174,8 +178,8 @@ partition, and the following table lists them.
    =======  ==========================================================================================
    Command  Action
    =======  ==========================================================================================
-   Open     Takes one free segment, links it to itself, writes fresh contexts (offset 0, accumulator 0,
-            increment 0), clears the counts, sets the channel active with one segment, unprimed.
+   Open     Takes one free segment, links it to itself, makes it the anchor, clears the counts, and sets
+            the channel active with one segment, unprimed. It writes no context (section 2.3).
    Close    Clears the channel's active bit, then returns its segments one a cycle, walking the ring
             from the anchor.
    Grow     Adds one segment to the ring, reports ready, and after the map switch ramps the nominal
@@ -186,9 +190,16 @@ partition, and the following table lists them.
 
 A command is refused, with ``REFUSED`` and the code in ``ERROR``, for an open of
 an active channel or another command on an inactive one (1), while a command
-runs (2), for a shrink of a one-segment ring or a growth of an 80-segment one
-(3), and for an open or a growth while ``seg_empty`` is 1 (4). A refused
-command changes nothing else. A finished command sets ``DONE``.
+runs or ``map_arm`` is high (2), for a shrink of a one-segment ring or a growth
+of an 80-segment one (3), and for an open or a growth while ``seg_empty`` is 1
+(4). Where several reasons apply, the code is the first of 5, 2, 1, 3 and 4. A
+refused command changes nothing else. A finished command sets ``DONE``.
+
+A switch copies every standby entry of the port, so after writing a port's
+``MAP_ARM`` bit software writes none of that port's standby entries and issues
+no command to it until ``SWITCHED``. A command taken while the arm is raised
+would otherwise meet the switch in mid-command, and a shrink would then never
+drain.
 
 Software opens a channel, writes its slot into both standby maps and switches
 them. It closes a channel only after a switch has removed it from both active
@@ -223,7 +234,8 @@ full load: after the switch the channel's grants only match its words, and the
 fill cannot fall. After the switch the nominal rate returns to 65536, and the
 write path removes the segment ``B`` that follows the writer's segment ``A``
 at the next point where the writer leaves ``A``, provided the fill plus the
-words in W3 and W4 is at most four words less than the ring. The writer moves
+channel's words in W3 (the word that leaves ``A``) and W4 is at most four words
+less than the ring. The writer moves
 to ``B``'s successor, the link table takes ``A`` past ``B``, and the unit returns
 ``B`` to the top and finishes. If ``B`` is the anchor, the anchor moves to its
 successor.
