@@ -250,14 +250,17 @@ the top, so slot 0 and ``mf_start`` reach the partition in the same cycle.
 The top's bridge issues one access at a time. ``cfg_req`` is high for one cycle
 with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``. The partition answers with
 one cycle of ``cfg_ack``, with ``cfg_err`` and ``cfg_rdata``, between 2 and 8
-cycles later, and takes effect at the same time as the answer. A second
+cycles later, and takes effect at the same time as the answer. The partition
+registers ``rst_n`` once before it fans out, so it leaves reset one cycle after
+the top's core logic, and a reset must span at least two clock edges. A second
 ``cfg_req`` comes only after the answer. While the partition is in reset it
 gives no answer and takes no access.
 
 3.3 Segment interface
 ---------------------
 
-``seg_req`` is held high until a cycle of ``seg_gnt``; the top answers within
+``seg_req`` is held high until a cycle of ``seg_gnt``, and is low in the cycle
+after it; the top answers within
 4 cycles, with the lowest-numbered free segment. After ``seg_gnt`` the list takes
 a new request only once ``seg_req`` has been low for a cycle, and ``seg_empty``
 follows the list one cycle late. A partition raises
@@ -283,9 +286,9 @@ with offsets inside the window.
    0x200 + 4s       ``GNT_MAP<s>``         RW      0x0      standby grant map of slot s, same fields
    0x400 + 4s       ``ING_MAP_ACTIVE<s>``  RO      0x0      active ingress map of slot s
    0x600 + 4s       ``GNT_MAP_ACTIVE<s>``  RO      0x0      active grant map of slot s
-   0x800 + 4c       ``CHAN_STATUS<c>``     RO      0x0      [0] ``ACTIVE``, [1] ``PRIMED``, [14:8] ``SEGMENTS``, [31:16] ``FILL``
+   0x800 + 4c       ``CHAN_STATUS<c>``     RO      0x0      [0] ``ACTIVE``, [1] ``PRIMED``, [14:8] ``SEGMENTS``, [24:16] ``FILL``
    0xC00            ``CMD``                WO      --       [2:0] ``OP`` (1 open, 2 close, 3 grow, 4 shrink), [14:8] ``CHANNEL``
-   0xC04            ``RESIZE_STATUS``      RO      0x0      [0] ``BUSY``, [1] ``READY``, [7:4] ``PHASE``, [10:8] ``ERROR``, [22:16] ``CHANNEL``
+   0xC04            ``RESIZE_STATUS``      RO      0x2      [0] ``BUSY``, [1] ``READY``, [7:4] ``PHASE``, [10:8] ``ERROR``, [22:16] ``CHANNEL``
    0xC08            ``IRQ_STATUS``         RW1C    0x0      [0] ``DONE``, [1] ``REFUSED``, [2] ``READY``, [3] ``SWITCHED``, [4] ``OVERFLOW``, [5] ``UNDERFLOW``
    0xC0C            ``IRQ_ENABLE``         RW      0x0      [5:0] enables for ``IRQ_STATUS``
    0xC10            ``RAMP_START``         RW      0x10000  [16:0] nominal rate at the first ramp step
@@ -301,8 +304,16 @@ Slots 80 to 127 of the map windows and channels 80 to 127 of ``CHAN_STATUS``
 are unmapped. A ``CMD`` write with an ``OP`` outside 1 to 4 or a ``CHANNEL`` above
 79 is refused with ``ERROR`` 5 and changes nothing else.
 
-``FILL`` is the write count less the read count of the channel. ``PHASE`` is 0
-when idle, and its other values are given in the specification. ``ERROR``
+``FILL`` is the write count less the read count of the channel, and
+``CHAN_STATUS`` of an inactive channel reads 0. ``PHASE`` is 0 when idle, and
+its other values are given in the specification. A read of ``CMD`` returns 0. A
+``CMD`` write is answered 5 cycles after ``cfg_req`` and other accesses after 3,
+and ``READY`` falls as soon as a ``CMD`` write is decoded, so an arm raised on
+the old ``READY`` is always seen by the command. ``RAMP_START`` above 65536 is
+taken as 65536. ``OVERFLOW_COUNT`` and ``UNDERFLOW_COUNT`` saturate, and
+``SWITCH_COUNT`` wraps. An event in the same cycle as the clear of its
+``IRQ_STATUS`` bit leaves it set, and a count cleared in the same cycle as an
+event reads 1. A map entry that names channel 80 to 127 is unassigned. ``ERROR``
 holds the reason of the last refused command, as in the following table.
 
 .. table:: Refusal codes
@@ -317,8 +328,8 @@ holds the reason of the last refused command, as in the following table.
    5     bad operation or channel number
    ====  ===========================================================
 
-``irq`` is high while any bit of ``IRQ_STATUS`` and the same bit of
-``IRQ_ENABLE`` are both set. ``map_ready`` equals ``READY``.
+``irq`` is high, one cycle after the fact, while any bit of ``IRQ_STATUS`` and
+the same bit of ``IRQ_ENABLE`` are both set. ``map_ready`` equals ``READY``.
 
 4 Map switch
 ============

@@ -92,10 +92,11 @@ open channel that cycle never comes, so the open would wait for ever.
 2.4 Counts, fill and order of data
 ----------------------------------
 
-Each channel has a 16-bit write count and a 16-bit read count in flops. W4
-adds one to the write count when a word's data memory write has landed, and G3
-adds one to the read count when it decides to read a word. The fill is the
-write count less the read count, modulo 65536. A word can be read only once it
+Each channel has a 9-bit write count and a 9-bit read count in flops, which is
+enough because the fill never exceeds 320 words. W4 adds one to the write count
+when a word's data memory write has landed, and G3 adds one to the read count
+when it decides to read a word. The fill is the write count less the read
+count, modulo 512. A word can be read only once it
 is counted, so a read never meets a write to the same address in the same
 cycle.
 
@@ -129,7 +130,8 @@ once the fill is at its target.
 
 A channel is primed when its fill first reaches its target after the channel
 was opened. Until then its grants are answered idle and count no underflow,
-so a new channel starts half full. An increment of 0 is stored at open.
+so a new channel starts half full. The grant that primes the channel is also
+answered idle, and the increment and accumulator start from 0.
 
 3 Memories
 ==========
@@ -212,12 +214,18 @@ word or grant of an unassigned slot is ignored.
 The unit requests a free segment from the top and hands it to the write path.
 The write path links it in at the next point where the writer leaves a segment
 ``A``: the writer moves to the new segment ``S`` instead of ``A``'s successor
-``B``, and the link table takes ``A -> S`` and ``S -> B`` at the same edge. The
+``B``, and the link table takes ``A -> S`` at that edge and ``S -> B`` one cycle
+later, because the table has one write port. No reader can reach the end of
+``S`` within that cycle. The write context keeps each segment's successor, so a
+crossing needs no look-up and a removal needs one. The
 ring then has one segment more, and the target fill rises by two words. The
 unit then reports ready (``READY``, ``map_ready``). After the map switch it
 ramps the nominal rate from ``RAMP_START`` by ``RAMP_STEP`` every
 ``RAMP_INTERVAL`` cycles for ``RAMP_COUNT`` steps, and then returns the nominal
-rate to 65536 and finishes. For a channel growing from n to n + 1 slots,
+rate to 65536 and finishes. Each value is held for ``RAMP_INTERVAL`` cycles
+(0 means 65536), so a ramp lasts ``(RAMP_COUNT + 1) * RAMP_INTERVAL`` cycles, and
+the rate is clamped to 0 to 65536 after each step. For a channel growing from n
+to n + 1 slots,
 software sets ``RAMP_START`` to about 65536 * n / (n + 1) and the steps to end
 at 65536. The ingress source follows the same G.7044 BWR ramp, so part of its
 slots carry no word until the ramp ends.
@@ -261,7 +269,8 @@ channel whose source sends no words does not complete a resize.
 4.6 Phases
 ----------
 
-``PHASE`` reads as in the following table.
+``PHASE`` reads as in the following table. The ramp's nominal rate applies in
+phases 6 to 8, and the smaller ring's centre in phases 7 to 9.
 
 .. table:: Resize phases
 
@@ -269,7 +278,7 @@ channel whose source sends no words does not complete a resize.
    Value  Phase
    =====  ================================================
    0      idle
-   1      open: waiting for a segment, writing contexts
+   1      open: waiting for a segment
    2      close: returning segments
    3      grow: waiting for a segment
    4      grow: waiting for the writer to link it in

@@ -18,7 +18,6 @@ package es_pkg;
   localparam int CHAN_W    = 7;
   localparam int SEG_W     = $clog2(N_SEG);
   localparam int WORD_W    = 128;
-  localparam int COUNT_W   = 16;
 
   // Rate arithmetic in Q16: 65536 is one word for each grant
   localparam int RATE_W    = 17;

@@ -57,6 +57,17 @@ module es_port
   assign scan_out = '0;
 
   // ------------------------------------------------------------------
+  // Reset register
+  // ------------------------------------------------------------------
+  // The top's reset reaches all eight partitions, so it is registered here
+  // once, like every other signal port, before it fans out.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  // ------------------------------------------------------------------
   // Nets
   // ------------------------------------------------------------------
   logic                          switch_now;
@@ -285,7 +296,7 @@ module es_port
   // ------------------------------------------------------------------
   es_slot_map u_ing_map (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .lookup_slot    (ing_map_slot),
     .switch_now     (switch_now),
@@ -301,7 +312,7 @@ module es_port
 
   es_slot_map u_gnt_map (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .lookup_slot    (gnt_map_slot),
     .switch_now     (switch_now),
@@ -320,7 +331,7 @@ module es_port
   // ------------------------------------------------------------------
   es_wr_path u_wr_path (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (reset_n),
     .ing_valid             (ing_valid),
     .ing_slot              (ing_slot),
     .ing_data              (ing_data),
@@ -369,7 +380,7 @@ module es_port
   // ------------------------------------------------------------------
   es_rd_path u_rd_path (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (reset_n),
     .gnt_valid             (gnt_valid),
     .gnt_slot              (gnt_slot),
     .map_slot              (gnt_map_slot),
@@ -431,7 +442,7 @@ module es_port
   // ------------------------------------------------------------------
   es_chan_state u_chan (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
     .ingress_select      (ingress_select),
     .ingress_active      (ingress_active),
@@ -475,7 +486,7 @@ module es_port
   // ------------------------------------------------------------------
   es_resize u_resize (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n),
     .command_pending    (command_pending),
     .command_valid      (command_valid),
     .command_op         (command_op),
@@ -526,7 +537,7 @@ module es_port
   // ------------------------------------------------------------------
   es_port_cfg u_cfg (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .cfg_req           (cfg_req),
     .cfg_write         (cfg_write),
     .cfg_addr          (cfg_addr),
@@ -576,6 +587,6 @@ module es_port
   // Assertions
   // ------------------------------------------------------------------
   link_single_writer: assert property (@(posedge clk)
-    !(rst_n && path_link_write && resize_link_write));
+    !(reset_n && path_link_write && resize_link_write));
 
 endmodule
