@@ -55,6 +55,8 @@ module es_chan_state
   input  logic [CHAN_W-1:0]     close_channel
 );
 
+  localparam int GROUP = 8;
+
   logic                  active      [N_CHAN];
   logic                  primed      [N_CHAN];
   logic [SEGMENTS_W-1:0] segments    [N_CHAN];
@@ -95,26 +97,39 @@ module es_chan_state
                       open_enable ? open_anchor    :
                                     ring_anchor;
 
-  for (genvar c = 0; c < N_CHAN; c++) begin : g_ring
-    logic                  gated_clk;
-    logic [SEGMENTS_W-1:0] size;
-    logic [SEG_W-1:0]      first;
+  // Gates cover groups of eight channels, with a load enable per channel,
+  // so that the gated clocks stay few.
+  logic [N_CHAN-1:0] ring_load;
+
+  for (genvar c = 0; c < N_CHAN; c++) begin : g_ring_load
+    assign ring_load[c] = !rst_n || (open_enable && open_channel == CHAN_W'(c))
+                                 || (ring_enable && ingress_select[c]);
+  end
+
+  for (genvar g = 0; g < N_CHAN / GROUP; g++) begin : g_ring
+    logic gated_clk;
 
     es_clock_gate u_gate (
       .clk         (clk),
-      .enable      (!rst_n || (open_enable && open_channel == CHAN_W'(c))
-                           || (ring_enable && ingress_select[c])),
+      .enable      (|ring_load[g*GROUP +: GROUP]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
-      size  <= segments_d;
-      first <= anchor_d;
-    end
+    for (genvar e = 0; e < GROUP; e++) begin : g_entry
+      logic [SEGMENTS_W-1:0] size;
+      logic [SEG_W-1:0]      first;
 
-    assign segments[c] = size;
-    assign anchor[c]   = first;
+      always_ff @(posedge gated_clk) begin
+        if (ring_load[g*GROUP+e]) begin
+          size  <= segments_d;
+          first <= anchor_d;
+        end
+      end
+
+      assign segments[g*GROUP+e] = size;
+      assign anchor[g*GROUP+e]   = first;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -122,39 +137,53 @@ module es_chan_state
   // ------------------------------------------------------------------
   // An open clears its channel's counts in the same cycle in which the
   // pipeline may count another channel, so the clear is per entry.
-  for (genvar c = 0; c < N_CHAN; c++) begin : g_count
-    logic              clear;
-    logic              write_clk;
-    logic              read_clk;
-    logic [FILL_W-1:0] written;
-    logic [FILL_W-1:0] consumed;
+  logic [N_CHAN-1:0] clear;
+  logic [N_CHAN-1:0] write_load;
+  logic [N_CHAN-1:0] read_load;
 
-    assign clear = !rst_n || (open_enable && open_channel == CHAN_W'(c));
+  for (genvar c = 0; c < N_CHAN; c++) begin : g_count_load
+    assign clear[c]      = !rst_n || (open_enable && open_channel == CHAN_W'(c));
+    assign write_load[c] = clear[c] || (write_count_enable && write_count_channel == CHAN_W'(c));
+    assign read_load[c]  = clear[c] || (read_count_enable && grant_select[c]);
+  end
+
+  for (genvar g = 0; g < N_CHAN / GROUP; g++) begin : g_count
+    logic write_clk;
+    logic read_clk;
 
     es_clock_gate u_write_gate (
       .clk         (clk),
-      .enable      (clear || (write_count_enable && write_count_channel == CHAN_W'(c))),
+      .enable      (|write_load[g*GROUP +: GROUP]),
       .test_enable (scan_en),
       .gated_clk   (write_clk)
     );
 
     es_clock_gate u_read_gate (
       .clk         (clk),
-      .enable      (clear || (read_count_enable && grant_select[c])),
+      .enable      (|read_load[g*GROUP +: GROUP]),
       .test_enable (scan_en),
       .gated_clk   (read_clk)
     );
 
-    always_ff @(posedge write_clk) begin
-      written  <= clear ? '0 : write_count_value;
-    end
+    for (genvar e = 0; e < GROUP; e++) begin : g_entry
+      logic [FILL_W-1:0] written;
+      logic [FILL_W-1:0] consumed;
 
-    always_ff @(posedge read_clk) begin
-      consumed <= clear ? '0 : read_count_value;
-    end
+      always_ff @(posedge write_clk) begin
+        if (write_load[g*GROUP+e]) begin
+          written <= clear[g*GROUP+e] ? '0 : write_count_value;
+        end
+      end
 
-    assign write_count[c] = written;
-    assign read_count[c]  = consumed;
+      always_ff @(posedge read_clk) begin
+        if (read_load[g*GROUP+e]) begin
+          consumed <= clear[g*GROUP+e] ? '0 : read_count_value;
+        end
+      end
+
+      assign write_count[g*GROUP+e] = written;
+      assign read_count[g*GROUP+e]  = consumed;
+    end
   end
 
   // ------------------------------------------------------------------

@@ -23,6 +23,8 @@ module es_link_table
   output logic [SEG_W-1:0] walk_next
 );
 
+  localparam int GROUP = 8;
+
   logic [SEG_W-1:0] link [N_SEG];
   logic             write_enable;
   logic [SEG_W-1:0] write_segment;
@@ -35,22 +37,29 @@ module es_link_table
   assign write_segment = resize_write_enable ? resize_write_segment : path_write_segment;
   assign write_value   = resize_write_enable ? resize_write_next    : path_write_next;
 
-  for (genvar s = 0; s < N_SEG; s++) begin : g_entry
-    logic             gated_clk;
-    logic [SEG_W-1:0] next;
+  // One gate per group of eight entries, each entry with its own load
+  // enable, keeps the gated clocks few.
+  for (genvar g = 0; g < N_SEG / GROUP; g++) begin : g_group
+    logic gated_clk;
 
     es_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_enable && write_segment == SEG_W'(s)),
+      .enable      (write_enable && write_segment[SEG_W-1:3] == (SEG_W-3)'(g)),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
-      next <= write_value;
-    end
+    for (genvar e = 0; e < GROUP; e++) begin : g_entry
+      logic [SEG_W-1:0] next;
 
-    assign link[s] = next;
+      always_ff @(posedge gated_clk) begin
+        if (write_segment[2:0] == 3'(e)) begin
+          next <= write_value;
+        end
+      end
+
+      assign link[g*GROUP+e] = next;
+    end
   end
 
   // ------------------------------------------------------------------

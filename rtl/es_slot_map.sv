@@ -32,26 +32,33 @@ module es_slot_map
   logic               active_enable;
 
   // ------------------------------------------------------------------
-  // Standby copy, one clock gate per entry
+  // Standby copy, one clock gate per group of entries
   // ------------------------------------------------------------------
+  // A gate per group with a load enable per entry keeps the gated clocks
+  // few, which the simulator needs, and still stops most of the copy.
   assign standby_d = rst_n ? write_entry : '0;
 
-  for (genvar s = 0; s < N_SLOT; s++) begin : g_standby
-    logic               gated_clk;
-    logic [ENTRY_W-1:0] entry;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_standby
+    logic gated_clk;
 
     es_clock_gate u_gate (
       .clk         (clk),
-      .enable      (!rst_n || (write_enable && write_slot == SLOT_W'(s))),
+      .enable      (!rst_n || (write_enable && write_slot[SLOT_W-1:3] == (SLOT_W-3)'(g))),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
-      entry <= standby_d;
-    end
+    for (genvar e = 0; e < GROUP; e++) begin : g_entry
+      logic [ENTRY_W-1:0] entry;
 
-    assign standby[s] = entry;
+      always_ff @(posedge gated_clk) begin
+        if (!rst_n || write_slot == SLOT_W'(g*GROUP+e)) begin
+          entry <= standby_d;
+        end
+      end
+
+      assign standby[g*GROUP+e] = entry;
+    end
   end
 
   // ------------------------------------------------------------------
