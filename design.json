@@ -26,18 +26,32 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "ref_clk", "period_ns": 6.4, "target_ns": 6.4},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "ref_clk",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_rst_n", "active": "low", "sync": false}
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "duvetyn_es_tb",
     "files": [
-      "model/es_pll_control.sv",
-      "model/es_pll.sv",
       "model/es_ref_model.sv",
       "tb/duvetyn_es_tb.sv"
     ],
@@ -45,13 +59,37 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +apb_period_ns=4",
+      "+test=resize",
+      "+test=switch",
+      "+test=refuse +apb_period_ns=4",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=latency",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/es_ref_model.sv",
-  "macros": ["fakeregfile_128x64", "es_pll", "es_port"],
+  "macros": [
+    "fakeregfile_128x64",
+    "es_pll",
+    "es_port"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/duvetyn_es/config.mk", "sdc": ["constraints/duvetyn_es.sdc"]},
-  "goal": {"figure": "bench_words_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/duvetyn_es/config.mk",
+    "sdc": [
+      "constraints/duvetyn_es.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_words_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -16,9 +16,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "duvetyn_es_tb",
     "instance": "dut.u_port0",
@@ -33,8 +41,6 @@
       "rtl/es_apb_bridge.sv",
       "rtl/es_clkrst.sv",
       "rtl/duvetyn_es.sv",
-      "model/es_pll_control.sv",
-      "model/es_pll.sv",
       "model/es_ref_model.sv",
       "tb/duvetyn_es_tb.sv"
     ],
@@ -42,13 +48,35 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +apb_period_ns=4",
+      "+test=resize",
+      "+test=switch",
+      "+test=refuse +apb_period_ns=4",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=latency",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/es_ref_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/es_port/config.mk", "sdc": ["constraints/es_port.sdc"]},
-  "goal": {"figure": "bench_words_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/es_port/config.mk",
+    "sdc": [
+      "constraints/es_port.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_words_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,582 @@
+// ======================================================================
+// es_ref_model.sv: reference model of the ports and registers
+// ======================================================================
+
+package es_ref_model;
+
+  import es_pkg::*;
+
+  // ------------------------------------------------------------------
+  // Errors
+  // ------------------------------------------------------------------
+  int error_count = 0;
+  int error_limit = 20;
+
+  // The run stops at the limit, so a broken design fails quickly
+  function automatic void report_error(string text);
+    error_count++;
+    $display("ERROR %0t: %s", $realtime, text);
+    if (error_count >= error_limit) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Test words
+  // ------------------------------------------------------------------
+  // Bits 31:0 of a word hold its tag {port, channel, sequence} and the
+  // bits above a hash of the tag, so a word that is corrupted, lost,
+  // repeated or misrouted is told apart from the expected one.
+  localparam int JUNK_CHANNEL = 127;
+  localparam int SEQ_MASK     = (1 << 22) - 1;
+
+  function automatic logic [31:0] mix32(logic [31:0] value, logic [31:0] salt);
+    logic [31:0] x;
+    x = value ^ salt;
+    x = x ^ (x >> 16);
+    x = x * 32'h7feb_352d;
+    x = x ^ (x >> 15);
+    x = x * 32'h846c_a68b;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic logic [31:0] make_tag(int port, int channel, int seq);
+    logic [2:0]  tag_port;
+    logic [6:0]  tag_channel;
+    logic [21:0] tag_seq;
+    tag_port    = port[2:0];
+    tag_channel = channel[6:0];
+    tag_seq     = seq[21:0];
+    return {tag_port, tag_channel, tag_seq};
+  endfunction
+
+  function automatic logic [127:0] make_word(logic [31:0] tag);
+    return {mix32(tag, 32'h9e37_79b9), mix32(tag, 32'h85eb_ca6b), mix32(tag, 32'hc2b2_ae35), tag};
+  endfunction
+
+  function automatic string describe_word(logic [127:0] word);
+    logic [31:0] tag;
+    tag = word[31:0];
+    if (word != make_word(tag)) begin
+      return $sformatf("corrupt word %h", word);
+    end
+    return $sformatf("port %0d channel %0d seq %0d", tag[31:29], tag[28:22], tag[21:0]);
+  endfunction
+
+  // First sequence number of a channel, spread so that high tag bits toggle
+  function automatic int first_seq(int port, int channel);
+    logic [31:0] h;
+    h = mix32(port * 128 + channel, 32'h5bd1_e995);
+    return int'(h[21:0]);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // One channel
+  // ------------------------------------------------------------------
+  class es_chan_model;
+    int          number;
+    bit          active;
+    int          segments;
+    int          next_seq;
+    int          accepted;
+    int          delivered;
+    int          seq_queue[$];
+    longint      cycle_queue[$];
+
+    // Source rate in Q16, with an optional ramp that mirrors BWR
+    int          base_rate;
+    int          acc;
+    bit          hold;
+    bit          ramp_on;
+    longint      ramp_from;
+    int          ramp_start;
+    int          ramp_step;
+    int          ramp_count;
+    int          ramp_interval;
+    int          ramp_final;
+
+    // Drops are predicted only while no grant of the channel is pending
+    bit          predict_drops;
+    int          drops;
+
+    // Rate change that the next map switch brings
+    typedef enum int {SWITCH_NONE, SWITCH_GROW, SWITCH_SHRINK} switch_action_t;
+    switch_action_t on_switch;
+    int          next_start;
+    int          next_step;
+    int          next_count;
+    int          next_interval;
+
+    function new(int number);
+      this.number = number;
+      active      = 0;
+      segments    = 0;
+      next_seq    = 0;
+      base_rate   = 65536;
+      acc         = 0;
+      hold        = 0;
+      ramp_on     = 0;
+      predict_drops = 0;
+      drops       = 0;
+      on_switch   = SWITCH_NONE;
+    endfunction
+
+    function void open(int port);
+      active        = 1;
+      segments      = 1;
+      accepted      = 0;
+      delivered     = 0;
+      drops         = 0;
+      seq_queue.delete();
+      cycle_queue.delete();
+      base_rate     = 65536;
+      acc           = 0;
+      hold          = 0;
+      ramp_on       = 0;
+      predict_drops = 0;
+      on_switch     = SWITCH_NONE;
+      if (next_seq == 0) begin
+        next_seq = first_seq(port, number);
+      end
+    endfunction
+
+    function void close();
+      active = 0;
+      seq_queue.delete();
+      cycle_queue.delete();
+    endfunction
+
+    function int fill();
+      return seq_queue.size();
+    endfunction
+
+    function int rate_at(longint cycle);
+      longint steps;
+      if (!ramp_on || cycle < ramp_from) begin
+        return base_rate;
+      end
+      steps = (cycle - ramp_from) / ramp_interval;
+      if (steps > ramp_count) begin
+        return ramp_final;
+      end
+      return ramp_start + ramp_step * int'(steps);
+    endfunction
+
+    function void start_ramp(longint from, int start, int step, int count, int interval, int final_rate);
+      ramp_on       = 1;
+      ramp_from     = from;
+      ramp_start    = start;
+      ramp_step     = step;
+      ramp_count    = count;
+      ramp_interval = interval;
+      ramp_final    = final_rate;
+    endfunction
+
+    function void stop_ramp(int rate);
+      ramp_on   = 0;
+      base_rate = rate;
+    endfunction
+
+    // After the switch a growing channel's source follows the BWR ramp
+    function void grow_at_switch(int start, int step, int count, int interval);
+      on_switch     = SWITCH_GROW;
+      next_start    = start;
+      next_step     = step;
+      next_count    = count;
+      next_interval = interval;
+    endfunction
+
+    // A shrinking channel's source ramped before; it runs at full rate
+    // on its remaining slots from the switch on
+    function void shrink_at_switch();
+      on_switch = SWITCH_SHRINK;
+    endfunction
+
+    function void apply_switch(longint cycle);
+      case (on_switch)
+        SWITCH_GROW:   start_ramp(cycle, next_start, next_step, next_count, next_interval, 65536);
+        SWITCH_SHRINK: stop_ramp(65536);
+        default: ;
+      endcase
+      on_switch = SWITCH_NONE;
+    endfunction
+  endclass
+
+  // ------------------------------------------------------------------
+  // Grant record, kept until its answer is due
+  // ------------------------------------------------------------------
+  typedef struct {
+    bit     valid;
+    longint cycle;
+    int     slot;
+    int     channel;
+    bit     lenient;
+    bit     expect_data;
+  } grant_record_t;
+
+  localparam int LATENCY = 6;
+
+  // ------------------------------------------------------------------
+  // One port
+  // ------------------------------------------------------------------
+  class es_port_model;
+    int            port;
+    logic [7:0]    ing_standby [N_SLOT];
+    logic [7:0]    gnt_standby [N_SLOT];
+    logic [7:0]    ing_active  [N_SLOT];
+    logic [7:0]    gnt_active  [N_SLOT];
+    es_chan_model  chan        [N_CHAN];
+    grant_record_t history     [16];
+    longint        expect_cycles [$];
+
+    // Registers that the bench writes and reads back
+    int            ramp_start;
+    int            ramp_step;
+    int            ramp_count;
+    int            ramp_interval;
+    int            irq_enable;
+    int            switch_count;
+
+    // Checking modes
+    bit            checking;
+    bit            strict;
+    bit            lenient;
+    bit            send_junk;
+    int            junk_seq;
+
+    // Throughput window
+    bit            window_on;
+    longint        window_words;
+    longint        window_grants;
+    longint        words_out;
+    longint        idle_out;
+
+    function new(int port);
+      this.port = port;
+      for (int c = 0; c < N_CHAN; c++) begin
+        chan[c] = new(c);
+      end
+      reset_core();
+      checking     = 0;
+      strict       = 0;
+      lenient      = 0;
+      send_junk    = 1;
+      junk_seq     = 0;
+      words_out    = 0;
+      idle_out     = 0;
+      window_on    = 0;
+    endfunction
+
+    // Core reset: every channel closes and every core register resets
+    function void reset_core();
+      for (int s = 0; s < N_SLOT; s++) begin
+        ing_standby[s] = '0;
+        gnt_standby[s] = '0;
+        ing_active[s]  = '0;
+        gnt_active[s]  = '0;
+      end
+      for (int c = 0; c < N_CHAN; c++) begin
+        chan[c].close();
+        chan[c].segments = 0;
+      end
+      for (int i = 0; i < 16; i++) begin
+        history[i].valid = 0;
+      end
+      expect_cycles.delete();
+      ramp_start    = 32'h10000;
+      ramp_step     = 0;
+      ramp_count    = 0;
+      ramp_interval = 32'h100;
+      irq_enable    = 0;
+      switch_count  = 0;
+    endfunction
+
+    function void switch_maps(longint cycle);
+      for (int s = 0; s < N_SLOT; s++) begin
+        ing_active[s] = ing_standby[s];
+        gnt_active[s] = gnt_standby[s];
+      end
+      for (int c = 0; c < N_CHAN; c++) begin
+        if (chan[c].active) begin
+          chan[c].apply_switch(cycle);
+        end
+      end
+      switch_count++;
+    endfunction
+
+    // Grants of newly assigned slots in the switching multiframe must
+    // carry data when their channels run at full rate and fill
+    function void expect_new_slots(longint switch_cycle);
+      for (int s = 0; s < N_SLOT; s++) begin
+        if (gnt_standby[s] != gnt_active[s] && gnt_standby[s][7]) begin
+          expect_cycles.push_back(switch_cycle + s);
+        end
+      end
+    endfunction
+
+    function int segments_in_use();
+      int total;
+      total = 0;
+      for (int c = 0; c < N_CHAN; c++) begin
+        if (chan[c].active) begin
+          total += chan[c].segments;
+        end
+      end
+      return total;
+    endfunction
+
+    function int mapped_channel(logic [7:0] entry);
+      if (!entry[7]) begin
+        return -1;
+      end
+      if (entry[6:0] >= N_CHAN) begin
+        return -1;
+      end
+      if (!chan[entry[6:0]].active) begin
+        return -1;
+      end
+      return int'(entry[6:0]);
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Ingress source: one word or idle for this cycle, and its fate
+    // ----------------------------------------------------------------
+    function void drive_ingress(longint cycle, int slot, bit enable,
+                                output bit valid, output logic [127:0] data);
+      int           c;
+      int           rate;
+      es_chan_model ch;
+      valid = 0;
+      data  = make_word(mix32(cycle[31:0], 32'h1234_5678 + port));
+      if (!enable) begin
+        return;
+      end
+      c = mapped_channel(ing_active[slot]);
+      if (c < 0) begin
+        if (send_junk) begin
+          valid = 1;
+          data  = make_word(make_tag(port, JUNK_CHANNEL, junk_seq));
+          junk_seq++;
+        end
+        return;
+      end
+      ch = chan[c];
+      if (ch.hold) begin
+        return;
+      end
+      rate   = ch.rate_at(cycle);
+      ch.acc = ch.acc + rate;
+      if (ch.acc < 65536) begin
+        return;
+      end
+      ch.acc = ch.acc - 65536;
+      valid  = 1;
+      data   = make_word(make_tag(port, c, ch.next_seq));
+      if (ch.predict_drops && ch.fill() >= SEG_WORDS * ch.segments) begin
+        ch.drops++;
+      end else begin
+        ch.seq_queue.push_back(ch.next_seq);
+        ch.cycle_queue.push_back(cycle);
+        ch.accepted++;
+      end
+      ch.next_seq = (ch.next_seq + 1) & SEQ_MASK;
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Grant: remember which channel the active map gives
+    // ----------------------------------------------------------------
+    function void record_grant(longint cycle, int slot, bit valid);
+      grant_record_t record;
+      bit            expect_data;
+      expect_data = 0;
+      while (expect_cycles.size() > 0 && expect_cycles[0] <= cycle) begin
+        expect_data = expect_data || (expect_cycles[0] == cycle);
+        void'(expect_cycles.pop_front());
+      end
+      record.valid       = valid;
+      record.cycle       = cycle;
+      record.slot        = slot;
+      record.channel     = valid ? mapped_channel(gnt_active[slot]) : -1;
+      record.lenient     = lenient;
+      record.expect_data = expect_data;
+      history[cycle % 16] = record;
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Egress: the answer on the pins in this cycle
+    // ----------------------------------------------------------------
+    function void check_egress(longint cycle, bit valid, logic [127:0] data);
+      grant_record_t record;
+      es_chan_model  ch;
+      logic [127:0]  expected;
+      int            waiting;
+      if (!checking || cycle <= LATENCY) begin
+        return;
+      end
+      if (!valid && data != '0) begin
+        report_error($sformatf("port %0d cycle %0d: egr_data %h while egr_valid is low",
+                               port, cycle, data));
+      end
+      record = history[(cycle - LATENCY) % 16];
+      record.lenient = record.lenient || lenient;
+      if (!record.valid || record.cycle != cycle - LATENCY) begin
+        if (valid) begin
+          report_error($sformatf("port %0d cycle %0d: word (%s) with no grant %0d cycles before",
+                                 port, cycle, describe_word(data), LATENCY));
+        end
+        return;
+      end
+      if (record.channel < 0) begin
+        if (valid && !record.lenient) begin
+          report_error($sformatf("port %0d cycle %0d: grant of unassigned slot %0d answered with %s",
+                                 port, cycle, record.slot, describe_word(data)));
+        end
+        return;
+      end
+      ch = chan[record.channel];
+      if (!valid) begin
+        idle_out++;
+        if (window_on) begin
+          window_grants++;
+        end
+        if (!record.lenient && (record.expect_data || (strict && ch.delivered > 0))) begin
+          report_error($sformatf("port %0d cycle %0d: grant of slot %0d (channel %0d, fill %0d) answered idle",
+                                 port, cycle, record.slot, record.channel, ch.fill()));
+        end
+        return;
+      end
+      if (ch.seq_queue.size() == 0) begin
+        if (!record.lenient) begin
+          report_error($sformatf("port %0d cycle %0d: grant of slot %0d (channel %0d, no word due) answered with %s",
+                                 port, cycle, record.slot, record.channel, describe_word(data)));
+        end
+        return;
+      end
+      expected = make_word(make_tag(port, record.channel, ch.seq_queue[0]));
+      if (data != expected) begin
+        if (!record.lenient) begin
+          report_error($sformatf("port %0d cycle %0d: grant of slot %0d expects channel %0d seq %0d, got %s",
+                                 port, cycle, record.slot, record.channel, ch.seq_queue[0],
+                                 describe_word(data)));
+        end
+        return;
+      end
+      if (ch.cycle_queue[0] > record.cycle - 2) begin
+        report_error($sformatf("port %0d cycle %0d: channel %0d seq %0d read by the grant of cycle %0d, entered in cycle %0d",
+                               port, cycle, record.channel, ch.seq_queue[0], record.cycle, ch.cycle_queue[0]));
+      end
+      if (ch.delivered == 0) begin
+        waiting = 0;
+        foreach (ch.cycle_queue[i]) begin
+          if (ch.cycle_queue[i] <= record.cycle - 2) begin
+            waiting++;
+          end
+        end
+        if (waiting < 2 * ch.segments) begin
+          report_error($sformatf("port %0d cycle %0d: channel %0d read before it was primed (%0d words, target %0d)",
+                                 port, cycle, record.channel, waiting, 2 * ch.segments));
+        end
+      end
+      void'(ch.seq_queue.pop_front());
+      void'(ch.cycle_queue.pop_front());
+      ch.delivered++;
+      words_out++;
+      if (window_on) begin
+        window_words++;
+        window_grants++;
+      end
+    endfunction
+  endclass
+
+  // ------------------------------------------------------------------
+  // Register map
+  // ------------------------------------------------------------------
+  typedef enum int {REG_NONE, REG_RW, REG_RO, REG_WO, REG_W1C, REG_MIXED} access_t;
+
+  typedef struct {
+    access_t     access;
+    bit          known_reset;
+    logic [31:0] reset_value;
+    logic [31:0] write_mask;
+    string       name;
+  } reg_info_t;
+
+  function automatic reg_info_t reg_info(logic [15:0] address);
+    reg_info_t   info;
+    logic [11:0] offset;
+    int          window;
+    int          index;
+    info.access      = REG_NONE;
+    info.known_reset = 1;
+    info.reset_value = '0;
+    info.write_mask  = '0;
+    info.name        = "unmapped";
+    offset = {address[11:2], 2'b00};
+    window = address[15:12];
+    if (window == 0) begin
+      case (offset)
+        TOP_ID:            begin info.access = REG_RO;    info.reset_value = BLOCK_ID;          info.name = "ID";            end
+        TOP_CTRL:          begin info.access = REG_RW;    info.write_mask  = 32'h1;             info.name = "CTRL";          end
+        TOP_PLL_CFG:       begin info.access = REG_RW;    info.write_mask  = 32'hffff;
+                                 info.reset_value = {16'h0, PLL_CFG_RESET};                     info.name = "PLL_CFG";       end
+        TOP_PLL_BYPASS:    begin info.access = REG_RW;    info.write_mask  = 32'h1;             info.name = "PLL_BYPASS";    end
+        TOP_STATUS:        begin info.access = REG_RO;    info.known_reset = 0;                 info.name = "STATUS";        end
+        TOP_IRQ_STATUS:    begin info.access = REG_MIXED; info.write_mask  = 32'h100;           info.name = "IRQ_STATUS";    end
+        TOP_IRQ_ENABLE:    begin info.access = REG_RW;    info.write_mask  = 32'h1ff;           info.name = "IRQ_ENABLE";    end
+        TOP_MAP_ARM:       begin info.access = REG_RW;    info.write_mask  = 32'hff;            info.name = "MAP_ARM";       end
+        TOP_SWITCH_STATUS: begin info.access = REG_RO;                                          info.name = "SWITCH_STATUS"; end
+        default: begin
+          if (offset >= TOP_FREE_COUNT && offset < TOP_FREE_COUNT + 4 * N_PORT) begin
+            info.access      = REG_RO;
+            info.reset_value = N_SEG;
+            info.name        = $sformatf("FREE_COUNT%0d", (offset - TOP_FREE_COUNT) / 4);
+          end
+        end
+      endcase
+      return info;
+    end
+    if (window > N_PORT) begin
+      return info;
+    end
+    index = offset[8:2];
+    if (offset < 12'h800) begin
+      if (index >= N_SLOT) begin
+        return info;
+      end
+      case (offset[10:9])
+        2'd0: begin info.access = REG_RW; info.write_mask = 32'hff; info.name = $sformatf("ING_MAP%0d", index);        end
+        2'd1: begin info.access = REG_RW; info.write_mask = 32'hff; info.name = $sformatf("GNT_MAP%0d", index);        end
+        2'd2: begin info.access = REG_RO;                           info.name = $sformatf("ING_MAP_ACTIVE%0d", index); end
+        2'd3: begin info.access = REG_RO;                           info.name = $sformatf("GNT_MAP_ACTIVE%0d", index); end
+      endcase
+      return info;
+    end
+    if (offset < 12'hC00) begin
+      if (offset[11:9] == 3'b100 && index < N_CHAN) begin
+        info.access = REG_RO;
+        info.name   = $sformatf("CHAN_STATUS%0d", index);
+      end
+      return info;
+    end
+    case (offset)
+      REG_CMD:             begin info.access = REG_WO;  info.known_reset = 0;          info.name = "CMD";             end
+      REG_RESIZE_STATUS:   begin info.access = REG_RO;  info.reset_value = 32'h2;      info.name = "RESIZE_STATUS";   end
+      REG_IRQ_STATUS:      begin info.access = REG_W1C; info.write_mask  = 32'h3f;     info.name = "IRQ_STATUS";      end
+      REG_IRQ_ENABLE:      begin info.access = REG_RW;  info.write_mask  = 32'h3f;     info.name = "IRQ_ENABLE";      end
+      REG_RAMP_START:      begin info.access = REG_RW;  info.write_mask  = 32'h1ffff;
+                                 info.reset_value = 32'h10000;                         info.name = "RAMP_START";      end
+      REG_RAMP_STEP:       begin info.access = REG_RW;  info.write_mask  = 32'h3ffff;  info.name = "RAMP_STEP";       end
+      REG_RAMP_COUNT:      begin info.access = REG_RW;  info.write_mask  = 32'hff;     info.name = "RAMP_COUNT";      end
+      REG_RAMP_INTERVAL:   begin info.access = REG_RW;  info.write_mask  = 32'hffff;
+                                 info.reset_value = 32'h100;                           info.name = "RAMP_INTERVAL";   end
+      REG_OVERFLOW_COUNT:  begin info.access = REG_RW;  info.write_mask  = 32'h0;      info.name = "OVERFLOW_COUNT";  end
+      REG_UNDERFLOW_COUNT: begin info.access = REG_RW;  info.write_mask  = 32'h0;      info.name = "UNDERFLOW_COUNT"; end
+      REG_SWITCH_COUNT:    begin info.access = REG_RO;                                 info.name = "SWITCH_COUNT";    end
+      default: ;
+    endcase
+    return info;
+  endfunction
+
+endpackage

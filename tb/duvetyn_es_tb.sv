@@ -1,0 +1,1930 @@
+// ======================================================================
+// duvetyn_es_tb.sv: self-checking top-level testbench of Duvetyn-ES
+// ======================================================================
+
+`timescale 1ns/1ps
+
+import es_pkg::*;
+import es_ref_model::*;
+
+// ======================================================================
+// Pins and calendar state
+// ======================================================================
+interface es_bench_if;
+
+  logic                ref_clk     = 1'b0;
+  logic                apb_clk     = 1'b0;
+  logic                rst_n       = 1'b0;
+  logic                apb_rst_n   = 1'b0;
+  logic                edge_clk;
+  logic                mf_start    = 1'b0;
+
+  logic                ing_valid   [N_PORT];
+  logic [SLOT_W-1:0]   ing_slot    [N_PORT];
+  logic [WORD_W-1:0]   ing_data    [N_PORT];
+  logic                gnt_valid   [N_PORT];
+  logic [SLOT_W-1:0]   gnt_slot    [N_PORT];
+  logic                egr_valid   [N_PORT];
+  logic [WORD_W-1:0]   egr_data    [N_PORT];
+
+  logic                apb_psel    = 1'b0;
+  logic                apb_penable = 1'b0;
+  logic                apb_pwrite  = 1'b0;
+  logic [15:0]         apb_paddr   = '0;
+  logic [31:0]         apb_pwdata  = '0;
+  logic [31:0]         apb_prdata;
+  logic                apb_pready;
+  logic                apb_pslverr;
+  logic                apb_irq;
+
+  logic                scan_en     = 1'b0;
+  logic                test_mode   = 1'b0;
+  logic [16:0]         scan_in     = '0;
+  logic [16:0]         scan_out;
+
+  initial begin
+    for (int p = 0; p < N_PORT; p++) begin
+      ing_valid[p] = 1'b0;
+      ing_slot[p]  = '0;
+      ing_data[p]  = '0;
+      gnt_valid[p] = 1'b0;
+      gnt_slot[p]  = '0;
+    end
+  end
+
+  longint      cycle        = 0;
+  int          slot_now     = N_SLOT - 1;
+  bit          traffic_on   = 1'b0;
+  bit          grant_enable [N_PORT][N_SLOT];
+  int          grant_density = 100;
+  logic [31:0] grant_random  = 32'h2545_f491;
+  longint      switch_at     = -1;
+  logic [7:0]  switch_mask   = '0;
+  longint      switch_at_next   = -1;
+  logic [7:0]  switch_mask_next = '0;
+  longint      window_start  = -1;
+  longint      window_end    = -1;
+
+  // Reset levels and APB requests that the module's drivers apply
+  bit          rst_n_drive     = 1'b0;
+  bit          apb_rst_n_drive = 1'b0;
+  longint      rst_n_rise_cycle;
+  int          apb_request     = 0;
+  int          apb_served      = 0;
+  bit          apb_req_write;
+  logic [15:0] apb_req_addr;
+  logic [31:0] apb_req_wdata;
+  int          apb_req_offer   = 0;
+  logic [31:0] apb_rsp_rdata;
+  bit          apb_rsp_error;
+  bit          apb_rsp_timeout;
+  bit          apb_rsp_ready_seen;
+  int          apb_rsp_waits;
+  longint      apb_rsp_start_cycle;
+  longint      apb_rsp_end_cycle;
+
+  initial begin
+    for (int p = 0; p < N_PORT; p++) begin
+      for (int s = 0; s < N_SLOT; s++) begin
+        grant_enable[p][s] = 1'b1;
+      end
+    end
+  end
+
+endinterface
+
+// ======================================================================
+// Test program
+// ======================================================================
+// The program is a class so that the simulator keeps each task out of
+// line; module tasks are copied into every call site.
+class es_bench;
+
+  virtual es_bench_if bus;
+  es_port_model       ports [N_PORT];
+  string              test_name;
+  real                ref_period_ns;
+  real                apb_period_ns;
+  int                 seed;
+
+  task wait_cycles(int count);
+    repeat (count) @(posedge bus.edge_clk);
+  endtask
+
+  task wait_until_cycle(longint target);
+    while (bus.cycle < target) begin
+      @(posedge bus.edge_clk);
+    end
+  endtask
+
+  task wait_slot(int slot);
+    do begin
+      @(posedge bus.edge_clk);
+    end while (bus.slot_now != slot);
+  endtask
+
+  task set_checking(bit on);
+    for (int p = 0; p < N_PORT; p++) begin
+      ports[p].checking = on;
+    end
+  endtask
+
+  task set_strict(bit on);
+    for (int p = 0; p < N_PORT; p++) begin
+      ports[p].strict = on;
+    end
+  endtask
+
+  task set_lenient(bit on);
+    for (int p = 0; p < N_PORT; p++) begin
+      ports[p].lenient = on;
+    end
+  endtask
+
+  // ==================================================================
+  // APB master
+  // ==================================================================
+  int      apb_accesses = 0;
+  int      apb_longest  = 0;
+  longint  apb_done_cycle;
+
+  function logic [15:0] port_reg(int p, logic [11:0] offset);
+    logic [3:0] window;
+    window = 4'(p + 1);
+    return {window, offset};
+  endfunction
+
+  function logic [15:0] top_reg(logic [11:0] offset);
+    return {4'h0, offset};
+  endfunction
+
+  function string reg_name(logic [15:0] address);
+    reg_info_t info;
+    info = reg_info(address);
+    if (address[15:12] == 0) begin
+      return info.name;
+    end
+    return $sformatf("port %0d %s", address[15:12] - 1, info.name);
+  endfunction
+
+  // The response is taken a nanosecond after the falling edge at which
+  // the driver sampled it, so that the next request can follow at once
+  task wait_served(int ticket);
+    do begin
+      @(negedge bus.apb_clk);
+      #1;
+    end while (bus.apb_served != ticket);
+  endtask
+
+  // The module's driver performs the transfer; the class only posts it
+  task apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                  output logic [31:0] rdata, output bit error, output bit timed_out);
+    int ticket;
+    bus.apb_req_write = write;
+    bus.apb_req_addr  = address;
+    bus.apb_req_wdata = write ? wdata : mix32(32'(address), 32'h3c6e_f372);
+    bus.apb_req_offer = 0;
+    bus.apb_request++;
+    ticket = bus.apb_request;
+    wait_served(ticket);
+    rdata          = bus.apb_rsp_rdata;
+    error          = bus.apb_rsp_error;
+    timed_out      = bus.apb_rsp_timeout;
+    apb_done_cycle = bus.cycle;
+    apb_accesses++;
+    if (bus.apb_rsp_waits > apb_longest) begin
+      apb_longest = bus.apb_rsp_waits;
+    end
+  endtask
+
+  // A transfer held for a number of cycles whatever apb_pready does
+  task apb_offer(input logic [15:0] address, input logic [31:0] wdata, input int cycles,
+                 output bit ready_seen);
+    int ticket;
+    bus.apb_req_write = 1'b1;
+    bus.apb_req_addr  = address;
+    bus.apb_req_wdata = wdata;
+    bus.apb_req_offer = cycles;
+    bus.apb_request++;
+    ticket = bus.apb_request;
+    wait_served(ticket);
+    ready_seen = bus.apb_rsp_ready_seen;
+  endtask
+
+  task apb_write(input logic [15:0] address, input logic [31:0] value,
+                 input bit expect_error = 1'b0);
+    logic [31:0] rdata;
+    bit          error;
+    bit          timed_out;
+    apb_access(1'b1, address, value, rdata, error, timed_out);
+    if (timed_out) begin
+      report_error($sformatf("APB write of %s (%h) got no apb_pready", reg_name(address), address));
+    end else if (error !== expect_error) begin
+      report_error($sformatf("APB write of %s (%h) <= %h: apb_pslverr %b, expected %b",
+                             reg_name(address), address, value, error, expect_error));
+    end
+  endtask
+
+  task apb_read(input logic [15:0] address, output logic [31:0] value,
+                input bit expect_error = 1'b0);
+    bit error;
+    bit timed_out;
+    apb_access(1'b0, address, '0, value, error, timed_out);
+    if (timed_out) begin
+      report_error($sformatf("APB read of %s (%h) got no apb_pready", reg_name(address), address));
+    end else if (error !== expect_error) begin
+      report_error($sformatf("APB read of %s (%h): apb_pslverr %b, expected %b",
+                             reg_name(address), address, error, expect_error));
+    end else if (error && value !== '0) begin
+      report_error($sformatf("APB read of %s (%h) with apb_pslverr returned %h, not zero",
+                             reg_name(address), address, value));
+    end
+  endtask
+
+  task apb_expect(input logic [15:0] address, input logic [31:0] expected,
+                  input logic [31:0] mask = 32'hffff_ffff);
+    logic [31:0] value;
+    apb_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      report_error($sformatf("%s (%h) reads %h, expected %h (mask %h)",
+                             reg_name(address), address, value, expected, mask));
+    end
+  endtask
+
+  // ==================================================================
+  // Port commands
+  // ==================================================================
+  int          switches_taken = 0;
+  logic [7:0]  last_switch    = '0;
+  longint      last_switch_cycle;
+  bit          expect_first_slots = 1'b0;
+  int          early_refused      = 0;
+  logic [31:0] underflow_seen;
+
+  function logic [31:0] command(logic [2:0] op, int channel);
+    logic [6:0] field;
+    field = channel[6:0];
+    return {17'h0, field, 5'h0, op};
+  endfunction
+
+  function logic [7:0] map_entry(int channel);
+    logic [6:0] field;
+    field = channel[6:0];
+    return {1'b1, field};
+  endfunction
+
+  task write_maps(int p, int slot, logic [7:0] entry);
+    apb_write(port_reg(p, REG_ING_MAP + 12'(4 * slot)), 32'(entry));
+    apb_write(port_reg(p, REG_GNT_MAP + 12'(4 * slot)), 32'(entry));
+    ports[p].ing_standby[slot] = entry;
+    ports[p].gnt_standby[slot] = entry;
+  endtask
+
+  task open_channel(int p, int channel);
+    apb_write(port_reg(p, REG_CMD), command(OP_OPEN, channel));
+    ports[p].chan[channel].open(p);
+  endtask
+
+  task set_ramp(int p, int start, int step, int count, int interval);
+    if (ports[p].ramp_start != start) begin
+      apb_write(port_reg(p, REG_RAMP_START), 32'(start));
+      ports[p].ramp_start = start;
+    end
+    if (ports[p].ramp_step != step) begin
+      apb_write(port_reg(p, REG_RAMP_STEP), 32'(step) & 32'h3ffff);
+      ports[p].ramp_step = step;
+    end
+    if (ports[p].ramp_count != count) begin
+      apb_write(port_reg(p, REG_RAMP_COUNT), 32'(count));
+      ports[p].ramp_count = count;
+    end
+    if (ports[p].ramp_interval != interval) begin
+      apb_write(port_reg(p, REG_RAMP_INTERVAL), 32'(interval));
+      ports[p].ramp_interval = interval;
+    end
+  endtask
+
+  // Growth by one segment; slot < 0 leaves the maps as they are
+  task start_grow(int p, int channel, int slot, int start, int step, int count, int interval);
+    set_ramp(p, start, step, count, interval);
+    if (slot >= 0) begin
+      write_maps(p, slot, map_entry(channel));
+    end
+    apb_write(port_reg(p, REG_CMD), command(OP_GROW, channel));
+    ports[p].chan[channel].grow_at_switch(start, step, count, interval);
+  endtask
+
+  // Shrink by one segment, taking slot out of the maps at the switch
+  task start_shrink(int p, int channel, int slot, int start, int step, int count, int interval);
+    set_ramp(p, start, step, count, interval);
+    if (slot >= 0) begin
+      write_maps(p, slot, 8'h00);
+    end
+    apb_write(port_reg(p, REG_CMD), command(OP_SHRINK, channel));
+    ports[p].chan[channel].start_ramp(bus.cycle, start, step, count, interval, start + step * count);
+    ports[p].chan[channel].shrink_at_switch();
+  endtask
+
+  // RESIZE_STATUS, with READY and BUSY checked against PHASE
+  task read_resize(int p, output int phase, output int error, output int channel);
+    logic [31:0] value;
+    bit          ready;
+    bit          busy;
+    apb_read(port_reg(p, REG_RESIZE_STATUS), value);
+    busy    = value[0];
+    ready   = value[1];
+    phase   = value[7:4];
+    error   = value[10:8];
+    channel = value[22:16];
+    if (busy !== (phase != 0)) begin
+      report_error($sformatf("port %0d RESIZE_STATUS %h: BUSY %b in phase %0d", p, value, busy, phase));
+    end
+    if (ready !== (phase == 0 || phase == 5 || phase == 8)) begin
+      report_error($sformatf("port %0d RESIZE_STATUS %h: READY %b in phase %0d", p, value, ready, phase));
+    end
+  endtask
+
+  task wait_phase(int p, int phase, int limit_cycles = 20000);
+    int     now_phase;
+    int     error;
+    int     channel;
+    longint give_up;
+    give_up = bus.cycle + limit_cycles;
+    forever begin
+      read_resize(p, now_phase, error, channel);
+      if (now_phase == phase) begin
+        break;
+      end
+      if (bus.cycle > give_up) begin
+        report_error($sformatf("port %0d: phase %0d after %0d cycles, waiting for phase %0d",
+                               p, now_phase, limit_cycles, phase));
+        break;
+      end
+      wait_cycles(40);
+    end
+  endtask
+
+  task expect_phase(int p, int phase);
+    int now_phase;
+    int error;
+    int channel;
+    read_resize(p, now_phase, error, channel);
+    if (now_phase != phase) begin
+      report_error($sformatf("port %0d: phase %0d, expected %0d", p, now_phase, phase));
+    end
+  endtask
+
+  // Ends a resize: idle again, DONE raised, segment count moved
+  task finish_resize(int p, int channel, int delta, int limit_cycles = 20000);
+    wait_phase(p, 0, limit_cycles);
+    ports[p].chan[channel].segments += delta;
+    ports[p].chan[channel].stop_ramp(65536);
+  endtask
+
+  task expect_port_irq(int p, logic [5:0] expected, logic [5:0] mask, bit clear = 1'b1);
+    apb_expect(port_reg(p, REG_IRQ_STATUS), 32'(expected), 32'(mask));
+    if (clear) begin
+      apb_write(port_reg(p, REG_IRQ_STATUS), 32'h3f);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Map switch at a known multiframe
+  // ------------------------------------------------------------------
+  // The MAP_ARM write lands in the core between the APB edge after its
+  // setup phase and its end. The setup phase is placed within one APB
+  // cycle before a multiframe start and the access must end before the
+  // next one, so exactly one multiframe start can follow the write: the
+  // model swaps its maps in that cycle.
+  task arm_pinned(logic [7:0] mask, output longint target);
+    longint first_start;
+    int     apb_cycles;
+    apb_cycles = int'(apb_period_ns + 0.5);
+    wait_slot(N_SLOT + 1 - apb_cycles);
+    first_start = bus.cycle + (N_SLOT - bus.slot_now);
+    apb_write(top_reg(TOP_MAP_ARM), 32'(mask));
+    target = first_start + N_SLOT;
+    if (bus.apb_rsp_start_cycle + apb_cycles < first_start || bus.apb_rsp_end_cycle >= target) begin
+      report_error($sformatf("MAP_ARM access from cycle %0d to %0d does not pin the switch to cycle %0d",
+                             bus.apb_rsp_start_cycle, bus.apb_rsp_end_cycle, target));
+    end
+  endtask
+
+  task switch_ports(logic [7:0] mask, bit check = 1'b1);
+    longint target;
+    arm_pinned(mask, target);
+    if (expect_first_slots) begin
+      for (int p = 0; p < N_PORT; p++) begin
+        if (mask[p]) begin
+          ports[p].expect_new_slots(target);
+        end
+      end
+    end
+    bus.switch_mask = mask;
+    bus.switch_at   = target;
+    wait_until_cycle(target + 8);
+    switches_taken++;
+    last_switch       = mask;
+    last_switch_cycle = target;
+    if (check) begin
+      apb_expect(top_reg(TOP_MAP_ARM), 32'h0);
+      apb_expect(top_reg(TOP_SWITCH_STATUS), {16'(switches_taken), 8'h0, mask});
+    end
+  endtask
+
+  // A second MAP_ARM write lands while the first one's arms are raised;
+  // its ports wait and switch one multiframe later
+  task switch_two(logic [7:0] first, logic [7:0] second);
+    longint target;
+    arm_pinned(first, target);
+    bus.switch_mask = first;
+    bus.switch_at   = target;
+    apb_write(top_reg(TOP_MAP_ARM), 32'(second));
+    if (bus.apb_rsp_end_cycle >= target + N_SLOT - 1) begin
+      report_error($sformatf("second MAP_ARM write ended in cycle %0d, after the multiframe of cycle %0d",
+                             bus.apb_rsp_end_cycle, target + N_SLOT));
+    end
+    bus.switch_mask_next = second;
+    bus.switch_at_next   = target + N_SLOT;
+    // One read fits between the two switches
+    wait_until_cycle(target + 8);
+    switches_taken++;
+    apb_expect(top_reg(TOP_MAP_ARM), 32'(second));
+    wait_until_cycle(target + N_SLOT + 8);
+    switches_taken++;
+    last_switch       = second;
+    last_switch_cycle = target + N_SLOT;
+    apb_expect(top_reg(TOP_SWITCH_STATUS), {16'(switches_taken), 8'h0, second});
+    apb_expect(top_reg(TOP_MAP_ARM), 32'h0);
+  endtask
+
+  task expect_switch_count(int p);
+    apb_expect(port_reg(p, REG_SWITCH_COUNT), 32'(ports[p].switch_count));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Channel status, read with traffic stopped
+  // ------------------------------------------------------------------
+  task quiesce();
+    bus.traffic_on = 1'b0;
+    wait_cycles(16);
+  endtask
+
+  task resume();
+    bus.traffic_on = 1'b1;
+  endtask
+
+  // Exact FILL against the model; centred adds the bench's own margin
+  // of two words below and four above the ring's centre.
+  task check_channel(int p, int channel, bit centred = 1'b0);
+    logic [31:0]  value;
+    es_chan_model ch;
+    int           fill;
+    int           target;
+    ch = ports[p].chan[channel];
+    apb_read(port_reg(p, REG_CHAN_STATUS + 12'(4 * channel)), value);
+    if (value[0] !== ch.active) begin
+      report_error($sformatf("port %0d channel %0d: ACTIVE %b, expected %b", p, channel, value[0], ch.active));
+      return;
+    end
+    if (!ch.active) begin
+      return;
+    end
+    fill   = int'(value[31:16]);
+    target = 2 * ch.segments;
+    if (value[14:8] != ch.segments) begin
+      report_error($sformatf("port %0d channel %0d: SEGMENTS %0d, expected %0d",
+                             p, channel, value[14:8], ch.segments));
+    end
+    if (fill != ch.fill()) begin
+      report_error($sformatf("port %0d channel %0d: FILL %0d, the model holds %0d words",
+                             p, channel, fill, ch.fill()));
+    end
+    if (ch.delivered > 0 && value[1] !== 1'b1) begin
+      report_error($sformatf("port %0d channel %0d: PRIMED low after %0d words read", p, channel, ch.delivered));
+    end
+    if (ch.accepted < target && ch.delivered == 0 && value[1] !== 1'b0) begin
+      report_error($sformatf("port %0d channel %0d: PRIMED high with %0d words, target %0d",
+                             p, channel, ch.accepted, target));
+    end
+    if (centred && (fill < target - 2 || fill > target + 4)) begin
+      report_error($sformatf("port %0d channel %0d: FILL %0d is off the centre %0d", p, channel, fill, target));
+    end
+  endtask
+
+  task expect_free_count(int p);
+    apb_expect(top_reg(TOP_FREE_COUNT + 12'(4 * p)), 32'(N_SEG - ports[p].segments_in_use()));
+  endtask
+
+  task expect_counters_zero(int p);
+    apb_expect(port_reg(p, REG_OVERFLOW_COUNT), 32'h0);
+    apb_expect(port_reg(p, REG_UNDERFLOW_COUNT), 32'h0);
+  endtask
+
+  // ==================================================================
+  // Resets
+  // ==================================================================
+  task wait_core_up(int limit_reads = 400);
+    logic [31:0] value;
+    for (int i = 0; i < limit_reads; i++) begin
+      apb_read(top_reg(TOP_STATUS), value);
+      if (value[1:0] == 2'b01) begin
+        return;
+      end
+    end
+    report_error($sformatf("core still in reset after %0d STATUS reads (STATUS %h)", limit_reads, value));
+  endtask
+
+  task wait_core_in_reset(int limit_reads = 100);
+    logic [31:0] value;
+    for (int i = 0; i < limit_reads; i++) begin
+      apb_read(top_reg(TOP_STATUS), value);
+      if (value[1]) begin
+        return;
+      end
+    end
+    report_error("core never entered reset");
+  endtask
+
+  // Every channel closes: the model forgets its words and maps
+  task flush_model();
+    for (int p = 0; p < N_PORT; p++) begin
+      ports[p].reset_core();
+    end
+    bus.switch_at      = -1;
+    bus.switch_at_next = -1;
+    switches_taken     = 0;
+    last_switch        = '0;
+  endtask
+
+  // apb_irq follows its sources through a synchronizer, so it is
+  // sampled a few APB cycles after the event, at a falling edge
+  task expect_irq_pin(bit expected, string what);
+    repeat (4) @(posedge bus.apb_clk);
+    @(negedge bus.apb_clk);
+    if (bus.apb_irq !== expected) begin
+      report_error($sformatf("apb_irq %b, expected %b: %s", bus.apb_irq, expected, what));
+    end
+  endtask
+
+  task bring_up();
+    bus.rst_n_drive     = 1'b0;
+    bus.apb_rst_n_drive = 1'b0;
+    repeat (10) @(posedge bus.apb_clk);
+    bus.apb_rst_n_drive = 1'b1;
+    repeat (2) @(posedge bus.apb_clk);
+    bus.rst_n_drive = 1'b1;
+    wait_core_up();
+    wait_cycles(8);
+    set_checking(1'b1);
+    bus.traffic_on = 1'b1;
+  endtask
+
+  // rst_n alone in mid-traffic, with a grant, an ingress word and an
+  // APB access in the first cycle after the core reset ends
+  task pulse_core_reset(int hold_cycles, bit probe = 1'b1);
+    logic [31:0] value;
+    longint      release_cycle;
+    bit          error;
+    bit          timed_out;
+    set_lenient(1'b1);
+    bus.rst_n_drive = 1'b0;
+    wait_cycles(5);
+    flush_model();
+    set_lenient(1'b0);
+    if (probe) begin
+      apb_read(port_reg(1, REG_RESIZE_STATUS), value, 1'b1);
+      apb_read(top_reg(TOP_MAP_ARM), value, 1'b1);
+      apb_expect(top_reg(TOP_STATUS), 32'h3, 32'h3);
+    end
+    wait_cycles(hold_cycles);
+    bus.rst_n_drive = 1'b1;
+    while (!bus.rst_n) begin
+      @(posedge bus.edge_clk);
+    end
+    release_cycle = bus.rst_n_rise_cycle;
+    if (probe) begin
+      // The APB side sees the release through a synchronizer, so an
+      // access right after the core's own release may still be refused;
+      // it must then be a clean error, else carry the reset value
+      wait_until_cycle(release_cycle + 3);
+      apb_access(1'b0, top_reg(TOP_FREE_COUNT + 12'h4), '0, value, error, timed_out);
+      if (timed_out || (error && value != 0) || (!error && value != N_SEG)) begin
+        report_error($sformatf("FREE_COUNT1 read at the core's release: error %b, timeout %b, value %h",
+                               error, timed_out, value));
+      end
+      early_refused = early_refused + int'(error);
+
+      // The first access after STATUS shows the release must be taken
+      wait_core_up();
+      apb_expect(port_reg(1, REG_RESIZE_STATUS), 32'h2);
+      apb_expect(top_reg(TOP_FREE_COUNT + 12'h4), 32'(N_SEG));
+    end else begin
+      wait_core_up();
+    end
+  endtask
+
+  // ==================================================================
+  // Workload layout
+  // ==================================================================
+  // Every port holds the same shapes, turned by a slot and a channel
+  // offset of its own: a four-slot adjacent channel A, three scattered
+  // slots B, two adjacent C, two scattered D, a channel X that grows to
+  // three slots and shrinks back to two, channels Y and Z that grow
+  // into the slots freed or kept back, and single-slot channels.
+  localparam int CH_A = 0;
+  localparam int CH_B = 1;
+  localparam int CH_C = 2;
+  localparam int CH_D = 3;
+  localparam int CH_X = 4;
+  localparam int CH_Y = 5;
+  localparam int CH_Z = 6;
+  localparam int SPARE_SLOT  = 79;
+  localparam int SHRINK_SLOT = 55;
+
+  int layout_first [7] = '{0, 10, 20, 30, 40, 50, 60};
+  int grow_round_channel [9] = '{CH_A, CH_A, CH_A, CH_B, CH_B, CH_C, CH_D, CH_X, CH_X};
+  int grow_round_slot    [9] = '{1,    2,    3,    37,   63,   21,   70,   41,   55};
+
+  function int turn_slot(int p, int slot);
+    return (slot + 11 * p) % N_SLOT;
+  endfunction
+
+  function int turn_channel(int p, int channel);
+    return (channel + 7 * p) % N_CHAN;
+  endfunction
+
+  // Single-slot channels take every slot that no shape uses
+  function bit shape_slot(int slot);
+    int shape_slots [17] = '{0, 1, 2, 3, 10, 37, 63, 20, 21, 30, 70, 40, 41, 55, 50, 60, 79};
+    foreach (shape_slots[i]) begin
+      if (shape_slots[i] == slot) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // ==================================================================
+  // Run: workload
+  // ==================================================================
+  task test_workload();
+    int          singles [$];
+    int          number;
+    real         figure;
+    real         least;
+    logic [31:0] value;
+
+    bring_up();
+
+    // Channels and their first slots
+    for (int s = 0; s < N_SLOT; s++) begin
+      if (!shape_slot(s)) begin
+        singles.push_back(s);
+      end
+    end
+    for (int k = 0; k < 7; k++) begin
+      for (int p = 0; p < N_PORT; p++) begin
+        open_channel(p, turn_channel(p, k));
+      end
+    end
+    foreach (singles[i]) begin
+      for (int p = 0; p < N_PORT; p++) begin
+        open_channel(p, turn_channel(p, 7 + i));
+      end
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      for (int k = 0; k < 7; k++) begin
+        write_maps(p, turn_slot(p, layout_first[k]), map_entry(turn_channel(p, k)));
+      end
+      foreach (singles[i]) begin
+        write_maps(p, turn_slot(p, singles[i]), map_entry(turn_channel(p, 7 + i)));
+      end
+      expect_port_irq(p, 6'h01, 6'h03);
+      expect_free_count(p);
+    end
+    switch_ports(8'hff);
+    $display("workload: %0d channels open on every port, cycle %0d", 7 + singles.size(), bus.cycle);
+
+    // Growth rounds that build the multi-slot channels
+    for (int r = 0; r < 9; r++) begin
+      for (int p = 0; p < N_PORT; p++) begin
+        start_grow(p, turn_channel(p, grow_round_channel[r]), turn_slot(p, grow_round_slot[r]),
+                   65536, 0, 0, 16);
+      end
+      for (int p = 0; p < N_PORT; p++) begin
+        wait_phase(p, PH_GROW_READY);
+      end
+      switch_ports(8'hff);
+      for (int p = 0; p < N_PORT; p++) begin
+        finish_resize(p, turn_channel(p, grow_round_channel[r]), 1);
+      end
+    end
+    $display("workload: layout built, cycle %0d", bus.cycle);
+
+    // Shrink X with its source ramping down first
+    for (int p = 0; p < N_PORT; p++) begin
+      start_shrink(p, turn_channel(p, CH_X), turn_slot(p, SHRINK_SLOT), 65536, -2730, 8, 32);
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      wait_phase(p, PH_SHRINK_READY);
+    end
+    switch_ports(8'hff);
+    for (int p = 0; p < N_PORT; p++) begin
+      finish_resize(p, turn_channel(p, CH_X), -1);
+      expect_port_irq(p, 6'h0d, 6'h3f);
+    end
+
+    // Grow Y into the spare slot and Z into the freed one, both ramping
+    for (int p = 0; p < N_PORT; p++) begin
+      start_grow(p, turn_channel(p, CH_Y), turn_slot(p, SPARE_SLOT), 32768, 4096, 8, 32);
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      wait_phase(p, PH_GROW_READY);
+    end
+    switch_ports(8'hff);
+    for (int p = 0; p < N_PORT; p++) begin
+      finish_resize(p, turn_channel(p, CH_Y), 1);
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      start_grow(p, turn_channel(p, CH_Z), turn_slot(p, SHRINK_SLOT), 32768, 4096, 8, 32);
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      wait_phase(p, PH_GROW_READY);
+    end
+    switch_ports(8'hff);
+    for (int p = 0; p < N_PORT; p++) begin
+      finish_resize(p, turn_channel(p, CH_Z), 1);
+      expect_switch_count(p);
+    end
+    $display("workload: grow and shrink steps done, cycle %0d", bus.cycle);
+
+    // Full load: every slot assigned, carried and granted
+    for (int p = 0; p < N_PORT; p++) begin
+      for (int s = 0; s < N_SLOT; s++) begin
+        if (ports[p].mapped_channel(ports[p].ing_active[s]) < 0) begin
+          report_error($sformatf("port %0d slot %0d is unassigned before the window", p, s));
+        end
+      end
+    end
+    wait_cycles(1600);
+    set_strict(1'b1);
+    bus.window_start = bus.cycle + 10;
+    bus.window_end   = bus.window_start + 20000;
+    wait_until_cycle(bus.window_end + 8);
+    set_strict(1'b0);
+    least = 1000.0;
+    for (int p = 0; p < N_PORT; p++) begin
+      figure = 1000.0 * real'(ports[p].window_words) / real'(bus.window_end - bus.window_start);
+      $display("workload: port %0d delivered %0d words in %0d cycles (%0d grants)",
+               p, ports[p].window_words, bus.window_end - bus.window_start, ports[p].window_grants);
+      if (figure < least) begin
+        least = figure;
+      end
+    end
+    $display("FIGURE words_per_kcycle %0.3f", least);
+    if (least < 999.0) begin
+      report_error($sformatf("throughput %0.3f words per 1,000 cycles is below 999", least));
+    end
+
+    // Counts, fills and segments with traffic stopped
+    quiesce();
+    for (int p = 0; p < N_PORT; p++) begin
+      expect_counters_zero(p);
+      expect_free_count(p);
+      for (int k = 0; k < 7; k++) begin
+        check_channel(p, turn_channel(p, k), 1'b1);
+      end
+      check_channel(p, turn_channel(p, 7 + p), 1'b1);
+      expect_port_irq(p, 6'h00, 6'h30, 1'b0);
+    end
+    resume();
+    wait_cycles(200);
+    number = 0;
+    for (int p = 0; p < N_PORT; p++) begin
+      number += int'(ports[p].words_out);
+    end
+    $display("workload: %0d words checked on 8 ports, %0d APB accesses, longest wait %0d apb cycles",
+             number, apb_accesses, apb_longest);
+  endtask
+
+  // ==================================================================
+  // Run: resize
+  // ==================================================================
+  // Port 2: channel 5 on adjacent slots 31 to 33 after slot 30, left
+  // unassigned, grows with a long ramp; channel 6 shrinks from two
+  // segments to one at full load; channel 7 overflows and underflows.
+  task test_resize();
+    int p;
+    p = 2;
+    bring_up();
+    open_channel(p, 5);
+    open_channel(p, 6);
+    open_channel(p, 7);
+    open_channel(p, 8);
+    write_maps(p, 31, map_entry(5));
+    write_maps(p, 50, map_entry(6));
+    write_maps(p, 70, map_entry(7));
+    write_maps(p, 29, map_entry(8));
+    switch_ports(8'h04);
+    expect_free_count(p);
+
+    // Adjacent slots
+    start_grow(p, 5, 32, 65536, 0, 0, 8);
+    start_grow_wait_switch(p, 8'h04);
+    finish_resize(p, 5, 1);
+    start_grow(p, 6, 51, 32768, 8192, 4, 16);
+    start_grow_wait_switch(p, 8'h04);
+    finish_resize(p, 6, 1);
+    wait_cycles(800);
+
+    // Long ramp with an unassigned slot just before the channel
+    start_grow(p, 5, 33, 43690, 455, 48, 40);
+    expect_phase_soon(p, 5);
+    start_grow_wait_switch(p, 8'h04);
+    expect_phase(p, PH_GROW_RAMP);
+
+    // Ramp registers written now count only for later resizes, so the
+    // ramp still lasts its 49 intervals of 40 cycles
+    set_ramp(p, 65536, 0, 0, 8);
+    wait_until_cycle(last_switch_cycle + 49 * 40 - 120);
+    expect_phase(p, PH_GROW_RAMP);
+    finish_resize(p, 5, 1, 4000);
+    if (bus.cycle > last_switch_cycle + 49 * 40 + 400) begin
+      report_error($sformatf("port %0d: ramp of 49 intervals from cycle %0d ended after cycle %0d",
+                             p, last_switch_cycle, bus.cycle));
+    end
+    wait_cycles(800);
+    quiesce();
+    check_channel(p, 5, 1'b1);
+    check_channel(p, 6, 1'b1);
+    expect_counters_zero(p);
+    resume();
+    $display("resize: adjacent slots and long ramp done, cycle %0d", bus.cycle);
+
+    // Two segments to one at full load
+    start_shrink(p, 6, 51, 65536, -2048, 16, 32);
+    wait_phase(p, PH_SHRINK_READY, 4000);
+    switch_ports(8'h04);
+    finish_resize(p, 6, -1, 4000);
+    expect_port_irq(p, 6'h0d, 6'h3f);
+    wait_cycles(400);
+    quiesce();
+    check_channel(p, 6, 1'b1);
+    expect_free_count(p);
+    expect_counters_zero(p);
+    resume();
+    $display("resize: shrink of a two-segment channel at full load done, cycle %0d", bus.cycle);
+
+    // Close channel 8 and open it again on another slot
+    write_maps(p, 29, 8'h00);
+    switch_ports(8'h04);
+    apb_write(port_reg(p, REG_CMD), command(OP_CLOSE, 8));
+    ports[p].chan[8].close();
+    wait_phase(p, 0);
+    expect_free_count(p);
+    open_channel(p, 8);
+    write_maps(p, 12, map_entry(8));
+    switch_ports(8'h04);
+    wait_cycles(600);
+
+    // Forced overflow: no grants for channel 7, so its ring fills up
+    wait_slot(40);
+    bus.grant_enable[p][70] = 1'b0;
+    ports[p].chan[7].predict_drops = 1'b1;
+    wait_cycles(80 * 10);
+    ports[p].chan[7].hold = 1'b1;
+    wait_cycles(20);
+    if (ports[p].chan[7].drops == 0) begin
+      report_error("overflow case dropped no word");
+    end
+    apb_expect(port_reg(p, REG_OVERFLOW_COUNT), 32'(ports[p].chan[7].drops));
+    quiesce();
+    check_channel(p, 7);
+    resume();
+    expect_port_irq(p, 6'h10, 6'h30);
+
+    // Grants first, so the full ring drains before its source resumes
+    ports[p].chan[7].predict_drops = 1'b0;
+    bus.grant_enable[p][70]        = 1'b1;
+    wait_cycles(80 * 2);
+    ports[p].chan[7].hold = 1'b0;
+    apb_write(port_reg(p, REG_OVERFLOW_COUNT), 32'h0);
+    apb_expect(port_reg(p, REG_OVERFLOW_COUNT), 32'h0);
+    wait_cycles(80 * 6);
+    $display("resize: forced overflow dropped %0d words, cycle %0d", ports[p].chan[7].drops, bus.cycle);
+
+    // Forced underflow: grants go on while the source is silent
+    ports[p].chan[7].hold = 1'b1;
+    wait_cycles(80 * 12);
+    apb_read(port_reg(p, REG_UNDERFLOW_COUNT), underflow_seen);
+    if (underflow_seen == 0) begin
+      report_error("a silent primed channel counted no underflow");
+    end
+    expect_port_irq(p, 6'h20, 6'h30);
+    ports[p].chan[7].hold = 1'b0;
+    apb_write(port_reg(p, REG_UNDERFLOW_COUNT), 32'h0);
+    apb_expect(port_reg(p, REG_UNDERFLOW_COUNT), 32'h0);
+    wait_cycles(80 * 8);
+    quiesce();
+    for (int c = 5; c <= 8; c++) begin
+      check_channel(p, c);
+    end
+    expect_counters_zero(p);
+    resume();
+    $display("resize: forced underflow counted %0d, cycle %0d", underflow_seen, bus.cycle);
+  endtask
+
+  task start_grow_wait_switch(int p, logic [7:0] mask);
+    wait_phase(p, PH_GROW_READY);
+    switch_ports(mask);
+  endtask
+
+  // Right after the command the unit waits for a segment or the writer
+  task expect_phase_soon(int p, int expected_channel);
+    int phase;
+    int error;
+    int channel;
+    read_resize(p, phase, error, channel);
+    if (!(phase inside {PH_GROW_SEG, PH_GROW_LINK, PH_GROW_READY})) begin
+      report_error($sformatf("port %0d: phase %0d right after a growth command", p, phase));
+    end
+    if (channel != expected_channel) begin
+      report_error($sformatf("port %0d: RESIZE_STATUS names channel %0d, expected %0d",
+                             p, channel, expected_channel));
+    end
+  endtask
+
+  // ==================================================================
+  // Run: switch
+  // ==================================================================
+  task test_switch();
+    logic [31:0] value;
+    bring_up();
+
+    // Port 0: channel 3 on slots 10 and 45; ports 1 to 3 and 5, 6 one slot each
+    open_channel(0, 3);
+    open_channel(0, 20);
+    open_channel(0, 21);
+    open_channel(1, 5);
+    open_channel(1, 22);
+    open_channel(2, 7);
+    open_channel(2, 23);
+    open_channel(3, 9);
+    open_channel(3, 24);
+    open_channel(5, 2);
+    open_channel(6, 3);
+    write_maps(0, 10, map_entry(3));
+    write_maps(0, 11, map_entry(20));
+    write_maps(0, 46, map_entry(21));
+    write_maps(1, 20, map_entry(5));
+    write_maps(1, 22, map_entry(22));
+    write_maps(2, 40, map_entry(7));
+    write_maps(2, 1, map_entry(23));
+    write_maps(3, 39, map_entry(9));
+    write_maps(3, 78, map_entry(24));
+    write_maps(5, 5, map_entry(2));
+    write_maps(6, 6, map_entry(3));
+    switch_ports(8'h6f);
+    start_grow(0, 3, 45, 65536, 0, 0, 8);
+    start_grow_wait_switch(0, 8'h01);
+    finish_resize(0, 3, 1);
+    wait_cycles(80 * 20);
+
+    // One port switches while another port's shrink ramp runs
+    apb_write(port_reg(0, REG_IRQ_STATUS), 32'h3f);
+    apb_write(port_reg(1, REG_IRQ_STATUS), 32'h3f);
+    start_shrink(0, 3, 45, 65536, -1024, 32, 64);
+    start_grow(1, 5, 21, 32768, 8192, 4, 32);
+    wait_phase(1, PH_GROW_READY);
+    expect_phase(0, PH_SHRINK_RAMP);
+    switch_ports(8'h02);
+    expect_phase(0, PH_SHRINK_RAMP);
+    apb_expect(port_reg(0, REG_ING_MAP_ACTIVE + 12'(4 * 45)), 32'(map_entry(3)));
+    apb_expect(port_reg(0, REG_GNT_MAP_ACTIVE + 12'(4 * 45)), 32'(map_entry(3)));
+    apb_expect(port_reg(0, REG_ING_MAP + 12'(4 * 45)), 32'h0);
+    apb_expect(port_reg(1, REG_GNT_MAP_ACTIVE + 12'(4 * 21)), 32'(map_entry(5)));
+    expect_switch_count(0);
+    expect_switch_count(1);
+    expect_port_irq(0, 6'h00, 6'h08, 1'b0);
+    expect_port_irq(1, 6'h0c, 6'h0c);
+    finish_resize(1, 5, 1);
+    $display("switch: port 1 switched alone during port 0's shrink ramp, cycle %0d", bus.cycle);
+
+    // Three ports switch in one cycle; slot 0 and slot 79 of the
+    // switching multiframe must go through the new maps
+    start_grow(2, 7, 0, 65536, 0, 0, 8);
+    start_grow(3, 9, 79, 65536, 0, 0, 8);
+    wait_phase(2, PH_GROW_READY);
+    wait_phase(3, PH_GROW_READY);
+    wait_phase(0, PH_SHRINK_READY, 4000);
+    wait_cycles(80 * 16);
+    expect_first_slots = 1'b1;
+    switch_ports(8'h0d);
+    expect_first_slots = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      expect_switch_count(p);
+    end
+    finish_resize(0, 3, -1, 4000);
+    finish_resize(2, 7, 1);
+    finish_resize(3, 9, 1);
+    $display("switch: ports 0, 2 and 3 switched in cycle %0d", last_switch_cycle);
+
+    // A second arm written while the first port's arms are raised
+    open_channel(1, 25);
+    open_channel(2, 26);
+    write_maps(1, 60, map_entry(25));
+    write_maps(2, 61, map_entry(26));
+    switch_two(8'h02, 8'h04);
+    expect_switch_count(1);
+    expect_switch_count(2);
+    $display("switch: port 2's arm written during port 1's switch waited one multiframe, cycle %0d", bus.cycle);
+
+    // Arms wait until every armed port is ready
+    wait_slot(60);
+    bus.grant_enable[5][5]      = 1'b0;
+    ports[5].chan[2].hold   = 1'b1;
+    start_grow(5, 2, -1, 65536, 0, 0, 8);
+    wait_cycles(200);
+    expect_phase(5, PH_GROW_LINK);
+    apb_write(top_reg(TOP_MAP_ARM), 32'h60);
+    wait_cycles(80 * 3);
+    apb_expect(top_reg(TOP_MAP_ARM), 32'h60);
+    expect_switch_count(6);
+    apb_expect(top_reg(TOP_SWITCH_STATUS), {16'(switches_taken), 8'h0, last_switch});
+    ports[5].chan[2].hold = 1'b0;
+    bus.grant_enable[5][5]    = 1'b1;
+    for (int i = 0; i < 100; i++) begin
+      apb_read(top_reg(TOP_MAP_ARM), value);
+      if (value == 0) begin
+        break;
+      end
+    end
+    switches_taken++;
+    last_switch = 8'h60;
+    ports[5].switch_count++;
+    ports[6].switch_count++;
+    apb_expect(top_reg(TOP_MAP_ARM), 32'h0);
+    apb_expect(top_reg(TOP_SWITCH_STATUS), {16'(switches_taken), 8'h0, 8'h60});
+    expect_switch_count(5);
+    expect_switch_count(6);
+    finish_resize(5, 2, 1);
+    wait_cycles(80 * 8);
+    quiesce();
+    check_channel(0, 3, 1'b1);
+    check_channel(1, 5, 1'b1);
+    check_channel(2, 7, 1'b1);
+    check_channel(3, 9, 1'b1);
+    for (int p = 0; p < 7; p++) begin
+      expect_counters_zero(p);
+    end
+    resume();
+    $display("switch: arms of ports 5 and 6 waited for port 5, cycle %0d", bus.cycle);
+  endtask
+
+  // ==================================================================
+  // Run: refuse
+  // ==================================================================
+  task expect_refusal(int p, logic [2:0] op, int channel, int code, int phase);
+    int now_phase;
+    int error;
+    int now_channel;
+    apb_write(port_reg(p, REG_IRQ_STATUS), 32'h3f);
+    apb_write(port_reg(p, REG_CMD), command(op, channel));
+    read_resize(p, now_phase, error, now_channel);
+    if (error != code) begin
+      report_error($sformatf("port %0d: op %0d on channel %0d gave ERROR %0d, expected %0d",
+                             p, op, channel, error, code));
+    end
+    if (now_phase != phase) begin
+      report_error($sformatf("port %0d: refused op %0d on channel %0d moved the phase to %0d",
+                             p, op, channel, now_phase));
+    end
+    apb_expect(top_reg(TOP_IRQ_STATUS), 32'(1 << p), 32'h0ff);
+    expect_irq_pin(1'b1, "refusal pending and enabled");
+    expect_port_irq(p, 6'h02, 6'h03);
+    expect_irq_pin(1'b0, "refusal cleared");
+  endtask
+
+  task test_refuse();
+    int p;
+    int channel;
+    int opened;
+    p = 4;
+    bring_up();
+    apb_write(top_reg(TOP_IRQ_ENABLE), 32'h1ff);
+    apb_write(port_reg(p, REG_IRQ_ENABLE), 32'h02);
+    open_channel(p, 10);
+    open_channel(p, 11);
+    open_channel(p, 12);
+    write_maps(p, 8, map_entry(10));
+    for (int k = 0; k < 8; k++) begin
+      write_maps(p, 3 + 10 * k, map_entry(11));
+    end
+    write_maps(p, 50, map_entry(12));
+    switch_ports(8'h10);
+    wait_cycles(400);
+    expect_port_irq(p, 6'h01, 6'h03);
+
+    // State, limit and argument refusals
+    expect_refusal(p, OP_OPEN, 10, ERR_STATE, 0);
+    expect_refusal(p, OP_GROW, 40, ERR_STATE, 0);
+    expect_refusal(p, OP_SHRINK, 40, ERR_STATE, 0);
+    expect_refusal(p, OP_CLOSE, 40, ERR_STATE, 0);
+    expect_refusal(p, OP_SHRINK, 12, ERR_LIMIT, 0);
+    expect_refusal(p, 3'd0, 10, ERR_ARG, 0);
+    expect_refusal(p, 3'd5, 10, ERR_ARG, 0);
+    expect_refusal(p, 3'd7, 10, ERR_ARG, 0);
+    expect_refusal(p, OP_OPEN, 80, ERR_ARG, 0);
+    expect_refusal(p, OP_GROW, 127, ERR_ARG, 0);
+    $display("refuse: state, limit and argument refusals done, cycle %0d", bus.cycle);
+
+    // Commands while a resize runs
+    start_grow(p, 10, 9, 32768, 8192, 4, 100);
+    wait_phase(p, PH_GROW_READY);
+    expect_refusal(p, OP_OPEN, 41, ERR_BUSY, PH_GROW_READY);
+    expect_refusal(p, OP_SHRINK, 11, ERR_BUSY, PH_GROW_READY);
+    switch_ports(8'h10);
+    expect_refusal(p, OP_GROW, 11, ERR_BUSY, PH_GROW_RAMP);
+    finish_resize(p, 10, 1);
+    expect_port_irq(p, 6'h01, 6'h03);
+    $display("refuse: commands during a resize refused, cycle %0d", bus.cycle);
+
+    // Commands on a closed channel
+    write_maps(p, 50, 8'h00);
+    switch_ports(8'h10);
+    apb_write(port_reg(p, REG_CMD), command(OP_CLOSE, 12));
+    ports[p].chan[12].close();
+    wait_phase(p, 0);
+    expect_free_count(p);
+    expect_refusal(p, OP_GROW, 12, ERR_STATE, 0);
+    expect_refusal(p, OP_CLOSE, 12, ERR_STATE, 0);
+
+    // Channel 11 grows to 80 segments, one switch per growth
+    set_ramp(p, 65536, 0, 0, 1);
+    for (int g = ports[p].chan[11].segments; g < 80; g++) begin
+      apb_write(port_reg(p, REG_CMD), command(OP_GROW, 11));
+      wait_phase(p, PH_GROW_READY);
+      apb_write(top_reg(TOP_MAP_ARM), 32'h10);
+      wait_phase(p, 0);
+      ports[p].chan[11].segments++;
+      ports[p].switch_count++;
+      switches_taken++;
+    end
+    expect_switch_count(p);
+    expect_free_count(p);
+    expect_refusal(p, OP_GROW, 11, ERR_LIMIT, 0);
+    $display("refuse: channel 11 holds 80 segments, cycle %0d", bus.cycle);
+
+    // Open channels until the free-segment list is empty
+    opened  = 0;
+    channel = 20;
+    while (ports[p].segments_in_use() < N_SEG) begin
+      if (!ports[p].chan[channel].active) begin
+        open_channel(p, channel);
+        opened++;
+      end
+      channel++;
+    end
+    wait_cycles(20);
+    apb_expect(top_reg(TOP_FREE_COUNT + 12'(4 * p)), 32'h0);
+    expect_refusal(p, OP_OPEN, channel, ERR_EMPTY, 0);
+    expect_refusal(p, OP_GROW, 10, ERR_EMPTY, 0);
+    apb_write(port_reg(p, REG_CMD), command(OP_CLOSE, 20));
+    ports[p].chan[20].close();
+    wait_phase(p, 0);
+    expect_free_count(p);
+    open_channel(p, channel);
+    wait_phase(p, 0);
+    apb_expect(top_reg(TOP_FREE_COUNT + 12'(4 * p)), 32'h0);
+    $display("refuse: %0d channels opened until the list was empty, cycle %0d", opened, bus.cycle);
+
+    quiesce();
+    check_channel(p, 10, 1'b1);
+    check_channel(p, 11);
+    expect_counters_zero(p);
+    resume();
+
+    // After a core reset every channel is inactive
+    pulse_core_reset(20, 1'b0);
+    set_checking(1'b1);
+    apb_write(port_reg(p, REG_IRQ_ENABLE), 32'h02);
+    expect_refusal(p, OP_SHRINK, 11, ERR_STATE, 0);
+    expect_refusal(p, OP_GROW, 10, ERR_STATE, 0);
+    expect_free_count(p);
+    $display("refuse: refusals after a core reset done, cycle %0d", bus.cycle);
+  endtask
+
+  // ==================================================================
+  // Run: core_reset
+  // ==================================================================
+  task open_simple(int p, int first_channel, int count);
+    for (int k = 0; k < count; k++) begin
+      open_channel(p, first_channel + k);
+    end
+    for (int k = 0; k < count; k++) begin
+      write_maps(p, 5 + 9 * k, map_entry(first_channel + k));
+    end
+  endtask
+
+  task test_core_reset();
+    logic [31:0] value;
+    real         edge_time;
+    real         period;
+    bring_up();
+    apb_write(top_reg(TOP_IRQ_ENABLE), 32'h155);
+    open_simple(1, 40, 6);
+    open_simple(6, 70, 4);
+    switch_ports(8'h42);
+    wait_cycles(80 * 8);
+
+    // rst_n alone in mid-traffic
+    pulse_core_reset(30);
+    set_checking(1'b1);
+    apb_expect(top_reg(TOP_IRQ_ENABLE), 32'h155);
+    apb_expect(top_reg(TOP_PLL_CFG), 32'(PLL_CFG_RESET));
+    for (int p = 0; p < N_PORT; p++) begin
+      expect_free_count(p);
+    end
+    apb_expect(port_reg(1, REG_CHAN_STATUS + 12'(4 * 40)), 32'h0);
+    apb_expect(port_reg(1, REG_ING_MAP_ACTIVE + 12'(4 * 5)), 32'h0);
+    apb_expect(port_reg(6, REG_GNT_MAP + 12'(4 * 5)), 32'h0);
+    $display("core_reset: rst_n pulse in mid-traffic done, cycle %0d", bus.cycle);
+
+    // Traffic again, then the soft core reset
+    open_simple(1, 40, 6);
+    switch_ports(8'h02);
+    wait_cycles(80 * 6);
+    apb_write(top_reg(TOP_PLL_CFG), 32'h5240, 1'b1);
+    apb_write(top_reg(TOP_PLL_BYPASS), 32'h1, 1'b1);
+    apb_expect(top_reg(TOP_PLL_CFG), 32'(PLL_CFG_RESET));
+    apb_expect(top_reg(TOP_PLL_BYPASS), 32'h0);
+    set_lenient(1'b1);
+    apb_write(top_reg(TOP_CTRL), 32'h1);
+    wait_core_in_reset();
+    wait_cycles(8);
+    flush_model();
+    set_lenient(1'b0);
+    apb_expect(top_reg(TOP_CTRL), 32'h1);
+    apb_read(port_reg(1, REG_RAMP_START), value, 1'b1);
+    apb_write(port_reg(1, REG_RAMP_START), 32'h8000, 1'b1);
+    apb_expect(top_reg(TOP_IRQ_STATUS), 32'h0, 32'h100);
+
+    // PLL settings change only in reset
+    apb_write(top_reg(TOP_PLL_CFG), 32'h5240);
+    apb_expect(top_reg(TOP_PLL_CFG), 32'h5240);
+    apb_write(top_reg(TOP_PLL_BYPASS), 32'h1);
+    apb_expect(top_reg(TOP_PLL_BYPASS), 32'h1);
+    repeat (4) @(posedge bus.apb_clk);
+    @(posedge bus.edge_clk);
+    edge_time = $realtime;
+    @(posedge bus.edge_clk);
+    period = $realtime - edge_time;
+    if (period < ref_period_ns * 0.99 || period > ref_period_ns * 1.01) begin
+      report_error($sformatf("edge_clk period %0.3f ns in bypass, ref_clk period %0.3f ns", period, ref_period_ns));
+    end
+    apb_write(top_reg(TOP_PLL_BYPASS), 32'h0);
+    repeat (4) @(posedge bus.apb_clk);
+    apb_expect(top_reg(TOP_STATUS), 32'h2, 32'h3);
+    apb_write(top_reg(TOP_CTRL), 32'h0);
+    wait_core_up();
+    @(posedge bus.edge_clk);
+    edge_time = $realtime;
+    @(posedge bus.edge_clk);
+    period = $realtime - edge_time;
+    if (period < 0.99 || period > 1.01) begin
+      report_error($sformatf("edge_clk period %0.3f ns with PLL_CFG 5240", period));
+    end
+    apb_expect(top_reg(TOP_IRQ_STATUS), 32'h100, 32'h1ff);
+    expect_irq_pin(1'b1, "LOCK_LOST set and enabled");
+    apb_write(top_reg(TOP_IRQ_STATUS), 32'h1ff);
+    apb_expect(top_reg(TOP_IRQ_STATUS), 32'h0, 32'h1ff);
+    expect_irq_pin(1'b0, "LOCK_LOST cleared");
+    apb_write(top_reg(TOP_PLL_CFG), 32'h5120, 1'b1);
+    apb_expect(top_reg(TOP_PLL_CFG), 32'h5240);
+    apb_write(top_reg(TOP_PLL_BYPASS), 32'h1, 1'b1);
+    apb_expect(top_reg(TOP_PLL_BYPASS), 32'h0);
+    apb_expect(port_reg(1, REG_RAMP_START), 32'h10000);
+    $display("core_reset: soft reset and PLL settings done, cycle %0d", bus.cycle);
+
+    // Traffic through the new setting, then rst_n keeps PLL_CFG
+    open_simple(1, 40, 6);
+    switch_ports(8'h02);
+    wait_cycles(80 * 6);
+    quiesce();
+    for (int k = 0; k < 6; k++) begin
+      check_channel(1, 40 + k);
+    end
+    resume();
+    pulse_core_reset(10);
+    set_checking(1'b1);
+    apb_expect(top_reg(TOP_PLL_CFG), 32'h5240);
+    $display("core_reset: PLL_CFG kept through a core reset, cycle %0d", bus.cycle);
+    $display("core_reset: %0d of 2 reads at the core's own release ended with apb_pslverr", early_refused);
+  endtask
+
+  // ==================================================================
+  // Run: apb_reset
+  // ==================================================================
+  task test_apb_reset();
+    logic [31:0] value;
+    bit          ready_seen;
+    bring_up();
+
+    // Non-default PLL setting, written in soft reset
+    apb_write(top_reg(TOP_CTRL), 32'h1);
+    wait_core_in_reset();
+    apb_write(top_reg(TOP_PLL_CFG), 32'h5240);
+    apb_write(top_reg(TOP_CTRL), 32'h0);
+    wait_core_up();
+    apb_write(top_reg(TOP_IRQ_STATUS), 32'h100);
+    apb_write(top_reg(TOP_IRQ_ENABLE), 32'h100);
+    apb_write(port_reg(3, REG_RAMP_INTERVAL), 32'h40);
+    ports[3].ramp_interval = 32'h40;
+    open_simple(3, 60, 8);
+    open_channel(3, 70);
+    write_maps(3, 6, map_entry(70));
+    switch_ports(8'h08);
+    wait_cycles(80 * 8);
+
+    // APB reset alone in mid-traffic; an access offered during it is not taken
+    bus.apb_rst_n_drive = 1'b0;
+    repeat (3) @(posedge bus.apb_clk);
+    apb_offer(top_reg(TOP_IRQ_ENABLE), 32'h1ff, 4, ready_seen);
+    if (ready_seen) begin
+      report_error("apb_pready high during the APB reset");
+    end
+    repeat (2) @(posedge bus.apb_clk);
+    @(negedge bus.apb_clk);
+    if (bus.apb_pready !== 1'b0 || bus.apb_irq !== 1'b0) begin
+      report_error("apb_pready or apb_irq high during the APB reset");
+    end
+    bus.apb_rst_n_drive = 1'b1;
+
+    // The synchronizer releases the slave two edges after the pin rises,
+    // so the setup phase is posted to be driven at the second edge
+    do begin
+      @(negedge bus.apb_clk);
+    end while (!bus.apb_rst_n);
+    @(negedge bus.apb_clk);
+    #1;
+    apb_expect(top_reg(TOP_ID), BLOCK_ID);
+    apb_expect(top_reg(TOP_IRQ_ENABLE), 32'h0);
+    apb_expect(top_reg(TOP_CTRL), 32'h0);
+    apb_expect(top_reg(TOP_PLL_CFG), 32'h5240);
+    apb_expect(port_reg(3, REG_RAMP_INTERVAL), 32'h40);
+    apb_expect(port_reg(3, REG_CHAN_STATUS + 12'(4 * 70)), 32'h0000_0101, 32'h0000_ff01);
+    wait_cycles(80 * 4);
+    quiesce();
+    for (int k = 0; k < 8; k++) begin
+      check_channel(3, 60 + k);
+    end
+    check_channel(3, 70);
+    expect_counters_zero(3);
+    resume();
+    $display("apb_reset: APB reset alone left the core traffic undisturbed, cycle %0d", bus.cycle);
+
+    // Loss of lock holds the core in reset and sets LOCK_LOST
+    apb_write(top_reg(TOP_IRQ_ENABLE), 32'h100);
+    set_lenient(1'b1);
+    es_pll_control::force_unlock = 1'b1;
+    repeat (4) @(posedge bus.apb_clk);
+    apb_expect(top_reg(TOP_STATUS), 32'h2, 32'h3);
+    wait_cycles(8);
+    flush_model();
+    set_lenient(1'b0);
+    apb_expect(top_reg(TOP_IRQ_STATUS), 32'h100, 32'h100);
+    expect_irq_pin(1'b1, "loss of lock");
+    apb_read(port_reg(3, REG_CHAN_STATUS + 12'(4 * 60)), value, 1'b1);
+    apb_read(top_reg(TOP_FREE_COUNT), value, 1'b1);
+    es_pll_control::force_unlock = 1'b0;
+    wait_core_up();
+    apb_write(top_reg(TOP_IRQ_STATUS), 32'h100);
+    apb_expect(top_reg(TOP_IRQ_STATUS), 32'h0, 32'h100);
+    expect_irq_pin(1'b0, "LOCK_LOST cleared");
+    apb_expect(port_reg(3, REG_CHAN_STATUS + 12'(4 * 60)), 32'h0);
+    apb_expect(top_reg(TOP_PLL_CFG), 32'h5240);
+    $display("apb_reset: loss of lock held the core in reset, cycle %0d", bus.cycle);
+
+    // Traffic again, then both resets together restore PLL_CFG
+    open_simple(3, 60, 4);
+    switch_ports(8'h08);
+    wait_cycles(80 * 4);
+    pulse_core_reset(10, 1'b0);
+    set_checking(1'b1);
+    apb_expect(top_reg(TOP_PLL_CFG), 32'h5240);
+    set_lenient(1'b1);
+    bus.apb_rst_n_drive = 1'b0;
+    bus.rst_n_drive     = 1'b0;
+    repeat (10) @(posedge bus.apb_clk);
+    flush_model();
+    set_lenient(1'b0);
+    bus.apb_rst_n_drive = 1'b1;
+    bus.rst_n_drive     = 1'b1;
+    repeat (3) @(posedge bus.apb_clk);
+    apb_expect(top_reg(TOP_PLL_CFG), 32'(PLL_CFG_RESET));
+    apb_expect(top_reg(TOP_PLL_BYPASS), 32'h0);
+    wait_core_up();
+    open_simple(3, 60, 2);
+    switch_ports(8'h08);
+    wait_cycles(80 * 4);
+    $display("apb_reset: both resets restored PLL_CFG, cycle %0d", bus.cycle);
+  endtask
+
+  // ==================================================================
+  // Run: latency
+  // ==================================================================
+  // Half the grants at random, with ingress only in granted slots, so
+  // an answer a cycle early or late lands beside a cycle with no grant.
+  int latency_slots [12] = '{0, 1, 2, 3, 4, 5, 20, 21, 40, 41, 60, 61};
+
+  task test_latency();
+    bring_up();
+    for (int p = 5; p <= 6; p++) begin
+      for (int k = 0; k < 12; k++) begin
+        open_channel(p, 30 + k);
+        write_maps(p, latency_slots[k], map_entry(30 + k));
+      end
+      write_maps(p, 70, map_entry(77));
+    end
+    switch_ports(8'h60);
+    wait_cycles(80 * 4);
+    bus.grant_density = 50;
+    bus.grant_random  = 32'h2545_f491 ^ 32'(seed);
+    wait_cycles(80 * 50);
+    bus.grant_density = 100;
+    wait_cycles(80 * 4);
+    quiesce();
+    for (int p = 5; p <= 6; p++) begin
+      for (int k = 0; k < 12; k++) begin
+        check_channel(p, 30 + k);
+      end
+      expect_counters_zero(p);
+    end
+    resume();
+    $display("latency: %0d and %0d words answered with sparse grants, %0d and %0d idle answers",
+             ports[5].words_out, ports[6].words_out, ports[5].idle_out, ports[6].idle_out);
+  endtask
+
+  // ==================================================================
+  // Run: registers
+  // ==================================================================
+  task check_reset_values(logic [15:0] address);
+    reg_info_t info;
+    info = reg_info(address);
+    if (info.access == REG_NONE) begin
+      apb_expect_error_read(address);
+    end else if (info.access != REG_WO && info.known_reset) begin
+      apb_expect(address, info.reset_value);
+    end
+  endtask
+
+  task apb_expect_error_read(logic [15:0] address);
+    logic [31:0] value;
+    apb_read(address, value, 1'b1);
+  endtask
+
+  // Writes a pattern and its complement where a register takes writes
+  task check_write(logic [15:0] address);
+    reg_info_t   info;
+    logic [31:0] value;
+    info = reg_info(address);
+    case (info.access)
+      REG_NONE, REG_RO: begin
+        apb_write(address, 32'hffff_ffff, 1'b1);
+        if (info.access == REG_RO && info.known_reset) begin
+          apb_expect(address, info.reset_value);
+        end
+      end
+      REG_RW: begin
+        apb_write(address, 32'h5555_5555);
+        apb_expect(address, 32'h5555_5555 & info.write_mask);
+        apb_write(address, 32'haaaa_aaaa);
+        apb_expect(address, 32'haaaa_aaaa & info.write_mask);
+        apb_write(address, info.reset_value);
+      end
+      default: ;
+    endcase
+  endtask
+
+  task test_registers();
+    logic [31:0]  value;
+    logic [11:0]  top_offsets  [$];
+    logic [11:0]  port_offsets [$];
+    bring_up();
+
+    // Offsets at every edge of every window
+    top_offsets = '{12'h000, 12'h004, 12'h008, 12'h00c, 12'h010, 12'h014, 12'h018, 12'h01c,
+                    12'h020, 12'h040, 12'h080, 12'h0fc, 12'h100, 12'h104, 12'h108, 12'h13c,
+                    12'h140, 12'h144, 12'h148, 12'h14c, 12'h150, 12'h154, 12'h158, 12'h15c,
+                    12'h160, 12'h180, 12'h200, 12'h400, 12'h800, 12'hffc};
+    port_offsets = '{12'h000, 12'h004, 12'h008, 12'h010, 12'h020, 12'h040, 12'h080, 12'h100,
+                     12'h13c, 12'h140, 12'h1fc, 12'h200, 12'h204, 12'h33c, 12'h340, 12'h3fc,
+                     12'h400, 12'h404, 12'h53c, 12'h540, 12'h600, 12'h73c, 12'h740, 12'h7fc,
+                     12'h800, 12'h804, 12'h808, 12'h810, 12'h820, 12'h840, 12'h880, 12'h900,
+                     12'h93c, 12'h940, 12'hbfc, 12'hc04, 12'hc08, 12'hc0c, 12'hc10,
+                     12'hc14, 12'hc18, 12'hc1c, 12'hc20, 12'hc24, 12'hc28, 12'hc2c, 12'hc30,
+                     12'hd00, 12'he00, 12'hffc};
+
+    // Reset values
+    foreach (top_offsets[i]) begin
+      check_reset_values(top_reg(top_offsets[i]));
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      foreach (port_offsets[i]) begin
+        if (p == 0 || p == 7 || port_offsets[i] >= 12'hc00) begin
+          check_reset_values(port_reg(p, port_offsets[i]));
+        end
+      end
+    end
+    apb_expect(top_reg(TOP_STATUS), 32'h1);
+    for (int w = 9; w < 16; w++) begin
+      apb_expect_error_read({4'(w), 12'h000});
+      apb_write({4'(w), 12'hc00}, 32'h1, 1'b1);
+    end
+    apb_expect({4'h0, 12'h003}, BLOCK_ID);
+    $display("registers: reset values and unmapped addresses done, cycle %0d", bus.cycle);
+
+    // Writes: read-only and unmapped refused, read-write bits kept
+    foreach (top_offsets[i]) begin
+      if (top_offsets[i] != TOP_CTRL && top_offsets[i] != TOP_PLL_CFG && top_offsets[i] != TOP_PLL_BYPASS
+          && top_offsets[i] != TOP_MAP_ARM && top_offsets[i] != TOP_IRQ_STATUS) begin
+        check_write(top_reg(top_offsets[i]));
+      end
+    end
+    foreach (port_offsets[i]) begin
+      if (port_offsets[i] < 12'hc20 || port_offsets[i] >= 12'hc28) begin
+        check_write(port_reg(3, port_offsets[i]));
+      end
+    end
+    // Every third slot and the last, so that every address bit toggles
+    for (int s = 0; s < N_SLOT; s++) begin
+      if (s % 3 == 0 || s == N_SLOT - 1) begin
+        write_maps(5, s, 8'(s * 37 + 1) | 8'h80);
+      end
+      if (s % 10 == 0) begin
+        write_maps(0, s, 8'(s + 3));
+      end
+    end
+    switch_ports(8'h21);
+    for (int s = 0; s < N_SLOT; s++) begin
+      if (s % 3 == 0 || s == N_SLOT - 1) begin
+        apb_expect(port_reg(5, REG_ING_MAP_ACTIVE + 12'(4 * s)), 32'(ports[5].ing_active[s]));
+        apb_expect(port_reg(5, REG_GNT_MAP_ACTIVE + 12'(4 * s)), 32'(ports[5].gnt_active[s]));
+      end
+      if (s % 10 == 0) begin
+        apb_expect(port_reg(0, REG_ING_MAP_ACTIVE + 12'(4 * s)), 32'(ports[0].ing_active[s]));
+        apb_expect(port_reg(0, REG_GNT_MAP + 12'(4 * s)), 32'(ports[0].gnt_standby[s]));
+      end
+    end
+    apb_expect(port_reg(1, REG_ING_MAP_ACTIVE), 32'h0);
+    $display("registers: writes and map copies done, cycle %0d", bus.cycle);
+
+    // Port interrupt enables and the W1C status
+    apb_write(port_reg(3, REG_IRQ_STATUS), 32'h3f);
+    apb_write(port_reg(3, REG_IRQ_ENABLE), 32'h3f);
+    apb_write(top_reg(TOP_IRQ_ENABLE), 32'h008);
+    apb_write(port_reg(3, REG_CMD), command(OP_CLOSE, 3));
+    wait_cycles(20);
+    apb_expect(top_reg(TOP_IRQ_STATUS), 32'h008, 32'h1ff);
+    expect_irq_pin(1'b1, "port 3 refusal enabled");
+    apb_write(top_reg(TOP_IRQ_ENABLE), 32'h0);
+    expect_irq_pin(1'b0, "every enable clear");
+    apb_write(top_reg(TOP_IRQ_STATUS), 32'h0ff);
+    apb_expect(top_reg(TOP_IRQ_STATUS), 32'h008, 32'h1ff);
+    apb_write(port_reg(3, REG_IRQ_STATUS), 32'h01);
+    apb_expect(port_reg(3, REG_IRQ_STATUS), 32'h02);
+    apb_write(port_reg(3, REG_IRQ_STATUS), 32'h02);
+    apb_expect(port_reg(3, REG_IRQ_STATUS), 32'h00);
+    repeat (4) @(posedge bus.apb_clk);
+    apb_expect(top_reg(TOP_IRQ_STATUS), 32'h000, 32'h1ff);
+
+    // Core registers answer with an error while the core is in reset
+    bus.rst_n_drive = 1'b0;
+    wait_cycles(5);
+    flush_model();
+    apb_read(top_reg(TOP_MAP_ARM), value, 1'b1);
+    apb_read(port_reg(6, REG_RAMP_START), value, 1'b1);
+    apb_write(port_reg(6, REG_RAMP_START), 32'h1234, 1'b1);
+    apb_write(top_reg(TOP_MAP_ARM), 32'h1, 1'b1);
+    apb_expect(top_reg(TOP_ID), BLOCK_ID);
+    apb_expect(top_reg(TOP_STATUS), 32'h3);
+    bus.rst_n_drive = 1'b1;
+    wait_core_up();
+    apb_expect(port_reg(6, REG_RAMP_START), 32'h10000);
+    apb_expect(port_reg(5, REG_ING_MAP_ACTIVE), 32'h0);
+    $display("registers: core accesses in reset refused, cycle %0d", bus.cycle);
+  endtask
+
+  // ==================================================================
+  // Run selection
+  // ==================================================================
+  task run();
+    case (test_name)
+      "workload":   test_workload();
+      "resize":     test_resize();
+      "switch":     test_switch();
+      "refuse":     test_refuse();
+      "core_reset": test_core_reset();
+      "apb_reset":  test_apb_reset();
+      "latency":    test_latency();
+      "registers":  test_registers();
+      default:      report_error($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+endclass
+
+module duvetyn_es_tb;
+
+  es_bench_if bus ();
+
+  // ==================================================================
+  // Design
+  // ==================================================================
+  duvetyn_es dut (
+    .ing0_valid  (bus.ing_valid[0]), .ing0_slot (bus.ing_slot[0]), .ing0_data (bus.ing_data[0]),
+    .gnt0_valid  (bus.gnt_valid[0]), .gnt0_slot (bus.gnt_slot[0]),
+    .egr0_valid  (bus.egr_valid[0]), .egr0_data (bus.egr_data[0]),
+    .ing1_valid  (bus.ing_valid[1]), .ing1_slot (bus.ing_slot[1]), .ing1_data (bus.ing_data[1]),
+    .gnt1_valid  (bus.gnt_valid[1]), .gnt1_slot (bus.gnt_slot[1]),
+    .egr1_valid  (bus.egr_valid[1]), .egr1_data (bus.egr_data[1]),
+    .ing2_valid  (bus.ing_valid[2]), .ing2_slot (bus.ing_slot[2]), .ing2_data (bus.ing_data[2]),
+    .gnt2_valid  (bus.gnt_valid[2]), .gnt2_slot (bus.gnt_slot[2]),
+    .egr2_valid  (bus.egr_valid[2]), .egr2_data (bus.egr_data[2]),
+    .ing3_valid  (bus.ing_valid[3]), .ing3_slot (bus.ing_slot[3]), .ing3_data (bus.ing_data[3]),
+    .gnt3_valid  (bus.gnt_valid[3]), .gnt3_slot (bus.gnt_slot[3]),
+    .egr3_valid  (bus.egr_valid[3]), .egr3_data (bus.egr_data[3]),
+    .ing4_valid  (bus.ing_valid[4]), .ing4_slot (bus.ing_slot[4]), .ing4_data (bus.ing_data[4]),
+    .gnt4_valid  (bus.gnt_valid[4]), .gnt4_slot (bus.gnt_slot[4]),
+    .egr4_valid  (bus.egr_valid[4]), .egr4_data (bus.egr_data[4]),
+    .ing5_valid  (bus.ing_valid[5]), .ing5_slot (bus.ing_slot[5]), .ing5_data (bus.ing_data[5]),
+    .gnt5_valid  (bus.gnt_valid[5]), .gnt5_slot (bus.gnt_slot[5]),
+    .egr5_valid  (bus.egr_valid[5]), .egr5_data (bus.egr_data[5]),
+    .ing6_valid  (bus.ing_valid[6]), .ing6_slot (bus.ing_slot[6]), .ing6_data (bus.ing_data[6]),
+    .gnt6_valid  (bus.gnt_valid[6]), .gnt6_slot (bus.gnt_slot[6]),
+    .egr6_valid  (bus.egr_valid[6]), .egr6_data (bus.egr_data[6]),
+    .ing7_valid  (bus.ing_valid[7]), .ing7_slot (bus.ing_slot[7]), .ing7_data (bus.ing_data[7]),
+    .gnt7_valid  (bus.gnt_valid[7]), .gnt7_slot (bus.gnt_slot[7]),
+    .egr7_valid  (bus.egr_valid[7]), .egr7_data (bus.egr_data[7]),
+    .mf_start    (bus.mf_start),
+    .edge_clk    (bus.edge_clk),
+    .apb_clk     (bus.apb_clk),
+    .apb_rst_n   (bus.apb_rst_n),
+    .apb_psel    (bus.apb_psel),
+    .apb_penable (bus.apb_penable),
+    .apb_pwrite  (bus.apb_pwrite),
+    .apb_paddr   (bus.apb_paddr),
+    .apb_pwdata  (bus.apb_pwdata),
+    .apb_prdata  (bus.apb_prdata),
+    .apb_pready  (bus.apb_pready),
+    .apb_pslverr (bus.apb_pslverr),
+    .apb_irq     (bus.apb_irq),
+    .rst_n       (bus.rst_n),
+    .ref_clk     (bus.ref_clk),
+    .scan_en     (bus.scan_en),
+    .test_mode   (bus.test_mode),
+    .scan_in     (bus.scan_in),
+    .scan_out    (bus.scan_out)
+  );
+
+  // ==================================================================
+  // Run options, clocks and watchdog
+  // ==================================================================
+  string   test_name;
+  real     ref_period_ns;
+  real     apb_period_ns;
+  int      seed;
+  real     watchdog_us;
+  bit      models_ready = 1'b0;
+
+  es_port_model ports [N_PORT];
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("period_ns=%f", ref_period_ns)) begin
+      ref_period_ns = 6.4;
+    end
+    if (!$value$plusargs("apb_period_ns=%f", apb_period_ns)) begin
+      apb_period_ns = 10.0;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    // Simulated time, about twice what each run needs
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) begin
+      case (test_name)
+        "workload": watchdog_us = 400.0;
+        "refuse":   watchdog_us = 120.0;
+        default:    watchdog_us = 100.0;
+      endcase
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      ports[p] = new(p);
+    end
+
+    // A netlist run may start the package variable at either value
+    es_pll_control::force_unlock = 1'b0;
+    models_ready = 1'b1;
+    fork
+      forever #(ref_period_ns / 2.0) bus.ref_clk = ~bus.ref_clk;
+      forever #(apb_period_ns / 2.0) bus.apb_clk = ~bus.apb_clk;
+      begin
+        #(watchdog_us * 1000.0);
+        $display("ERROR %0t: watchdog expired after %0.1f us in %s", $realtime, watchdog_us, test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+  end
+
+  function automatic logic [31:0] next_random(logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    return x;
+  endfunction
+
+  always @(posedge bus.edge_clk) begin : core_side
+    bit           word_valid;
+    logic [127:0] word;
+    bit           grant;
+    if (models_ready) begin
+      bus.cycle = bus.cycle + 1;
+
+      // Answers of the cycle that just ended
+      for (int p = 0; p < N_PORT; p++) begin
+        ports[p].check_egress(bus.cycle - 1, bus.egr_valid[p], bus.egr_data[p]);
+      end
+
+      // Calendar and map switch
+      bus.slot_now = (bus.slot_now + 1) % N_SLOT;
+      if (bus.cycle == bus.switch_at) begin
+        for (int p = 0; p < N_PORT; p++) begin
+          if (bus.switch_mask[p]) begin
+            ports[p].switch_maps(bus.cycle);
+          end
+        end
+      end
+      if (bus.cycle == bus.switch_at_next) begin
+        for (int p = 0; p < N_PORT; p++) begin
+          if (bus.switch_mask_next[p]) begin
+            ports[p].switch_maps(bus.cycle);
+          end
+        end
+      end
+
+      // Throughput window
+      if (bus.cycle == bus.window_start) begin
+        for (int p = 0; p < N_PORT; p++) begin
+          ports[p].window_on     = 1'b1;
+          ports[p].window_words  = 0;
+          ports[p].window_grants = 0;
+        end
+      end
+      if (bus.cycle == bus.window_end) begin
+        for (int p = 0; p < N_PORT; p++) begin
+          ports[p].window_on = 1'b0;
+        end
+      end
+
+      // Grants and ingress words of this cycle
+      for (int p = 0; p < N_PORT; p++) begin
+        grant = bus.traffic_on && bus.grant_enable[p][bus.slot_now];
+        if (grant && bus.grant_density < 100) begin
+          bus.grant_random = next_random(bus.grant_random);
+          grant        = (bus.grant_random % 100) < bus.grant_density;
+        end
+        ports[p].record_grant(bus.cycle, bus.slot_now, grant);
+        ports[p].drive_ingress(bus.cycle, bus.slot_now, bus.traffic_on && (bus.grant_density >= 100 || grant),
+                               word_valid, word);
+        bus.ing_valid[p] <= word_valid;
+        bus.ing_slot[p]  <= SLOT_W'(bus.slot_now);
+        bus.ing_data[p]  <= word;
+        bus.gnt_valid[p] <= grant;
+        bus.gnt_slot[p]  <= SLOT_W'(bus.slot_now);
+      end
+      bus.mf_start <= (bus.slot_now == 0);
+    end
+  end
+
+
+  // ==================================================================
+  // Reset and APB drivers
+  // ==================================================================
+  // Every design input is driven from a module process, and requests
+  // from the test program are polled on clock edges: in this simulator a
+  // write through a virtual interface does not reach the design's
+  // combinational logic.
+  localparam int APB_WAIT_LIMIT = 40;
+
+  always @(posedge bus.edge_clk) begin
+    if (bus.rst_n != bus.rst_n_drive) begin
+      bus.rst_n <= bus.rst_n_drive;
+      if (bus.rst_n_drive) begin
+        bus.rst_n_rise_cycle = bus.cycle;
+      end
+    end
+  end
+
+  always @(posedge bus.apb_clk) begin
+    bus.apb_rst_n <= bus.apb_rst_n_drive;
+  end
+
+  // Transfer phases: idle, setup, access, ended
+  int apb_phase = 0;
+  int apb_waits = 0;
+
+  // A transfer that ends may be followed by the next setup phase at once
+  always @(posedge bus.apb_clk) begin : apb_driver
+    case (apb_phase)
+      0, 3: begin
+        if (bus.apb_request != bus.apb_served) begin
+          bus.apb_psel            <= 1'b1;
+          bus.apb_penable         <= 1'b0;
+          bus.apb_pwrite          <= bus.apb_req_write;
+          bus.apb_paddr           <= bus.apb_req_addr;
+          bus.apb_pwdata          <= bus.apb_req_wdata;
+          bus.apb_rsp_start_cycle = bus.cycle;
+          apb_phase = 1;
+        end else begin
+          bus.apb_psel    <= 1'b0;
+          bus.apb_penable <= 1'b0;
+          apb_phase = 0;
+        end
+      end
+      1: begin
+        bus.apb_penable <= 1'b1;
+        apb_waits = 0;
+        bus.apb_rsp_ready_seen = 1'b0;
+        apb_phase = 2;
+      end
+      default: ;
+    endcase
+  end
+
+  // Outputs are sampled at the falling edge, half a cycle after the
+  // slave's registers have moved, so no sampling race exists
+  always @(negedge bus.apb_clk) begin : apb_sampler
+    if (apb_phase == 2) begin
+      if (bus.apb_req_offer > 0) begin
+        bus.apb_rsp_ready_seen = bus.apb_rsp_ready_seen || (bus.apb_pready !== 1'b0);
+        apb_waits++;
+        if (apb_waits >= bus.apb_req_offer) begin
+          bus.apb_served = bus.apb_served + 1;
+          apb_phase = 3;
+        end
+      end else if (bus.apb_pready === 1'b1) begin
+        bus.apb_rsp_rdata     = bus.apb_prdata;
+        bus.apb_rsp_error     = bus.apb_pslverr;
+        bus.apb_rsp_timeout   = 1'b0;
+        bus.apb_rsp_waits     = apb_waits;
+        bus.apb_rsp_end_cycle = bus.cycle;
+        bus.apb_served        = bus.apb_served + 1;
+        apb_phase = 3;
+      end else begin
+        apb_waits++;
+        if (apb_waits > APB_WAIT_LIMIT) begin
+          bus.apb_rsp_rdata     = '0;
+          bus.apb_rsp_error     = 1'b0;
+          bus.apb_rsp_timeout   = 1'b1;
+          bus.apb_rsp_waits     = apb_waits;
+          bus.apb_rsp_end_cycle = bus.cycle;
+          bus.apb_served        = bus.apb_served + 1;
+          apb_phase = 3;
+        end
+      end
+    end
+  end
+
+  // ==================================================================
+  // Main
+  // ==================================================================
+  es_bench bench;
+
+  initial begin
+    wait (models_ready);
+    bench               = new();
+    bench.bus           = bus;
+    bench.ports         = ports;
+    bench.test_name     = test_name;
+    bench.ref_period_ns = ref_period_ns;
+    bench.apb_period_ns = apb_period_ns;
+    bench.seed          = seed;
+    $display("run %s: ref_clk %0.3f ns, apb_clk %0.3f ns, seed %0d", test_name, ref_period_ns, apb_period_ns, seed);
+    bench.run();
+    repeat (20) @(posedge bus.edge_clk);
+    $display("run %s: %0d cycles, %0d APB accesses, %0d errors", test_name, bus.cycle, bench.apb_accesses, error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
