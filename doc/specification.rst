@@ -435,5 +435,49 @@ the design are in the README, each with its run.
 
 ``N_SEG`` is set from the first synthesis, to the value that brings the design
 nearest its planned size of 192,000 cells and 80 memories by the sum of both
-relative errors. The count and the decision are recorded here once the trial
-synthesis has run.
+relative errors. The trial synthesis of the RTL as it stood at the first
+placement gave 29,248 cells for a partition and 14,008 for the top with the
+partitions as black boxes, 247,992 in all. The following table gives the
+partition's cells by unit, from a synthesis that kept the hierarchy and
+optimized across it, so a unit's figure is approximate.
+
+.. table:: Cells of one partition by unit, N_SEG = 128
+
+   ======================  ========  ===========  ======================================================================
+   Unit                    Cells     Area (um2)   Content
+   ======================  ========  ===========  ======================================================================
+   es_chan_state           7,900     1,304        flags, ring size, anchor and counts of 80 channels, three read ports
+   es_port (own logic)     7,424     902          input and output registers, memory buses, pair select
+   es_slot_map (two)       4,860     941          standby and active copies of both maps, look-up and read
+   es_port_cfg             3,268     453          register decode and read multiplexer, counters
+   es_link_table           2,791     389          128 links, three read ports
+   es_resize               1,463     201          command sequencer and ramp
+   es_wr_path              678       138          W2 to W4
+   es_rd_path              671       127          G2 to G5 and the rate loop
+   clock gates             73        12           28 gates
+   memories                10        2,752        ten fakeregfile_128x64
+   ======================  ========  ===========  ======================================================================
+
+The following table compares the pool sizes. A step changes the memories by
+20% and, by the plan's estimate, the cells by about 5%.
+
+.. table:: Pool size against the planned size
+
+   ======  =========  =================  =============  ===========  =====
+   N_SEG   Memories   Cells (estimate)   Memory error   Cell error   Sum
+   ======  =========  =================  =============  ===========  =====
+   96      64         about 236,000      -20%           +23%         43%
+   128     80         247,992            0%             +29%         29%
+   160     96         about 260,000      +20%           +36%         56%
+   ======  =========  =================  =============  ===========  =====
+
+``N_SEG`` stays at 128. The cell count is 29% over the plan: the partition is
+about 29,000 cells against 22,000 and the top 14,000 against 16,000. Three
+parts of the partition carry the difference. The per-channel state is read by
+three ports (write path, grant path and status) of 80 entries each. Both maps
+hold a standby and an active copy with an 80-way look-up and a configuration
+read. The register arrays are clock gated per group of eight entries, with a
+load enable per entry, which costs about 5,000 cells against a gate per entry
+but keeps 74 gated clocks per partition instead of 548, which both the clock
+tree and simulation need (the top-level bench ran 11 times faster). Nothing was
+added to reach a size, and no function was cut.
