@@ -18,6 +18,34 @@ gds   = "build/es_port/final/es_port.gds"
 name  = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
 
+# The top's bench runs the PLL's behavioural model
+[[macro]]
+name  = "es_pll"
+model = ["model/es_pll_control.sv", "model/es_pll.sv"]
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+# The configuration bus keeps the APB's 32 bits, and no register of a
+# port is wider than 25 bits on read or 18 bits on write.
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "bits above the widest register of a port read as 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "bits above the widest writable field of a port are ignored"
+
+# The top holds the core reset inactive in test mode, so the partition
+# needs no test-mode term of its own; the pin belongs to its test interface.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test interface pin with no use inside the partition"
+
 # ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------

@@ -1707,6 +1707,11 @@ module duvetyn_es_tb;
     if (!$value$plusargs("period_ns=%f", ref_period_ns)) begin
       ref_period_ns = 6.4;
     end
+    // The partition's own sign-off gives the core clock's period, which the
+    // PLL's reset setting makes from a reference 6.4 times as long.
+    if (ref_period_ns < 3.2) begin
+      ref_period_ns = ref_period_ns * 6.4;
+    end
     if (!$value$plusargs("apb_period_ns=%f", apb_period_ns)) begin
       apb_period_ns = 10.0;
     end
