@@ -261,7 +261,8 @@ gives no answer and takes no access.
 
 ``seg_req`` is held high until a cycle of ``seg_gnt``, and is low in the cycle
 after it; the top answers within
-4 cycles, with the lowest-numbered free segment. After ``seg_gnt`` the list takes
+4 cycles, with the first free segment after the one it granted last, in
+rotating order, so that the whole pool serves in turn. After ``seg_gnt`` the list takes
 a new request only once ``seg_req`` has been low for a cycle, and ``seg_empty``
 follows the list one cycle late. A partition raises
 ``seg_req`` only while ``seg_empty`` is 0, and only the partition's own resize

@@ -33,10 +33,10 @@ module es_free_list
   logic [N_SEG-1:0]     free_map_next;
   logic                 map_clk;
 
-  logic [N_GROUP-1:0]   group_free;
-  logic [GROUP_W-1:0]   group_lowest [N_GROUP];
-  logic [SEG_W-1:0]     lowest;
-  logic [SEG_W-1:0]     lowest_q;
+  logic [SEG_W-1:0]     start;
+  logic [N_SEG-1:0]     ahead_map;
+  logic [SEG_W-1:0]     chosen;
+  logic [SEG_W-1:0]     chosen_q;
   logic                 any_free_q;
 
   // ------------------------------------------------------------------
@@ -57,33 +57,42 @@ module es_free_list
   end
 
   // ------------------------------------------------------------------
-  // Lowest free segment
+  // Next free segment in rotating order
   // ------------------------------------------------------------------
-  // Searched in groups of eight and registered every cycle. The result
-  // is one cycle old, which is safe because a grant is followed by the
-  // wait for seg_req to fall.
-  always_comb begin
+  // The search starts after the last segment granted and wraps, so the
+  // whole pool serves in turn. Granting the lowest free segment instead
+  // would leave every segment above the 81st, and the fourth memory
+  // pair, unused for ever.
+  function automatic logic [SEG_W-1:0] first_set(input logic [N_SEG-1:0] map);
+    logic [N_GROUP-1:0] group_set;
+    logic [GROUP_W-1:0] group_first [N_GROUP];
+    first_set = '0;
     for (int g = 0; g < N_GROUP; g++) begin
-      group_free[g]   = |free_map[g*GROUP +: GROUP];
-      group_lowest[g] = '0;
+      group_set[g]   = |map[g*GROUP +: GROUP];
+      group_first[g] = '0;
       for (int b = GROUP - 1; b >= 0; b--) begin
-        if (free_map[g*GROUP + b]) begin
-          group_lowest[g] = GROUP_W'(b);
+        if (map[g*GROUP + b]) begin
+          group_first[g] = GROUP_W'(b);
         end
       end
     end
-
-    lowest = '0;
     for (int g = N_GROUP - 1; g >= 0; g--) begin
-      if (group_free[g]) begin
-        lowest = {(SEG_W-GROUP_W)'(g), group_lowest[g]};
+      if (group_set[g]) begin
+        first_set = {(SEG_W-GROUP_W)'(g), group_first[g]};
       end
     end
+  endfunction
+
+  always_comb begin
+    for (int s = 0; s < N_SEG; s++) begin
+      ahead_map[s] = free_map[s] && SEG_W'(s) >= start;
+    end
+    chosen = |ahead_map ? first_set(ahead_map) : first_set(free_map);
   end
 
   always_ff @(posedge clk) begin
-    lowest_q   <= lowest;
-    any_free_q <= |group_free;
+    chosen_q   <= chosen;
+    any_free_q <= |free_map;
   end
 
   assign seg_empty = ~any_free_q;
@@ -111,7 +120,15 @@ module es_free_list
 
   always_ff @(posedge clk) begin
     if (grant) begin
-      seg_gnt_id <= lowest_q;
+      seg_gnt_id <= chosen_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start <= '0;
+    end else if (grant) begin
+      start <= chosen_q + 1'b1;
     end
   end
 
@@ -121,7 +138,7 @@ module es_free_list
   always_comb begin
     free_map_next = free_map;
     if (grant) begin
-      free_map_next[lowest_q] = 1'b0;
+      free_map_next[chosen_q] = 1'b0;
     end
     if (ret_q) begin
       free_map_next[ret_id_q] = 1'b1;
@@ -164,7 +181,7 @@ module es_free_list
 
   grant_is_free: assert property (
     @(posedge clk) disable iff (!rst_n)
-    grant |-> free_map[lowest_q]
+    grant |-> free_map[chosen_q]
   );
 
 endmodule
