@@ -223,11 +223,11 @@ module es_chan_state
   // ------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------
-  open_apart_from_relink: assert property (@(posedge clk)
-    !(rst_n && open_enable && ring_enable));
+  open_apart_from_relink: assert property (@(posedge clk) disable iff (!rst_n)
+    !(open_enable && ring_enable));
 
-  open_apart_from_counts: assert property (@(posedge clk)
-    !(rst_n && open_enable
+  open_apart_from_counts: assert property (@(posedge clk) disable iff (!rst_n)
+    !(open_enable
       && ((write_count_enable && write_count_channel == open_channel)
        || (read_count_enable  && grant_select[open_channel]))));
 

@@ -586,7 +586,7 @@ module es_port
   // ------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------
-  link_single_writer: assert property (@(posedge clk)
-    !(reset_n && path_link_write && resize_link_write));
+  link_single_writer: assert property (@(posedge clk) disable iff (!reset_n)
+    !(path_link_write && resize_link_write));
 
 endmodule

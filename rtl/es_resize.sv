@@ -334,10 +334,10 @@ module es_resize
   // ------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------
-  grant_only_when_asked: assert property (@(posedge clk)
-    !(rst_n && granted && phase != PH_OPEN && phase != PH_GROW_SEG));
+  grant_only_when_asked: assert property (@(posedge clk) disable iff (!rst_n)
+    !(granted && phase != PH_OPEN && phase != PH_GROW_SEG));
 
-  relink_only_when_pending: assert property (@(posedge clk)
-    !(rst_n && ((insert_done && !insert_pending) || (remove_done && !remove_pending))));
+  relink_only_when_pending: assert property (@(posedge clk) disable iff (!rst_n)
+    !(((insert_done && !insert_pending) || (remove_done && !remove_pending))));
 
 endmodule

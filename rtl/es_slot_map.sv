@@ -122,6 +122,6 @@ module es_slot_map
   // Assertions
   // ------------------------------------------------------------------
   reset_spans_two_edges: assert property (@(posedge clk)
-    !(rst_n && !$past(rst_n) && $past(rst_n, 2)));
+    !(rst_n === 1'b1 && $past(rst_n) === 1'b0 && $past(rst_n, 2) === 1'b1));
 
 endmodule

@@ -288,13 +288,13 @@ module es_wr_path
   // ------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------
-  follow_write_alone: assert property (@(posedge clk)
-    !(rst_n && follow_valid && (insert || remove)));
+  follow_write_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    !(follow_valid && (insert || remove)));
 
-  inserted_segment_outside_ring: assert property (@(posedge clk)
-    !(rst_n && insert && (insert_segment == stored_context.segment || insert_segment == stored_context.next)));
+  inserted_segment_outside_ring: assert property (@(posedge clk) disable iff (!rst_n)
+    !(insert && (insert_segment == stored_context.segment || insert_segment == stored_context.next)));
 
-  removal_keeps_a_segment: assert property (@(posedge clk)
-    !(rst_n && remove && stored_context.next == stored_context.segment));
+  removal_keeps_a_segment: assert property (@(posedge clk) disable iff (!rst_n)
+    !(remove && stored_context.next == stored_context.segment));
 
 endmodule
