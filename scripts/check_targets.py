@@ -1,0 +1,241 @@
+#!/usr/bin/env python3
+# ======================================================================
+# check_targets.py: SLVT share and flat timing against the targets
+# ======================================================================
+
+import argparse
+import re
+import sys
+from collections import Counter
+
+# ----------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------
+SLVT_SHARE_PCT  = 32.0
+INSERTION_PS    = 600.0
+SKEW_PS         = 100.0
+SETUP_CORNERS   = ("ss",)
+HOLD_CORNERS    = ("ss", "ff")
+MODES           = ("func", "shift")
+CORNERS         = ("ss", "ff")
+
+# Cells that carry no logic do not count towards the share
+PHYSICAL_ONLY   = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+KIT_CELL        = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
+
+
+class Failure(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------
+# Flat timing summaries
+# ----------------------------------------------------------------------
+NUMBER = r"(-?\d+(?:\.\d+)?)"
+FIELDS = {
+    "partitions":            re.compile(r"^partitions\s+(\d+)\s+(\S+)$"),
+    "setup_wns_ps":          re.compile(r"^setup_wns_ps\s+" + NUMBER + r"$"),
+    "setup_tns_ps":          re.compile(r"^setup_tns_ps\s+" + NUMBER + r"$"),
+    "hold_wns_ps":           re.compile(r"^hold_wns_ps\s+" + NUMBER + r"$"),
+    "hold_tns_ps":           re.compile(r"^hold_tns_ps\s+" + NUMBER + r"$"),
+    "unannotated_nets":      re.compile(r"^unannotated_nets\s+(\d+)$"),
+    "sinks":                 re.compile(r"^sinks\s+(\d+) flops (\d+) memory_pins$"),
+    "insertion_max_ps":      re.compile(r"^insertion_max_ps\s+" + NUMBER + r"$"),
+    "skew_ps":               re.compile(r"^skew_ps\s+" + NUMBER + r"$"),
+    "ocv_spread_ps":         re.compile(r"^ocv_spread_ps\s+" + NUMBER + r"$"),
+    "edge_register_mean_ps": re.compile(r"^edge_register_mean_ps\s+" + NUMBER + r" (\d+)$"),
+    "edge_clk_ps":           re.compile(r"^edge_clk_ps\s+" + NUMBER + r"$"),
+    "edge_clk_offset_ps":    re.compile(r"^edge_clk_offset_ps\s+" + NUMBER + r"$"),
+}
+LATENCY = re.compile(r"^latency_(\w+)\s+" + NUMBER + r" " + NUMBER + r" (\S+) (\S+)$")
+HEADER  = re.compile(r"^flat_timing mode (\w+) corner (\w+) parasitics (extracted|estimated)$")
+
+
+def read_summary(path):
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle if line.strip() and not line.startswith("#")]
+    if not lines:
+        raise Failure(f"{path} is empty")
+    header = HEADER.match(lines[0])
+    if not header:
+        raise Failure(f"{path}: first line not understood: {lines[0]}")
+    summary = {"mode": header.group(1), "corner": header.group(2), "parasitics": header.group(3),
+               "latency": {}, "path": path}
+    for line in lines[1:]:
+        match = LATENCY.match(line)
+        if match:
+            summary["latency"][match.group(1)] = (float(match.group(2)), float(match.group(3)),
+                                                  match.group(4), match.group(5))
+            continue
+        for key, pattern in FIELDS.items():
+            match = pattern.match(line)
+            if match:
+                if key in summary:
+                    raise Failure(f"{path}: {key} given twice")
+                summary[key] = match.groups()
+                break
+        else:
+            raise Failure(f"{path}: unparsed line: {line}")
+    missing = [key for key in FIELDS if key not in summary]
+    if missing:
+        raise Failure(f"{path}: no {', '.join(missing)}")
+    return summary
+
+
+# ----------------------------------------------------------------------
+# Netlists: cells by Vt flavour, blocks counted once per instance
+# ----------------------------------------------------------------------
+def read_cells(path):
+    with open(path) as handle:
+        text = re.sub(r"/\*.*?\*/|//[^\n]*", "", handle.read(), flags=re.S)
+    modules = {}
+    for found in re.finditer(r"\bmodule\s+(\S+?)\s*[(;](.*?)\bendmodule\b", text, flags=re.S):
+        cells = Counter()
+        for statement in found.group(2).split(";"):
+            match = re.match(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", statement)
+            if match and match.group(1) not in ("input", "output", "inout", "wire", "assign", "module"):
+                cells[match.group(1)] += 1
+        modules[found.group(1)] = cells
+    if not modules:
+        raise Failure(f"{path}: no module found")
+    return modules
+
+
+def flavour_counts(modules, name, seen=()):
+    if name in seen:
+        raise Failure(f"module {name} contains itself")
+    counts = Counter()
+    for cell, number in modules[name].items():
+        kit = KIT_CELL.match(cell)
+        if kit:
+            if not PHYSICAL_ONLY.match(kit.group(1)):
+                counts[kit.group(2)] += number
+        elif cell in modules:
+            for flavour, inner in flavour_counts(modules, cell, seen + (name,)).items():
+                counts[flavour] += inner * number
+    return counts
+
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+class Report:
+    def __init__(self):
+        self.failed = 0
+        self.passed = 0
+
+    def judge(self, good, text):
+        if good:
+            self.passed += 1
+            print(f"pass: {text}")
+        else:
+            self.failed += 1
+            print(f"FAIL: {text}")
+
+
+def check_flat(report, paths, trial, partitions):
+    estimated = False
+    summaries = {}
+    for path in paths:
+        summary = read_summary(path)
+        key = (summary["mode"], summary["corner"])
+        if key in summaries:
+            raise Failure(f"two summaries for mode {key[0]} at {key[1]}: {summaries[key]['path']} and {path}")
+        summaries[key] = summary
+    for mode in MODES:
+        for corner in CORNERS:
+            if (mode, corner) not in summaries:
+                raise Failure(f"no flat timing of mode {mode} at {corner}")
+
+    for (mode, corner), summary in sorted(summaries.items()):
+        label = f"{mode} {corner}"
+        if summary["parasitics"] != "extracted":
+            estimated = True
+            if not trial:
+                report.judge(False, f"{label}: parasitics are estimated, so no target is measured")
+                continue
+            label += " estimated"
+        count, names = int(summary["partitions"][0]), summary["partitions"][1]
+        report.judge(count == partitions, f"{label}: {count} partitions timed ({names}), {partitions} expected")
+        unannotated = int(summary["unannotated_nets"][0])
+        report.judge(unannotated == 0, f"{label}: {unannotated} loaded nets without parasitics")
+        flops, memory_pins = (int(value) for value in summary["sinks"])
+        report.judge(flops > 0 and memory_pins > 0, f"{label}: {flops} flops and {memory_pins} memory clock pins")
+
+        setup = float(summary["setup_wns_ps"][0])
+        hold = float(summary["hold_wns_ps"][0])
+        if corner in SETUP_CORNERS:
+            report.judge(setup >= 0.0, f"{label}: setup WNS {setup:.1f} ps")
+        else:
+            print(f"note: {label}: setup WNS {setup:.1f} ps, no target at this corner")
+        if corner in HOLD_CORNERS:
+            report.judge(hold >= 0.0, f"{label}: hold WNS {hold:.1f} ps")
+
+        insertion = float(summary["insertion_max_ps"][0])
+        report.judge(insertion <= INSERTION_PS, f"{label}: insertion delay {insertion:.1f} ps, limit {INSERTION_PS:.0f}")
+        skew = float(summary["skew_ps"][0])
+        spread = float(summary["ocv_spread_ps"][0])
+        report.judge(skew <= SKEW_PS, f"{label}: skew {skew:.1f} ps over both levels, limit {SKEW_PS:.0f} "
+                                      f"({spread:.1f} ps from earliest early to latest late)")
+        offset = float(summary["edge_clk_offset_ps"][0])
+        mean = float(summary["edge_register_mean_ps"][0])
+        report.judge(abs(offset) <= SKEW_PS, f"{label}: edge_clk {offset:+.1f} ps from the edge registers' "
+                                             f"mean of {mean:.1f} ps, limit {SKEW_PS:.0f}")
+        for group, (low, high, low_pin, high_pin) in sorted(summary["latency"].items()):
+            print(f"note: {label}: {group:<9} {low:6.1f} to {high:6.1f} ps ({low_pin} to {high_pin})")
+    return estimated
+
+
+def check_slvt(report, paths):
+    modules = {}
+    for path in paths:
+        for name, cells in read_cells(path).items():
+            if name in modules:
+                raise Failure(f"module {name} is defined twice")
+            modules[name] = cells
+    used = {cell for cells in modules.values() for cell in cells}
+    tops = [name for name in modules if name not in used]
+    if len(tops) != 1:
+        raise Failure(f"the netlists hold {len(tops)} top modules: {tops}")
+    for name in sorted(modules):
+        counts = flavour_counts(modules, name)
+        total = sum(counts.values())
+        if total == 0:
+            raise Failure(f"module {name} holds no cell of the kit")
+        share = 100.0 * counts["SL"] / total
+        note = f"{name}: {counts['SL']} SLVT of {total} cells, {share:.1f}% (LVT {counts['L']}, RVT {counts['R']})"
+        if name == tops[0]:
+            report.judge(share <= SLVT_SHARE_PCT, f"SLVT share of the whole design, {note}, limit {SLVT_SHARE_PCT:.0f}%")
+        else:
+            print(f"note: {note}")
+
+
+# ----------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description="Holds the SLVT share and flat timing to the targets.")
+    parser.add_argument("--flat", action="append", default=[], help="summary of flat_timing.tcl, one per mode and corner")
+    parser.add_argument("--netlist", action="append", default=[], help="netlists of every level, for the SLVT share")
+    parser.add_argument("--partitions", type=int, default=8, help="partition instances that flat timing must cover")
+    parser.add_argument("--trial", action="store_true", help="judge figures from estimated parasitics too")
+    args = parser.parse_args()
+    if not args.flat or not args.netlist:
+        raise Failure("both --flat and --netlist are needed")
+
+    report = Report()
+    check_slvt(report, args.netlist)
+    estimated = check_flat(report, args.flat, args.trial, args.partitions)
+    if estimated:
+        print(f"check_targets: {report.passed} passed, {report.failed} failed, on estimated parasitics: a trial, not a result")
+        return 1
+    print(f"check_targets: {report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (Failure, OSError) as failure:
+        print(f"FAIL: {failure}")
+        sys.exit(1)

@@ -1,0 +1,255 @@
+# ======================================================================
+# flat_timing.tcl: timing across both levels from their netlists
+# ======================================================================
+
+proc fail {text} {
+  puts "FAIL: $text"
+  exit 1
+}
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    fail "$name is not set"
+  }
+  return $default
+}
+
+proc need_file {path what} {
+  if {![file isfile $path]} {
+    fail "no $what: $path"
+  }
+  return $path
+}
+
+if {[info commands set_thread_count] ne ""} {
+  set_thread_count [setting FLAT_THREADS 1]
+}
+
+# ----------------------------------------------------------------------
+# Estimated parasitics of one level, for a trial before extraction
+# ----------------------------------------------------------------------
+# A level without SPEF gets one from the placement in its DEF, and every
+# figure that rests on it is labelled estimated.
+if {[info exists ::env(FLAT_ESTIMATE_DEF)]} {
+  foreach lef [setting FLAT_ESTIMATE_LEFS] {
+    read_lef [need_file $lef LEF]
+  }
+  foreach lib [setting FLAT_LIBS] {
+    read_liberty [need_file $lib Liberty]
+  }
+  read_def [need_file [setting FLAT_ESTIMATE_DEF] DEF]
+  source [need_file [file join [setting PLATFORM_DIR] setRC.tcl] "wire settings"]
+  estimate_parasitics -placement -spef_file [setting FLAT_ESTIMATE_SPEF]
+  puts "flat_timing: estimated parasitics of [file tail $::env(FLAT_ESTIMATE_DEF)] in $::env(FLAT_ESTIMATE_SPEF)"
+  exit 0
+}
+
+# ----------------------------------------------------------------------
+# Design: both netlists, linked at the top
+# ----------------------------------------------------------------------
+set mode       [setting FLAT_MODE]
+set corner     [setting FLAT_CORNER]
+set parasitics [setting FLAT_PARASITICS extracted]
+set port_cell  [setting FLAT_PORT_CELL es_port]
+
+foreach lib [setting FLAT_LIBS] {
+  read_liberty [need_file $lib Liberty]
+}
+read_verilog [need_file [setting FLAT_TOP_NETLIST] "top netlist"]
+read_verilog [need_file [setting FLAT_PORT_NETLIST] "partition netlist"]
+link_design [setting FLAT_TOP]
+
+set ports [get_cells -filter "ref_name == $port_cell" *]
+if {[llength $ports] == 0} {
+  fail "the top holds no instance of $port_cell"
+}
+set port_names [lsort [lmap port $ports { get_full_name $port }]]
+
+# ----------------------------------------------------------------------
+# Parasitics: the top's, then the partition's at each of its instances
+# ----------------------------------------------------------------------
+read_spef [need_file [setting FLAT_TOP_SPEF] "top SPEF (extract it, or run a trial with estimates)"]
+set port_spef [need_file [setting FLAT_PORT_SPEF] "partition SPEF (extract it, or run a trial with estimates)"]
+foreach name $port_names {
+  read_spef -path $name $port_spef
+}
+
+# A driver without parasitics is allowed only where its net has no load,
+# as at the unused read bits of the context memories, or where it is a
+# tie cell, whose constant the estimator leaves out
+set unannotated 0
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+foreach line [split $text \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    fail "report_parasitic_annotation names $name, which is no pin"
+  }
+  if {[string match TIE* [get_property [$pin instance] ref_name]]} {
+    continue
+  }
+  set net [$pin net]
+  if {$net ne "NULL" && $net ne ""} {
+    if {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      incr unannotated
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
+# Constraints of the top in the chosen mode
+# ----------------------------------------------------------------------
+# The clock is propagated, so the SDC's port budgets count from the mean
+# arrival of the registers in this very layout.
+set ::env(MODE) $mode
+set ::clock_tree_built 1
+read_sdc [need_file [setting FLAT_SDC] SDC]
+set_propagated_clock [all_clocks]
+
+# The memory's timing view is typical only, so each level's sign-off
+# derates it by a further 10%; flat timing keeps that derate inside the
+# partitions too.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# ----------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------
+set setup_wns [worst_slack -max]
+set hold_wns  [worst_slack -min]
+set setup_tns [total_negative_slack -max]
+set hold_tns  [total_negative_slack -min]
+
+# ----------------------------------------------------------------------
+# Clock arrival at every flop and memory of core_clk
+# ----------------------------------------------------------------------
+# The late rising arrival at one corner, less that at the PLL output.
+# Using one arrival kind keeps the early and late derates out of the
+# skew; report_clock_skew below gives the path-based figure with them.
+# A sink that another clock reaches as well would need its arrivals
+# taken apart by clock, so it stops the run.
+proc core_arrival {pin} {
+  set clocks [lmap clock [get_property $pin clocks] { get_full_name $clock }]
+  if {$clocks ne "core_clk"} {
+    fail "[get_full_name $pin] is reached by [join $clocks {, }], not by core_clk alone"
+  }
+  return [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+
+lassign [core_arrival [get_pins u_pll/clk_out]] source_early source
+
+# Memories are found by their cell; the register query gives only the
+# read clock of each, so both clock pins are taken from the memory.
+set memory_cells [setting FLAT_MEMORY_CELLS fakeregfile_*]
+set sinks {}
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  if {![string match $memory_cells [get_property [$pin instance] ref_name]]} {
+    lappend sinks flop $pin
+  }
+}
+foreach memory [get_cells -hierarchical -filter "ref_name =~ $memory_cells" *] {
+  foreach pin [get_pins -of_objects $memory -filter "direction == input"] {
+    if {[sta::is_clock $pin] && "core_clk" in [lmap clock [get_property $pin clocks] { get_full_name $clock }]} {
+      lappend sinks memory $pin
+    }
+  }
+}
+
+set latencies  [open [setting FLAT_LATENCIES] w]
+set counts     [dict create flop 0 memory 0]
+set earliest   {}
+set edge_sum   0.0
+set edge_count 0
+set figures    {}
+foreach {kind pin} $sinks {
+  set name    [get_full_name $pin]
+  lassign [core_arrival $pin] early late
+  set latency [expr {$late - $source}]
+  if {$earliest eq "" || $early - $source_early < $earliest} {
+    set earliest [expr {$early - $source_early}]
+  }
+  dict incr counts $kind
+  puts $latencies [format "%-6s %8.1f %s" $kind $latency $name]
+  set level top
+  foreach port $port_names {
+    if {[string match $port/* $name]} {
+      set level partition
+    }
+  }
+  foreach group [list all $level $kind] {
+    if {![dict exists $figures $group]} {
+      dict set figures $group [list $latency $name $latency $name]
+    }
+    lassign [dict get $figures $group] low low_pin high high_pin
+    if {$latency < $low} {
+      set low $latency
+      set low_pin $name
+    }
+    if {$latency > $high} {
+      set high $latency
+      set high_pin $name
+    }
+    dict set figures $group [list $low $low_pin $high $high_pin]
+  }
+  if {[string match [setting FLAT_EDGE_REGISTERS u_edge*] $name]} {
+    set edge_sum [expr {$edge_sum + $latency}]
+    incr edge_count
+  }
+}
+close $latencies
+if {![dict exists $figures all]} {
+  fail "core_clk reaches no flop or memory"
+}
+if {$edge_count == 0} {
+  fail "no edge register matches [setting FLAT_EDGE_REGISTERS u_edge*]"
+}
+
+set edge_mean [expr {$edge_sum / $edge_count}]
+set edge_clk  [expr {[get_property [sta::find_pin edge_clk] arrival_max_rise] - $source}]
+
+# ----------------------------------------------------------------------
+# Summary, one figure a line
+# ----------------------------------------------------------------------
+set summary [open [setting FLAT_SUMMARY] w]
+puts $summary "flat_timing mode $mode corner $corner parasitics $parasitics"
+puts $summary [format "partitions            %d %s" [llength $port_names] [join $port_names ,]]
+puts $summary [format "setup_wns_ps          %.1f" $setup_wns]
+puts $summary [format "setup_tns_ps          %.1f" $setup_tns]
+puts $summary [format "hold_wns_ps           %.1f" $hold_wns]
+puts $summary [format "hold_tns_ps           %.1f" $hold_tns]
+puts $summary [format "unannotated_nets      %d" $unannotated]
+puts $summary [format "sinks                 %d flops %d memory_pins" [dict get $counts flop] [dict get $counts memory]]
+dict for {group values} $figures {
+  lassign $values low low_pin high high_pin
+  puts $summary [format "latency_%-14s %.1f %.1f %s %s" $group $low $high $low_pin $high_pin]
+}
+lassign [dict get $figures all] low low_pin high high_pin
+puts $summary [format "insertion_max_ps      %.1f" $high]
+puts $summary [format "skew_ps               %.1f" [expr {$high - $low}]]
+puts $summary [format "ocv_spread_ps         %.1f" [expr {$high - $earliest}]]
+puts $summary [format "edge_register_mean_ps %.1f %d" $edge_mean $edge_count]
+puts $summary [format "edge_clk_ps           %.1f" $edge_clk]
+puts $summary [format "edge_clk_offset_ps    %.1f" [expr {$edge_clk - $edge_mean}]]
+close $summary
+
+# ----------------------------------------------------------------------
+# Paths and the tree, for reading
+# ----------------------------------------------------------------------
+set report [setting FLAT_REPORT]
+with_output_to_variable text {
+  report_clock_latency -digits 1
+  report_clock_skew -digits 1
+  report_checks -path_delay max -group_path_count 10 -digits 1
+  report_checks -path_delay min -group_path_count 10 -digits 1
+}
+set handle [open $report w]
+puts $handle $text
+close $handle
+puts "flat_timing: mode $mode, corner $corner, $parasitics parasitics: setup [format %.1f $setup_wns] ps, hold\
+[format %.1f $hold_wns] ps, insertion [format %.1f $high] ps, skew [format %.1f [expr {$high - $low}]] ps"
