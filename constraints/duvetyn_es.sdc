@@ -32,6 +32,14 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
 }
 
+# flow: test_mode is static in both modes (0 in func, 1 in shift), so no
+# path starts at it. It is held at 0 here so that the layout does not
+# spend repair on its fanout into every reset, while scan_en stays free
+# for hold repair of the shift paths.
+if {$mode eq "flow"} {
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 # ----------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------
@@ -73,7 +81,10 @@ set edge_inputs   [get_ports {ing* gnt* mf_start}]
 set edge_outputs  [get_ports {egr*}]
 set apb_inputs    [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 set apb_outputs   [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
-set scan_outputs  [get_ports {scan_out*}]
+set scan_outputs  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+                               scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+                               scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set top_scan_output [get_ports {scan_out[16]}]
 set reset_inputs  [get_ports {rst_n apb_rst_n}]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -128,6 +139,12 @@ set_input_delay  {*}$apb_edge -min 0    $apb_inputs
 set_output_delay {*}$apb_edge -max 4500 $apb_outputs
 set_output_delay {*}$apb_edge -min 0    $apb_outputs
 
+# The top's own chain ends on its flops of apb_clk, the port registers of
+# scan_out[16], so that pin counts from their mean arrival, with the
+# test budget of the mode.
+set_output_delay {*}$apb_edge -max $test_budget $top_scan_output
+set_output_delay {*}$apb_edge -min 0            $top_scan_output
+
 # ----------------------------------------------------------------------
 # Crossings between apb_clk and core_clk
 # ----------------------------------------------------------------------
@@ -136,11 +153,16 @@ set_output_delay {*}$apb_edge -min 0    $apb_outputs
 # crosses through two synchronizer stages, so these paths need only reach
 # their flops within one period of the capturing clock.
 set_max_delay 1000 -from [get_clocks apb_clk] -to [get_clocks core_clk] -ignore_clock_latency
+
+# The acknowledge toggle and the status levels cross back through their
+# own synchronizers, within one period of apb_clk.
 set_max_delay 10000 -from [get_clocks core_clk] -to [get_clocks apb_clk] -ignore_clock_latency
 
-# Hold between unrelated clocks has no meaning; the synchronizers take
-# care of metastability.
+# Hold between unrelated clocks has no meaning, since the synchronizers
+# take care of metastability on the way into core_clk.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+
+# The same holds on the way back into apb_clk, for the same reason.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # ----------------------------------------------------------------------
@@ -153,7 +175,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_max_delay 1000 -from $reset_inputs -ignore_clock_latency
 
 # Assertion is asynchronous and release is retimed by the synchronizers,
-# so no hold relationship to any clock exists at these inputs.
+# so no hold relationship to any clock exists at the reset inputs.
 set_false_path -hold -from $reset_inputs
 
 # ----------------------------------------------------------------------
@@ -165,6 +187,6 @@ set_false_path -hold -from $reset_inputs
 set_max_delay 1000 -from [get_pins u_pll/lock] -ignore_clock_latency
 
 # cfg and bypass change only while the core is held in reset, and the
-# PLL takes 64 reference cycles to lock after a change. One APB period
-# bounds them.
+# PLL takes 64 reference cycles to lock after a change, so one APB
+# period is bound enough for these static pins.
 set_max_delay 10000 -to [get_pins {u_pll/cfg[*] u_pll/bypass}] -ignore_clock_latency

@@ -295,9 +295,14 @@ class Checker:
         x0, y0, x1, y1 = self.core()
         percent = 100.0 * area / ((x1 - x0) * (y1 - y0))
         target, tolerance = outline["utilization_pct"], outline["tolerance_pct"]
-        self.notes.append(f"utilization {percent:.1f}% (target {target} +/- {tolerance})")
-        if abs(percent - target) > tolerance:
-            self.fault(f"utilization {percent:.1f}% is outside {target} +/- {tolerance}%")
+
+        # The clock tree and hold repair add cells after placement, which
+        # the route stage allows above the band alone
+        growth = outline.get("route_growth_pct", 0.0) if self.stage == "route" else 0.0
+        allowance = f" and {growth} for the clock tree and hold repair" if growth else ""
+        self.notes.append(f"utilization {percent:.1f}% (target {target} +/- {tolerance}{allowance})")
+        if percent < target - tolerance or percent > target + tolerance + growth:
+            self.fault(f"utilization {percent:.1f}% is outside {target} +/- {tolerance}%{allowance}")
         if "aspect" in outline:
             dx0, dy0, dx1, dy1 = self.layout.die
             aspect = (dx1 - dx0) / (dy1 - dy0)

@@ -131,13 +131,34 @@ proc port_net {name} {
   return $net
 }
 
-# Drives an output port from a new source. A tie cell or buffer that fed
-# it before is removed once it drives nothing else.
-proc drive_port {name source_net} {
-  set block [ord::get_db_block]
-  set net   [port_net $name]
+# Drives an output port from a new source through a buffer of its own,
+# placed at the port, so that no flop meets the port directly. A tie
+# cell or buffer that fed the port before is removed once it drives
+# nothing else.
+proc drive_port {name source_net buffer_master} {
+  set block  [ord::get_db_block]
+  set net    [port_net $name]
+  set term   [$block findBTerm $name]
   set driver [$net getFirstOutput]
-  [$block findBTerm $name] connect $source_net
+
+  set master [[ord::get_db] findMaster $buffer_master]
+  if {$master eq "NULL"} {
+    utl::error FLW 116 "no buffer $buffer_master for port $name"
+  }
+  set label  [regsub -all {\W+} $name _]
+  set buffer [odb::dbInst_create $block $master ${label}buffer]
+  set output [odb::dbNet_create $block ${label}net]
+  [$buffer getFirstInput] connect $source_net
+  [$buffer getFirstOutput] connect $output
+  $term connect $output
+
+  set core [$block getCoreArea]
+  set pin  [$term getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
   while {$driver ne "NULL" && $driver ne ""} {
     set inst    [$driver getInst]
     set old_net [$driver getNet]
@@ -165,8 +186,9 @@ proc drive_port {name source_net} {
 # Stitches the scan flops into one chain for each pair of ports. Flops
 # are shared out by x into as many columns as chains, each chain runs
 # up its column as a serpentine, and ends where it starts, at the south
-# edge, because every scan port lies there.
-proc stitch_scan_chains {inputs outputs strip} {
+# edge, because every scan port lies there. Each scan output is driven
+# through a buffer of buffer_master.
+proc stitch_scan_chains {inputs outputs strip {buffer_master BUFx2_ASAP7_75t_R}} {
   set count [llength $inputs]
   set flops [lsort -real -index 1 [scan_flops]]
   set total [llength $flops]
@@ -193,7 +215,10 @@ proc stitch_scan_chains {inputs outputs strip} {
       $scan_input connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
-    drive_port [lindex $outputs $chain] $previous
+    drive_port [lindex $outputs $chain] $previous $buffer_master
     utl::info FLW 115 "chain $chain: [llength $members] flops from [lindex $inputs $chain] to [lindex $outputs $chain]"
   }
+
+  # The scan output buffers take their supplies from the grid's rules
+  global_connect
 }

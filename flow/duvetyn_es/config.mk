@@ -28,7 +28,14 @@ PLL_LIB                   ?= $(PROJECT_DIR)/views/es_pll_ss.lib
 export ADDITIONAL_LEFS     = $(PORT_LEF) $(PLL_LEF)
 export ADDITIONAL_LIBS     = $(PORT_LIB) $(PLL_LIB)
 
+# Repairs see the slow corner for setup and both corners for hold,
+# each with the partition's and the PLL's view of that corner.
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(PORT_LIB) $(PLL_LIB)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(subst _ss.lib,_ff.lib,$(PORT_LIB) $(PLL_LIB))
+
 export NUM_CORES           = 6
+export SKIP_REPORT_METRICS = 1
 
 # ----------------------------------------------------------------------
 # Floorplan
@@ -64,3 +71,44 @@ export MAX_ROUTING_LAYER   = M7
 export PLACE_DENSITY       = 0.60
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(LEVEL_DIR)/place_repair.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# cts_prepare.tcl places the trunk from the PLL and the band tree to one
+# tap under each partition's clk pin, and hands the tap nets to the tree
+# builder, which balances the registers of each tap against the
+# partition's own insertion delay. The port budgets follow the tree, so
+# timing is repaired in POST_CTS_TCL after the SDC is read again.
+export PRE_CTS_TCL         = $(LEVEL_DIR)/cts_prepare.tcl
+export POST_CTS_TCL        = $(LEVEL_DIR)/cts_repair.tcl
+export TOP_FLOW_SDC        = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS            = -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx12f_ASAP7_75t_SL \
+                             -max_skew 30 -repair_clock_nets -apply_ndr half
+
+# The partitions cover most of the core, so the builder would otherwise
+# give every clock net its non-default rule, also the leaf into each
+# clk pin, and the gcell at the outer partitions' pins overflowed by one
+# track. Half keeps the rule off the leaves.
+
+# Hold is met with 10 ps in hand at the fast corner, for flat timing
+# across both levels, where hold reads a few ps worse.
+export HOLD_SLACK_MARGIN   = 10
+
+# ----------------------------------------------------------------------
+# Routing and final layout
+# ----------------------------------------------------------------------
+# The partitions are hard macros with their own GDS. The PLL is a black
+# box, and the memories inside the partitions have none either.
+PORT_GDS                  ?= $(PROJECT_DIR)/build/es_port/final/es_port.gds
+export ADDITIONAL_GDS      = $(PORT_GDS)
+export GDS_ALLOW_EMPTY     = (fake.*|es_pll)
+
+# The drop of the supply mesh is judged at sign-off from the bumps. The
+# flow's own analysis would feed it over every strap and cannot price M8
+# and M9, which the platform gives no resistance.
+export PWR_NETS_VOLTAGES   =
+export GND_NETS_VOLTAGES   =

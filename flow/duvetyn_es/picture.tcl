@@ -1,5 +1,5 @@
 # ======================================================================
-# picture.tcl: layout picture of a placed DEF, supply nets hidden
+# picture.tcl: layout picture of a DEF, supply nets hidden
 # ======================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -12,7 +12,9 @@ foreach lef $::env(EXTRA_LEFS) {
 }
 read_def $::env(DEF)
 
-save_image -resolution 0.5 \
+# um a pixel, 0.5 unless RESOLUTION gives another
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.5}]
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PNG)

@@ -23,7 +23,14 @@ export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY     = fake.*
 
-export NUM_CORES           = 6
+# Repairs see the slow corner for setup and both corners for hold. The
+# memory has a typical view alone, which stands in both.
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export NUM_CORES           = 8
+export SKIP_REPORT_METRICS = 1
 
 # ----------------------------------------------------------------------
 # Floorplan
@@ -55,3 +62,21 @@ export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(LEVEL_DIR)/place_repair.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# The tree rises from the clk pin on the south edge in BUFx12 cells of
+# SLVT, which keep it near 230 ps at SS where LVT gave 280. The port
+# budgets follow the tree, so timing is repaired in POST_CTS_TCL after
+# the SDC is read again, which the flow no longer names.
+export PRE_CTS_TCL         = $(LEVEL_DIR)/cts_prepare.tcl
+export POST_CTS_TCL        = $(LEVEL_DIR)/cts_repair.tcl
+export PORT_FLOW_SDC       = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS            = -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx12f_ASAP7_75t_SL \
+                             -max_skew 30 -repair_clock_nets
+
+# Hold is met with 10 ps in hand at the fast corner, 5 ps of it for
+# flat timing across both levels, where hold reads a few ps worse.
+export HOLD_SLACK_MARGIN   = 10

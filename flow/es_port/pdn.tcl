@@ -30,7 +30,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------
-# Each memory's supply pins are M4 bars across its width, reached from
-# the M5 straps that pass over it.
-define_pdn_grid -name memory -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
+# Each memory's supply pins are M4 bars across its width. The core's
+# M5 pitch left the east column one VDD strap a memory, and the drop at
+# those memories was twice the west column's, so every memory gets M5
+# straps of its own at a fifth of the core pitch, joined to the M6
+# straps above. The grid has no halo, because one of 2 um cut the core
+# straps short of the rail row above the top memories.
+define_pdn_grid -name memory -voltage_domains CORE -macro -default -halo {0.0 0.0 0.0 0.0}
+add_pdn_stripe -grid memory -layer M5 -width 0.120 -spacing 0.072 -pitch 1.080 -offset 0.300
 add_pdn_connect -grid memory -layers {M4 M5}
+add_pdn_connect -grid memory -layers {M5 M6}
