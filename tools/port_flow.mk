@@ -1,5 +1,5 @@
 # ======================================================================
-# port_flow.mk: es_port layout flow through placement on laypnr
+# port_flow.mk: es_port layout flow to GDS and views on laypnr
 # ======================================================================
 
 PORT_BUILD    := $(BUILD)/es_port
@@ -23,7 +23,7 @@ PORT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 PORT_LIBS = $(SS_LIBS) $(MEMORY_LIB)
 
-.PHONY: floorplan-es_port place-es_port gpl-es_port abstract-es_port
+.PHONY: floorplan-es_port gpl-es_port place-es_port cts-es_port grt-es_port route-es_port final-es_port
 
 # ----------------------------------------------------------------------
 # Start: a new netlist or SDC restarts the flow at its first stage
@@ -38,23 +38,48 @@ $(PORT_RESULTS)/1_2_yosys.v: $(PORT_NETLIST) $(PORT_SDC)
 # Stages
 # ----------------------------------------------------------------------
 # The flow does not see its hooks change, so each stage starts from
-# nothing when one of its own scripts or settings does.
+# nothing when one of its own scripts or settings does, and every later
+# stage follows.
+PORT_FLOORPLAN := $(PORT_CONFIG) flow/common/scan.tcl $(addprefix flow/es_port/, \
+	macro_place.tcl scan_swap.tcl pdn.tcl pins.tcl)
 PORT_STITCH    := flow/es_port/scan_stitch.tcl
 PORT_REPAIR    := flow/es_port/place_repair.tcl
-PORT_FLOORPLAN := $(PORT_CONFIG) flow/common/scan.tcl \
-	$(filter-out $(PORT_STITCH) $(PORT_REPAIR),$(wildcard flow/es_port/*.tcl))
+PORT_CTS       := flow/es_port/cts_prepare.tcl flow/es_port/cts_repair.tcl
 
 $(PORT_RESULTS)/2_floorplan.odb: $(PORT_RESULTS)/1_2_yosys.v $(PORT_FLOORPLAN)
-	rm -f $(PORT_RESULTS)/[23]_*
+	rm -f $(PORT_RESULTS)/[2-6]_*
 	$(PORT_ORFS) floorplan > $(PORT_BUILD)/floorplan.log 2>&1 || { tail -n 40 $(PORT_BUILD)/floorplan.log; exit 1; }
 
 $(PORT_RESULTS)/3_3_place_gp.odb: $(PORT_RESULTS)/2_floorplan.odb $(PORT_STITCH)
-	rm -f $(PORT_RESULTS)/3_*
+	rm -f $(PORT_RESULTS)/[3-6]_*
 	$(PORT_ORFS) $@ > $(PORT_BUILD)/gpl.log 2>&1 || { tail -n 40 $(PORT_BUILD)/gpl.log; exit 1; }
 
 $(PORT_RESULTS)/3_place.odb: $(PORT_RESULTS)/3_3_place_gp.odb $(PORT_REPAIR)
-	rm -f $(PORT_RESULTS)/3_[45]_* $(PORT_RESULTS)/3_place.*
+	rm -f $(PORT_RESULTS)/3_[45]_* $(PORT_RESULTS)/3_place.* $(PORT_RESULTS)/[4-6]_*
 	$(PORT_ORFS) place > $(PORT_BUILD)/place.log 2>&1 || { tail -n 40 $(PORT_BUILD)/place.log; exit 1; }
+
+$(PORT_RESULTS)/4_cts.odb: $(PORT_RESULTS)/3_place.odb $(PORT_CTS)
+	rm -f $(PORT_RESULTS)/[4-6]_*
+	$(PORT_ORFS) cts > $(PORT_BUILD)/cts.log 2>&1 || { tail -n 40 $(PORT_BUILD)/cts.log; exit 1; }
+
+$(PORT_RESULTS)/5_1_grt.odb: $(PORT_RESULTS)/4_cts.odb
+	rm -f $(PORT_RESULTS)/[56]_*
+	$(PORT_ORFS) $@ > $(PORT_BUILD)/grt.log 2>&1 || { tail -n 40 $(PORT_BUILD)/grt.log; exit 1; }
+
+$(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb
+	rm -f $(PORT_RESULTS)/5_[23]_* $(PORT_RESULTS)/5_route.* $(PORT_RESULTS)/6_*
+	$(PORT_ORFS) route > $(PORT_BUILD)/route.log 2>&1 || { tail -n 40 $(PORT_BUILD)/route.log; exit 1; }
+
+# Final database, DEF, SPEF and the merged GDS. The steps are asked for
+# one by one, since the flow's own finish target ran its report twice at
+# once.
+PORT_LOGS := $(PORT_WORK)/logs/asap7/es_port/base
+
+$(PORT_RESULTS)/6_final.odb: $(PORT_RESULTS)/5_route.odb
+	rm -f $(PORT_RESULTS)/6_* $(PORT_LOGS)/6_*
+	{ $(PORT_ORFS) $(PORT_RESULTS)/6_1_fill.odb $(PORT_RESULTS)/6_1_fill.sdc && \
+	  $(PORT_ORFS) $(PORT_LOGS)/6_report.log && \
+	  $(PORT_ORFS) gds; } > $(PORT_BUILD)/finish.log 2>&1 || { tail -n 40 $(PORT_BUILD)/finish.log; exit 1; }
 
 # DEF copies for the checker, sign-off's early run and pictures
 $(PORT_BUILD)/%/es_port.def: $(PORT_RESULTS)/%.odb
@@ -62,31 +87,101 @@ $(PORT_BUILD)/%/es_port.def: $(PORT_RESULTS)/%.odb
 	LAYOUT_DB=$< LAYOUT_OUT=$@ $(LAYPNR) -exit -no_init $(ROOT)/flow/common/write_def.tcl > $(@D)/write_def.log 2>&1
 
 floorplan-es_port: $(PORT_BUILD)/2_floorplan/es_port.def
-	python3 scripts/check_floorplan.py --stage floorplan --def $< \
-	  --targets flow/es_port/floorplan_targets.toml --config $(PORT_CONFIG)
+	$(PORT_CHECK) --stage floorplan --def $<
 
 gpl-es_port: $(PORT_BUILD)/3_3_place_gp/es_port.def
 	CHECK_DB=$(PORT_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(PORT_SDC) CHECK_LIBS="$(PORT_LIBS)" \
 	CHECK_REPORT=$(PORT_BUILD)/3_3_place_gp/checks.txt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(LAYPNR) -exit -no_init $(ROOT)/flow/common/gpl_checks.tcl > $(PORT_BUILD)/3_3_place_gp/checks.log 2>&1 \
 	  || { grep FAULT $(PORT_BUILD)/3_3_place_gp/checks.log | head -n 40; exit 1; }
-	python3 scripts/check_floorplan.py --stage gpl --def $< \
-	  --targets flow/es_port/floorplan_targets.toml --config $(PORT_CONFIG)
+	$(PORT_CHECK) --stage gpl --def $<
 
 place-es_port: $(PORT_BUILD)/3_place/es_port.def
-	LAYOUT_DB=$(PORT_RESULTS)/3_place.odb TIMING_SDC=$(PORT_SDC) TIMING_LIBS="$(PORT_LIBS)" \
-	TIMING_REPORT=$(PORT_BUILD)/3_place/timing.txt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  $(LAYPNR) -exit -no_init $(ROOT)/flow/common/report_timing.tcl > $(PORT_BUILD)/3_place/timing.log 2>&1
-	@head -n 3 $(PORT_BUILD)/3_place/timing.txt
-	python3 scripts/check_floorplan.py --stage place --def $< \
-	  --targets flow/es_port/floorplan_targets.toml --config $(PORT_CONFIG)
+	$(call port_timing,3_place,SS,placement,0)
+	$(PORT_CHECK) --stage place --def $<
 
 # ----------------------------------------------------------------------
-# Abstract for the top's floorplan
+# Clock tree, routing and the final layout
 # ----------------------------------------------------------------------
-abstract-es_port: $(PORT_BUILD)/views/es_port.lef
+# Each stage reports setup and hold at SS and hold at FF, each corner in
+# a session of its own.
+cts-es_port: $(PORT_BUILD)/4_cts/es_port.def
+	$(call port_timing,4_cts,SS,placement,1)
+	$(call port_timing,4_cts,FF,placement,1)
+	@grep -h "FLW-013[13]" $(PORT_BUILD)/cts.log | sed 's/^/  /'
 
-$(PORT_BUILD)/views/es_port.lef: $(PORT_RESULTS)/3_place.odb
+# Global routing is judged before detailed routing: overflow, then timing
+grt-es_port: $(PORT_BUILD)/5_1_grt/es_port.def
+	@grep -h "GRT-9038\|GRT-9010\|GRT-9011" $(PORT_BUILD)/grt.log | tail -n 3
+	$(call port_timing,5_1_grt,SS,global_routing,1)
+	$(call port_timing,5_1_grt,FF,global_routing,1)
+
+route-es_port: $(PORT_RESULTS)/5_route.odb
+	@grep -h "Total wire length =\|Number of violations" $(PORT_BUILD)/route.log | tail -n 2
+
+# Files that sign-off reads: the final DEF and the merged GDS
+PORT_FINAL := $(PORT_BUILD)/final
+
+final-es_port: $(PORT_FINAL)/es_port.def $(PORT_FINAL)/es_port.gds
+	$(call port_timing,6_final,SS,$(PORT_RESULTS)/6_final.spef,1)
+	$(call port_timing,6_final,FF,$(PORT_RESULTS)/6_final.spef,1)
+	$(PORT_CHECK) --stage route --def $(PORT_FINAL)/es_port.def
+
+$(PORT_FINAL)/es_port.def $(PORT_FINAL)/es_port.gds &: $(PORT_RESULTS)/6_final.odb
+	@mkdir -p $(PORT_FINAL)
+	cp $(PORT_RESULTS)/6_final.def $(PORT_FINAL)/es_port.def
+	cp $(PORT_RESULTS)/6_final.gds $(PORT_FINAL)/es_port.gds
+
+# One corner's timing of a stage: $(1) stage, $(2) corner, $(3) placement,
+# global_routing or a SPEF file, $(4) 1 once the tree is built
+define port_timing
+	@mkdir -p $(PORT_BUILD)/$(1)
+	LAYOUT_DB=$(PORT_RESULTS)/$(1).odb TIMING_SDC=$(PORT_SDC) TIMING_LIBS="$(call corner_libs,$(2)) $(MEMORY_LIB)" \
+	TIMING_PARASITICS=$(3) TIMING_TREE=$(4) TIMING_REPORT=$(PORT_BUILD)/$(1)/timing_$(2).txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR) -exit -no_init $(ROOT)/flow/common/report_timing.tcl > $(PORT_BUILD)/$(1)/timing_$(2).log 2>&1 \
+	  || { tail -n 20 $(PORT_BUILD)/$(1)/timing_$(2).log; exit 1; }
+	@echo "$(1) at $(2):"; head -n 3 $(PORT_BUILD)/$(1)/timing_$(2).txt | sed 's/^/  /'
+endef
+
+PORT_CHECK = python3 scripts/check_floorplan.py --targets flow/es_port/floorplan_targets.toml --config $(PORT_CONFIG)
+
+# ----------------------------------------------------------------------
+# Views for the top: abstract and Liberty at SS, TT and FF
+# ----------------------------------------------------------------------
+# Views come from the final layout unless PORT_VIEW_STAGE names an
+# earlier saved stage (3_place gives them before the tree, with an ideal
+# clock and estimated wires). Each corner is written in a session of its
+# own, from the SDC less its set_driving_cell lines, which would add the
+# clock driver to every arc. synth.mk is read after this file, so the
+# rules name its libraries at run time.
+PORT_VIEW_STAGE ?= 6_final
+PORT_VIEWS      := $(PORT_BUILD)/views
+PORT_VIEW_SPEF   = $(if $(filter 6_final,$(PORT_VIEW_STAGE)),$(PORT_RESULTS)/6_final.spef)
+PORT_VIEW_TREE   = $(if $(filter 3_%,$(PORT_VIEW_STAGE)),0,1)
+
+.PHONY: views-es_port abstract-es_port
+views-es_port: $(PORT_VIEWS)/es_port_ss.lib $(PORT_VIEWS)/es_port_tt.lib $(PORT_VIEWS)/es_port_ff.lib \
+               $(PORT_VIEWS)/es_port.lef
+abstract-es_port: $(PORT_VIEWS)/es_port.lef
+
+$(PORT_VIEWS)/es_port_views.sdc: $(PORT_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+define port_view
+$(PORT_VIEWS)/es_port_$(1).lib: $(PORT_RESULTS)/$(PORT_VIEW_STAGE).odb $(PORT_VIEWS)/es_port_views.sdc \
+                                flow/common/write_timing_view.tcl
+	VIEW_DB=$$< VIEW_LIBS="$$(call corner_libs,$(2)) $$(MEMORY_LIB)" VIEW_SDC=$(PORT_VIEWS)/es_port_views.sdc \
+	VIEW_SPEF=$$(PORT_VIEW_SPEF) VIEW_TREE=$$(PORT_VIEW_TREE) VIEW_NAME=es_port_$(1) VIEW_OUT=$$@ \
+	PLATFORM_DIR=$$(PLATFORM_DIR) $(LAYPNR) -exit -no_init $(ROOT)/flow/common/write_timing_view.tcl \
+	  > $(PORT_VIEWS)/es_port_$(1).log 2>&1 || { tail -n 20 $(PORT_VIEWS)/es_port_$(1).log; exit 1; }
+	@tail -n 1 $(PORT_VIEWS)/es_port_$(1).log
+endef
+$(eval $(call port_view,ss,SS))
+$(eval $(call port_view,tt,TT))
+$(eval $(call port_view,ff,FF))
+
+$(PORT_VIEWS)/es_port.lef: $(PORT_RESULTS)/$(PORT_VIEW_STAGE).odb
 	@mkdir -p $(@D)
 	LAYOUT_DB=$< LAYOUT_OUT=$@ $(LAYPNR) -exit -no_init $(ROOT)/flow/common/write_abstract.tcl > $(@D)/abstract.log 2>&1
 
@@ -99,9 +194,9 @@ FLOORPLAN_CASES := tests/cases/floorplan
 .PHONY: check-floorplan-selftest
 check-floorplan-selftest:
 	@passed=0; failed=0; \
-	while read layout targets settings expected; do \
+	while read layout targets settings stage expected; do \
 	  case "$$layout" in \#*|"") continue;; esac; \
-	  output=$$(python3 scripts/check_floorplan.py --stage place --def $(FLOORPLAN_CASES)/$$layout \
+	  output=$$(python3 scripts/check_floorplan.py --stage $$stage --def $(FLOORPLAN_CASES)/$$layout \
 	    --targets $(FLOORPLAN_CASES)/$$targets --config $(FLOORPLAN_CASES)/$$settings 2>&1); status=$$?; \
 	  if [ "$$expected" = PASS ]; then \
 	    [ $$status -eq 0 ]; good=$$?; \
@@ -109,24 +204,28 @@ check-floorplan-selftest:
 	    [ $$status -eq 1 ] && grep -qF -- "FAIL: $$expected" <<< "$$output"; good=$$?; \
 	  fi; \
 	  if [ $$good -eq 0 ]; then result=pass; passed=$$((passed + 1)); else result=FAIL; failed=$$((failed + 1)); fi; \
-	  printf '%-4s %-18s %-21s %-16s exit %d\n' $$result $$layout $$targets $$settings $$status; \
+	  printf '%-4s %-18s %-25s %-16s %-6s exit %d\n' $$result $$layout $$targets $$settings $$stage $$status; \
 	  grep '^FAIL' <<< "$$output" | sed 's/^/       /'; \
 	done < $(FLOORPLAN_CASES)/cases.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------
-# Picture of the placed partition
+# Picture of the routed partition, or of any stage saved as DEF
 # ----------------------------------------------------------------------
 PORT_IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 
-.PHONY: image-es_port
-image-es_port: $(PORT_BUILD)/3_place/es_port.png
+# A third of a micron a pixel keeps the routed picture small enough for
+# the records
+PORT_IMAGE_RESOLUTION ?= 0.3
 
-$(PORT_BUILD)/3_place/es_port.png: $(PORT_BUILD)/3_place/es_port.def
-	IMAGE_LEFS="$(PORT_IMAGE_LEFS)" IMAGE_DEF=$< IMAGE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+.PHONY: image-es_port
+image-es_port: $(PORT_FINAL)/es_port.png
+
+$(PORT_BUILD)/%/es_port.png: $(PORT_BUILD)/%/es_port.def
+	IMAGE_LEFS="$(PORT_IMAGE_LEFS)" IMAGE_DEF=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=$(PORT_IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init $(ROOT)/flow/common/layout_image.tcl > $(@D)/image.log 2>&1
 
 # ----------------------------------------------------------------------

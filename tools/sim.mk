@@ -6,7 +6,7 @@ BENCH_DIR      := $(BUILD)/bench
 BENCH_OBJ      := $(BENCH_DIR)/obj
 BENCH_BIN      := $(BENCH_OBJ)/Vduvetyn_es_tb
 BENCH_FILES    := $(shell cat tb/bench.f)
-BENCH_THREADS  := 3
+BENCH_THREADS  := 4
 REF_PERIOD_NS  := 6.4
 
 # One entry per run: name, then its plusargs with commas for spaces
@@ -30,7 +30,7 @@ VERILATOR_OPTS := --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 .PHONY: bench bench-build bench-one bench-list
 
 # ----------------------------------------------------------------------
-# Build once, run every run three at a time, fail if any run fails
+# Build once, run every run four at a time, fail if any run fails
 # ----------------------------------------------------------------------
 bench: bench-build
 	@rm -f $(BENCH_DIR)/*.log $(BENCH_DIR)/*.time
@@ -42,6 +42,7 @@ bench: bench-build
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|^ERROR' $$log; then verdict=pass; fi; \
 	  printf '%-12s %-5s %s %s\n' $$name $$verdict "$$(cat $(BENCH_DIR)/$$name.time)" "$$(grep -h '^FIGURE' $$log)"; \
 	done | tee $(BENCH_DIR)/summary.txt
+	@cat $(BENCH_DIR)/*.time | awk '{ total += $$1 } END { printf "%-12s %-5s %.1f s\n", "all", "", total }'
 	@! grep -q ' FAIL ' $(BENCH_DIR)/summary.txt
 
 bench-build: $(BENCH_BIN)

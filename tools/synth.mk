@@ -4,15 +4,21 @@
 
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
 ASAP7_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
-SYNTH_THREADS  := 6
+SYNTH_THREADS  := 8
 
 # ----------------------------------------------------------------------
-# Libraries: slow corner, three Vt flavours, memory last
+# Libraries: three Vt flavours at one corner, memory last
 # ----------------------------------------------------------------------
+# $(1) is SS, TT or FF. The dates are those that the platform lists,
+# since some corners ship a second, newer file.
 SS_VT_TAGS     := LVT RVT SLVT
-SS_FAMILIES    := AO INVBUF OA SEQ SIMPLE
-SS_LIBS        := $(foreach vt,$(SS_VT_TAGS),$(foreach family,$(SS_FAMILIES), \
-                    $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
+corner_libs     = $(foreach vt,$(SS_VT_TAGS), \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SS_LIBS        := $(call corner_libs,SS)
 MEMORY_LIB     := $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
 CELL_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
