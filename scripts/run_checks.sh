@@ -44,13 +44,15 @@ signoff_early() {
 # ----------------------------------------------------------------------
 check lock               signoff lock
 check lint               make -s lint
+check reset-x            make -s check-reset-x
+check top-function       signoff_only signoff/duvetyn_es.toml lock,design,bench,coverage,mutants "$LOGS/duvetyn_es_function"
 check port-function      signoff_only signoff/es_port.toml    lock,design,bench "$LOGS/es_port_function"
-check top-function       signoff_only signoff/duvetyn_es.toml lock,design,bench "$LOGS/duvetyn_es_function"
 
 # Partition: synthesis, flow through global placement, equivalence
 check port-synthesis     make -s synth-es_port
 check port-placement     make -s gpl-es_port
 check port-equivalence   make -s eq-es_port
+check port-scan          make -s check-scan-es_port CHECK_PORT_STAGE=3_3_place_gp
 check floorplan-selftest make -s check-floorplan-selftest
 check placement-selftest make -s check-gpl-selftest
 check port-early         signoff_early signoff/es_port.toml build/es_port/3_3_place_gp/es_port.def "$LOGS/es_port_early"
