@@ -37,3 +37,38 @@ clean:
 # ----------------------------------------------------------------------
 test:
 	bash scripts/run_checks.sh
+
+# ----------------------------------------------------------------------
+# Sign-off of every level from a clean checkout
+# ----------------------------------------------------------------------
+# The partition is built and judged first, since the top's sign-off reads
+# its views and its verdict. The project's own checks follow.
+.PHONY: signoff signoff-es_port signoff-duvetyn_es handoff
+
+signoff: signoff-es_port signoff-duvetyn_es check-own
+
+signoff-es_port: final-es_port views-es_port
+	signoff run signoff/es_port.toml -j $(THREADS)
+
+signoff-duvetyn_es: final-duvetyn_es signoff-es_port
+	signoff run signoff/duvetyn_es.toml -j $(THREADS)
+
+# ----------------------------------------------------------------------
+# Hand-off views for chip integration
+# ----------------------------------------------------------------------
+# The final netlists and parasitics are those that the sign-off command
+# wrote, so make signoff comes first.
+HANDOFF := $(BUILD)/handoff
+
+handoff: final-es_port views-es_port final-duvetyn_es
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/es_port/final/es_port.gds $(BUILD)/es_port/final/es_port.def $(HANDOFF)/
+	cp $(BUILD)/es_port/views/es_port.lef $(BUILD)/es_port/views/es_port_*.lib $(HANDOFF)/
+	cp $(BUILD)/duvetyn_es/final/duvetyn_es.gds $(BUILD)/duvetyn_es/final/duvetyn_es.def $(HANDOFF)/
+	cp views/es_pll.lef views/es_pll_*.lib constraints/es_port.sdc constraints/duvetyn_es.sdc $(HANDOFF)/
+	cp build/signoff/es_port/layout/final.v $(HANDOFF)/es_port.v
+	cp build/signoff/duvetyn_es/layout/final.v $(HANDOFF)/duvetyn_es.v
+	for corner in SS TT FF; do \
+	  cp build/signoff/es_port/parasitics/$$corner.spef $(HANDOFF)/es_port_$$corner.spef; \
+	  cp build/signoff/duvetyn_es/parasitics/$$corner.spef $(HANDOFF)/duvetyn_es_$$corner.spef; \
+	done
