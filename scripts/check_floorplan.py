@@ -74,6 +74,7 @@ def read_lef(paths):
 class Layout:
     def __init__(self):
         self.units = 1000.0
+        self.design = ""
         self.die = None
         self.rows = []
         self.components = {}
@@ -114,7 +115,9 @@ def read_def(path, keep_wires):
             section = None
             continue
         if section is None:
-            if head == "UNITS":
+            if head == "DESIGN":
+                layout.design = words[1]
+            elif head == "UNITS":
                 layout.units = float(words[3])
             elif head == "DIEAREA":
                 (x0, y0), (x1, y1) = points(words)[:2]
@@ -208,6 +211,20 @@ def segments(layer, corners, units):
 # ----------------------------------------------------------------------
 # Flow settings
 # ----------------------------------------------------------------------
+def read_pending(path):
+    """Rows of the list of open items whose key has no colon: this project's own."""
+    rows = {}
+    if not os.path.isfile(path):
+        return rows
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if not words or words[0].startswith("#") or ":" in words[0]:
+                continue
+            rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
 def read_config(path):
     settings = {}
     with open(path) as config:
@@ -260,8 +277,8 @@ class Checker:
         self.faults = []
         self.notes = []
 
-    def fault(self, text):
-        self.faults.append(text)
+    def fault(self, text, key=None):
+        self.faults.append((key, text))
 
     def box(self, name):
         master_name, status, place, orient = self.layout.components[name]
@@ -302,7 +319,8 @@ class Checker:
         allowance = f" and {growth} for the clock tree and hold repair" if growth else ""
         self.notes.append(f"utilization {percent:.1f}% (target {target} +/- {tolerance}{allowance})")
         if percent < target - tolerance or percent > target + tolerance + growth:
-            self.fault(f"utilization {percent:.1f}% is outside {target} +/- {tolerance}%{allowance}")
+            self.fault(f"utilization {percent:.1f}% is outside {target} +/- {tolerance}%{allowance}",
+                       f"{self.layout.design}-utilization-{self.stage}")
         if "aspect" in outline:
             dx0, dy0, dx1, dy1 = self.layout.die
             aspect = (dx1 - dx0) / (dy1 - dy0)
@@ -594,6 +612,7 @@ def main():
     parser.add_argument("--targets", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--stage", required=True, choices=["floorplan", "gpl", "place", "route"])
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     with open(args.targets, "rb") as handle:
@@ -608,10 +627,24 @@ def main():
     faults = checker.run()
     for note in checker.notes:
         print(f"note: {note}")
-    for fault in faults:
-        print(f"FAIL: {fault}")
-    print(f"check_floorplan: {args.def_file} at {args.stage}: {len(faults)} faults")
-    return 1 if faults else 0
+
+    # A miss that the list of open items names under its key stays printed
+    # but does not fail the run; a row that covers no miss fails instead.
+    pending = read_pending(args.pending)
+    failed = 0
+    for key, fault in faults:
+        if key in pending:
+            print(f"OPEN: {fault} [open: {pending[key]}]")
+        else:
+            print(f"FAIL: {fault}")
+            failed += 1
+    keys = {key for key, _ in faults}
+    for key in sorted(pending):
+        if key.startswith(f"{layout.design}-") and key.endswith(f"-{args.stage}") and key not in keys:
+            print(f"FAIL: the open item {key} covers no miss; remove its row")
+            failed += 1
+    print(f"check_floorplan: {args.def_file} at {args.stage}: {failed} faults")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -21,6 +21,8 @@ model = ["model/fakeregfile_128x64.sv"]
 # The top's bench runs the PLL's behavioural model
 [[macro]]
 name  = "es_pll"
+lef   = "views/es_pll.lef"
+lib   = { slow = "views/es_pll_ss.lib", typical = "views/es_pll_tt.lib", fast = "views/es_pll_ff.lib" }
 model = ["model/es_pll_control.sv", "model/es_pll.sv"]
 
 # ----------------------------------------------------------------------
