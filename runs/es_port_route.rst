@@ -80,10 +80,10 @@ the M6 straps, after each change of the grid or the netlist.
 ======
 
 The drop figures rest on the default activity and on the memory's typical
-view, whose internal power gives 5.5 mW a memory, and are estimates. The
-sign-off drop was not computed, because its workload does not yet run.
-Halving the core's M5 pitch would lower the drop further, but moves the
-south-edge pins, which skip the tracks under M5 straps.
+view, whose internal power gives 5.5 mW a memory, and are estimates. On the
+last layout, sign-off's own analysis with the workload at TT gave 60.5 mW
+and 0.36%. Halving the core's M5 pitch would lower the drop further, but
+moves the south-edge pins, which skip the tracks under M5 straps.
 
 The placement utilization of the current netlist is 54.1%, outside the
 outline's band of 52 +/- 2%, so the outline is due to be redrawn or the
