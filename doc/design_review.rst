@@ -31,10 +31,10 @@ The following table lists the findings of the first review.
    R1    A switch armed for port 1 swaps port 0's maps   high      A ``map_arm`` level and a ``map_ready`` output per  ``switchover``
          in the middle of its shrink ramp, and a word              partition, an ``irq`` output, and arms released
          falls into an unassigned slot.                            together only when every armed partition is ready.
-   R2    A shrink of a closed channel unlinks a segment  high      Per-channel state in flops cleared by reset,        ``refusals``
+   R2    A shrink of a closed channel unlinks a segment  high      Per-channel state in flops cleared by reset,        ``refuse``
          that another channel now owns.                            explicit open and close, and refusal of a bad
                                                                    command with an error bit and interrupt.
-   R3    An APB reset alone returns the PLL setting to   high      Core reset held while unlocked and on loss of       ``resets``
+   R3    An APB reset alone returns the PLL setting to   high      Core reset held while unlocked and on loss of       ``core_reset``, ``apb_reset``
          its default under a running core.                         lock. PLL registers reset only with both domains
                                                                    in reset, and are written only in core reset.
    R4    A context write in an unassigned slot just      high      W3 and G3 bypass on the address of the previous     ``resize``, pipeline model
@@ -91,7 +91,7 @@ protocol found in the specification while they were written.
    M1    After arming, software writes the next          high      Software writes no standby entry and issues no      message model, variant
          resize's standby entry, and the earlier switch            command to an armed port until ``SWITCHED``.
          carries it out before the resize.
-   M2    A command taken while ``map_arm`` is raised     high      A command is refused with ``ERROR`` 2 while         message model, ``refusals``
+   M2    A command taken while ``map_arm`` is raised     high      A command is refused with ``ERROR`` 2 while         message model, ``refuse``
          meets the switch in mid-command, and a shrink             ``map_arm`` is high.
          never drains.
    M3    An open waits for a cycle with no context       high      An open writes no context, and a channel starts     pipeline model, variant
@@ -102,5 +102,29 @@ protocol found in the specification while they were written.
 5 Outcome
 =========
 
-The outcome of each test and run is recorded with the runs that made it, in
-the verification plan, the run records and the README.
+The following table gives the outcome of each covering test or run. The bench
+runs were made by the sign-off command's bench check at commit 0ac95dc, and
+the flat timing by the project's own script on the routed layouts of both
+levels.
+
+.. table:: Outcome
+
+   ==========================  ==========================================================================================
+   Finding                     Outcome
+   ==========================  ==========================================================================================
+   R1, R7                      ``switch`` passes: port 1 switches alone during port 0's shrink ramp with port 0
+                               untouched, and armed ports switch in one cycle with slot 0 first.
+   R2, M2                      ``refuse`` passes: every refusal code, including a command while ``map_arm`` is high, with
+                               no word lost or repeated.
+   R3                          ``core_reset`` and ``apb_reset`` pass, with loss of lock and a refused PLL write.
+   R4, R6, R8, S1              ``resize`` passes, including the two-segment shrink at full load, which finishes. The
+                               pipeline model passes and fails as expected with the bypass omitted.
+   R5                          Trial synthesis: 128 segments kept (specification section 9).
+   R9                          ``workload`` passes with ``FIGURE words_per_kcycle 1000.000``.
+   R10                         The floorplan checker finds the pin order and pin sides correct on both levels. Band
+                               congestion at global route: no overflow.
+   S2, S3                      Flat timing: ``edge_clk`` within 0.7 ps of the edge registers' mean arrival, skew 34.2 ps
+                               across both levels.
+   S4                          Open: the scan exit test with non-default PLL bits in the chain is not written yet.
+   M1, M3                      Both Murphi models pass, and their fault variants fail as expected.
+   ==========================  ==========================================================================================

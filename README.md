@@ -30,11 +30,11 @@ rest on the memories' typical-only timing view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 999 words per 1,000 cycles on every port | 1000.000 | sign-off bench check, workload run, commit 369f8c5 |
-| Grant to data | at most 8 cycles | 6 cycles, every answer | bench `latency` run, commit 369f8c5 |
-| Slot-map switch | at most 5 cycles after `mf_start` | slot 0 looked up 2 cycles after, all armed ports in one cycle | bench `switch` run, commit 369f8c5 |
-| Lines and branches covered | at least 90% | passed (3 of 3 items) | sign-off coverage check, commit 24bce29 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 60% (18 of 30); control passed | sign-off mutants check, commit 24bce29 (open) |
+| Throughput | at least 999 words per 1,000 cycles on every port | 1000.000 | sign-off bench check, workload run, commit 0ac95dc |
+| Grant to data | at most 8 cycles | 6 cycles, every answer | bench `latency` run in the sign-off bench check, commit 0ac95dc |
+| Slot-map switch | at most 5 cycles after `mf_start` | slot 0 looked up 2 cycles after, all armed ports in one cycle | bench `switch` run in the sign-off bench check, commit 0ac95dc |
+| Lines and branches covered | at least 90% | passed (3 of 3 items) | sign-off coverage check, commit 0ac95dc |
+| Mutants caught | 85% of 30, 70% of 20 in control | 56.7% (17 of 30); control passed | sign-off mutants check, commit 0ac95dc (open) |
 | Partition setup, func SS | at least 0 | +37 ps | partition sign-off `--only slack`, third layout, `runs/es_port_signoff.rst` |
 | Partition hold, func FF | at least 0 | +10 ps | same run |
 | Partition DRC, LVS, routing | no marker | 0 | partition's second whole sign-off run, `runs/es_port_signoff.rst` |
@@ -55,12 +55,13 @@ Open items, each with its cause in the run records:
   switch-core edge and in shift mode, three exceptions without a written reason,
   and the netlist checks on a clock net name of the designed tree
   (`runs/duvetyn_es_route.rst`).
-- The mutant score is 60% against 85%, and the bench is being extended against
-  the survivors.
+- The mutant score is 56.7% against 85%, and the bench is being extended
+  against the survivors.
 - Static IR drop and power wait for a whole sign-off run in which the workload
   builds at both levels.
-- The partition's utilization at route is 55.8% against 52%, after the group
-  clock gating added about 5,000 cells; the outline has not been redrawn.
+- The partition's utilization is 55.1% after global placement and 54.1% after
+  placement against 52 +/- 2%, after the group clock gating added about 5,000
+  cells; the outline has not been redrawn.
 - Flat hold in shift mode at FF misses by 0.5 ps on `scan_in[16]` at the top.
 - `make signoff` from a clean checkout has not been run end to end.
 - RTL freeze has not been declared.
