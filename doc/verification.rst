@@ -22,8 +22,8 @@ and gives every port the same slot on its ingress and grant pins in each
 cycle, with ``mf_start`` high in slot 0. On every port, one source per channel
 sends words into the slots that the active ingress map gives the channel, and
 the grant generator grants every slot unless a run masks or thins the grants.
-Inputs are driven with nonblocking assignments on the rising edge of the core
-clock, and outputs are sampled on the same edge.
+Inputs, ``rst_n`` included, are driven with nonblocking assignments on the
+rising edge of the core clock, and outputs are sampled on the same edge.
 
 Every word carries a tag of 32 bits (port, channel and a sequence number) in
 bits 31:0 and a hash of the tag in bits 127:32. A word that is corrupted,
@@ -43,7 +43,7 @@ next transfer directly after the last one.
 The model holds, for each port, the standby and active copies of both slot
 maps and, for each channel, its state (active, number of segments), the queue
 of words that were accepted and not yet read, and its source. It applies the
-following rules, which are those of the specification.
+rules in the following table, which are those of the specification.
 
 .. table:: Rules of the reference model
 
@@ -64,6 +64,8 @@ following rules, which are those of the specification.
    Map switch                                  Both standby maps are copied to the active maps in
                                                the cycle in which ``mf_start`` and slot 0 are on the
                                                pins, for the armed ports only.
+   Open, close                                 An open empties the channel's queue and sets one
+                                               segment. A close forgets the queue.
    Core reset                                  Every channel closes, both maps clear and the queues
                                                are emptied.
    Forced overflow                             With no grant pending, a word is dropped when the
@@ -73,8 +75,8 @@ following rules, which are those of the specification.
 The model does not predict which grant of a channel carries data, because the
 rate loop's state is not visible at the pins. It checks instead that every data
 answer is the right word, that no word is lost or repeated, and that, once the
-fill of every channel is at its target under full load, every grant carries
-data (specification, section 2.5).
+fill of every channel is at its target under full load, every grant of an
+assigned slot carries data (specification, section 2.5).
 
 Sources follow the BWR ramp. A growing channel's source sends, from the switch
 on, at the nominal rate of the ramp written into ``RAMP_START``, ``RAMP_STEP``,
@@ -82,11 +84,14 @@ on, at the nominal rate of the ramp written into ``RAMP_START``, ``RAMP_STEP``,
 from the command on, holds the final rate until the switch, and sends at full
 rate into its remaining slots afterwards.
 
-3 Checks in every cycle
-=======================
+3 Checks
+========
 
-The following table lists what is checked at every cycle and on every
-register read, in every run.
+3.1 Every cycle and every transfer
+----------------------------------
+
+The following table lists what is checked in every cycle and on every
+transfer, in every run.
 
 .. table:: Checks in every cycle
 
@@ -94,20 +99,57 @@ register read, in every run.
    Item                             Check
    ===============================  =======================================================================
    ``egr<p>_valid``                 High only 6 cycles after a grant on the same port, and only for a
-                                    grant whose slot is assigned.
-   ``egr<p>_data``                  The expected word when valid, zero when not valid.
+                                    grant whose slot is assigned. Low on every port from the fifth cycle
+                                    of a ``rst_n`` assertion on.
+   ``egr<p>_data``                  The expected word when valid, zero when not valid, and zero from the
+                                    fifth cycle of a ``rst_n`` assertion on.
    Word order                       Every data answer is the head of its channel's queue.
    Latency                          Exactly 6 cycles from grant to answer.
    Priming                          No word is read before the channel's fill has reached its target.
    ``apb_pslverr``                  Expected value on every transfer; zero read data with it.
-   ``apb_pready``                   Every transfer ends within 40 ``apb_clk`` cycles.
+   ``apb_pready``                   Every transfer ends after at most 16 wait states. Low from the third
+                                    ``apb_clk`` cycle of an ``apb_rst_n`` assertion on.
+   ``apb_irq``                      Low from the fifth ``apb_clk`` cycle after every bit of
+                                    ``IRQ_ENABLE`` was written 0 or reset, for as long as they stay 0.
+   ===============================  =======================================================================
+
+3.2 Register reads
+------------------
+
+The following table lists the checks made on every read of the registers
+named.
+
+.. table:: Checks on register reads
+
+   ===============================  =======================================================================
+   Register                         Check
+   ===============================  =======================================================================
    ``RESIZE_STATUS``                ``BUSY`` is high in every phase but 0, and ``READY`` (``map_ready``)
-                                    is high exactly in phases 0, 5 and 8, on every read.
-   ``CHAN_STATUS``                  With traffic stopped: ``ACTIVE`` and ``SEGMENTS`` as in the model,
-                                    ``FILL`` equal to the model's queue, ``PRIMED`` high after a read and
-                                    low below the target.
+                                    is high exactly in phases 0, 5 and 8.
+   ``CHAN_STATUS``, traffic         Inactive channel: 0. Open channel that has taken no word since its
+   stopped                          open: ``ACTIVE``, ``SEGMENTS``, ``PRIMED`` low and ``FILL`` 0 exactly.
+                                    Otherwise ``ACTIVE`` and ``SEGMENTS`` as in the model, ``FILL`` equal
+                                    to the model's queue, ``PRIMED`` high after a read and low below the
+                                    target. At full load ``FILL`` also lies in the band of section 3.3.
+   ``CHAN_STATUS``, traffic         As with traffic stopped, except that ``FILL`` is held to the band of
+   running                          section 3.3 only.
    ``FREE_COUNT<p>``                128 less the segments of the port's active channels.
    ===============================  =======================================================================
+
+3.3 Fill band
+-------------
+
+At full load every grant of a channel reads a word, so the fill after every
+grant is at least the target (specification, section 2.5). The target is twice
+the number of segments. A grant is decided in G3 and its slot's word is
+counted in W4 one cycle later, so with traffic stopped the fill lies one word
+above the target for a channel of scattered slots and two above it for
+adjacent slots. The priming overshoot, which the loop cannot remove at full
+load, adds up to two more. ``FILL`` is therefore checked from the target to
+four words above it, both with traffic stopped and with traffic running, since
+a read between a grant and its word's landing sees one word less but never
+less than the target. A ring size seen wrongly by the grant path moves the
+fill by two words for every segment.
 
 4 Runs
 ======
@@ -118,55 +160,82 @@ sections that they cover. The cycle counts are core cycles of simulated time.
 
 .. table:: Runs
 
-   ==============  ========================================================================  ================  ======
+   ==============  ========================================================================  ================  =======
    Run             Checks                                                                    Covers            Cycles
-   ==============  ========================================================================  ================  ======
-   ``workload``    Opens 70 channels on every port: single slots, four adjacent slots,       R9; spec. 2,      92,000
-                   three and two scattered slots, two adjacent slots. Builds them with nine  4.3, 4.4, 5
-                   growth rounds, then shrinks one channel and grows two on every port with
-                   ramping sources, all eight ports switching in the same cycle. Then
-                   20,000 cycles in which all 80 slots of every port carry data and are
-                   granted, and every grant must carry data. Prints ``FIGURE
-                   words_per_kcycle``, the least number of words per 1,000 cycles over the
-                   ports. Ends with ``OVERFLOW_COUNT``, ``UNDERFLOW_COUNT``,
-                   ``FREE_COUNT``, ``SWITCH_COUNT`` and the fills.
-   ``resize``      Port 2: a channel on adjacent slots 31 to 33 after an unassigned slot     R4, R6, R8;       16,000
+   ==============  ========================================================================  ================  =======
+   ``workload``    Every port runs the same steps. Nine spare channels are opened and        R8, R9; spec. 2,  131,700
+                   closed. Channel 0 (W) is put on eight slots and grown to 49 segments,     3, 4.2 to 4.5,
+                   one switch for each growth, and its ``FILL`` is checked in the band.      5; interface
+                   The other 79 channels are opened until the list is empty, so the          3.3, 3.4
+                   returned segments 0 to 8 are granted again and all 128 segments have
+                   been granted, and a growth is refused with ``ERROR`` 4. The layout is
+                   switched in, and W is closed with words in its ring and opened again
+                   empty. Nine growth rounds build the shapes (single slots, four
+                   adjacent slots, three and two scattered slots, two adjacent slots),
+                   each taking a spare's slot, and the spare closes after the switch. One
+                   shrink and two growths with ramping sources follow, all eight ports
+                   switching in the same cycle. Then come 20,000 cycles in which all 80
+                   slots of every port carry data and are granted, and every grant must
+                   carry data. Meanwhile W and the spares are opened once more and read
+                   empty, and ``CHAN_STATUS`` of all 80 channels of every port is read.
+                   The run prints ``FIGURE words_per_kcycle``, the least number of words
+                   per 1,000 cycles over the ports, and ends with ``OVERFLOW_COUNT``,
+                   ``UNDERFLOW_COUNT``, ``FREE_COUNT``, ``SWITCH_COUNT`` and the fills.
+   ``resize``      Port 2: a channel on adjacent slots 31 to 33 after an unassigned slot     R4, R6, R8;       13,600
                    30, the last growth with a 48-step ramp, which must keep its length       spec. 2.4, 4.2
                    although the ramp registers are rewritten during it; a two-segment        to 4.5;
                    channel on slots 50 and 51 shrunk to one at full rate, which must         interface 5
                    finish; close and reopen; a forced overflow with the exact drop count; a
                    forced underflow.
-   ``switch``      Port 1 switches alone during port 0's shrink ramp, and port 0's active    R1, R7;           14,000
+   ``switch``      Port 1 switches alone during port 0's shrink ramp, and port 0's active    R1, R7;           10,500
                    maps, ``SWITCH_COUNT`` and words stay as they were. Ports 0, 2 and 3      interface 4, 5
                    then switch in one cycle; slot 0 and slot 79 of the switching multiframe
                    go through the new maps, and their grants must carry data. A second
                    ``MAP_ARM`` write made while the first one's arms are raised switches
                    one multiframe later. Arms of ports 5 and 6 wait while port 5 is not
                    ready, and then switch together.
-   ``refuse``      Every refusal code: open of an active channel, commands on inactive and   R2; interface     25,000
+   ``refuse``      Every refusal code: open of an active channel, commands on inactive and   R2; interface     18,800
                    closed channels, shrink of a one-segment ring, growth of an 80-segment    3.4
                    ring, commands during a resize, an empty free-segment list, bad
                    operation and channel numbers, and commands after a core reset.
                    ``ERROR``, ``REFUSED``, ``DONE``, the phase, ``irq`` and ``apb_irq`` are
-                   checked, with traffic running on other channels.
-   ``core_reset``  ``rst_n`` alone in mid-traffic, with a grant, an ingress word and an APB  R3; spec. 6.3;     9,400
-                   access right after the release. ``CORE_SOFT_RESET`` in mid-traffic.       interface 2.5
-                   ``PLL_CFG`` and ``PLL_BYPASS`` refused while the core runs and accepted
-                   in soft reset, the bypass clock period, ``LOCK_LOST`` and ``apb_irq``,
-                   and ``PLL_CFG`` kept through a core reset.
-   ``apb_reset``   ``apb_rst_n`` alone in mid-traffic, with core traffic checked word by     R3; spec. 6.3;     8,400
-                   word throughout; ``apb_pready`` low and an offered write not taken        interface 2.2
-                   during the reset; an access in the first cycle after the release; loss
-                   of lock from the PLL model; both resets together restoring ``PLL_CFG``.
-   ``latency``     Half of the grants at random on ports 5 and 6, ingress only in granted    spec. 2.1;        11,600
+                   checked, with traffic running on other channels. The 80-segment ring
+                   is checked in the fill band.
+   ``core_reset``  ``rst_n`` alone in mid-traffic, with a grant, an ingress word and an APB  R3; spec. 6.3;     5,900
+                   access right after the release. ``CORE_SOFT_RESET`` in mid-traffic, with  interface 2.3,
+                   ``STATUS.CORE_IN_RESET`` read in the very next access. ``PLL_CFG`` and    2.5
+                   ``PLL_BYPASS`` refused while the core runs and accepted in soft reset,
+                   the bypass clock's period and its phase against ``ref_clk``,
+                   ``LOCK_LOST`` and ``apb_irq``, and ``PLL_CFG`` kept through a core
+                   reset.
+   ``apb_reset``   ``apb_rst_n`` alone in mid-traffic, with core traffic checked word by     R3; spec. 6.3;    8,400
+                   word throughout; ``apb_pready`` low and an offered write not taken        interface 2.2,
+                   during the reset; an access in the first cycle after the release;         2.3
+                   ``PLL_CFG`` written in the access right after ``CORE_SOFT_RESET`` is
+                   set; loss of lock from the PLL model; both resets together restoring
+                   ``PLL_CFG``.
+   ``latency``     Half of the grants at random on ports 5 and 6, ingress only in granted    spec. 2.1;        8,300
                    slots, adjacent slots of different channels, a slot mapped to an          interface 2.1
                    inactive channel. An answer one cycle early or late meets a cycle with
                    no grant.
-   ``registers``   Reset values at every edge of every window, unmapped windows and          interface 2.2 to  33,000
+   ``registers``   Reset values at every edge of every window, unmapped windows and          interface 2.2 to  15,500
                    offsets, writes to read-only registers, read-write masks, map copies at   3.4
                    a switch, the W1C and interrupt enables, core registers refused during a
                    core reset.
-   ==============  ========================================================================  ================  ======
+   ==============  ========================================================================  ================  =======
+
+The workload's order of commands also fixes which segments its channels hold,
+because the list grants in rotating order (interface, section 3.3). After the
+spares have taken and returned segments 0 to 8 and W has taken 9 to 57, the
+layout's channels take 58 to 127 and then 0 to 8. Channels B, X and A are
+the 46th, 61st and 62nd opened in that step, so their rings start on
+segments 103, 118 and 119, and their first growths link those segments to
+low-numbered ones. X grows after A, so its link writes reach the group of
+eight link-table entries that holds A's link from 119 while A's ring depends
+on it. Data therefore passes through every memory pair and through
+link-table entries whose values differ in their high bits. The testbench
+cannot see segment numbers, so this coverage rests on the rotating order and
+is not itself checked.
 
 5 Bench assumptions
 ===================
@@ -179,7 +248,9 @@ requirement.
   phase and before the transfer ends. The bench starts the setup phase within
   one APB cycle before a multiframe start and requires the transfer to end
   before the next one. If it does not, the run fails with a message, because
-  the switching multiframe would then be unknown.
+  the switching multiframe would then be unknown. Switches that change no map
+  entry (the growths of W and of the refusal run's 80-segment ring) are not
+  pinned, and the bench only waits for ``MAP_ARM`` to read 0.
 - After a core reset, the APB side sees the release through a synchronizer.
   An access made in the first cycle after the core's own release may end with
   ``apb_pslverr``; the bench accepts that outcome or the correct reset value,
@@ -187,16 +258,22 @@ requirement.
   taken.
 - After an APB reset, the first transfer's setup phase is driven at the edge
   at which the two-stage synchronizer releases the slave.
-- A fill counts as centred when it lies from two words below to four words
-  above its target, read with traffic stopped. Words in flight and the
-  overshoot when a channel primes account for the margin.
-- The runs ``workload`` and ``refuse`` clock APB at 4 ns to shorten their
-  configuration, which is APB-bound; every other run uses the specified
-  10 ns. The design's APB and core clocks are asynchronous, so the ratio
-  changes no function.
+- ``CORE_SOFT_RESET`` counts as core reset on the APB side from the write that
+  sets it, because ``PLL_CFG`` accepts writes only while ``CORE_IN_RESET`` is 1
+  and software may write it whenever ``CORE_SOFT_RESET`` is 1.
+- Both resets are used synchronously after their synchronizers, so the
+  checks of section 3.1 give ``apb_rst_n`` two ``apb_clk`` cycles and
+  ``rst_n`` four core cycles to reach the outputs.
+- Every run except ``apb_reset`` clocks APB at 4 ns to shorten its
+  configuration, which is APB-bound; ``apb_reset`` uses the specified 10 ns.
+  The design's APB and core clocks are asynchronous, so the ratio changes no
+  function.
 
 6 What is not checked
 =====================
+
+6.1 Items left out
+------------------
 
 The following items are left out. They are covered elsewhere or remain open.
 
@@ -209,13 +286,47 @@ The following items are left out. They are covered elsewhere or remain open.
 - ``PLL_BYPASS`` kept through a reset of one domain; ``PLL_CFG`` is checked.
 - A read of the write-only ``CMD`` register, whose outcome the interface does
   not give.
+- An open that fails to clear the counts is seen only for W and the nine
+  spares of each port, the channels that are opened again after carrying
+  words. Closing and reopening all 80 channels of every port would need both
+  maps rewritten twice and does not fit the run time.
 - Four-state values: the runs use a two-state simulator. A four-state run of
   one test is available (section 7).
+
+6.2 Behaviour not visible at the pins
+-------------------------------------
+
+Some internal behaviour changes no output under any input that the interface
+allows, so no test at the pins can check it. The following table lists the
+cases found, with the reason.
+
+.. table:: Behaviour not visible at the pins
+
+   ============================================  ===================================================================
+   Behaviour                                     Reason
+   ============================================  ===================================================================
+   Exact cycle of the core reset's release       Every channel closes and every map clears in a core reset, so a
+                                                 grant or ingress word around the release meets no open channel
+                                                 either way. The APB side sees the release through a synchronizer,
+                                                 up to 3 ``apb_clk`` cycles late, which hides one core cycle.
+   Exact cycle in which the arms fall            Only a command or ``MAP_ARM`` write landing in those few cycles
+                                                 would differ, and the bench cannot place an access in a given
+                                                 core cycle.
+   Standby-map register clocked half a cycle     Differs only for an APB write that lands in the switching cycle,
+   early                                         which the bench cannot place (section 6.1).
+   Standby look-up of a slot other than 0 in     The switch happens with ``mf_start``, which the pins carry only
+   the switching cycle                           with slot 0.
+   Data memory read enable held high             The extra reads are not selected into the output register.
+   ``PRIMED`` left set by a close                An open clears it, and ``CHAN_STATUS`` of an inactive channel
+                                                 reads 0.
+   Which free segment is granted                 Segment numbers are not visible; only a segment lost from the
+                                                 list is, when the list runs empty.
+   ============================================  ===================================================================
 
 7 Running
 =========
 
-``make bench`` builds the testbench once and runs every run, three at a time,
+``make bench`` builds the testbench once and runs every run, four at a time,
 and fails if any run fails. A run passes when its last line is ``BENCH PASS``
 and no error was printed. ``make bench-one RUN=NAME SEED=N`` runs one test in
 the four-state simulator. Each run stops at its twentieth error and has a

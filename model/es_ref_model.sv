@@ -441,7 +441,7 @@ package es_ref_model;
         if (window_on) begin
           window_grants++;
         end
-        if (!record.lenient && (record.expect_data || (strict && ch.delivered > 0))) begin
+        if (!record.lenient && (record.expect_data || strict)) begin
           report_error($sformatf("port %0d cycle %0d: grant of slot %0d (channel %0d, fill %0d) answered idle",
                                  port, cycle, record.slot, record.channel, ch.fill()));
         end

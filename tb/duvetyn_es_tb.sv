@@ -64,6 +64,7 @@ interface es_bench_if;
   logic [7:0]  switch_mask_next = '0;
   longint      window_start  = -1;
   longint      window_end    = -1;
+  realtime     ref_rise_time = 0.0;
 
   // Reset levels and APB requests that the module's drivers apply
   bit          rst_n_drive     = 1'b0;
@@ -458,6 +459,21 @@ class es_bench;
     apb_expect(top_reg(TOP_MAP_ARM), 32'h0);
   endtask
 
+  // For a switch that leaves the maps as they are, where only its
+  // completion matters
+  task wait_arms_clear(int limit_reads = 20);
+    logic [31:0] value;
+    for (int i = 0; i < limit_reads; i++) begin
+      wait_cycles(20);
+      apb_read(top_reg(TOP_MAP_ARM), value);
+      if (value == 0) begin
+        switches_taken++;
+        return;
+      end
+    end
+    report_error($sformatf("MAP_ARM still %h after %0d reads", value, limit_reads));
+  endtask
+
   task expect_switch_count(int p);
     apb_expect(port_reg(p, REG_SWITCH_COUNT), 32'(ports[p].switch_count));
   endtask
@@ -474,8 +490,10 @@ class es_bench;
     bus.traffic_on = 1'b1;
   endtask
 
-  // Exact FILL against the model; centred adds the bench's own margin
-  // of two words below and four above the ring's centre.
+  // Exact FILL against the model. At full load every grant reads, so
+  // the fill after each grant is at least the target. The quiet fill may
+  // lie up to four words higher, for words in flight across adjacent
+  // slots and the overshoot when the channel primed.
   task check_channel(int p, int channel, bit centred = 1'b0);
     logic [31:0]  value;
     es_chan_model ch;
@@ -507,7 +525,7 @@ class es_bench;
       report_error($sformatf("port %0d channel %0d: PRIMED high with %0d words, target %0d",
                              p, channel, ch.accepted, target));
     end
-    if (centred && (fill < target - 2 || fill > target + 4)) begin
+    if (centred && (fill < target || fill > target + 4)) begin
       report_error($sformatf("port %0d channel %0d: FILL %0d is off the centre %0d", p, channel, fill, target));
     end
   endtask
@@ -535,17 +553,6 @@ class es_bench;
     report_error($sformatf("core still in reset after %0d STATUS reads (STATUS %h)", limit_reads, value));
   endtask
 
-  task wait_core_in_reset(int limit_reads = 100);
-    logic [31:0] value;
-    for (int i = 0; i < limit_reads; i++) begin
-      apb_read(top_reg(TOP_STATUS), value);
-      if (value[1]) begin
-        return;
-      end
-    end
-    report_error("core never entered reset");
-  endtask
-
   // Every channel closes: the model forgets its words and maps
   task flush_model();
     for (int p = 0; p < N_PORT; p++) begin
@@ -564,6 +571,21 @@ class es_bench;
     @(negedge bus.apb_clk);
     if (bus.apb_irq !== expected) begin
       report_error($sformatf("apb_irq %b, expected %b: %s", bus.apb_irq, expected, what));
+    end
+  endtask
+
+  // In bypass the core clock is ref_clk itself, so edge_clk rises no
+  // later than the insertion delay limit of 0.6 ns after ref_clk rises
+  task expect_bypass_phase();
+    realtime edge_time;
+    repeat (3) begin
+      @(posedge bus.edge_clk);
+      edge_time = $realtime;
+      #0.1;
+      if (bus.ref_rise_time > edge_time || edge_time - bus.ref_rise_time > 0.6) begin
+        report_error($sformatf("edge_clk rose at %0.3f ns in bypass, ref_clk last rose at %0.3f ns",
+                               edge_time, bus.ref_rise_time));
+      end
     end
   endtask
 
@@ -631,7 +653,10 @@ class es_bench;
   // offset of its own: a four-slot adjacent channel A, three scattered
   // slots B, two adjacent C, two scattered D, a channel X that grows to
   // three slots and shrinks back to two, channels Y and Z that grow
-  // into the slots freed or kept back, and single-slot channels.
+  // into the slots freed or kept back, and single-slot channels. Nine
+  // spare channels hold the growth slots until the shapes take them,
+  // and the wide channel W is grown first so that the port's pool turns
+  // over completely.
   localparam int CH_A = 0;
   localparam int CH_B = 1;
   localparam int CH_C = 2;
@@ -639,19 +664,31 @@ class es_bench;
   localparam int CH_X = 4;
   localparam int CH_Y = 5;
   localparam int CH_Z = 6;
+  localparam int N_SHAPE     = 7;
+  localparam int N_SINGLE    = 63;
+  localparam int N_SPARE     = 9;
+  localparam int WIDE        = 0;
+  localparam int WIDE_SLOTS  = 8;
+  localparam int WIDE_GROWTH = 48;
   localparam int SPARE_SLOT  = 79;
   localparam int SHRINK_SLOT = 55;
 
-  int layout_first [7] = '{0, 10, 20, 30, 40, 50, 60};
-  int grow_round_channel [9] = '{CH_A, CH_A, CH_A, CH_B, CH_B, CH_C, CH_D, CH_X, CH_X};
-  int grow_round_slot    [9] = '{1,    2,    3,    37,   63,   21,   70,   41,   55};
+  int layout_first [N_SHAPE] = '{0, 10, 20, 30, 40, 50, 60};
+  int grow_round_channel [N_SPARE] = '{CH_A, CH_A, CH_A, CH_B, CH_B, CH_C, CH_D, CH_X, CH_X};
+  int grow_round_slot    [N_SPARE] = '{1,    2,    3,    37,   63,   21,   70,   41,   55};
 
   function int turn_slot(int p, int slot);
     return (slot + 11 * p) % N_SLOT;
   endfunction
 
-  function int turn_channel(int p, int channel);
-    return (channel + 7 * p) % N_CHAN;
+  // Channel 0 is W on every port; the others are turned per port.
+  // Index 0 to 6 are the shapes, 7 to 69 the singles, 70 to 78 the spares.
+  function int turn_channel(int p, int index);
+    return 1 + (index + 7 * p) % (N_CHAN - 1);
+  endfunction
+
+  function int spare_channel(int p, int round);
+    return turn_channel(p, N_SHAPE + N_SINGLE + round);
   endfunction
 
   // Single-slot channels take every slot that no shape uses
@@ -665,52 +702,197 @@ class es_bench;
     return 1'b0;
   endfunction
 
+  // A channel that took more words than its target must have read some
+  task close_channel(int p, int channel);
+    es_chan_model ch;
+    ch = ports[p].chan[channel];
+    if (ch.delivered == 0 && ch.accepted > 2 * ch.segments) begin
+      report_error($sformatf("port %0d channel %0d closes with %0d words taken and none read",
+                             p, channel, ch.accepted));
+    end
+    apb_write(port_reg(p, REG_CMD), command(OP_CLOSE, channel));
+    ch.close();
+  endtask
+
+  // CHAN_STATUS with traffic running. A read falls between a grant and
+  // the landing of its slot's word, but at full load the fill after
+  // every grant is still at least the target.
+  task check_status_running(int p, int channel);
+    logic [31:0]  value;
+    es_chan_model ch;
+    int           fill;
+    int           target;
+    ch = ports[p].chan[channel];
+    apb_read(port_reg(p, REG_CHAN_STATUS + 12'(4 * channel)), value);
+    if (!ch.active) begin
+      if (value !== 32'h0) begin
+        report_error($sformatf("port %0d closed channel %0d: CHAN_STATUS %h, expected 0", p, channel, value));
+      end
+      return;
+    end
+    if (ch.accepted == 0) begin
+      if (value !== {16'h0, 8'(ch.segments), 8'h01}) begin
+        report_error($sformatf("port %0d channel %0d, open and empty: CHAN_STATUS %h, expected %h",
+                               p, channel, value, {16'h0, 8'(ch.segments), 8'h01}));
+      end
+      return;
+    end
+    fill   = int'(value[24:16]);
+    target = 2 * ch.segments;
+    if (value[1:0] !== 2'b11 || value[14:8] != ch.segments
+        || fill < target || fill > target + 4) begin
+      report_error($sformatf("port %0d channel %0d: CHAN_STATUS %h, expected active, primed, %0d segments, fill near %0d",
+                             p, channel, value, ch.segments, target));
+    end
+  endtask
+
+  // Growth of W by one segment on every port at once. The maps do not
+  // change, so the switch may come at any multiframe; the arms wait
+  // until every port is ready.
+  task grow_wide_round();
+    for (int p = 0; p < N_PORT; p++) begin
+      apb_write(port_reg(p, REG_CMD), command(OP_GROW, WIDE));
+    end
+    apb_write(top_reg(TOP_MAP_ARM), 32'hff);
+    wait_arms_clear();
+    for (int p = 0; p < N_PORT; p++) begin
+      ports[p].chan[WIDE].segments++;
+      ports[p].switch_count++;
+    end
+  endtask
+
   // ==================================================================
   // Run: workload
   // ==================================================================
   task test_workload();
     int          singles [$];
+    int          wide_slots [$];
+    int          open_order [$];
     int          number;
+    int          phase;
+    int          error;
+    int          channel;
     real         figure;
     real         least;
-    logic [31:0] value;
 
     bring_up();
-
-    // Channels and their first slots
     for (int s = 0; s < N_SLOT; s++) begin
       if (!shape_slot(s)) begin
         singles.push_back(s);
       end
     end
-    for (int k = 0; k < 7; k++) begin
+    for (int i = 0; i < WIDE_SLOTS; i++) begin
+      wide_slots.push_back(singles[8 * i]);
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      set_ramp(p, 65536, 0, 0, 1);
+    end
+
+    // Spares opened and closed, so that segments 0 to 8 are returned
+    // before the pool runs empty
+    for (int e = 0; e < N_SPARE; e++) begin
       for (int p = 0; p < N_PORT; p++) begin
-        open_channel(p, turn_channel(p, k));
+        open_channel(p, spare_channel(p, e));
       end
     end
-    foreach (singles[i]) begin
+    for (int e = 0; e < N_SPARE; e++) begin
       for (int p = 0; p < N_PORT; p++) begin
-        open_channel(p, turn_channel(p, 7 + i));
+        close_channel(p, spare_channel(p, e));
+      end
+    end
+
+    // W on eight slots, grown to 49 segments
+    for (int p = 0; p < N_PORT; p++) begin
+      open_channel(p, WIDE);
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      foreach (wide_slots[i]) begin
+        write_maps(p, turn_slot(p, wide_slots[i]), map_entry(WIDE));
+      end
+    end
+    switch_ports(8'hff);
+    for (int r = 0; r < WIDE_GROWTH; r++) begin
+      grow_wide_round();
+    end
+    wait_cycles(800);
+    quiesce();
+    for (int p = 0; p < N_PORT; p++) begin
+      check_channel(p, WIDE, 1'b1);
+      expect_free_count(p);
+    end
+    resume();
+    $display("workload: W holds %0d segments on every port, cycle %0d", WIDE_GROWTH + 1, bus.cycle);
+
+    // Every other channel, until the pool is empty. In rotating order
+    // the rings of B, X and A start on segments 103, 118 and 119, and the
+    // spares take the returned segments 0 to 8. X's growths come after
+    // A's, so they write links in the group of eight that holds A's link
+    // from 119 to a low segment.
+    for (int i = 2; i < N_SHAPE + N_SINGLE; i++) begin
+      if (i != CH_X) begin
+        open_order.push_back(i);
+      end
+    end
+    open_order.insert(45, CH_B);
+    open_order.insert(60, CH_X);
+    open_order.insert(61, CH_A);
+    for (int e = 0; e < N_SPARE; e++) begin
+      open_order.push_back(N_SHAPE + N_SINGLE + e);
+    end
+    foreach (open_order[k]) begin
+      for (int p = 0; p < N_PORT; p++) begin
+        open_channel(p, turn_channel(p, open_order[k]));
       end
     end
     for (int p = 0; p < N_PORT; p++) begin
-      for (int k = 0; k < 7; k++) begin
+      expect_free_count(p);
+      expect_port_irq(p, 6'h01, 6'h03);
+      apb_write(port_reg(p, REG_CMD), command(OP_GROW, WIDE));
+      read_resize(p, phase, error, channel);
+      if (error != ERR_EMPTY || phase != 0) begin
+        report_error($sformatf("port %0d: growth with an empty list gave ERROR %0d in phase %0d", p, error, phase));
+      end
+      expect_port_irq(p, 6'h02, 6'h03);
+    end
+
+    // Layout maps; W loses its slots to singles
+    for (int p = 0; p < N_PORT; p++) begin
+      for (int k = 0; k < N_SHAPE; k++) begin
         write_maps(p, turn_slot(p, layout_first[k]), map_entry(turn_channel(p, k)));
       end
       foreach (singles[i]) begin
-        write_maps(p, turn_slot(p, singles[i]), map_entry(turn_channel(p, 7 + i)));
+        write_maps(p, turn_slot(p, singles[i]), map_entry(turn_channel(p, N_SHAPE + i)));
       end
-      expect_port_irq(p, 6'h01, 6'h03);
-      expect_free_count(p);
+      for (int e = 0; e < N_SPARE; e++) begin
+        write_maps(p, turn_slot(p, grow_round_slot[e]), map_entry(spare_channel(p, e)));
+      end
     end
     switch_ports(8'hff);
-    $display("workload: %0d channels open on every port, cycle %0d", 7 + singles.size(), bus.cycle);
+    $display("workload: all 80 channels opened on every port, cycle %0d", bus.cycle);
 
-    // Growth rounds that build the multi-slot channels
-    for (int r = 0; r < 9; r++) begin
+    // W closed with words in its ring and opened again: it must read empty
+    for (int p = 0; p < N_PORT; p++) begin
+      close_channel(p, WIDE);
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      wait_phase(p, 0);
+      open_channel(p, WIDE);
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      check_channel(p, WIDE);
+      expect_free_count(p);
+    end
+
+    // Growth rounds that build the multi-slot channels; each takes the
+    // slot of a spare, which closes after the switch. W comes back on
+    // the spare slot.
+    for (int r = 0; r < N_SPARE; r++) begin
       for (int p = 0; p < N_PORT; p++) begin
+        if (r == 0) begin
+          write_maps(p, turn_slot(p, SPARE_SLOT), map_entry(WIDE));
+        end
         start_grow(p, turn_channel(p, grow_round_channel[r]), turn_slot(p, grow_round_slot[r]),
-                   65536, 0, 0, 16);
+                   65536, 0, 0, 1);
       end
       for (int p = 0; p < N_PORT; p++) begin
         wait_phase(p, PH_GROW_READY);
@@ -718,6 +900,7 @@ class es_bench;
       switch_ports(8'hff);
       for (int p = 0; p < N_PORT; p++) begin
         finish_resize(p, turn_channel(p, grow_round_channel[r]), 1);
+        close_channel(p, spare_channel(p, r));
       end
     end
     $display("workload: layout built, cycle %0d", bus.cycle);
@@ -735,7 +918,8 @@ class es_bench;
       expect_port_irq(p, 6'h0d, 6'h3f);
     end
 
-    // Grow Y into the spare slot and Z into the freed one, both ramping
+    // Grow Y into the spare slot, which W leaves, and Z into the freed
+    // one, both ramping
     for (int p = 0; p < N_PORT; p++) begin
       start_grow(p, turn_channel(p, CH_Y), turn_slot(p, SPARE_SLOT), 32768, 4096, 8, 32);
     end
@@ -745,6 +929,7 @@ class es_bench;
     switch_ports(8'hff);
     for (int p = 0; p < N_PORT; p++) begin
       finish_resize(p, turn_channel(p, CH_Y), 1);
+      close_channel(p, WIDE);
     end
     for (int p = 0; p < N_PORT; p++) begin
       start_grow(p, turn_channel(p, CH_Z), turn_slot(p, SHRINK_SLOT), 32768, 4096, 8, 32);
@@ -759,7 +944,10 @@ class es_bench;
     end
     $display("workload: grow and shrink steps done, cycle %0d", bus.cycle);
 
-    // Full load: every slot assigned, carried and granted
+    // Full load: every slot assigned, carried and granted. The window
+    // leaves the APB free, so W and the spares are opened once more, with
+    // words left in their counts from before the close, and every
+    // channel's status is read meanwhile.
     for (int p = 0; p < N_PORT; p++) begin
       for (int s = 0; s < N_SLOT; s++) begin
         if (ports[p].mapped_channel(ports[p].ing_active[s]) < 0) begin
@@ -771,6 +959,21 @@ class es_bench;
     set_strict(1'b1);
     bus.window_start = bus.cycle + 10;
     bus.window_end   = bus.window_start + 20000;
+    wait_until_cycle(bus.window_start);
+    for (int p = 0; p < N_PORT; p++) begin
+      open_channel(p, WIDE);
+      for (int e = 0; e < N_SPARE; e++) begin
+        open_channel(p, spare_channel(p, e));
+      end
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      for (int c = 0; c < N_CHAN; c++) begin
+        check_status_running(p, c);
+      end
+    end
+    if (bus.cycle > bus.window_end) begin
+      $display("workload: status reads ran %0d cycles past the window", bus.cycle - bus.window_end);
+    end
     wait_until_cycle(bus.window_end + 8);
     set_strict(1'b0);
     least = 1000.0;
@@ -792,10 +995,10 @@ class es_bench;
     for (int p = 0; p < N_PORT; p++) begin
       expect_counters_zero(p);
       expect_free_count(p);
-      for (int k = 0; k < 7; k++) begin
+      for (int k = 0; k < N_SHAPE; k++) begin
         check_channel(p, turn_channel(p, k), 1'b1);
       end
-      check_channel(p, turn_channel(p, 7 + p), 1'b1);
+      check_channel(p, turn_channel(p, N_SHAPE + p), 1'b1);
       expect_port_irq(p, 6'h00, 6'h30, 1'b0);
     end
     resume();
@@ -923,6 +1126,7 @@ class es_bench;
     end
     expect_port_irq(p, 6'h20, 6'h30);
     ports[p].chan[7].hold = 1'b0;
+    wait_cycles(80 * 2);
     apb_write(port_reg(p, REG_UNDERFLOW_COUNT), 32'h0);
     apb_expect(port_reg(p, REG_UNDERFLOW_COUNT), 32'h0);
     wait_cycles(80 * 8);
@@ -1160,17 +1364,19 @@ class es_bench;
     expect_refusal(p, OP_GROW, 12, ERR_STATE, 0);
     expect_refusal(p, OP_CLOSE, 12, ERR_STATE, 0);
 
-    // Channel 11 grows to 80 segments, one switch per growth
+    // Channel 11 grows to 80 segments, one switch per growth. The arm is
+    // written with the command, and the top raises it once the port is
+    // ready.
     set_ramp(p, 65536, 0, 0, 1);
+    apb_write(port_reg(p, REG_IRQ_STATUS), 32'h3f);
     for (int g = ports[p].chan[11].segments; g < 80; g++) begin
       apb_write(port_reg(p, REG_CMD), command(OP_GROW, 11));
-      wait_phase(p, PH_GROW_READY);
       apb_write(top_reg(TOP_MAP_ARM), 32'h10);
-      wait_phase(p, 0);
+      wait_arms_clear();
       ports[p].chan[11].segments++;
       ports[p].switch_count++;
-      switches_taken++;
     end
+    expect_port_irq(p, 6'h01, 6'h03);
     expect_switch_count(p);
     expect_free_count(p);
     expect_refusal(p, OP_GROW, 11, ERR_LIMIT, 0);
@@ -1201,7 +1407,7 @@ class es_bench;
 
     quiesce();
     check_channel(p, 10, 1'b1);
-    check_channel(p, 11);
+    check_channel(p, 11, 1'b1);
     expect_counters_zero(p);
     resume();
 
@@ -1261,7 +1467,7 @@ class es_bench;
     apb_expect(top_reg(TOP_PLL_BYPASS), 32'h0);
     set_lenient(1'b1);
     apb_write(top_reg(TOP_CTRL), 32'h1);
-    wait_core_in_reset();
+    apb_expect(top_reg(TOP_STATUS), 32'h2, 32'h2);
     wait_cycles(8);
     flush_model();
     set_lenient(1'b0);
@@ -1283,6 +1489,7 @@ class es_bench;
     if (period < ref_period_ns * 0.99 || period > ref_period_ns * 1.01) begin
       report_error($sformatf("edge_clk period %0.3f ns in bypass, ref_clk period %0.3f ns", period, ref_period_ns));
     end
+    expect_bypass_phase();
     apb_write(top_reg(TOP_PLL_BYPASS), 32'h0);
     repeat (4) @(posedge bus.apb_clk);
     apb_expect(top_reg(TOP_STATUS), 32'h2, 32'h3);
@@ -1331,10 +1538,11 @@ class es_bench;
     bit          ready_seen;
     bring_up();
 
-    // Non-default PLL setting, written in soft reset
+    // Non-default PLL setting, written in the access right after the
+    // soft reset is set
     apb_write(top_reg(TOP_CTRL), 32'h1);
-    wait_core_in_reset();
     apb_write(top_reg(TOP_PLL_CFG), 32'h5240);
+    apb_expect(top_reg(TOP_PLL_CFG), 32'h5240);
     apb_write(top_reg(TOP_CTRL), 32'h0);
     wait_core_up();
     apb_write(top_reg(TOP_IRQ_STATUS), 32'h100);
@@ -1712,8 +1920,10 @@ module duvetyn_es_tb;
     if (ref_period_ns < 3.2) begin
       ref_period_ns = ref_period_ns * 6.4;
     end
+    // The APB reset run keeps the specified 100 MHz; the others clock
+    // APB at 4 ns to shorten their configuration
     if (!$value$plusargs("apb_period_ns=%f", apb_period_ns)) begin
-      apb_period_ns = 10.0;
+      apb_period_ns = (test_name == "apb_reset") ? 10.0 : 4.0;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -1754,12 +1964,31 @@ module duvetyn_es_tb;
     return x;
   endfunction
 
+  always @(posedge bus.ref_clk) begin
+    bus.ref_rise_time = $realtime;
+  end
+
+  // rst_n asserts the core reset at once, and the output registers
+  // clear at the following edges
+  int core_reset_cycles = 0;
+
   always @(posedge bus.edge_clk) begin : core_side
     bit           word_valid;
     logic [127:0] word;
     bit           grant;
     if (models_ready) begin
       bus.cycle = bus.cycle + 1;
+
+      // Egress held at zero in a core reset
+      core_reset_cycles = bus.rst_n ? 0 : core_reset_cycles + 1;
+      if (core_reset_cycles > 4) begin
+        for (int p = 0; p < N_PORT; p++) begin
+          if (bus.egr_valid[p] !== 1'b0 || bus.egr_data[p] !== '0) begin
+            report_error($sformatf("port %0d cycle %0d: egress %b %h while rst_n is asserted",
+                                   p, bus.cycle, bus.egr_valid[p], bus.egr_data[p]));
+          end
+        end
+      end
 
       // Answers of the cycle that just ended
       for (int p = 0; p < N_PORT; p++) begin
@@ -1825,7 +2054,7 @@ module duvetyn_es_tb;
   // from the test program are polled on clock edges: in this simulator a
   // write through a virtual interface does not reach the design's
   // combinational logic.
-  localparam int APB_WAIT_LIMIT = 40;
+  localparam int APB_WAIT_LIMIT = 16;
 
   always @(posedge bus.edge_clk) begin
     if (bus.rst_n != bus.rst_n_drive) begin
@@ -1843,6 +2072,13 @@ module duvetyn_es_tb;
   // Transfer phases: idle, setup, access, ended
   int apb_phase = 0;
   int apb_waits = 0;
+
+  // Last IRQ_ENABLE value taken by the design, for the apb_irq check
+  localparam logic [13:0] TOP_IRQ_ENABLE_WORD = {4'h0, TOP_IRQ_ENABLE[11:2]};
+
+  logic [8:0] irq_enable_seen  = '0;
+  int         irq_enable_age   = 0;
+  int         apb_reset_cycles = 0;
 
   // A transfer that ends may be followed by the next setup phase at once
   always @(posedge bus.apb_clk) begin : apb_driver
@@ -1891,6 +2127,10 @@ module duvetyn_es_tb;
         bus.apb_rsp_end_cycle = bus.cycle;
         bus.apb_served        = bus.apb_served + 1;
         apb_phase = 3;
+        if (bus.apb_pwrite && bus.apb_pslverr === 1'b0 && bus.apb_paddr[15:2] == TOP_IRQ_ENABLE_WORD) begin
+          irq_enable_seen = bus.apb_pwdata[8:0];
+          irq_enable_age  = 0;
+        end
       end else begin
         apb_waits++;
         if (apb_waits > APB_WAIT_LIMIT) begin
@@ -1902,6 +2142,30 @@ module duvetyn_es_tb;
           bus.apb_served        = bus.apb_served + 1;
           apb_phase = 3;
         end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Levels checked at every falling edge of apb_clk
+  // ------------------------------------------------------------------
+  // The APB reset acts at the second edge, and apb_irq follows the
+  // enables through a synchronizer, so both are judged a few cycles on.
+  always @(negedge bus.apb_clk) begin : apb_levels
+    if (models_ready) begin
+      irq_enable_age++;
+      if (!bus.apb_rst_n) begin
+        apb_reset_cycles++;
+        irq_enable_seen = '0;
+        irq_enable_age  = 0;
+        if (apb_reset_cycles > 2 && bus.apb_pready !== 1'b0) begin
+          report_error("apb_pready high while apb_rst_n is asserted");
+        end
+      end else begin
+        apb_reset_cycles = 0;
+      end
+      if (irq_enable_seen == '0 && irq_enable_age > 4 && bus.apb_irq !== 1'b0) begin
+        report_error("apb_irq high while every bit of IRQ_ENABLE is clear");
       end
     end
   end
