@@ -49,6 +49,9 @@ if {$mode eq "shift"} {
   create_generated_clock -name core_clk -source [get_ports ref_clk] \
     -divide_by 1 [get_pins u_pll/clk_out]
 } else {
+  # The clock defined on u_pll/clk_out stops ref_clk there, so the PLL's
+  # bypass arc only gives the tree its input slew. With the arc disabled
+  # instead, the sign-off timer gave the whole tree neither delay nor slew.
   create_clock -name ref_clk  -period 6400 [get_ports ref_clk]
   create_clock -name core_clk -period 1000 [get_pins u_pll/clk_out]
 }
@@ -56,13 +59,6 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
-
-# Outside shift the core clock is the PLL's own output. The bypass arc of
-# the PLL model would also carry ref_clk onto every core register, so it
-# is cut here and timed in the shift mode alone.
-if {$mode ne "shift"} {
-  set_disable_timing -from ref_clk -to clk_out [get_cells u_pll]
-}
 
 # ----------------------------------------------------------------------
 # Derates

@@ -51,45 +51,49 @@ partition's ``clk`` pin overflowed its gcell by one track at global route.
 =========
 
 The following table gives the stage's timing on estimated wires
-(``make cts-duvetyn_es``).
+(``make cts-duvetyn_es``). The last column is the current build, with the
+free lists that grant in rotating order.
 
 .. table:: Clock tree stage before and after
 
    ============================  ==============  ====================
    Figure                        First tree run  Final settings
    ============================  ==============  ====================
-   Setup WNS at SS (ps)          -67.9           -50.0
-   Setup TNS at SS (ps)          -328.1          -162.1
-   Hold WNS at SS (ps)           -48.8           +16.4
-   Hold WNS at FF (ps)           -48.2           +4.4
-   Hold buffers                  4,172 (cap)     2,420
-   edge_clk against its mean     --              +11.2 ps
+   Setup WNS at SS (ps)          -67.9           -57.0
+   Setup TNS at SS (ps)          -328.1          -231.6
+   Hold WNS at SS (ps)           -48.8           +32.1
+   Hold WNS at FF (ps)           -48.2           +4.3
+   Hold buffers                  4,172 (cap)     2,392
+   edge_clk against its mean     --              -0.6 ps
    ============================  ==============  ====================
+
+``edge_clk`` was first 11 ps late. Its buffer now also takes the size that
+brings it nearest the mean, besides the tree level that feeds it.
 
 The next table gives the tree on the final layout at SS with extracted wires,
 without derates, by ``get_property arrival_max_rise`` on each clock pin. The
 partitions' own insertion comes from their Liberty view (its
-``min_clock_tree_path`` and ``max_clock_tree_path`` tables, which carry the
-partition's derates).
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables, 185 to 243 ps,
+which carry the partition's derates).
 
 .. table:: core_clk arrivals on the final layout, SS
 
    ===================================  ===============
    Point                                Arrival (ps)
    ===================================  ===============
-   Root of the band tree                84.1
-   Taps, port 0 and port 7              210.8, 212.9
-   Partition clk pins                   241.1 - 243.7
-   Partition flops (pin and view)       about 427 - 487
-   Top registers of core_clk            450.3 - 473.4
-   Edge registers, mean                 465.0
-   edge_clk buffer output               473.2
+   Root of the band tree                87.5
+   Taps, port 0 and port 7              214.7, 212.2
+   Partition clk pins                   242.6 - 246.9
+   Partition flops (pin and view)       about 427 - 490
+   Top registers of core_clk            453.6 - 474.5
+   Edge registers, mean                 467.1
+   edge_clk buffer output               466.6
    ===================================  ===============
 
-``report_clock_latency -include_internal_latency`` puts core_clk between 421.7
-and 473.4 ps across both levels, 51.7 ps, against the limit of 100. With the
-SDC's derates the latest register is at 497.0 ps, and the latest partition
-flop at about 499 ps, against 600.
+``report_clock_latency -include_internal_latency`` puts core_clk between 421.8
+and 474.5 ps across both levels, 52.6 ps, against the limit of 100. With the
+SDC's derates the latest top register is at 498.2 ps, and the latest
+partition flop at about 502 ps, against 600.
 
 4 Open
 ======

@@ -42,25 +42,31 @@ partition ``scan_en`` pins to a net of their own, driven beside the port's
 buffer, then repairs design rules and setup, and legalizes. The top's own
 chain (``scan_in[16]`` to ``scan_out[16]``) is now stitched after global
 placement, and the floorplan checker follows it at every stage from global
-placement on.
+placement on. It takes the 3,686 core flops first and the 128 flops of
+``apb_clk`` last, because in shift both clocks come from the tester and the
+core tree is about 400 ps later: a step from a core flop to an APB flop is
+safe for hold, the other way round would race. ``scan_out[16]`` therefore
+counts from the mean arrival of ``apb_clk``.
 
 3 Results
 =========
 
 The following table gives setup and hold at SS with the ideal clock on
-estimated wires (``make place-duvetyn_es``).
+estimated wires (``make place-duvetyn_es``). The last column is the run on
+the free lists with rotating grants, which added about 4,200 cells, with the
+placement density at 0.55 (see the routing record).
 
 .. table:: Placement before and after
 
    ===========================  ============  ==============
    Figure                       First run     Final settings
    ===========================  ============  ==============
-   Setup WNS at SS (ps)         -66.8         +32.1
+   Setup WNS at SS (ps)         -66.8         +23.7
    Setup TNS at SS (ps)         -67.5         0.0
-   Hold WNS at SS (ps)          +23.9         +21.9
-   Cells (no taps)              --            17,671
-   Cell area (um2, no taps)     --            2,443
-   Scan chain of the top        not stitched  3,758 flops
+   Hold WNS at SS (ps)          +23.9         +26.7
+   Cells (no taps)              --            21,887
+   Cell area (um2, no taps)     --            2,833
+   Scan chain of the top        not stitched  3,814 flops
    ===========================  ============  ==============
 
 4 Open

@@ -9,10 +9,10 @@ duvetyn_es routing (5_1_grt, 5_route, 6)
 1 Global route
 ==============
 
-Global routing was judged before detailed routing. Above a partition the
-top owns only M7, so every horizontal top wire runs in the band, 20.25 um
-from the core's south edge to the partitions. ``band_congestion.tcl`` counts
-the nets that the route guides carry across the band at each gap between
+Global routing is judged before detailed routing. Above a partition the top
+owns only M7, so every horizontal top wire runs in the band, 20.25 um from
+the core's south edge to the partitions. ``band_congestion.tcl`` counts the
+nets that the route guides carry across the band at each gap between
 partitions and at both edges of the centre column. Supply straps are not
 taken off the tracks. The following table gives the counts of the final
 global route (``make grt-duvetyn_es``).
@@ -22,64 +22,84 @@ global route (``make grt-duvetyn_es``).
    ==========  ======  ======  ======  ========  =====
    Cut x (um)  M2      M4      M6      All       Use
    ==========  ======  ======  ======  ========  =====
-   81.22       35      48      36      119       9.2%
-   163.30      58      75      46      179       13.8%
-   245.38      98      99      63      260       20.0%
-   322.70      159     163     95      417       32.1%
-   350.78      129     144     78      351       27.0%
-   378.86      134     118     75      327       25.2%
-   456.19      140     146     77      363       27.9%
-   538.27      73      77      44      194       14.9%
-   620.35      35      48      39      122       9.4%
+   81.22       35      49      35      119       9.2%
+   163.30      58      70      51      179       13.8%
+   245.38      185     183     95      463       35.6%
+   322.70      112     128     85      325       25.0%
+   350.78      102     119     72      293       22.6%
+   378.86      120     114     81      315       24.2%
+   456.19      183     175     87      445       34.3%
+   538.27      64      78      48      190       14.6%
+   620.35      28      50      44      122       9.4%
    Tracks      562     421     316     1,299
    ==========  ======  ======  ======  ========  =====
 
-The centre column's west edge carries the most, 417 nets, against about 300 in
-the plan, and a third of the band's tracks. The tightest gcell lies at the
-centre column's foot at 94% of what detailed routing can fill.
+The channels on either side of the centre column's neighbours carry the most,
+463 and 445 nets, a third of the band's tracks, against about 300 in the
+plan. The free lists now spread into those channels.
 
 ::
 
-   Total          7692109        407534            5.30%             0 /  0 /  0
-   [INFO GRT-9011] Tightest area (329.5, 16.0) (331.7, 18.2) um: 94% of what
-   detailed routing can fill; 0.0% of the die is above 100%.
+   Total          8270974        459280            5.55%             0 /  0 /  0
 
-An earlier run overflowed two gcells by one track each, at the clk pins of
-ports 0 and 7, where the tree builder had given the leaf its non-default
-rule. The clock tree record gives the fix.
+Three causes of overflow came and went. First, two gcells at the clk pins of
+ports 0 and 7 each read one track over, where the tree builder had given the
+leaf its non-default rule (the clock tree record gives the fix). Then the
+free lists that grant in rotating order added about 4,200 cells to the band,
+and one gcell under port 2 read one track over, with free tracks left.
+Neither of two changes cleared it alone: holding back a fifth of each
+gcell's tracks in place of the platform's quarter, and a placement density
+of 0.55 in place of 0.60, which spreads that logic. With both, the global
+route is without overflow, and detailed routing closed every earlier case
+as well.
+
+.. table:: Global route overflow by run
+
+   =====================================  =============================
+   Run                                    Gcell edges over capacity
+   =====================================  =============================
+   Non-default rule on every clock net    2 (clk pins of ports 0 and 7)
+   Rule kept off the leaves               0
+   Rotating free lists, density 0.60      1 (under port 2)
+   Same, a fifth of the tracks held back  1 (under port 2)
+   Density 0.55, a quarter held back      2
+   Density 0.55, a fifth held back        0
+   =====================================  =============================
 
 2 Detailed route and final layout
 =================================
 
-Detailed routing on M2 to M7 ended with no violation after eight passes.
-The GDS is merged with the partition's own GDS; the PLL and the memories
-inside the partition have none, and the merge lets exactly those two cells
-stand empty. The final DEF is written from the final database, which keeps
-the M1 to M4 routing blockages of the PLL keep-out for the floorplan checker.
+Detailed routing on M2 to M7 ends with no violation. The GDS is merged with
+the partition's own GDS, and the merge lets exactly the PLL and the memories
+inside the partition stand empty, which have none. The final DEF is written
+from the final database, which keeps the M1 to M4 routing blockages of the PLL
+keep-out for the floorplan checker.
 
 The following table gives the stages from global route on (``make
-grt-duvetyn_es final-duvetyn_es``), each corner timed in a session of its own.
+grt-duvetyn_es final-duvetyn_es``) for the current build, each corner timed
+in a session of its own.
 
 .. table:: Routing stages
 
    ==============================  =============  ==============
    Figure                          Global route   Final, RC
    ==============================  =============  ==============
-   Setup WNS at SS (ps)            -7.7           +41.3
-   Setup TNS at SS (ps)            -10.1          0.0
-   Hold WNS at SS (ps)             +36.3          +38.2
-   Hold WNS at FF (ps)             +4.2           +8.5
-   Gcells over capacity            0              --
+   Setup WNS at SS (ps)            -31.4          +2.2
+   Setup TNS at SS (ps)            -79.6          0.0
+   Hold WNS at SS (ps)             +30.9          +31.0
+   Hold WNS at FF (ps)             +1.6           +3.8
+   Gcell edges over capacity       0              --
    Router violations               --             0
-   Signal wire (um)                --             236,114
-   Cells (no taps or fill)         23,144         23,144
-   Cell area (um2, no taps, fill)  2,899          2,899
+   Signal wire (um)                --             265,894
+   Cells (no taps or fill)         27,516         27,516
+   Cell area (um2, no taps, fill)  3,303          3,303
    ==============================  =============  ==============
 
-The setup miss at global route was the ``scan_en`` line to ``u_port7`` on
-estimated layers, and it met on extracted wires. The floorplan checker found
-no fault on the final DEF (pins, keep-out, columns, utilization 78.4% and the
-top's scan chain of 3,758 flops).
+The worst setup path at both stages is ``scan_en`` to ``u_port0``, which only
+the flow's own mode times at 1.0 ns (see the clock tree record). The worst
+hold at FF is ``scan_in[16]`` into the first flop of the top's chain. The
+floorplan checker found no fault on the final DEF (pins, keep-out, columns,
+utilization 78.4% and the top's chain of 3,814 flops).
 
 3 Open
 ======

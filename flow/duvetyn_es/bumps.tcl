@@ -6,9 +6,10 @@
 # origin, and VSS bumps on the same lattice moved 25 um in x and y. The
 # M8 and M9 straps run on these lines: VSS at multiples of 10 um, VDD at
 # 5 um beyond. Two VDDA bumps sit over the PLL on VDD lines, which carry
-# VDDA there. Run by tclsh with the partition's LEF, this prints the
-# points as sign-off's power sources; the flow sources it for the same
-# points.
+# VDDA there. Run by tclsh with the partition's LEF, this prints sign-off's
+# power sources: under each pad, points every strap width along the M9
+# strap that the bump lands on, so that they cover the strap as the pad
+# does. The flow sources it for the same bumps.
 
 namespace eval bumps {
 
@@ -23,6 +24,7 @@ namespace eval bumps {
   variable edge_margin  8.0
   variable vdda_spread  15.0
   variable vdda_margin  25.0
+  variable strap_width  1.6
 
   # Nearest VDD line (5 um beyond a multiple of 10) to a coordinate
   proc vdd_line {value} {
@@ -92,9 +94,13 @@ if {[info exists argv0] && [file tail $argv0] eq [file tail [info script]]} {
   lassign [dict get $outline pll] x y
   set pll [list $x $y [expr {$x + $outline::pll_width}] [expr {$y + $outline::pll_height}]]
   set points [dict create]
+  set steps [expr {int($bumps::pad / $bumps::strap_width)}]
   foreach bump [bumps::plan [dict get $outline die] $pll [dict get $outline keep_out]] {
     lassign $bump net x y
-    dict lappend points $net [format {["%s", %.1f, %.1f]} $bumps::layer $x $y]
+    for {set step 0} {$step < $steps} {incr step} {
+      set along [expr {$y - $bumps::pad / 2.0 + ($step + 0.5) * $bumps::strap_width}]
+      dict lappend points $net [format {["%s", %.1f, %.1f]} $bumps::layer $x $along]
+    }
   }
   puts {[power]}
   dict for {net list} $points {

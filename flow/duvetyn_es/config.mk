@@ -64,11 +64,12 @@ export MACRO_PLACE_HALO    = 1 1
 
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+export FASTROUTE_TCL       = $(LEVEL_DIR)/fastroute.tcl
 
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
-export PLACE_DENSITY       = 0.60
+export PLACE_DENSITY       = 0.55
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(LEVEL_DIR)/scan_stitch.tcl
