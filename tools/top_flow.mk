@@ -66,7 +66,7 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
 # later stage follows.
 TOP_FLOORPLAN := $(TOP_CONFIG) flow/common/scan.tcl $(addprefix flow/duvetyn_es/, \
 	outline.tcl macro_place.tcl scan_swap.tcl band.tcl pdn.tcl post_pdn.tcl pll_join.tcl \
-	bumps.tcl bump_pins.tcl pins.tcl)
+	bumps.tcl bump_pins.tcl pins.tcl fastroute.tcl)
 TOP_STITCH    := flow/duvetyn_es/scan_stitch.tcl
 TOP_REPAIR    := flow/duvetyn_es/place_repair.tcl
 TOP_CTS       := flow/duvetyn_es/cts_prepare.tcl flow/duvetyn_es/cts_repair.tcl
