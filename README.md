@@ -34,7 +34,7 @@ rest on the memories' typical-only timing view are estimates.
 | Grant to data | at most 8 cycles | 6 cycles, every answer | bench `latency` run in the sign-off bench check, commit 0ac95dc |
 | Slot-map switch | at most 5 cycles after `mf_start` | slot 0 looked up 2 cycles after, all armed ports in one cycle | bench `switch` run in the sign-off bench check, commit 0ac95dc |
 | Lines and branches covered | at least 90% | passed (3 of 3 items) | sign-off coverage check, commit 0ac95dc |
-| Mutants caught | 85% of 30, 70% of 20 in control | 73.3% (22 of 30) with an earlier revision of the bench of commit 213b968; 56.7% at commit 0ac95dc; control passed | sign-off mutants check (open) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 76.7% (23 of 30) with the bench of commit 213b968 before its last edit; 56.7% at commit 0ac95dc; control passed | sign-off mutants check (open) |
 | Partition setup, func SS | at least 0 | +37 ps | partition sign-off `--only slack`, third layout, `runs/es_port_signoff.rst` |
 | Partition hold, func FF | at least 0 | +10 ps | same run |
 | Partition DRC, LVS, routing | no marker | 0 | partition's second whole sign-off run, `runs/es_port_signoff.rst` |
@@ -55,8 +55,8 @@ Open items, each with its cause in the run records:
   switch-core edge, setup in shift mode (-1.18 ns), three exceptions without a
   written reason, and the netlist checks on a clock net name of the designed
   tree (`runs/duvetyn_es_signoff.rst`).
-- The mutant score is 73.3% against 85%, and the survivors are listed in
-  `doc/verification.rst`.
+- The mutant score is 76.7% against 85%. Most survivors change nothing that
+  a test at the pins can see; they are listed in `doc/verification.rst`.
 - Static IR drop and power wait for a whole sign-off run in which the workload
   builds at both levels.
 - The partition's utilization is 55.1% after global placement and 54.1% after
