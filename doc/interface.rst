@@ -104,8 +104,8 @@ selects the window given in the following table.
 
 An access to an APB-domain register completes in its access phase with no wait
 state. An access to a core-domain register holds ``apb_pready`` low until the
-core has answered through the bridge, which takes at most 16 ``apb_clk``
-cycles. Such an access completes at once with ``apb_pslverr`` when the core
+core has answered through the bridge, for at most 16 cycles of the access
+phase. Such an access completes at once with ``apb_pslverr`` when the core
 domain is in reset, and it completes with ``apb_pslverr`` if the core domain
 enters reset before it answers. An unmapped address in any window, a write to
 a read-only register and a refused write complete with ``apb_pslverr`` and
@@ -144,8 +144,9 @@ written.
    0x018     ``IRQ_ENABLE``    RW      0x0          [8:0] enables for ``IRQ_STATUS``
    ========  ================  ======  ===========  ================================================
 
-``apb_irq`` is high while any bit of ``IRQ_STATUS`` and the same bit of
-``IRQ_ENABLE`` are both set. ``LOCK_LOST`` is set when ``PLL_LOCK`` falls outside
+``CORE_IN_RESET`` reads 1 from the access that follows the write that sets
+``CORE_SOFT_RESET``. ``apb_irq`` is high while any bit of ``IRQ_STATUS`` and
+the same bit of ``IRQ_ENABLE`` are both set. ``LOCK_LOST`` is set when ``PLL_LOCK`` falls outside
 bypass, which includes the relock after a write of ``PLL_CFG`` or a clear of
 ``PLL_BYPASS``.
 

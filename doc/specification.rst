@@ -126,7 +126,10 @@ ring in words, and during a shrink's rate ramp the centre of the ring after
 the shrink. The nominal rate is 65536 except for the channel of a running
 resize, whose nominal rate follows that resize's ramp (section 4). With a
 nominal rate of 65536 and every slot carrying data, every grant reads a word
-once the fill is at its target.
+once the fill is at its target. At full load the fill, with traffic stopped,
+lies from the target to four words above it, because a slot's word is counted
+in W4 one cycle after its grant is decided in G3 and the loop cannot lower a
+priming overshoot.
 
 A channel is primed when its fill first reaches its target after the channel
 was opened. Until then its grants are answered idle and count no underflow,
