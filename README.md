@@ -44,9 +44,9 @@ rest on the memories' typical-only timing view are estimates.
 | Skew across both levels | at most 100 ps | 34.2 ps | same run, SS |
 | `edge_clk` against the edge registers | their mean arrival | +0.7 ps | same run, SS |
 | SLVT share | at most 32% of cells | 7.8% of 299,631 | `scripts/check_targets.py` on the same netlists |
-| Partition utilization | 52% | 51.5% placed, 55.8% routed | flow checker, `runs/es_port_signoff.rst` |
+| Partition utilization | 52 +/- 2% | 55.1% after global placement, 54.1% placed, 55.8% routed (open) | floorplan checker on the partition of commit 24bce29's RTL, `runs/es_port_signoff.rst` |
 | Channels between partitions | at most 10 um | 9.39 um | top floorplan, `runs/duvetyn_es_place.rst` |
-| Static IR drop | 0.5% partition, 2.0% top and VDDA | not measured by sign-off yet; 0.56% partition by the flow's own estimate (open) | `runs/es_port_signoff.rst` |
+| Static IR drop | 0.5% partition, 2.0% top and VDDA | partition 0.36% at 60.5 mW (TT); top and VDDA not measured yet (open) | partition's third whole sign-off run, `runs/es_port_signoff.rst` |
 | Cells | 22,000 per partition, 16,000 top (planned) | 29,238 per partition, 13,999 top | synthesis, commit 369f8c5; specification section 9 |
 
 Open items, each with its cause in the run records:
@@ -57,12 +57,14 @@ Open items, each with its cause in the run records:
   tree (`runs/duvetyn_es_signoff.rst`).
 - The mutant score is 76.7% against 85%. Most survivors change nothing that
   a test at the pins can see; they are listed in `doc/verification.rst`.
-- Static IR drop and power wait for a whole sign-off run in which the workload
-  builds at both levels.
+- The top's static IR drop, including VDDA, and its power wait for a whole
+  sign-off run of the top that reaches them.
 - The partition's utilization is 55.1% after global placement and 54.1% after
   placement against 52 +/- 2%, after the group clock gating added about 5,000
   cells; the outline has not been redrawn.
 - Flat hold in shift mode at FF misses by 0.5 ps on `scan_in[16]` at the top.
+- The scan-exit test of review case S4, with non-default PLL bits loaded
+  through the chain, is not written.
 - `make signoff` from a clean checkout has not been run end to end.
 - RTL freeze has not been declared.
 
