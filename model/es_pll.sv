@@ -59,13 +59,10 @@ module es_pll (
     return (half < 1.0) ? 1 : int'(half);
   endfunction
 
-  // The half period is counted out in constant steps, so that the model
-  // builds without zero-delay scheduling.
+  // One delay for each half period; a half period of at least 1 ps keeps
+  // the output from toggling at zero delay.
   task automatic wait_ps(input int unsigned ps);
-    repeat (ps / 1000) #1ns;
-    repeat ((ps / 100) % 10) #100ps;
-    repeat ((ps / 10) % 10) #10ps;
-    repeat (ps % 10) #1ps;
+    #(ps * 1ps);
   endtask
 
   // A zero divider stops the output until the setting changes
