@@ -59,12 +59,12 @@ free lists that grant in rotating order.
    ============================  ==============  ====================
    Figure                        First tree run  Final settings
    ============================  ==============  ====================
-   Setup WNS at SS (ps)          -67.9           -57.0
-   Setup TNS at SS (ps)          -328.1          -231.6
-   Hold WNS at SS (ps)           -48.8           +32.1
-   Hold WNS at FF (ps)           -48.2           +4.3
-   Hold buffers                  4,172 (cap)     2,392
-   edge_clk against its mean     --              -0.6 ps
+   Setup WNS at SS (ps)          -67.9           -47.3
+   Setup TNS at SS (ps)          -328.1          -207.3
+   Hold WNS at SS (ps)           -48.8           +28.2
+   Hold WNS at FF (ps)           -48.2           +6.2
+   Hold buffers                  4,172 (cap)     2,452
+   edge_clk against its mean     --              +0.7 ps
    ============================  ==============  ====================
 
 ``edge_clk`` was first 11 ps late. Its buffer now also takes the size that
@@ -81,19 +81,19 @@ which carry the partition's derates).
    ===================================  ===============
    Point                                Arrival (ps)
    ===================================  ===============
-   Root of the band tree                87.5
-   Taps, port 0 and port 7              214.7, 212.2
-   Partition clk pins                   242.6 - 246.9
-   Partition flops (pin and view)       about 427 - 490
-   Top registers of core_clk            453.6 - 474.5
-   Edge registers, mean                 467.1
-   edge_clk buffer output               466.6
+   Root of the band tree                89.2
+   Taps, port 0 and port 7              216.0, 215.3
+   Partition clk pins                   245.6 - 248.4
+   Partition flops (pin and view)       about 430 - 491
+   Top registers of core_clk            462.5 - 475.2
+   Edge registers, mean                 470.7
+   edge_clk buffer output               469.8
    ===================================  ===============
 
-``report_clock_latency -include_internal_latency`` puts core_clk between 421.8
-and 474.5 ps across both levels, 52.6 ps, against the limit of 100. With the
-SDC's derates the latest top register is at 498.2 ps, and the latest
-partition flop at about 502 ps, against 600.
+``report_clock_latency -include_internal_latency`` puts core_clk between 424.9
+and 475.2 ps across both levels, 50.2 ps, against the limit of 100. With the
+SDC's derates the latest top register is at 498.9 ps, and the latest
+partition flop at about 504 ps, against 600.
 
 4 Open
 ======

@@ -64,7 +64,7 @@ placement density at 0.55 (see the routing record).
    Setup WNS at SS (ps)         -66.8         +23.7
    Setup TNS at SS (ps)         -67.5         0.0
    Hold WNS at SS (ps)          +23.9         +26.7
-   Cells (no taps)              --            21,887
+   Cells (no taps)              --            21,889
    Cell area (um2, no taps)     --            2,833
    Scan chain of the top        not stitched  3,814 flops
    ===========================  ============  ==============

@@ -22,25 +22,25 @@ global route (``make grt-duvetyn_es``).
    ==========  ======  ======  ======  ========  =====
    Cut x (um)  M2      M4      M6      All       Use
    ==========  ======  ======  ======  ========  =====
-   81.22       35      49      35      119       9.2%
-   163.30      58      70      51      179       13.8%
-   245.38      185     183     95      463       35.6%
-   322.70      112     128     85      325       25.0%
-   350.78      102     119     72      293       22.6%
-   378.86      120     114     81      315       24.2%
-   456.19      183     175     87      445       34.3%
-   538.27      64      78      48      190       14.6%
-   620.35      28      50      44      122       9.4%
+   81.22       35      48      36      119       9.2%
+   163.30      61      71      47      179       13.8%
+   245.38      202     192     97      491       37.8%
+   322.70      122     128     80      330       25.4%
+   350.78      101     122     72      295       22.7%
+   378.86      122     116     71      309       23.8%
+   456.19      180     171     84      435       33.5%
+   538.27      63      72      44      179       13.8%
+   620.35      36      52      38      126       9.7%
    Tracks      562     421     316     1,299
    ==========  ======  ======  ======  ========  =====
 
 The channels on either side of the centre column's neighbours carry the most,
-463 and 445 nets, a third of the band's tracks, against about 300 in the
-plan. The free lists now spread into those channels.
+491 and 435 nets, about a third of the band's tracks, against about 300 in
+the plan. The free lists now spread into those channels.
 
 ::
 
-   Total          8270974        459280            5.55%             0 /  0 /  0
+   Total          8270639        459824            5.56%             0 /  0 /  0
 
 Three causes of overflow came and went. First, two gcells at the clk pins of
 ports 0 and 7 each read one track over, where the tree builder had given the
@@ -69,7 +69,10 @@ as well.
 2 Detailed route and final layout
 =================================
 
-Detailed routing on M2 to M7 ends with no violation. The GDS is merged with
+Detailed routing on M2 to M7 ends with no violation. The denser M8 mesh of
+the sign-off record at first left 105 spacing faults between its own VDD
+and VSS straps, 0.9 um apart where long M8 edges need 1 um, and closed once
+the straps were narrowed to 1.4 um. The GDS is merged with
 the partition's own GDS, and the merge lets exactly the PLL and the memories
 inside the partition stand empty, which have none. The final DEF is written
 from the final database, which keeps the M1 to M4 routing blockages of the PLL
@@ -84,20 +87,19 @@ in a session of its own.
    ==============================  =============  ==============
    Figure                          Global route   Final, RC
    ==============================  =============  ==============
-   Setup WNS at SS (ps)            -31.4          +2.2
-   Setup TNS at SS (ps)            -79.6          0.0
-   Hold WNS at SS (ps)             +30.9          +31.0
-   Hold WNS at FF (ps)             +1.6           +3.8
+   Setup WNS at SS (ps)            -16.4          +15.8
+   Setup TNS at SS (ps)            -41.8          0.0
+   Hold WNS at SS (ps)             +26.5          +27.4
+   Hold WNS at FF (ps)             +2.4           +9.8
    Gcell edges over capacity       0              --
    Router violations               --             0
-   Signal wire (um)                --             265,894
-   Cells (no taps or fill)         27,516         27,516
-   Cell area (um2, no taps, fill)  3,303          3,303
+   Signal wire (um)                --             267,071
+   Cells (no taps or fill)         27,633         27,633
+   Cell area (um2, no taps, fill)  3,305          3,305
    ==============================  =============  ==============
 
-The worst setup path at both stages is ``scan_en`` to ``u_port0``, which only
-the flow's own mode times at 1.0 ns (see the clock tree record). The worst
-hold at FF is ``scan_in[16]`` into the first flop of the top's chain. The
+The worst setup path at both stages is ``scan_en`` into a partition, which
+only the flow's own mode times at 1.0 ns (see the clock tree record). The
 floorplan checker found no fault on the final DEF (pins, keep-out, columns,
 utilization 78.4% and the top's chain of 3,814 flops).
 

@@ -46,6 +46,26 @@ proc bump_layer_straps {net layer} {
 }
 
 # ----------------------------------------------------------------------
+# Supply pins at the bumps alone
+# ----------------------------------------------------------------------
+# The grid generator makes a pin of each strap that ends on the die's
+# edge, as the M7 straps over the partitions do at the north edge. The
+# supply enters only at the bumps, so those pins go.
+foreach term [$block getBTerms] {
+  if {[$term getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box getTechLayer] ne $layer} {
+        odb::dbBPin_destroy $pin
+        break
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
 # One pin shape for each strap under a bump
 # ----------------------------------------------------------------------
 # Each shape covers the strap where the pad lies over it, so the supply

@@ -4,8 +4,8 @@
 
 # VDD bumps stand on a 50 um lattice at (25 + 50i, 25 + 50j) from the die
 # origin, and VSS bumps on the same lattice moved 25 um in x and y. The
-# M8 and M9 straps run on these lines: VSS at multiples of 10 um, VDD at
-# 5 um beyond. Two VDDA bumps sit over the PLL on VDD lines, which carry
+# M9 straps run on these lines: VSS at multiples of 10 um, VDD at 5 um
+# beyond. Two VDDA bumps sit over the PLL on VDD lines, which carry
 # VDDA there. Run by tclsh with the partition's LEF, this prints sign-off's
 # power sources: under each pad, points every strap width along the M9
 # strap that the bump lands on, so that they cover the strap as the pad

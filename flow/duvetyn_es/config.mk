@@ -69,6 +69,8 @@ export FASTROUTE_TCL       = $(LEVEL_DIR)/fastroute.tcl
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
+# The free lists crowd the band under the partitions, and at 0.60 one
+# gcell there overflowed at global route.
 export PLACE_DENSITY       = 0.55
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -87,13 +89,13 @@ export PRE_CTS_TCL         = $(LEVEL_DIR)/cts_prepare.tcl
 export POST_CTS_TCL        = $(LEVEL_DIR)/cts_repair.tcl
 export TOP_FLOW_SDC        = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS            = -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx12f_ASAP7_75t_SL \
-                             -max_skew 30 -repair_clock_nets -apply_ndr half
 
 # The partitions cover most of the core, so the builder would otherwise
 # give every clock net its non-default rule, also the leaf into each
 # clk pin, and the gcell at the outer partitions' pins overflowed by one
 # track. Half keeps the rule off the leaves.
+export CTS_ARGS            = -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx12f_ASAP7_75t_SL \
+                             -max_skew 30 -repair_clock_nets -apply_ndr half
 
 # Hold is met with 10 ps in hand at the fast corner, for flat timing
 # across both levels, where hold reads a few ps worse.

@@ -26,15 +26,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDA
 # ----------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------
-# The M8 and M9 mesh runs on the bump lines: VDD straps at 5 um plus
-# multiples of 10 um, VSS at multiples of 10 um, each 1.6 um wide.
-# Offsets count from the core's corner to a strap's centre line.
-set core       [$block getCoreArea]
-set core_x     [expr {[$core xMin] / double($dbu)}]
-set core_y     [expr {[$core yMin] / double($dbu)}]
-set mesh_width 1.6
-set mesh_pitch 10.0
-set mesh_gap   [expr {$mesh_pitch / 2.0 - $mesh_width}]
+# The M9 straps run on the bump lines: VDD at 5 um plus multiples of
+# 10 um, VSS at multiples of 10 um, each 1.6 um wide. M8 carries the
+# current across between the bump columns, 50 um apart, and took most of
+# the drop, so it runs at half that pitch: VDD at 2.5 um plus multiples
+# of 5 um, VSS at multiples of 5 um, 1.4 um wide to keep the 1 um that
+# long M8 edges need between them. Offsets count from the core's corner
+# to a strap's centre line.
+set core        [$block getCoreArea]
+set core_x      [expr {[$core xMin] / double($dbu)}]
+set core_y      [expr {[$core yMin] / double($dbu)}]
+set mesh_width  1.6
+set mesh_pitch  10.0
+set mesh_gap    [expr {$mesh_pitch / 2.0 - $mesh_width}]
+set cross_width 1.4
+set cross_pitch 5.0
+set cross_gap   [expr {$cross_pitch / 2.0 - $cross_width}]
 
 proc first_line {origin width pitch phase} {
   set line [expr {$phase + ceil(($origin + $width / 2.0 - $phase) / $pitch) * $pitch}]
@@ -47,8 +54,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3   -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.5   -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
-  -nets {VDD VSS} -starts_with POWER -offset [first_line $core_y $mesh_width $mesh_pitch 5.0]
+add_pdn_stripe -grid core -layer M8 -width $cross_width -spacing $cross_gap -pitch $cross_pitch \
+  -nets {VDD VSS} -starts_with POWER -offset [first_line $core_y $cross_width $cross_pitch 2.5]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
   -nets {VDD VSS} -starts_with POWER -offset [first_line $core_x $mesh_width $mesh_pitch 5.0]
 
@@ -62,9 +69,24 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------
-# The core's M7 straps cross each partition's M6 supply pins.
+# Over each partition the M7 straps come in VDD and VSS pairs 0.4 um apart
+# at the core's pitch, counted from the partition's own corner, so that a
+# pair straddles its middle. The partition draws its 60 mW there in the
+# drop analysis, and with the core's straps up to 5.4 um off it, the
+# current ran that far along a single M6 pin strap.
+set port_master  [[ord::get_db] findMaster es_port]
+set port_middle  [expr {[$port_master getWidth] / double($dbu) / 2.0}]
+set pair_width   0.544
+set pair_gap     0.4
+set pair_pitch   10.8
+set vdd_centre   [expr {$port_middle - ($pair_width + $pair_gap) / 2.0}]
+set pair_offset  [expr {$vdd_centre - floor($vdd_centre / $pair_pitch) * $pair_pitch}]
+
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells {^es_port$}
+add_pdn_stripe -grid partition -layer M7 -width $pair_width -spacing $pair_gap -pitch $pair_pitch \
+  -offset $pair_offset -nets {VDD VSS}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M7 M8}
 
 # ----------------------------------------------------------------------
 # PLL
