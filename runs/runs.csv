@@ -4,3 +4,12 @@ es_port_cts,es_port,4_cts,38.2,0,7.7,,,,c41f262+wt
 es_port_signoff_1,es_port,signoff,42.3,0,9.5,0,0,5140,c41f262+wt
 es_port_signoff_2,es_port,signoff,51.2,0,10.3,0,0,5396.1,f445d04+wt
 es_port_signoff_3,es_port,signoff,37.0,0,10.0,0,0,5390.6,f814df2
+duvetyn_es_place_1,duvetyn_es,3_place,-66.8,-67.5,23.9,,,,1964f20+wt
+duvetyn_es_cts_1,duvetyn_es,4_cts,-67.9,-328.1,-48.8,,,,1964f20+wt
+duvetyn_es_signoff_1,duvetyn_es,signoff,-1181,,-61.7,0,0,2899.1,369f8c5+wt
+duvetyn_es_signoff_2,duvetyn_es,signoff,61,,4.8,0,0,3302.7,0ac95dc+wt
+duvetyn_es_place_2,duvetyn_es,3_place,23.7,0,26.7,,,2833,09caaa8+wt
+duvetyn_es_cts_2,duvetyn_es,4_cts,-47.3,-207.3,6.2,,,3123,09caaa8+wt
+duvetyn_es_grt_2,duvetyn_es,5_1_grt,-16.4,-41.8,2.4,0,,3305,09caaa8+wt
+duvetyn_es_route_2,duvetyn_es,6_final,15.8,0,9.8,0,0,3305,09caaa8+wt
+duvetyn_es_signoff_3,duvetyn_es,signoff,116,,9.8,0,0,3305,09caaa8+wt
