@@ -51,14 +51,16 @@ rest on the memories' typical-only timing view are estimates.
 
 Open items, each with its cause in the run records:
 
-- The top's whole sign-off run has not passed: its first run failed hold at the
-  switch-core edge, setup in shift mode (-1.18 ns), three exceptions without a
-  written reason, and the netlist checks on a clock net name of the designed
-  tree (`runs/duvetyn_es_signoff.rst`).
+- The top's whole sign-off run has not passed. Its third run, on the layout
+  of commit 09caaa8 with the later grid, passed 22 checks (setup +116 ps, hold
+  +9.8 ps, DRC and LVS clean) and failed on configuration and bench items: the
+  power table with the bump plan, 219 unlisted crossings, two unread APB address
+  bits, gatesim, levels and record (`runs/duvetyn_es_signoff.rst`).
 - The mutant score is 76.7% against 85%. Most survivors change nothing that
   a test at the pins can see; they are listed in `doc/verification.rst`.
-- The top's static IR drop, including VDDA, and its power wait for a whole
-  sign-off run of the top that reaches them.
+- The top's static IR drop was judged only by a partial run: VDD 1.24%, VSS
+  1.84%, VDDA 0.50% against 2.0%, 498.9 mW; the power table is not yet in the
+  sign-off configuration.
 - The partition's utilization is 55.1% after global placement and 54.1% after
   placement against 52 +/- 2%, after the group clock gating added about 5,000
   cells; the outline has not been redrawn.
