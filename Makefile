@@ -26,8 +26,11 @@ RTL_FILES  := $(shell python3 -c "import json;print(' '.join(json.load(open('des
 LINT_FILES := $(filter-out rtl/es_pll.sv,$(RTL_FILES)) model/es_pll_control.sv model/es_pll.sv \
               model/ICGx1_ASAP7_75t_R.sv model/fakeregfile_128x64.sv
 
+# The PLL model's delays are at least 1 ps at run time (see model/es_pll.sv),
+# so the zero-delay scheduling that Verilator assumes for a computed delay is
+# not needed.
 lint:
-	verilator --lint-only --timing --timescale 1ns/1ps -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module duvetyn_es $(LINT_FILES)
+	verilator --lint-only --timing --no-sched-zero-delay --timescale 1ns/1ps -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module duvetyn_es $(LINT_FILES)
 
 clean:
 	rm -rf $(BUILD)/*
