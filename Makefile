@@ -46,15 +46,40 @@ test:
 # ----------------------------------------------------------------------
 # The partition is built and judged first, since the top's sign-off reads
 # its views and its verdict. The project's own checks follow.
-.PHONY: signoff signoff-es_port signoff-duvetyn_es handoff
+.PHONY: signoff signoff-es_port signoff-duvetyn_es power-sources handoff
 
-signoff: signoff-es_port signoff-duvetyn_es check-own
+# Both levels are judged even when the partition's verdict fails, and the
+# target fails at the end on either verdict. RECORD=1 renews the recorded
+# figures in runs/signoff.csv, which is then committed.
+SIGNOFF_FLAGS := -j $(THREADS) $(if $(filter 1,$(RECORD)),--record)
+SIGNOFF_STATUS = $(BUILD)/signoff_status
+
+signoff:
+	@rm -rf $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory signoff-es_port signoff-duvetyn_es
+	$(MAKE) --no-print-directory check-own
+	@failed=""; for level in es_port duvetyn_es; do \
+	  status=$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null || echo missing); \
+	  echo "signoff $$level: exit $$status"; \
+	  [ "$$status" = 0 ] || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
 
 signoff-es_port: final-es_port views-es_port
-	signoff run signoff/es_port.toml -j $(THREADS)
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/es_port.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/es_port
 
-signoff-duvetyn_es: final-duvetyn_es signoff-es_port
-	signoff run signoff/duvetyn_es.toml -j $(THREADS)
+signoff-duvetyn_es: final-duvetyn_es power-sources signoff-es_port
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/duvetyn_es.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/duvetyn_es
+
+# Sign-off's power sources under the top's bumps, from the partition's
+# abstract; sign-off compares them with the committed table
+power-sources: $(BUILD)/duvetyn_es/power_sources.toml
+
+$(BUILD)/duvetyn_es/power_sources.toml: flow/duvetyn_es/bumps.tcl flow/duvetyn_es/outline.tcl $(BUILD)/es_port/views/es_port.lef
+	@mkdir -p $(@D)
+	tclsh flow/duvetyn_es/bumps.tcl $(BUILD)/es_port/views/es_port.lef > $@
 
 # ----------------------------------------------------------------------
 # Hand-off views for chip integration

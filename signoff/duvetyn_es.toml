@@ -2,7 +2,7 @@
 # duvetyn_es.toml: sign-off of the top level
 # ----------------------------------------------------------------------
 
-include = "signoff/duvetyn_es.limits.toml"
+include = ["signoff/duvetyn_es.limits.toml", "signoff/duvetyn_es_power.toml"]
 design  = "design.json"
 patience = 4.0
 
@@ -89,14 +89,72 @@ modes     = ["func", "shift"]
 load_ff   = 4.0
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+# Registers are 32-bit words, so the two low address bits select nothing
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are word-aligned; the byte offset is ignored"
+
+# ----------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------
 
+# The PLL's lock status is read by software through a two-flop
+# synchroniser; lock also takes part in the core's raw reset (below).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_pll.lock"]
+to     = ["u_apb.u_lock_sync.sync_meta"]
+reason = "lock status, a level, through es_sync into the APB domain"
+
+# The core's raw reset joins the pin, the soft reset, lock and the bypass
+# select; every one of them is asserted asynchronously and released
+# through es_reset_sync in the core domain.
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "apb_rst_n"]
+from   = ["rst_n", "apb_rst_n", "u_apb.soft_reset", "u_apb.bypass_select", "u_pll.lock"]
 modes  = ["func"]
-reason = "both resets are asserted asynchronously and released through es_reset_sync"
+reason = "resets are asserted asynchronously and released through es_reset_sync"
+
+# APB-to-core bridge: a request toggle into the core, an acknowledge
+# toggle back; the address, data and window are held from the request's
+# toggle until its acknowledge, and the response from the acknowledge
+# until the next request.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.req_toggle", "u_bridge.ack_toggle"]
+reason = "four-phase toggle handshake of the APB-to-core bridge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.held_addr", "u_bridge.held_wdata", "u_bridge.held_window", "u_bridge.held_write"]
+reason = "held in the APB domain from the request toggle until its acknowledge; the core samples them after its synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.resp_rdata", "u_bridge.resp_err"]
+reason = "held in the core domain from the acknowledge toggle; the APB domain samples them after its synchronised acknowledge"
+
+# Status levels read by software
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_port*.irq"]
+reason = "port interrupts, levels, through es_sync into the APB domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clkrst.core_release", "u_clkrst.u_core_sync.sync_q"]
+reason = "the core's reset state, a level, through es_sync into the APB domain for the status register"
+
+# The partition's view gives its upper read-data bits no arc: they are
+# tied low inside it.
+[[crossing]]
+scheme = "static"
+from   = ["u_port*.cfg_rdata"]
+reason = "cfg_rdata bits 25 to 31 of each partition are constant 0"
 
 # ----------------------------------------------------------------------
 # Scan inserted in the layout flow
@@ -107,3 +165,18 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------
+# Power: the workload run's activity, the PLL's own figure, and the bump
+# plan's points as sources (in the included table)
+# ----------------------------------------------------------------------
+
+[power]
+workload        = "+test=workload +apb_period_ns=10"
+macro_mw.es_pll = 3.0
+
+# The committed power sources must follow the bump plan and the
+# partition's abstract
+[[rebuilt]]
+committed = "signoff/duvetyn_es_power.toml"
+built     = "build/duvetyn_es/power_sources.toml"
