@@ -97,9 +97,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS            = -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx12f_ASAP7_75t_SL \
                              -max_skew 30 -repair_clock_nets -apply_ndr half
 
-# Hold is met with 10 ps in hand at the fast corner, for flat timing
-# across both levels, where hold reads a few ps worse.
-export HOLD_SLACK_MARGIN   = 10
+# Hold is met with 20 ps in hand at the fast corner, for flat timing
+# across both levels: with 10 ps, flat timing in shift at FF read
+# scan_in[16] to its first flop at -0.5 ps.
+export HOLD_SLACK_MARGIN   = 20
 
 # ----------------------------------------------------------------------
 # Routing and final layout
