@@ -62,6 +62,9 @@ endef
 
 $(eval $(call synth_level,es_port,designs/es_port.json,constraints/es_port.sdc,,$(MEMORY_LIB),rst_n))
 
-# The top sees each partition and the PLL through its own views.
-TOP_MACRO_LIBS := $(MEMORY_LIB) $(wildcard views/es_pll_ss.lib) $(wildcard $(BUILD)/es_port/views/es_port_ss.lib)
+# The top sees the PLL through its committed view and each partition as
+# a black box with no timing: its ports are registered on both sides, and
+# a view that exists only after the partition's layout would make the
+# netlist depend on the order of the build.
+TOP_MACRO_LIBS := $(MEMORY_LIB) views/es_pll_ss.lib
 $(eval $(call synth_level,duvetyn_es,design.json,constraints/duvetyn_es.sdc,es_port es_pll,$(TOP_MACRO_LIBS),rst_n apb_rst_n))
