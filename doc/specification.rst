@@ -405,13 +405,15 @@ cross another partition. The centre column holds the PLL on the north edge,
 the clock trunk below it, the APB registers, the bridge, the free-segment lists
 and the switchover. Plain channels between partitions are at most 10 um.
 
-Each partition is 72.576 x 212.49 um, the outline that gave 52% utilization
-(cells and memories over the core) for the first synthesis and keeps the die at
-3:1, so the die is 701.568 x 233.82 um with channels of 9.39 um. The outline
-follows, to within a micron, from ``8 W + 120 = 3 (H + 21)``, where W and H are the partition's width
-and height in um, 120 um is the centre column and the channels, and 21 um the
-band. The cell count has since grown by about 5,000 per partition (section 9),
-and the outline is to be redrawn to about 74.7 x 218.3 um. Its ten memories stand
+Each partition is 74.736 x 218.43 um, the outline that gives 52%
+utilization (cells, taps and memories over the core) after global placement of
+the RTL with group clock gating, and keeps the die at 3:1, so the die is
+719.28 x 239.76 um with channels of 9.46 um. The outline follows,
+to within a micron, from ``8 W + 120 = 3 (H + 21)``, where W and H are the
+partition's width and height in um, 120 um is the centre column and the
+channels, and 21 um the band. The first outline, 72.576 x 212.49 um, was drawn
+from the trial synthesis and gave 55.1% once the clock gating had added about
+5,000 cells per partition (section 9). Its ten memories stand
 in two columns of five against its west and east edges, the west column
 mirrored so that every memory's pins face the logic between them. The context
 memories take the lowest row, next to the pins, and the data pairs the four

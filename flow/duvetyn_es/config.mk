@@ -44,8 +44,8 @@ export SKIP_REPORT_METRICS = 1
 # along the south edge, the partitions above it up to the north edge,
 # and a 3:1 die. 'tclsh outline.tcl die|core PARTITION.lef' gives these
 # figures, and the macro placement stops if they no longer match.
-export DIE_AREA            = 0 0 701.568 233.820
-export CORE_AREA           = 1.080 1.080 700.488 233.820
+export DIE_AREA            = 0 0 719.280 239.760
+export CORE_AREA           = 1.080 1.080 718.200 239.760
 
 export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl

@@ -76,13 +76,17 @@ foreach layer $pin_layers {
   dict set patterns $layer [track_pattern $layer]
 }
 
-# Supply straps that reach the band on a pin layer, as {west east}
-# spans in um that pins keep clear of by two tracks
-proc strap_spans {layer_name pattern} {
+# Supply straps on a pin layer that cross the rows from south to north
+# (default: the band at the south edge), as {west east} spans in um that
+# pins keep clear of by two tracks
+proc strap_spans {layer_name pattern {south ""} {north ""}} {
   set block  [ord::get_db_block]
   set dbu    [$block getDbUnitsPerMicron]
   set layer  [[[ord::get_db] getTech] findLayer $layer_name]
-  set band   [expr {[[$block getCoreArea] yMin] + 2 * $dbu}]
+  if {$south eq ""} {
+    set south [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+    set north [expr {$south + 2}]
+  }
   set margin [expr {2 * [lindex $pattern 1]}]
   set spans {}
   foreach net [$block getNets] {
@@ -91,7 +95,8 @@ proc strap_spans {layer_name pattern} {
     }
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
-        if {[$sbox isVia] || [$sbox getTechLayer] ne $layer || [$sbox yMin] > $band} {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $layer
+            || [$sbox yMin] > $north * $dbu || [$sbox yMax] < $south * $dbu} {
           continue
         }
         lappend spans [list [expr {[$sbox xMin] / double($dbu) - $margin}] \
@@ -245,12 +250,15 @@ foreach group $group_order {
 # Reference clock
 # ----------------------------------------------------------------------
 # An area pin on M7 over the keep-out, south of the PLL's ref_clk pin,
-# where the reference bump lands.
+# where the reference bump lands, on the first track east of the pin
+# that clears the M7 supply straps there.
 set area_size {0.16 1.0}
 foreach term $area_pins {
   set box [[$pll findITerm [$term getName]] getBBox]
-  set x [snap_up_to_track [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [track_pattern M7]]
   set y [expr {[[$pll getBBox] yMin] / double($dbu) - 2.5}]
+  set pattern [track_pattern M7]
+  set spans [strap_spans M7 $pattern [expr {$y - 1.0}] [expr {$y + 1.0}]]
+  set x [free_track [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $pattern $spans]
   place_pin -pin_name [$term getName] -layer M7 -location [list $x $y] -pin_size $area_size
   incr count
 }

@@ -35,14 +35,15 @@ export SKIP_REPORT_METRICS = 1
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
-# Outline from the first synthesis: 7,712 um2 of cells, taps and
-# memories as placed, over 52% gives a core of 14,830 um2. The shape
+# Outline redrawn after the group clock gating: 8,180 um2 of cells, taps
+# and memories at global placement, over 52% gives a core of 15,700 um2
+# (the first synthesis gave 7,712 um2 and a core of 14,830). The shape
 # keeps the top at 3:1, with eight partitions, a 56 um centre column and
 # 8 um channels across, and a 21 um band and margin below them:
 # 8 W + 120 = 3 (H + 21). Widths step by 0.432 um, on both the site and
 # the M5 pin grid, heights by one row.
-export DIE_AREA            = 0 0 72.576 212.49
-export CORE_AREA           = 1.08 1.08 71.496 211.41
+export DIE_AREA            = 0 0 74.736 218.43
+export CORE_AREA           = 1.08 1.08 73.656 217.35
 
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X   = 2
