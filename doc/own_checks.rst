@@ -9,29 +9,31 @@ Duvetyn-ES own checks
 1 Checks
 ========
 
-The sign-off command judges each level on its own. Four checks of the
-project cover what it leaves out: a scan shift through every chain, a
-four-state simulation of the reset, timing across both levels at once, and
-the targets of the *Duvetyn-ES design specification* (section 8) that no
-level can measure alone. Each check reads the saved layouts of the partition
+The sign-off command judges each level on its own. Five checks of the
+project cover what it leaves out: a scan shift through every chain, the exit
+from scan test, a four-state simulation of the reset, timing across both
+levels at once, and the targets of the *Duvetyn-ES design specification*
+(section 8) that no level can measure alone. Each check reads the saved layouts of the partition
 and the top without building them, and fails when an input is missing, a
 tool ends with an error, a run takes too long or a report holds a line that
 the check does not recognize. A figure that was not measured is never
 reported as passed.
 
-The checks are listed in the following table. ``make check-own`` runs all four
+The checks are listed in the following table. ``make check-own`` runs all five
 and reports every failure.
 
 .. table:: Own checks
 
-   ==================  =====================================================  ===========================================
-   Rule                Check                                                  Input
-   ==================  =====================================================  ===========================================
-   ``check-scan``      a pattern through each of the 17 scan chains           netlists of both levels at a saved stage
-   ``check-reset-x``   control outputs known after reset, starting from X     RTL, with the PLL's behavioural model
-   ``flat-timing``     slack, insertion delay and skew over both levels       netlists and SPEF of both levels
-   ``check-targets``   SLVT share, flat timing figures, floorplan targets     netlists, flat timing summaries, final DEF
-   ==================  =====================================================  ===========================================
+   ===================  =====================================================  ===========================================
+   Rule                 Check                                                  Input
+   ===================  =====================================================  ===========================================
+   ``check-scan``       a pattern through each of the 17 scan chains           netlists of both levels at a saved stage
+   ``check-scan-exit``  PLL setting and registers after leaving scan test      netlists of both levels at a saved stage
+   ``check-reset-x``    control outputs known after reset, starting from X     RTL, with the PLL's behavioural model
+   ``flat-timing``      slack, insertion delay and skew over both levels,      netlists and SPEF of both levels
+                        port budgets across the partitions' boundary
+   ``check-targets``    SLVT share, flat timing figures, floorplan targets     netlists, flat timing summaries, final DEF
+   ===================  =====================================================  ===========================================
 
 The stage that the checks read is ``6_final`` for both levels unless
 ``CHECK_PORT_STAGE`` or ``CHECK_TOP_STAGE`` names another saved stage. Each
@@ -78,7 +80,65 @@ RVT models alone, so the LVT and SLVT cells are copies of them under their
 own names. Timing of the shift path is left to flat timing and sign-off, and
 capture cycles, memory contents and the functional paths are not simulated.
 
-3 Four-state reset
+3 Scan exit
+===========
+
+Scan shifting leaves arbitrary bits in ``PLL_CFG`` and ``PLL_BYPASS``, and
+only ``rst_n`` and ``apb_rst_n`` asserted together after ``test_mode`` falls
+return them to their reset values (*Duvetyn-ES interface*, section 2.5). The
+check simulates that sequence on the same netlists, cell models and
+behavioural models as the scan shift. The chains are traced as for the shift,
+and the bits shifted in are chosen from each flop's position and inversions
+so that every scan flop holds 1 when the shift ends. That sets every bit of
+``PLL_CFG``, ``PLL_BYPASS`` and ``CORE_SOFT_RESET``. A chain that is not whole
+fails the check, because its flops cannot be set.
+
+The run follows the steps in the following table. The PLL's pins are read at
+``u_pll``, the inputs of the black box in the top's netlist.
+
+.. table:: Steps of the scan exit
+
+   =============  ====================================================================  =====================================
+   Step           Stimulus                                                              Check at ``u_pll``
+   =============  ====================================================================  =====================================
+   Shift          ``test_mode`` and ``scan_en`` at 1, both resets inactive,             ``cfg`` known and not 0x5120
+                  ``ref_clk`` and ``apb_clk`` together at 10 ns, one cycle for each
+                  flop of the longest chain
+   Test mode off  ``scan_en`` falls, and ``test_mode`` 2 cycles later, with both        ``cfg`` known and not 0x5120,
+                  clocks running                                                        ``bypass`` 1
+   Reset          ``ref_clk`` at 6.4 ns, ``rst_n`` and ``apb_rst_n`` asserted at the    none
+                  same instant for 8 ``apb_clk`` cycles and released together
+   Release        until ``lock`` rises, at most 400 ``apb_clk`` cycles, then 16         ``cfg`` 0x5120, ``bypass`` 0,
+                  cycles more                                                           ``lock`` 1
+   Reads          the registers of the next table over APB, one at a time               values of the next table
+   =============  ====================================================================  =====================================
+
+Each read must complete within 40 ``apb_clk`` cycles of its access phase,
+without ``apb_pslverr``, and return the value given in the following table.
+The reads of the core registers also show that the bridge and every partition
+have left the shifted state.
+
+.. table:: Reads after the scan exit
+
+   ========================  ====================  ============
+   Register                  Address               Value
+   ========================  ====================  ============
+   ``ID``                    0x0000                0x4445_5331
+   ``CTRL``                  0x0004                0x0000_0000
+   ``PLL_CFG``               0x0008                0x0000_5120
+   ``PLL_BYPASS``            0x000C                0x0000_0000
+   ``STATUS``                0x0010                0x0000_0001
+   ``IRQ_STATUS``            0x0014                0x0000_0000
+   ``MAP_ARM``               0x0100                0x0000_0000
+   ``RESIZE_STATUS`` of p    0x1C04 + 0x1000 p     0x0000_0002
+   ========================  ====================  ============
+
+An unknown value at any checked pin or in any read fails the check. The cell
+models have no delays, as in the scan shift. Capture cycles other than the
+two between ``scan_en`` and ``test_mode``, memory contents, traffic after the
+exit and a reset shorter than 8 ``apb_clk`` cycles are not simulated.
+
+4 Four-state reset
 ==================
 
 The testbench drives the top's pins only. Every register starts unknown,
@@ -107,7 +167,7 @@ assertions of the RTL, because those of the partition fire at the first clock
 edge, while the partition's own reset register is still unknown. A reset of
 one domain alone, resets in mid-traffic and the netlists are not covered here.
 
-4 Flat timing
+5 Flat timing
 =============
 
 Both levels' netlists are read and linked at the top, the top's SPEF is read
@@ -141,7 +201,49 @@ sink, and a report of the worst paths and the tree. Without SPEF a level fails w
 placement in its DEF, and every summary is then marked as estimated.
 Crosstalk, IR drop and the clock tree inside the memory are left out.
 
-5 Targets
+Each session also reports the port budgets of ``es_port`` as the whole design
+sees them. The pins of every instance are taken in the six groups of the
+partition's SDC, each with the late budget that the SDC gives it in the
+session's mode (500 ps, and 2000 ps for the scan pins in ``shift``) and an
+early budget of 0. Times are in ps from the instance's reference, the mean
+arrival of ``core_clk`` at its registers midway between early and late, which
+is the mean that ``at_mean_arrival`` takes. Only paths launched by
+``core_clk`` count. An input is read at the partition's first cells and an
+output at the cell that drives it, so the short wire inside the pin counts as
+outside the partition. The figures are defined in the following table, where
+the period is that of ``core_clk`` in the mode.
+
+.. table:: Port budget figures
+
+   ======  ==============================  ====================================  ===============================================
+   Figure  Input pins                      Output pins                           Meaning
+   ======  ==============================  ====================================  ===============================================
+   late    latest arrival                  period less 30 ps less the earliest   time that the top takes, against the late budget
+                                           setup required time
+   room    earliest setup required time    period less 30 ps less the latest     largest late budget that the partition's own
+                                           arrival                               paths allow
+   early   earliest arrival                8 ps less the latest hold required    least time that the top takes, against the
+                                           time                                  early budget
+   need    latest hold required time       8 ps less the earliest arrival        smallest early budget that the partition's hold
+                                                                                 paths allow
+   ======  ==============================  ====================================  ===============================================
+
+The summary gives one line for each group, ``boundary_<group>``, with the
+worst instance and pin of each figure and whether the present budget holds,
+and by how much. A budget holds on the late side when late is no greater than
+it, and on the early side when early is no less than it. The report lists the
+same figures for every instance, with the number of pins timed. Pins that no
+path of ``core_clk`` reaches, such as ``scan_en`` and ``test_mode`` under case
+analysis, unused configuration bits and tied read bits, are left out of the
+figures. These figures are reported and not judged, because sign-off holds
+each level to its own budgets. The partition's SDC counts input setup and
+output hold from the late arrival of its reference register and the other two
+from the early one, so a budget judged against the midpoint keeps about half
+of the partition's own spread between early and late in hand. A group pattern
+that matches no pin of an instance, or a pin other than ``clk`` outside every
+group, stops the session.
+
+6 Targets
 =========
 
 The following table gives the targets and where each figure comes from.
@@ -172,7 +274,7 @@ clock pin, and both modes at both corners, with parasitics on every net that
 has a load. A summary from estimated parasitics always fails, and ``--trial``
 shows its figures against the limits.
 
-6 Bad inputs
+7 Bad inputs
 ============
 
 Each check has been seen to fail on inputs made to break it, which
@@ -196,4 +298,14 @@ the RTL.
    Targets         estimated parasitics, an unknown line, a         the check fails without judging
                    missing corner
    Targets         a block with 4 of 10 cells SLVT                  SLVT share of 40.9% failed
+   Scan exit       ``rst_n`` asserted alone after the shift         ``cfg`` 0xffff and ``bypass`` 1 at
+                                                                    ``u_pll`` after the reset, and wrong
+                                                                    reads of the top's registers
+   Scan exit       ``apb_rst_n`` asserted alone after the shift     ``cfg`` 0xffff and ``bypass`` 1 at
+                                                                    ``u_pll`` after the reset, and wrong
+                                                                    reads of ``PLL_CFG`` and ``PLL_BYPASS``
    ==============  ===============================================  ==========================================
+
+The scan exit's cases are listed in ``tests/cases/scan_exit`` and run by
+``make check-scan-exit-selftest``, each as a whole simulation of the
+netlists.

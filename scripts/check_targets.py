@@ -48,6 +48,9 @@ FIELDS = {
     "edge_clk_offset_ps":    re.compile(r"^edge_clk_offset_ps\s+" + NUMBER + r"$"),
 }
 LATENCY = re.compile(r"^latency_(\w+)\s+" + NUMBER + r" " + NUMBER + r" (\S+) (\S+)$")
+
+# Port budgets across the partitions' boundary are reported, not judged
+BOUNDARY = re.compile(r"^boundary_\w+\s+late .* early .*$")
 HEADER  = re.compile(r"^flat_timing mode (\w+) corner (\w+) parasitics (extracted|estimated)$")
 
 
@@ -62,6 +65,8 @@ def read_summary(path):
     summary = {"mode": header.group(1), "corner": header.group(2), "parasitics": header.group(3),
                "latency": {}, "path": path}
     for line in lines[1:]:
+        if BOUNDARY.match(line):
+            continue
         match = LATENCY.match(line)
         if match:
             summary["latency"][match.group(1)] = (float(match.group(2)), float(match.group(3)),

@@ -161,12 +161,13 @@ foreach memory [get_cells -hierarchical -filter "ref_name =~ $memory_cells" *] {
   }
 }
 
-set latencies  [open [setting FLAT_LATENCIES] w]
-set counts     [dict create flop 0 memory 0]
-set earliest   {}
-set edge_sum   0.0
-set edge_count 0
-set figures    {}
+set latencies      [open [setting FLAT_LATENCIES] w]
+set counts         [dict create flop 0 memory 0]
+set port_midpoints {}
+set earliest       {}
+set edge_sum       0.0
+set edge_count     0
+set figures        {}
 foreach {kind pin} $sinks {
   set name    [get_full_name $pin]
   lassign [core_arrival $pin] early late
@@ -180,6 +181,9 @@ foreach {kind pin} $sinks {
   foreach port $port_names {
     if {[string match $port/* $name]} {
       set level partition
+      if {$kind eq "flop"} {
+        dict lappend port_midpoints $port [expr {($early + $late) / 2.0}]
+      }
     }
   }
   foreach group [list all $level $kind] {
@@ -214,6 +218,200 @@ set edge_mean [expr {$edge_sum / $edge_count}]
 set edge_clk  [expr {[get_property [sta::find_pin edge_clk] arrival_max_rise] - $source}]
 
 # ----------------------------------------------------------------------
+# Partition port budgets seen across the boundary
+# ----------------------------------------------------------------------
+# The groups and late budgets of es_port.sdc in this mode. The early
+# budget is 0 in every group.
+set scan_budget [dict get {func 500 shift 2000} $mode]
+set port_groups [list \
+  edge_inputs     in  {ing_valid ing_slot* ing_data* gnt_valid gnt_slot* mf_start}                         500 \
+  edge_outputs    out {egr_valid egr_data*}                                                               500 \
+  control_inputs  in  {rst_n map_arm cfg_req cfg_write cfg_addr* cfg_wdata* seg_empty seg_gnt seg_gnt_id*} 500 \
+  control_outputs out {map_ready irq cfg_ack cfg_err cfg_rdata* seg_req seg_ret seg_ret_id*}              500 \
+  scan_inputs     in  {scan_en test_mode scan_in*}                                                        $scan_budget \
+  scan_outputs    out {scan_out*}                                                                         $scan_budget]
+
+# The SDC's clock uncertainty, which the required times at registers
+# carry and which each side of the boundary counts once
+set setup_uncertainty 30.0
+set hold_uncertainty  8.0
+set core_period [get_property [get_clocks core_clk] period]
+
+# Times of core_clk's rising-edge paths at a pin, over both transitions,
+# from report_arrival or report_required: the least and the greatest
+# early time, and the least and the greatest late time, each where some
+# path gives it
+proc core_times {command pin} {
+  with_output_to_variable text { $command -digits 3 $pin }
+  set early {}
+  set late  {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge rise_early rise_late fall_early fall_late]} {
+      fail "$command [get_full_name $pin] printed a line not understood: $line"
+    }
+    if {$clock ne "core_clk" || $edge ne "^"} {
+      continue
+    }
+    foreach value [list $rise_early $fall_early] {
+      if {[string is double -strict $value]} {
+        lappend early $value
+      }
+    }
+    foreach value [list $rise_late $fall_late] {
+      if {[string is double -strict $value]} {
+        lappend late $value
+      }
+    }
+  }
+  set times {}
+  if {[llength $early] > 0} {
+    dict set times early_least    [tcl::mathfunc::min {*}$early]
+    dict set times early_greatest [tcl::mathfunc::max {*}$early]
+  }
+  if {[llength $late] > 0} {
+    dict set times late_least     [tcl::mathfunc::min {*}$late]
+    dict set times late_greatest  [tcl::mathfunc::max {*}$late]
+  }
+  return $times
+}
+
+# One figure from one of a pin's times: offset + sign * time, or empty
+# where the pin has no such time
+proc from_time {times key offset sign} {
+  if {![dict exists $times $key]} {
+    return ""
+  }
+  return [expr {$offset + $sign * [dict get $times $key]}]
+}
+
+# Keeps the worst value of one figure, with its pin
+proc keep_worst {figures_name figure value pin sense} {
+  upvar $figures_name figures
+  if {![dict exists $figures $figure]} {
+    dict set figures $figure [list $value $pin]
+    return
+  }
+  set kept [lindex [dict get $figures $figure] 0]
+  if {($sense eq "max" && $value > $kept) || ($sense eq "min" && $value < $kept)} {
+    dict set figures $figure [list $value $pin]
+  }
+}
+
+# Reference of each instance: the mean clock arrival at its registers,
+# midway between early and late, as at_mean_arrival takes it
+set references {}
+foreach port $port_names {
+  if {![dict exists $port_midpoints $port]} {
+    fail "core_clk reaches no register of $port"
+  }
+  set midpoints [dict get $port_midpoints $port]
+  dict set references $port [expr {[tcl::mathop::+ {*}$midpoints] / [llength $midpoints]}]
+}
+
+# Four figures of every group of every instance, in ps from the
+# reference. On the late side, outside is the time that the top takes
+# and room the largest budget that the partition's own paths leave. On
+# the early side, outside is the time that the top takes at least and
+# need the smallest budget that the partition's hold paths allow. An
+# input is read at the partition's first cells and an output at its
+# driver, so the short wire inside the pin counts as outside.
+set figure_senses {late_outside max late_room min early_outside min early_need max}
+set boundary      {}
+set group_worst   {}
+foreach port $port_names {
+  set reference [dict get $references $port]
+  set grouped   {}
+  foreach {group direction patterns budget} $port_groups {
+    set pins {}
+    foreach pattern $patterns {
+      set found [get_pins -quiet $port/$pattern]
+      if {[llength $found] == 0} {
+        fail "$port has no pin $pattern of group $group"
+      }
+      lappend pins {*}$found
+    }
+    set port_figures {}
+    set timed        0
+    foreach pin $pins {
+      set name [get_full_name $pin]
+      if {[dict exists $grouped $name]} {
+        fail "$name is in groups [dict get $grouped $name] and $group"
+      }
+      dict set grouped $name $group
+      set pin_timed 0
+      foreach leaf [get_pins -of_objects [[$pin term] net]] {
+        if {[get_property $leaf direction] ne [dict get {in input out output} $direction]} {
+          continue
+        }
+        set arrival  [core_times report_arrival $leaf]
+        set required [core_times report_required $leaf]
+        if {$direction eq "in"} {
+          set values [list \
+            late_outside  [from_time $arrival  late_greatest  [expr {-$reference}] 1] \
+            late_room     [from_time $required late_least     [expr {-$reference}] 1] \
+            early_outside [from_time $arrival  early_least    [expr {-$reference}] 1] \
+            early_need    [from_time $required early_greatest [expr {-$reference}] 1]]
+        } else {
+          set late_base  [expr {$core_period + $reference - $setup_uncertainty}]
+          set early_base [expr {$reference + $hold_uncertainty}]
+          set values [list \
+            late_outside  [from_time $required late_least     $late_base  -1] \
+            late_room     [from_time $arrival  late_greatest  $late_base  -1] \
+            early_outside [from_time $required early_greatest $early_base -1] \
+            early_need    [from_time $arrival  early_least    $early_base -1]]
+        }
+        foreach {figure value} $values {
+          if {$value ne ""} {
+            keep_worst port_figures $figure $value $name [dict get $figure_senses $figure]
+            set pin_timed 1
+          }
+        }
+      }
+      incr timed $pin_timed
+    }
+    dict set boundary $port $group [list [llength $pins] $timed $port_figures]
+
+    set merged [expr {[dict exists $group_worst $group] ? [dict get $group_worst $group] : {}}]
+    dict for {figure kept} $port_figures {
+      keep_worst merged $figure {*}$kept [dict get $figure_senses $figure]
+    }
+    dict set group_worst $group $merged
+  }
+  foreach pin [get_pins -of_objects [get_cells $port]] {
+    set name [get_full_name $pin]
+    if {![dict exists $grouped $name] && $name ne "$port/clk"} {
+      fail "$name is in no group of the port budgets"
+    }
+  }
+}
+
+# One group's figures against its budget, in words
+proc budget_text {figures budget} {
+  set text {}
+  foreach {side limit inside_figure word} [list late $budget late_room room early 0 early_need need] {
+    if {![dict exists $figures ${side}_outside]} {
+      lappend text "$side untimed"
+      continue
+    }
+    lassign [dict get $figures ${side}_outside] outside outside_pin
+    set margin  [expr {$side eq "late" ? $limit - $outside : $outside - $limit}]
+    set verdict [expr {$margin >= 0 ? "holds by" : "fails by"}]
+    lappend text [format "%s %.1f of %g %s %.1f (%s)" $side $outside $limit $verdict [expr {abs($margin)}] $outside_pin]
+    if {[dict exists $figures $inside_figure]} {
+      lassign [dict get $figures $inside_figure] inside inside_pin
+      lappend text [format "%s %.1f (%s)" $word $inside $inside_pin]
+    } else {
+      lappend text "$word untimed"
+    }
+  }
+  return [join $text " "]
+}
+
+# ----------------------------------------------------------------------
 # Summary, one figure a line
 # ----------------------------------------------------------------------
 set summary [open [setting FLAT_SUMMARY] w]
@@ -236,19 +434,32 @@ puts $summary [format "ocv_spread_ps         %.1f" [expr {$high - $earliest}]]
 puts $summary [format "edge_register_mean_ps %.1f %d" $edge_mean $edge_count]
 puts $summary [format "edge_clk_ps           %.1f" $edge_clk]
 puts $summary [format "edge_clk_offset_ps    %.1f" [expr {$edge_clk - $edge_mean}]]
+foreach {group direction patterns budget} $port_groups {
+  set worst [expr {[dict exists $group_worst $group] ? [dict get $group_worst $group] : {}}]
+  puts $summary [format "boundary_%-16s %s" $group [budget_text $worst $budget]]
+}
 close $summary
 
 # ----------------------------------------------------------------------
 # Paths and the tree, for reading
 # ----------------------------------------------------------------------
 set report [setting FLAT_REPORT]
+set handle [open $report w]
+puts $handle "Port budgets of every instance, in ps from its mean clock arrival\n"
+dict for {port groups} $boundary {
+  puts $handle [format "%-8s reference %.1f" $port [dict get $references $port]]
+  foreach {group direction patterns budget} $port_groups {
+    lassign [dict get $groups $group] pins timed port_figures
+    puts $handle [format "%-8s %-16s %3d of %3d pins timed  %s" $port $group $timed $pins [budget_text $port_figures $budget]]
+  }
+}
+puts $handle ""
 with_output_to_variable text {
   report_clock_latency -digits 1
   report_clock_skew -digits 1
   report_checks -path_delay max -group_path_count 10 -digits 1
   report_checks -path_delay min -group_path_count 10 -digits 1
 }
-set handle [open $report w]
 puts $handle $text
 close $handle
 puts "flat_timing: mode $mode, corner $corner, $parasitics parasitics: setup [format %.1f $setup_wns] ps, hold\

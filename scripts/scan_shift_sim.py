@@ -231,6 +231,7 @@ class Chain:
         self.length = 0
         self.inversions = 0
         self.flops = []
+        self.parities = []
         self.fault = None
 
 
@@ -339,6 +340,7 @@ class Tracer:
                     chain.fault = f"runs into {item.name}, whose chain from {inner.scan_in} {inner.fault}"
                     break
                 chain.length += inner.length
+                chain.parities += [(chain.inversions + parity) % 2 for parity in inner.parities]
                 chain.inversions += inner.inversions
                 chain.flops += [f"{item.name}/{flop}" for flop in inner.flops]
                 net = self.bit_net(item, inner.scan_out)
@@ -348,6 +350,7 @@ class Tracer:
                 break
             seen.add(item.name)
             chain.length += 1
+            chain.parities.append(chain.inversions % 2)
             chain.inversions += 1
             chain.flops.append(item.name)
             if following is None:
