@@ -15,7 +15,8 @@ CHECK_PORT_DB     = $(BUILD)/es_port/orfs/results/asap7/es_port/base
 CHECK_TOP_DB      = $(BUILD)/duvetyn_es/orfs/results/asap7/duvetyn_es/base
 CHECK_NETLISTS    = $(CHECKS_BUILD)/netlists
 
-.PHONY: check-own check-scan check-scan-es_port check-reset-x flat-timing check-targets check-own-selftest checks-netlists
+.PHONY: check-own check-scan check-scan-es_port check-scan-exit check-scan-exit-selftest check-reset-x flat-timing \
+	check-targets check-own-selftest checks-netlists
 
 # ----------------------------------------------------------------------
 # Netlists of the saved stages
@@ -55,6 +56,38 @@ check-scan-es_port:
 	python3 scripts/scan_shift_sim.py --netlist $(CHECK_NETLISTS)/es_port.v --cell-models $(PLATFORM_DIR)/verilog/stdcell \
 	  --model model/fakeregfile_128x64.sv --clock clk --high scan_en --high test_mode --high rst_n --chains 2 \
 	  --simulator "$(CHECKS_SIM) -nospecify --timescale 1ns/1ps" --work $(CHECKS_BUILD)/scan_es_port
+
+# ----------------------------------------------------------------------
+# Leaving scan test through both resets
+# ----------------------------------------------------------------------
+# Every flop is shifted to 1, so the PLL's setting is away from reset when
+# test_mode falls. Only rst_n and apb_rst_n together bring it back.
+SCAN_EXIT_ARGS = --netlist $(CHECK_NETLISTS)/duvetyn_es.v --netlist $(CHECK_NETLISTS)/es_port.v \
+	--cell-models $(PLATFORM_DIR)/verilog/stdcell \
+	--model model/fakeregfile_128x64.sv --model model/es_pll_control.sv --model model/es_pll.sv \
+	--chains 17 --simulator "$(CHECKS_SIM) -nospecify --timescale 1ns/1ps"
+SCAN_EXIT_CASES := tests/cases/scan_exit
+
+check-scan-exit: checks-netlists
+	python3 scripts/scan_exit_sim.py $(SCAN_EXIT_ARGS) --work $(CHECKS_BUILD)/scan_exit
+
+# Each case asserts a wrong set of resets and must fail with its message
+check-scan-exit-selftest: checks-netlists
+	@mkdir -p $(CHECKS_BUILD)/scan_exit_cases
+	@passed=0; failed=0; \
+	while read resets expected; do \
+	  case "$$resets" in \#*|"") continue;; esac; \
+	  log=$(CHECKS_BUILD)/scan_exit_cases/$$resets.log; \
+	  python3 scripts/scan_exit_sim.py $(SCAN_EXIT_ARGS) --reset $$resets \
+	    --work $(CHECKS_BUILD)/scan_exit_cases/$$resets > $$log 2>&1; \
+	  status=$$?; \
+	  [ $$status -eq 1 ] && grep -qF -- "$$expected" $$log; good=$$?; \
+	  if [ $$good -eq 0 ]; then result=pass; passed=$$((passed + 1)); else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-4s %-10s exit %d\n' $$result $$resets $$status; \
+	  grep '^FAIL' $$log | head -n 3 | sed 's/^/       /'; \
+	done < $(SCAN_EXIT_CASES)/cases.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------
 # Four-state reset of the RTL
@@ -147,7 +180,7 @@ check-targets:
 # ----------------------------------------------------------------------
 check-own:
 	@failed=""; \
-	for rule in check-scan check-reset-x flat-timing check-targets; do \
+	for rule in check-scan check-scan-exit check-reset-x flat-timing check-targets; do \
 	  echo "== $$rule"; \
 	  $(MAKE) --no-print-directory $$rule || failed="$$failed $$rule"; \
 	done; \
