@@ -253,7 +253,9 @@ with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``. The partition answers with
 one cycle of ``cfg_ack``, with ``cfg_err`` and ``cfg_rdata``, between 2 and 8
 cycles later, and takes effect at the same time as the answer. The partition
 registers ``rst_n`` once before it fans out, so it leaves reset one cycle after
-the top's core logic, and a reset must span at least two clock edges. A second
+the top's core logic, and a reset must span at least two clock edges. The
+register is cleared as soon as ``rst_n`` falls, so the partition enters reset
+without waiting for a clock edge. A second
 ``cfg_req`` comes only after the answer. While the partition is in reset it
 gives no answer and takes no access.
 

@@ -356,7 +356,10 @@ Full scan covers every flop except the synchronizers' first stages.
 
 The core domain is reset by ``rst_n`` and the APB domain by ``apb_rst_n``. Each
 is asserted asynchronously, synchronized at the top, and used as a synchronous
-reset, because no ASAP7 scan flop has an asynchronous reset. The following table
+reset, because no ASAP7 scan flop has an asynchronous reset. Only the
+synchronizers' flops and each partition's reset register, which passes the
+core reset into the partition and is cleared as soon as it is asserted, keep
+an asynchronous clear, and none of them is in a scan chain. The following table
 gives what a reset of one domain alone does.
 
 .. table:: Reset of one domain

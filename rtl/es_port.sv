@@ -60,11 +60,17 @@ module es_port
   // Reset register
   // ------------------------------------------------------------------
   // The top's reset reaches all eight partitions, so it is registered here
-  // once, like every other signal port, before it fans out.
+  // once, like every other signal port, before it fans out. Its assertion
+  // clears the register at once, so the partition is in reset before its
+  // first clock edge; the release is taken on the clock.
   logic reset_n;
 
-  always_ff @(posedge clk) begin
-    reset_n <= rst_n;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_n <= 1'b0;
+    end else begin
+      reset_n <= 1'b1;
+    end
   end
 
   // ------------------------------------------------------------------
