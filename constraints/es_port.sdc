@@ -67,8 +67,10 @@ set control_outputs [get_ports {
 }]
 
 # Scan
-set test_inputs  [get_ports {scan_en test_mode scan_in*}]
-set test_outputs [get_ports {scan_out*}]
+set scan_inputs   [get_ports {scan_in*}]
+set test_controls [get_ports {scan_en test_mode}]
+set test_inputs   [get_ports {scan_en test_mode scan_in*}]
+set test_outputs  [get_ports {scan_out*}]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $edge_inputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $control_inputs
@@ -81,29 +83,36 @@ set_load 4 $test_outputs
 # Port budgets
 # ----------------------------------------------------------------------
 # Every signal port is registered on both sides of the partition's edge,
-# so each side has half of the 1.0 ns cycle, counted from the mean clock
-# arrival at the port registers.
+# and the 1.0 ns cycle is split between the top and the partition, counted
+# from the mean clock arrival at the port registers. The split is the
+# first revision from flat timing across both levels: the centre column's
+# wires to the outer partitions take the top about 690 ps, so the control
+# pins give the top most of the cycle.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Switch-core edge
 set_input_delay  {*}$outside -max 500 $edge_inputs
 set_input_delay  {*}$outside -min 0   $edge_inputs
-set_output_delay {*}$outside -max 500 $edge_outputs
-set_output_delay {*}$outside -min 0   $edge_outputs
+set_output_delay {*}$outside -max 550 $edge_outputs
+set_output_delay {*}$outside -min -15 $edge_outputs
 
 # Centre column
-set_input_delay  {*}$outside -max 500 $control_inputs
+set_input_delay  {*}$outside -max 700 $control_inputs
 set_input_delay  {*}$outside -min 0   $control_inputs
-set_output_delay {*}$outside -max 500 $control_outputs
-set_output_delay {*}$outside -min 0   $control_outputs
+set_output_delay {*}$outside -max 625 $control_outputs
+set_output_delay {*}$outside -min -20 $control_outputs
 
 # Scan ports come from the tester at the shift rate. Outside shift they
-# keep the core budget, because the flops' scan inputs are timed in
-# every mode.
-set test_budget [dict get {func 500 shift 2000 flow 500} $mode]
+# keep a core budget, because the flops' scan inputs are timed in every
+# mode. scan_en keeps half the cycle in the flow, which builds its tree
+# to every scan flop and clock gate fast enough for any shift rate.
+set scan_input_budget   [dict get {func 670 shift 2500 flow 670} $mode]
+set test_control_budget [dict get {func 500 shift 2500 flow 500} $mode]
+set test_output_budget  [dict get {func 660 shift 2500 flow 660} $mode]
 
-set_input_delay  {*}$outside -max $test_budget $test_inputs
-set_input_delay  {*}$outside -min 0            $test_inputs
-set_output_delay {*}$outside -max $test_budget $test_outputs
-set_output_delay {*}$outside -min 0            $test_outputs
+set_input_delay  {*}$outside -max $scan_input_budget   $scan_inputs
+set_input_delay  {*}$outside -max $test_control_budget $test_controls
+set_input_delay  {*}$outside -min 5                    $test_inputs
+set_output_delay {*}$outside -max $test_output_budget  $test_outputs
+set_output_delay {*}$outside -min -15                  $test_outputs

@@ -444,6 +444,40 @@ the design are in the README, each with its run.
    Partition utilization           52%
    ==============================  ==========================================
 
+Every signal port of a partition is registered on both sides of its edge, so
+the 1.0 ns cycle is split between the top's wire and register and the
+partition's own path, both counted from the mean clock arrival at the
+partition's port registers. The first budgets gave each side half of the
+cycle. Flat timing across both levels, with extracted parasitics on the routed
+layouts of commit 2ffe3ae, measured what each side takes, and the following
+table gives the revision that the partition's constraints now carry. The late
+figures are at SS in ``func`` (``shift`` for the shift rows), where "top" is
+the latest arrival from the top (or the latest time at which the top samples
+an output, counted back from the next edge) and "partition" the latest arrival
+that the partition's own paths allow. Early figures are the worst of both
+modes and corners, and a negative minimum output delay asks the partition to
+hold its output that long after the edge.
+
+.. table:: Partition port budgets, first revision
+
+   ====================  ===========  ==============  ===========  =========  ============
+   Pins                  First (ps)   Top late (ps)   Room (ps)    Revised    Revised min
+   ====================  ===========  ==============  ===========  =========  ============
+   Edge inputs           500, min 0   342             723          500        0
+   Edge outputs          500, min 0   407             693          550        -15
+   Control inputs        500, min 0   690             717          700        0
+   Control outputs       500, min 0   618             631          625        -20
+   Scan inputs, func     500, min 0   599             745          670        5
+   Scan outputs, func    500, min 0   596             728          660        -15
+   Scan, shift           2000         2,251           9,743        2,500      as in func
+   ====================  ===========  ==============  ===========  =========  ============
+
+The control pins run from the centre column to the outer partitions, so the top
+takes about 690 ps of the cycle for them, and together the two sides leave 27 ps
+on the control inputs and 13 ps on the control outputs. A budget that left at
+least 100 ps late or 20 ps early on both sides stayed as it was, and the others
+moved to the middle of the window that both sides leave.
+
 9 Sizing
 ========
 

@@ -66,18 +66,32 @@ vars = { MODE = "shift" }
 # Partition budgets
 # ----------------------------------------------------------------------
 
-# Every signal port is registered inside the partition, so half the cycle
-# goes to the top's register and wire in the band on either side.
+# Every signal port is registered inside the partition, and the cycle is
+# split with the top as flat timing across both levels gave it: the
+# centre column's wires take the top most of the cycle on the control
+# pins.
 [[timing.port]]
-name      = ["ing_*", "gnt_*", "mf_start", "map_arm", "cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "seg_empty", "seg_gnt", "seg_gnt_id", "rst_n"]
+name      = ["ing_*", "gnt_*", "mf_start"]
 modes     = ["func", "shift"]
 input_ns  = [0.0, 0.5]
 driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name      = ["egr_*", "map_ready", "irq", "cfg_ack", "cfg_err", "cfg_rdata", "seg_req", "seg_ret", "seg_ret_id"]
+name      = ["egr_*"]
 modes     = ["func", "shift"]
-output_ns = [0.0, 0.5]
+output_ns = [-0.015, 0.55]
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["map_arm", "cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "seg_empty", "seg_gnt", "seg_gnt_id", "rst_n"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.7]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["map_ready", "irq", "cfg_ack", "cfg_err", "cfg_rdata", "seg_req", "seg_ret", "seg_ret_id"]
+modes     = ["func", "shift"]
+output_ns = [-0.02, 0.625]
 load_ff   = 4.0
 
 # The top's clock tree drives the clock pin
@@ -87,30 +101,30 @@ modes     = ["func", "shift"]
 driver    = "BUFx2_ASAP7_75t_R"
 
 # The flops' scan inputs are timed in every mode, so the scan ports carry
-# the data ports' budget in func
+# a core budget in func
 [[timing.port]]
 name      = ["scan_in"]
 modes     = ["func"]
-input_ns  = [0.0, 0.5]
+input_ns  = [0.005, 0.67]
 driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name      = ["scan_out"]
 modes     = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [-0.015, 0.66]
 load_ff   = 4.0
 
 # Scan ports in shift mode, at 10 ns
 [[timing.port]]
 name      = ["scan_in", "scan_en", "test_mode"]
 modes     = ["shift"]
-input_ns  = [0.0, 2.0]
+input_ns  = [0.005, 2.5]
 driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name      = ["scan_out"]
 modes     = ["shift"]
-output_ns = [0.0, 2.0]
+output_ns = [-0.015, 2.5]
 load_ff   = 4.0
 
 # ----------------------------------------------------------------------
