@@ -163,7 +163,7 @@ sections that they cover. The cycle counts are core cycles of simulated time.
    ==============  ========================================================================  ================  =======
    Run             Checks                                                                    Covers            Cycles
    ==============  ========================================================================  ================  =======
-   ``workload``    Every port runs the same steps. Nine spare channels are opened and        R8, R9; spec. 2,  131,700
+   ``workload``    Every port runs the same steps. Nine spare channels are opened and        R8, R9; spec. 2,  137,300
                    closed. Channel 0 (W) is put on eight slots and grown to 49 segments,     3, 4.2 to 4.5,
                    one switch for each growth, and its ``FILL`` is checked in the band.      5; interface
                    The other 79 channels are opened until the list is empty, so the          3.3, 3.4
@@ -172,28 +172,35 @@ sections that they cover. The cycle counts are core cycles of simulated time.
                    switched in, and W is closed with words in its ring and opened again
                    empty. Nine growth rounds build the shapes (single slots, four
                    adjacent slots, three and two scattered slots, two adjacent slots),
-                   each taking a spare's slot, and the spare closes after the switch. One
-                   shrink and two growths with ramping sources follow, all eight ports
-                   switching in the same cycle. Then come 20,000 cycles in which all 80
-                   slots of every port carry data and are granted, and every grant must
-                   carry data. Meanwhile W and the spares are opened once more and read
-                   empty, and ``CHAN_STATUS`` of all 80 channels of every port is read.
-                   The run prints ``FIGURE words_per_kcycle``, the least number of words
-                   per 1,000 cycles over the ports, and ends with ``OVERFLOW_COUNT``,
+                   each taking a spare's slot, and the spare closes after the switch.
+                   Every growth ramps in two steps of one cycle, so each port must read
+                   idle at its first status read after the switch. One shrink and two
+                   growths with ramping sources follow, all eight ports switching in the
+                   same cycle. Then come 20,000 cycles in which all 80 slots of every port
+                   carry data and are granted, and every grant must carry data. Meanwhile
+                   W and the spares are opened once more and read empty, and
+                   ``CHAN_STATUS`` of all 80 channels of every port is read. The run
+                   prints ``FIGURE words_per_kcycle``, the least number of words per
+                   1,000 cycles over the ports, and checks ``OVERFLOW_COUNT``,
                    ``UNDERFLOW_COUNT``, ``FREE_COUNT``, ``SWITCH_COUNT`` and the fills.
+                   Last, one single-slot channel of every port overflows, and
+                   ``OVERFLOW_COUNT`` must keep its count through writes to
+                   ``IRQ_STATUS`` and ``UNDERFLOW_COUNT`` and clear on its own write.
    ``resize``      Port 2: a channel on adjacent slots 31 to 33 after an unassigned slot     R4, R6, R8;       13,600
                    30, the last growth with a 48-step ramp, which must keep its length       spec. 2.4, 4.2
                    although the ramp registers are rewritten during it; a two-segment        to 4.5;
                    channel on slots 50 and 51 shrunk to one at full rate, which must         interface 5
                    finish; close and reopen; a forced overflow with the exact drop count; a
                    forced underflow.
-   ``switch``      Port 1 switches alone during port 0's shrink ramp, and port 0's active    R1, R7;           10,500
-                   maps, ``SWITCH_COUNT`` and words stay as they were. Ports 0, 2 and 3      interface 4, 5
+   ``switch``      Port 1 switches alone during port 0's shrink ramp, and port 0's active    R1, R7;           10,700
+                   maps, ``SWITCH_COUNT`` and words stay as they were. Ports 0, 2, 3 and 7   interface 4, 5
                    then switch in one cycle; slot 0 and slot 79 of the switching multiframe
-                   go through the new maps, and their grants must carry data. A second
-                   ``MAP_ARM`` write made while the first one's arms are raised switches
-                   one multiframe later. Arms of ports 5 and 6 wait while port 5 is not
-                   ready, and then switch together.
+                   go through the new maps, and their grants must carry data. Slot 0 goes
+                   to channel 79 on port 2 and to channel 48 on port 7, which between them
+                   set and clear every bit of a map entry. A second ``MAP_ARM`` write made
+                   while the first one's arms are raised switches one multiframe later.
+                   Arms of ports 5 and 6 wait while port 5 is not ready, and then switch
+                   together.
    ``refuse``      Every refusal code: open of an active channel, commands on inactive and   R2; interface     18,800
                    closed channels, shrink of a one-segment ring, growth of an 80-segment    3.4
                    ring, commands during a resize, an empty free-segment list, bad
@@ -218,10 +225,15 @@ sections that they cover. The cycle counts are core cycles of simulated time.
                    slots, adjacent slots of different channels, a slot mapped to an          interface 2.1
                    inactive channel. An answer one cycle early or late meets a cycle with
                    no grant.
-   ``registers``   Reset values at every edge of every window, unmapped windows and          interface 2.2 to  15,500
-                   offsets, writes to read-only registers, read-write masks, map copies at   3.4
-                   a switch, the W1C and interrupt enables, core registers refused during a
-                   core reset.
+   ``registers``   Reset values at every edge of every window, unmapped windows and          interface 2.2 to  107,700
+                   offsets, writes to read-only registers, read-write masks, the W1C and     3.4; spec. 4.1,
+                   interrupt enables, core registers refused during a core reset. Every      4.2, 6.3
+                   slot of both standby maps of every port is written with an entry of its
+                   own and read back before a switch, while the active copies are still
+                   0, and port 0's active copies are read back after it. All 80 channels
+                   of every port are opened, closed (64 to 79 first) and opened again,
+                   each batch checked for ``DONE`` without ``REFUSED``, and a core reset
+                   with every channel open must leave every ``CHAN_STATUS`` at 0.
    ==============  ========================================================================  ================  =======
 
 The workload's order of commands also fixes which segments its channels hold,
@@ -264,10 +276,16 @@ requirement.
 - Both resets are used synchronously after their synchronizers, so the
   checks of section 3.1 give ``apb_rst_n`` two ``apb_clk`` cycles and
   ``rst_n`` four core cycles to reach the outputs.
-- Every run except ``apb_reset`` clocks APB at 4 ns to shorten its
-  configuration, which is APB-bound; ``apb_reset`` uses the specified 10 ns.
-  The design's APB and core clocks are asynchronous, so the ratio changes no
-  function.
+- Every run except ``apb_reset`` clocks APB faster than specified to shorten
+  its configuration, which is APB-bound: ``registers`` at 2 ns and the others
+  at 4 ns. ``apb_reset`` uses the specified 10 ns. The design's APB and core
+  clocks are asynchronous, so the ratio changes no function, and a core
+  access still ends well within its 16 wait states.
+- The register run fills the maps with entries that leave every slot
+  unassigned (``VALID`` clear, or a channel of 80 or more), all 160 of a
+  port different from each other and from 0. Channels can then be opened and
+  closed without a switch, as section 4.2 of the specification requires of a
+  close.
 
 6 What is not checked
 =====================
@@ -283,15 +301,25 @@ The following items are left out. They are covered elsewhere or remain open.
   loop's accumulator is not visible at the pins.
 - An APB write to a standby map in the switching cycle (interface, section
   5), because the bench cannot place an APB write in a given core cycle.
+  Section 4.2 of the specification also forbids software to write an armed
+  port's standby entries until ``SWITCHED``.
 - ``PLL_BYPASS`` kept through a reset of one domain; ``PLL_CFG`` is checked.
 - A read of the write-only ``CMD`` register, whose outcome the interface does
   not give.
 - An open that fails to clear the counts is seen only for W and the nine
   spares of each port, the channels that are opened again after carrying
-  words. Closing and reopening all 80 channels of every port would need both
-  maps rewritten twice and does not fit the run time.
+  words. The register run opens and closes all 80 channels of every port,
+  but without words.
+- The active map copies of ports 1 to 7 are not read back entry by entry.
+  Their contents are checked by the workload's traffic, which uses every slot
+  of every port, and their read path shares its slot decode with the standby
+  copies, which are read back.
+- The exact length of every ramp step. A ramp's end is read through
+  ``RESIZE_STATUS``, so it is bounded to within a few tens of cycles, and
+  the two-cycle ramps of the workload bound a longer step from the first
+  status read after the switch.
 - Four-state values: the runs use a two-state simulator. A four-state run of
-  one test is available (section 7).
+  one test is available (section 8).
 
 6.2 Behaviour not visible at the pins
 -------------------------------------
@@ -306,24 +334,88 @@ cases found, with the reason.
    Behaviour                                     Reason
    ============================================  ===================================================================
    Exact cycle of the core reset's release       Every channel closes and every map clears in a core reset, so a
-                                                 grant or ingress word around the release meets no open channel
-                                                 either way. The APB side sees the release through a synchronizer,
-                                                 up to 3 ``apb_clk`` cycles late, which hides one core cycle.
+   (also as the APB side sees it)                grant or ingress word around the release meets no open channel
+                                                 either way. The APB side sees the release through a synchronizer
+                                                 of at least one ``apb_clk`` cycle, so a release seen one core
+                                                 cycle early is still seen after the core's own.
    Exact cycle in which the arms fall            Only a command or ``MAP_ARM`` write landing in those few cycles
                                                  would differ, and the bench cannot place an access in a given
                                                  core cycle.
+   Value of the arm release count between        The count is loaded whenever a release starts, so its value while
+   switches                                      no release runs is never used.
    Standby-map register clocked half a cycle     Differs only for an APB write that lands in the switching cycle,
-   early                                         which the bench cannot place (section 6.1).
+   early                                         which the bench cannot place and section 4.2 of the specification
+                                                 forbids (section 6.1).
    Standby look-up of a slot other than 0 in     The switch happens with ``mf_start``, which the pins carry only
-   the switching cycle                           with slot 0.
+   the switching cycle                           with slot 0. Slot 0 is checked (``switch`` run).
+   ``READY`` in the cycles between a ``CMD``     An arm is raised in those cycles only if ``MAP_ARM`` was written
+   write's decode and the command's start        before the ``CMD`` write, which section 4.2 of the specification
+                                                 forbids until ``SWITCHED``. A ``MAP_ARM`` write that follows the
+                                                 ``CMD`` transfer lands after the command has started.
+   An open that takes its segment in the cycle   The reset clears the channel one cycle later only if the open
+   in which a core reset begins                  meets the reset's first cycle, which the bench cannot place,
+                                                 because the segment grant's cycle is not visible.
    Data memory read enable held high             The extra reads are not selected into the output register.
-   ``PRIMED`` left set by a close                An open clears it, and ``CHAN_STATUS`` of an inactive channel
-                                                 reads 0.
+   ``PRIMED`` left set by a close, or not        An open clears it, and ``PRIMED`` is always clear when an open
+   cleared by an open                            finds its channel closed. ``CHAN_STATUS`` of an inactive channel
+                                                 reads 0, and an inactive channel neither reads nor primes.
    Which free segment is granted                 Segment numbers are not visible; only a segment lost from the
                                                  list is, when the list runs empty.
    ============================================  ===================================================================
 
-7 Running
+7 Mutants
+=========
+
+The sign-off command's mutant check runs the same runs at the top level and
+at the level of ``es_port``, where only ``dut.u_port0`` is mutated. The
+top-level draw puts a mutant in any of the eight ports, so the map read-back,
+the channel commands, the reset check, the short ramps and the overflow
+count run on every port. The active copies are read back on port 0 alone
+(section 6.1), and slot 0's switch to channels 79 and 48 runs on ports 2
+and 7. With the runs of section 4 the partition's draw catches 27 of 30
+mutants and its control draw 19 of 20. The top level's draw catches 23 of 30
+and its control draw 18 of 20, one more in each being proved equivalent. The
+following table gives every survivor of the two levels' draws before these
+runs, and how each is answered.
+
+.. table:: Mutant survivors
+
+   =====  ========================================================  ================================================
+   Level  Mutant                                                    Status
+   =====  ========================================================  ================================================
+   port   ``es_slot_map.sv:117`` slot decode of the ingress map's   Caught by ``registers`` (standby read-back of
+          read, address bit 1 inverted for slot 23                  every slot)
+   port   ``es_chan_state.sv:81`` close decode of channel 4, bit 6  Caught by ``registers`` (closing 68 makes the
+          of the channel stuck at 0                                 later close of 4 a refusal)
+   port   ``es_resize.sv:160`` bit 14 of the ramp interval          Caught by ``workload`` (two-cycle ramps)
+          inverted
+   port   ``es_chan_state.sv:75`` reset no longer overrides the     Not placeable: acts only on an open whose
+          open of channel 32 in ``ACTIVE``                          segment arrives in the reset's first cycle
+   port   ``es_slot_map.sv:104`` standby look-up of slots 56 and    Not visible: a slot other than 0
+          66
+   port   ``es_port_cfg.sv:301`` decode of ``OVERFLOW_COUNT``       Caught by ``workload`` (count kept through other
+          inverted (control)                                        writes)
+   port   ``es_chan_state.sv:75`` reset inverted for the close of   Caught by ``registers`` (the reopen is refused)
+          channel 52 (control)
+   port   ``es_resize.sv:254`` ``command_pending`` lost from        Not visible under the rules of specification
+          ``READY`` (control)                                       section 4.2
+   top    ``es_clkrst.sv:46`` core release seen one cycle early by  Not visible
+          the APB status
+   top    ``es_switchover.sv:64`` release count after a release     Equivalent: the count is reloaded at each start
+   top    ``es_clock_gate.sv:12`` clock inverted at the gate of     Not placeable: needs a write in the switching
+          one standby-map group, port 1                             cycle
+   top    ``es_slot_map.sv:104`` standby look-up of slot 47 of      Not visible: a slot other than 0
+          port 4
+   top    ``es_chan_state.sv`` ``PRIMED`` set by the close of       Not visible
+          channel 19, port 4
+   top    ``es_free_list.sv:88`` search start of port 7's list      Not visible: segment numbers
+   top    ``es_rd_path.sv:230`` read enable of pair 0 held high,    Not visible: the reads are not selected
+          port 3
+   top    ``es_chan_state.sv:78`` and ``:75`` ``PRIMED`` of         Not visible
+          channels 45 and 53, port 5 (control)
+   =====  ========================================================  ================================================
+
+8 Running
 =========
 
 ``make bench`` builds the testbench once and runs every run, four at a time,

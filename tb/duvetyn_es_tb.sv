@@ -774,6 +774,8 @@ class es_bench;
     int          channel;
     real         figure;
     real         least;
+    int          overflow_slot    [N_PORT];
+    int          overflow_channel [N_PORT];
 
     bring_up();
     for (int s = 0; s < N_SLOT; s++) begin
@@ -784,8 +786,10 @@ class es_bench;
     for (int i = 0; i < WIDE_SLOTS; i++) begin
       wide_slots.push_back(singles[8 * i]);
     end
+    // Every growth ramps over two one-cycle steps, so each port must be
+    // idle again by the first status read after its switch
     for (int p = 0; p < N_PORT; p++) begin
-      set_ramp(p, 65536, 0, 0, 1);
+      set_ramp(p, 65536, 0, 1, 1);
     end
 
     // Spares opened and closed, so that segments 0 to 8 are returned
@@ -892,13 +896,14 @@ class es_bench;
           write_maps(p, turn_slot(p, SPARE_SLOT), map_entry(WIDE));
         end
         start_grow(p, turn_channel(p, grow_round_channel[r]), turn_slot(p, grow_round_slot[r]),
-                   65536, 0, 0, 1);
+                   65536, 0, 1, 1);
       end
       for (int p = 0; p < N_PORT; p++) begin
         wait_phase(p, PH_GROW_READY);
       end
       switch_ports(8'hff);
       for (int p = 0; p < N_PORT; p++) begin
+        expect_phase(p, PH_IDLE);
         finish_resize(p, turn_channel(p, grow_round_channel[r]), 1);
         close_channel(p, spare_channel(p, r));
       end
@@ -1002,7 +1007,48 @@ class es_bench;
       expect_port_irq(p, 6'h00, 6'h30, 1'b0);
     end
     resume();
-    wait_cycles(200);
+
+    // Forced overflow on one single-slot channel of every port. A write
+    // to another register of the port must leave the count alone; only a
+    // write to OVERFLOW_COUNT clears it.
+    for (int p = 0; p < N_PORT; p++) begin
+      overflow_slot[p]    = turn_slot(p, singles[0]);
+      overflow_channel[p] = turn_channel(p, N_SHAPE);
+      bus.grant_enable[p][overflow_slot[p]]            = 1'b0;
+      ports[p].chan[overflow_channel[p]].predict_drops = 1'b1;
+    end
+    wait_cycles(80 * 10);
+    for (int p = 0; p < N_PORT; p++) begin
+      ports[p].chan[overflow_channel[p]].hold = 1'b1;
+    end
+    wait_cycles(20);
+    for (int p = 0; p < N_PORT; p++) begin
+      if (ports[p].chan[overflow_channel[p]].drops == 0) begin
+        report_error($sformatf("port %0d: overflow case dropped no word", p));
+      end
+      apb_expect(port_reg(p, REG_OVERFLOW_COUNT), 32'(ports[p].chan[overflow_channel[p]].drops));
+      expect_port_irq(p, 6'h10, 6'h30);
+      apb_write(port_reg(p, REG_UNDERFLOW_COUNT), 32'h0);
+      apb_expect(port_reg(p, REG_OVERFLOW_COUNT), 32'(ports[p].chan[overflow_channel[p]].drops));
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      ports[p].chan[overflow_channel[p]].predict_drops = 1'b0;
+      bus.grant_enable[p][overflow_slot[p]]            = 1'b1;
+    end
+    wait_cycles(80 * 2);
+    for (int p = 0; p < N_PORT; p++) begin
+      ports[p].chan[overflow_channel[p]].hold = 1'b0;
+      apb_write(port_reg(p, REG_OVERFLOW_COUNT), 32'h0);
+      apb_expect(port_reg(p, REG_OVERFLOW_COUNT), 32'h0);
+    end
+    wait_cycles(80 * 4);
+    quiesce();
+    for (int p = 0; p < N_PORT; p++) begin
+      check_channel(p, overflow_channel[p]);
+    end
+    resume();
+    $display("workload: forced overflow counted on every port, cycle %0d", bus.cycle);
+
     number = 0;
     for (int p = 0; p < N_PORT; p++) begin
       number += int'(ports[p].words_out);
@@ -1172,24 +1218,26 @@ class es_bench;
     open_channel(0, 21);
     open_channel(1, 5);
     open_channel(1, 22);
-    open_channel(2, 7);
+    open_channel(2, 79);
     open_channel(2, 23);
     open_channel(3, 9);
     open_channel(3, 24);
     open_channel(5, 2);
     open_channel(6, 3);
+    open_channel(7, 48);
     write_maps(0, 10, map_entry(3));
     write_maps(0, 11, map_entry(20));
     write_maps(0, 46, map_entry(21));
     write_maps(1, 20, map_entry(5));
     write_maps(1, 22, map_entry(22));
-    write_maps(2, 40, map_entry(7));
+    write_maps(2, 40, map_entry(79));
     write_maps(2, 1, map_entry(23));
     write_maps(3, 39, map_entry(9));
     write_maps(3, 78, map_entry(24));
     write_maps(5, 5, map_entry(2));
     write_maps(6, 6, map_entry(3));
-    switch_ports(8'h6f);
+    write_maps(7, 30, map_entry(48));
+    switch_ports(8'hef);
     start_grow(0, 3, 45, 65536, 0, 0, 8);
     start_grow_wait_switch(0, 8'h01);
     finish_resize(0, 3, 1);
@@ -1215,24 +1263,30 @@ class es_bench;
     finish_resize(1, 5, 1);
     $display("switch: port 1 switched alone during port 0's shrink ramp, cycle %0d", bus.cycle);
 
-    // Three ports switch in one cycle; slot 0 and slot 79 of the
-    // switching multiframe must go through the new maps
-    start_grow(2, 7, 0, 65536, 0, 0, 8);
+    // Four ports switch in one cycle; slot 0 and slot 79 of the
+    // switching multiframe must go through the new maps. Slot 0 goes to
+    // channels 79 and 48 on ports 2 and 7, which between them set and
+    // clear every bit of the entry.
+    start_grow(2, 79, 0, 65536, 0, 0, 8);
     start_grow(3, 9, 79, 65536, 0, 0, 8);
+    start_grow(7, 48, 0, 65536, 0, 0, 8);
     wait_phase(2, PH_GROW_READY);
     wait_phase(3, PH_GROW_READY);
+    wait_phase(7, PH_GROW_READY);
     wait_phase(0, PH_SHRINK_READY, 4000);
     wait_cycles(80 * 16);
     expect_first_slots = 1'b1;
-    switch_ports(8'h0d);
+    switch_ports(8'h8d);
     expect_first_slots = 1'b0;
     for (int p = 0; p < 4; p++) begin
       expect_switch_count(p);
     end
+    expect_switch_count(7);
     finish_resize(0, 3, -1, 4000);
-    finish_resize(2, 7, 1);
+    finish_resize(2, 79, 1);
     finish_resize(3, 9, 1);
-    $display("switch: ports 0, 2 and 3 switched in cycle %0d", last_switch_cycle);
+    finish_resize(7, 48, 1);
+    $display("switch: ports 0, 2, 3 and 7 switched in cycle %0d", last_switch_cycle);
 
     // A second arm written while the first port's arms are raised
     open_channel(1, 25);
@@ -1277,9 +1331,10 @@ class es_bench;
     quiesce();
     check_channel(0, 3, 1'b1);
     check_channel(1, 5, 1'b1);
-    check_channel(2, 7, 1'b1);
+    check_channel(2, 79, 1'b1);
     check_channel(3, 9, 1'b1);
-    for (int p = 0; p < 7; p++) begin
+    check_channel(7, 48, 1'b1);
+    for (int p = 0; p < N_PORT; p++) begin
       expect_counters_zero(p);
     end
     resume();
@@ -1715,6 +1770,91 @@ class es_bench;
     endcase
   endtask
 
+  // ------------------------------------------------------------------
+  // Every map entry of every port
+  // ------------------------------------------------------------------
+  // Entries that leave their slot unassigned: VALID clear, or a channel
+  // of 80 or more. Index 0 to 79 is the ingress map's slot and 80 to 159
+  // the grant map's, so all 160 entries of a port differ and none is 0.
+  localparam int N_UNASSIGNED = 127 + 48;
+
+  function logic [7:0] unassigned_entry(int p, int index);
+    int k;
+    k = (index + 23 * p) % N_UNASSIGNED;
+    return (k < 127) ? 8'(k + 1) : 8'(8'hd0 + k - 127);
+  endfunction
+
+  task write_map_entry(int p, int slot, logic [7:0] ing_entry, logic [7:0] gnt_entry);
+    apb_write(port_reg(p, REG_ING_MAP + 12'(4 * slot)), 32'(ing_entry));
+    apb_write(port_reg(p, REG_GNT_MAP + 12'(4 * slot)), 32'(gnt_entry));
+    ports[p].ing_standby[slot] = ing_entry;
+    ports[p].gnt_standby[slot] = gnt_entry;
+  endtask
+
+  // Standby copies are read back before the switch, while every active
+  // entry is still 0, so a read that takes the wrong copy is seen. The
+  // active copies of port 0 are read after it; traffic in the workload
+  // run covers the active copies of every port.
+  task check_all_maps();
+    for (int p = 0; p < N_PORT; p++) begin
+      for (int s = 0; s < N_SLOT; s++) begin
+        write_map_entry(p, s, unassigned_entry(p, s), unassigned_entry(p, N_SLOT + s));
+      end
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      for (int s = 0; s < N_SLOT; s++) begin
+        apb_expect(port_reg(p, REG_ING_MAP + 12'(4 * s)), 32'(ports[p].ing_standby[s]));
+        apb_expect(port_reg(p, REG_GNT_MAP + 12'(4 * s)), 32'(ports[p].gnt_standby[s]));
+      end
+    end
+    switch_ports(8'hff);
+    for (int s = 0; s < N_SLOT; s++) begin
+      apb_expect(port_reg(0, REG_ING_MAP_ACTIVE + 12'(4 * s)), 32'(ports[0].ing_active[s]));
+      apb_expect(port_reg(0, REG_GNT_MAP_ACTIVE + 12'(4 * s)), 32'(ports[0].gnt_active[s]));
+    end
+    $display("registers: every map entry of every port read back, cycle %0d", bus.cycle);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Every channel of every port opened, closed and reset
+  // ------------------------------------------------------------------
+  // A refused command sets REFUSED, so each batch of commands is judged
+  // by the port's IRQ_STATUS. Channels 64 to 79 close first: a close that
+  // also cleared channel c - 64 makes the later close of that channel a
+  // refusal, and a close that cleared nothing makes the next open one.
+  task command_all(logic [2:0] op, int first);
+    for (int c = first; c < first + N_CHAN; c++) begin
+      for (int p = 0; p < N_PORT; p++) begin
+        if (op == OP_OPEN) begin
+          open_channel(p, c % N_CHAN);
+        end else begin
+          close_channel(p, c % N_CHAN);
+        end
+      end
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      expect_port_irq(p, 6'h01, 6'h03);
+      expect_free_count(p);
+    end
+  endtask
+
+  task check_all_channels();
+    command_all(OP_OPEN, 0);
+    command_all(OP_CLOSE, 64);
+    command_all(OP_OPEN, 0);
+
+    // Core reset with every channel open: all of them must read closed
+    pulse_core_reset(20);
+    set_checking(1'b1);
+    for (int p = 0; p < N_PORT; p++) begin
+      for (int c = 0; c < N_CHAN; c++) begin
+        check_status_running(p, c);
+      end
+      expect_free_count(p);
+    end
+    $display("registers: every channel of every port opened, closed and reset, cycle %0d", bus.cycle);
+  endtask
+
   task test_registers();
     logic [31:0]  value;
     logic [11:0]  top_offsets  [$];
@@ -1765,28 +1905,8 @@ class es_bench;
         check_write(port_reg(3, port_offsets[i]));
       end
     end
-    // Every third slot and the last, so that every address bit toggles
-    for (int s = 0; s < N_SLOT; s++) begin
-      if (s % 3 == 0 || s == N_SLOT - 1) begin
-        write_maps(5, s, 8'(s * 37 + 1) | 8'h80);
-      end
-      if (s % 10 == 0) begin
-        write_maps(0, s, 8'(s + 3));
-      end
-    end
-    switch_ports(8'h21);
-    for (int s = 0; s < N_SLOT; s++) begin
-      if (s % 3 == 0 || s == N_SLOT - 1) begin
-        apb_expect(port_reg(5, REG_ING_MAP_ACTIVE + 12'(4 * s)), 32'(ports[5].ing_active[s]));
-        apb_expect(port_reg(5, REG_GNT_MAP_ACTIVE + 12'(4 * s)), 32'(ports[5].gnt_active[s]));
-      end
-      if (s % 10 == 0) begin
-        apb_expect(port_reg(0, REG_ING_MAP_ACTIVE + 12'(4 * s)), 32'(ports[0].ing_active[s]));
-        apb_expect(port_reg(0, REG_GNT_MAP + 12'(4 * s)), 32'(ports[0].gnt_standby[s]));
-      end
-    end
-    apb_expect(port_reg(1, REG_ING_MAP_ACTIVE), 32'h0);
-    $display("registers: writes and map copies done, cycle %0d", bus.cycle);
+    check_all_maps();
+    check_all_channels();
 
     // Port interrupt enables and the W1C status
     apb_write(port_reg(3, REG_IRQ_STATUS), 32'h3f);
@@ -1921,9 +2041,13 @@ module duvetyn_es_tb;
       ref_period_ns = ref_period_ns * 6.4;
     end
     // The APB reset run keeps the specified 100 MHz; the others clock
-    // APB at 4 ns to shorten their configuration
+    // APB faster to shorten their configuration, the register run most
     if (!$value$plusargs("apb_period_ns=%f", apb_period_ns)) begin
-      apb_period_ns = (test_name == "apb_reset") ? 10.0 : 4.0;
+      case (test_name)
+        "apb_reset": apb_period_ns = 10.0;
+        "registers": apb_period_ns = 2.0;
+        default:     apb_period_ns = 4.0;
+      endcase
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -1931,9 +2055,10 @@ module duvetyn_es_tb;
     // Simulated time, about twice what each run needs
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) begin
       case (test_name)
-        "workload": watchdog_us = 400.0;
-        "refuse":   watchdog_us = 120.0;
-        default:    watchdog_us = 100.0;
+        "workload":  watchdog_us = 400.0;
+        "refuse":    watchdog_us = 120.0;
+        "registers": watchdog_us = 220.0;
+        default:     watchdog_us = 100.0;
       endcase
     end
     for (int p = 0; p < N_PORT; p++) begin
