@@ -92,15 +92,16 @@ add_pdn_connect -grid partition -layers {M7 M8}
 # PLL
 # ----------------------------------------------------------------------
 # Over the PLL the VDD lines of the mesh carry VDDA instead, fed from its
-# two bumps, and the VSS lines go on. These straps count from the PLL's
-# corner, and reach down to its M7 supply pins.
+# two bumps, and the VSS lines go on. These straps lie on the core's own
+# M8 and M9 lines, so that every VSS strap over the PLL is joined to the
+# mesh on both sides (pll_join.tcl), and reach down to its M7 supply pins.
 set pll_box [[$block findInst $pll] getBBox]
 set pll_x   [expr {[$pll_box xMin] / double($dbu)}]
 set pll_y   [expr {[$pll_box yMin] / double($dbu)}]
 
 define_pdn_grid -name pll -voltage_domains CORE -macro -instances "^[string map {. \\.} $pll]\$"
-add_pdn_stripe -grid pll -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
-  -nets {VDDA VSS} -starts_with POWER -offset [first_line $pll_y $mesh_width $mesh_pitch 5.0]
+add_pdn_stripe -grid pll -layer M8 -width $cross_width -spacing $cross_gap -pitch $cross_pitch \
+  -nets {VDDA VSS} -starts_with POWER -offset [first_line $pll_y $cross_width $cross_pitch 2.5]
 add_pdn_stripe -grid pll -layer M9 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
   -nets {VDDA VSS} -starts_with POWER -offset [first_line $pll_x $mesh_width $mesh_pitch 5.0]
 add_pdn_connect -grid pll -layers {M7 M8}
