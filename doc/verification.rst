@@ -263,6 +263,14 @@ requirement.
   the switching multiframe would then be unknown. Switches that change no map
   entry (the growths of W and of the refusal run's 80-segment ring) are not
   pinned, and the bench only waits for ``MAP_ARM`` to read 0.
+- The bench powers up in test mode: ``test_mode`` is high at time zero, which
+  holds every reset released, and 1 ps later it falls as ``rst_n`` and
+  ``apb_rst_n`` are asserted, before any clock edge. A simulator models an
+  asynchronous clear as a falling edge, so a reset that is low from time zero
+  would leave the reset registers (the partitions' above all, whose input
+  settles low at time zero from a random start) at their start value until
+  their first clock edge. Both resets then stay asserted for 10 ``apb_clk``
+  cycles, as the interface requires after test mode.
 - After a core reset, the APB side sees the release through a synchronizer.
   An access made in the first cycle after the core's own release may end with
   ``apb_pslverr``; the bench accepts that outcome or the correct reset value,

@@ -14,8 +14,8 @@ interface es_bench_if;
 
   logic                ref_clk     = 1'b0;
   logic                apb_clk     = 1'b0;
-  logic                rst_n       = 1'b0;
-  logic                apb_rst_n   = 1'b0;
+  logic                rst_n       = 1'b1;
+  logic                apb_rst_n   = 1'b1;
   logic                edge_clk;
   logic                mf_start    = 1'b0;
 
@@ -38,7 +38,7 @@ interface es_bench_if;
   logic                apb_irq;
 
   logic                scan_en     = 1'b0;
-  logic                test_mode   = 1'b0;
+  logic                test_mode   = 1'b1;
   logic [16:0]         scan_in     = '0;
   logic [16:0]         scan_out;
 
@@ -2180,6 +2180,18 @@ module duvetyn_es_tb;
   // write through a virtual interface does not reach the design's
   // combinational logic.
   localparam int APB_WAIT_LIMIT = 16;
+
+  // Power-up leaves test mode: test_mode holds every reset released at
+  // time zero, and 1 ps later it falls as both resets are asserted,
+  // before any clock edge. Asynchronous clears are modelled as a falling
+  // edge, so a reset that is low from time zero would leave a random
+  // start in the reset registers until the first clock edge.
+  initial begin
+    #1ps;
+    bus.rst_n     <= 1'b0;
+    bus.apb_rst_n <= 1'b0;
+    bus.test_mode <= 1'b0;
+  end
 
   always @(posedge bus.edge_clk) begin
     if (bus.rst_n != bus.rst_n_drive) begin
