@@ -529,3 +529,16 @@ load enable per entry, which costs about 5,000 cells against a gate per entry
 but keeps 74 gated clocks per partition instead of 548, which both the clock
 tree and simulation need (the top-level bench ran 11 times faster). Nothing was
 added to reach a size, and no function was cut.
+
+10 RTL freeze
+=============
+
+The RTL is frozen after the first full pass of both levels through layout,
+sign-off in both modes and flat timing. The last changes before the freeze came
+from those runs: the partition's reset register clears as soon as the core
+reset is asserted, which the gate simulation from random starts called for,
+and the free-segment lists grant in rotating order, which the workload's use of
+the memory pairs called for. The freeze covers every file of the design's RTL
+and the wrappers. From the freeze on, a change to the RTL needs a reason from a
+sign-off or run report, a review finding or a failing test, and its commit
+states that reason.
