@@ -30,7 +30,7 @@ LINT_FILES := $(filter-out rtl/es_pll.sv,$(RTL_FILES)) model/es_pll_control.sv m
 # so the zero-delay scheduling that Verilator assumes for a computed delay is
 # not needed.
 lint:
-	verilator --lint-only --timing --no-sched-zero-delay --timescale 1ns/1ps -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module duvetyn_es $(LINT_FILES)
+	verilator --lint-only --timing --no-sched-zero-delay --timescale 1ns/1ps -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module duvetyn_es lint/waivers.vlt $(LINT_FILES)
 
 clean:
 	rm -rf $(BUILD)/*
