@@ -7,6 +7,12 @@ ROOT       := $(abspath .)
 BUILD      := $(ROOT)/build
 THREADS    ?= 8
 
+# Install locations of the layout flow and the kits on this machine, where
+# the environment does not name them
+FLOW_HOME  ?= /opt/orfs/flow
+PDK_ROOT   ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 .PHONY: all lint test clean
 
 all: lint
