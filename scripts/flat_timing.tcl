@@ -220,16 +220,18 @@ set edge_clk  [expr {[get_property [sta::find_pin edge_clk] arrival_max_rise] - 
 # ----------------------------------------------------------------------
 # Partition port budgets seen across the boundary
 # ----------------------------------------------------------------------
-# The groups and late budgets of es_port.sdc in this mode. The early
-# budget is 0 in every group.
-set scan_budget [dict get {func 500 shift 2000} $mode]
+# The groups and budgets of es_port.sdc in this mode, late and early
+set scan_late    [dict get {func 670 shift 2500} $mode]
+set control_late [dict get {func 500 shift 2500} $mode]
+set output_late  [dict get {func 660 shift 2500} $mode]
 set port_groups [list \
-  edge_inputs     in  {ing_valid ing_slot* ing_data* gnt_valid gnt_slot* mf_start}                         500 \
-  edge_outputs    out {egr_valid egr_data*}                                                               500 \
-  control_inputs  in  {rst_n map_arm cfg_req cfg_write cfg_addr* cfg_wdata* seg_empty seg_gnt seg_gnt_id*} 500 \
-  control_outputs out {map_ready irq cfg_ack cfg_err cfg_rdata* seg_req seg_ret seg_ret_id*}              500 \
-  scan_inputs     in  {scan_en test_mode scan_in*}                                                        $scan_budget \
-  scan_outputs    out {scan_out*}                                                                         $scan_budget]
+  edge_inputs     in  {ing_valid ing_slot* ing_data* gnt_valid gnt_slot* mf_start}                         {500 0} \
+  edge_outputs    out {egr_valid egr_data*}                                                               {550 -15} \
+  control_inputs  in  {rst_n map_arm cfg_req cfg_write cfg_addr* cfg_wdata* seg_empty seg_gnt seg_gnt_id*} {700 0} \
+  control_outputs out {map_ready irq cfg_ack cfg_err cfg_rdata* seg_req seg_ret seg_ret_id*}              {625 -20} \
+  scan_inputs     in  {scan_in*}                                                                          [list $scan_late 5] \
+  test_controls   in  {scan_en test_mode}                                                                 [list $control_late 5] \
+  scan_outputs    out {scan_out*}                                                                         [list $output_late -15]]
 
 # The SDC's clock uncertainty, which the required times at registers
 # carry and which each side of the boundary counts once
@@ -391,8 +393,9 @@ foreach port $port_names {
 
 # One group's figures against its budget, in words
 proc budget_text {figures budget} {
+  lassign $budget late_budget early_budget
   set text {}
-  foreach {side limit inside_figure word} [list late $budget late_room room early 0 early_need need] {
+  foreach {side limit inside_figure word} [list late $late_budget late_room room early $early_budget early_need need] {
     if {![dict exists $figures ${side}_outside]} {
       lappend text "$side untimed"
       continue
