@@ -123,8 +123,11 @@ levels.
    R9                          ``workload`` passes with ``FIGURE words_per_kcycle 1000.000``.
    R10                         The floorplan checker finds the pin order and pin sides correct on both levels. Band
                                congestion at global route: no overflow.
-   S2, S3                      Flat timing: ``edge_clk`` within 0.7 ps of the edge registers' mean arrival, skew 34.2 ps
-                               across both levels.
-   S4                          Open: the scan exit test with non-default PLL bits in the chain is not written yet.
+   S2, S3                      Flat timing of the layouts of commit 7ebf622: ``edge_clk`` within 5.5 ps of the edge
+                               registers' mean arrival at SS, skew 31.0 ps across both levels.
+   S4                          ``make check-scan-exit`` on the routed netlists of commit 7ebf622: every flop shifted to 1
+                               leaves ``PLL_CFG`` at 0xFFFF and bypass at 1, and both resets together restore 0x5120
+                               and 0 (20 of 20 checks). Either reset alone leaves the scan data and fails, as the
+                               check's two self-test cases require.
    M1, M3                      Both Murphi models pass, and their fault variants fail as expected.
    ==========================  ==========================================================================================

@@ -528,7 +528,9 @@ read. The register arrays are clock gated per group of eight entries, with a
 load enable per entry, which costs about 5,000 cells against a gate per entry
 but keeps 74 gated clocks per partition instead of 548, which both the clock
 tree and simulation need (the top-level bench ran 11 times faster). Nothing was
-added to reach a size, and no function was cut.
+added to reach a size, and no function was cut. The frozen RTL (section 10)
+gives 29,276 cells per partition and 18,216 at the top by the sign-off
+command's count, 252,333 in all, 31% over the planned size.
 
 10 RTL freeze
 =============

@@ -13,3 +13,10 @@ duvetyn_es_cts_2,duvetyn_es,4_cts,-47.3,-207.3,6.2,,,3123,09caaa8+wt
 duvetyn_es_grt_2,duvetyn_es,5_1_grt,-16.4,-41.8,2.4,0,,3305,09caaa8+wt
 duvetyn_es_route_2,duvetyn_es,6_final,15.8,0,9.8,0,0,3305,09caaa8+wt
 duvetyn_es_signoff_3,duvetyn_es,signoff,116,,9.8,0,0,3305,09caaa8+wt
+es_port_route_4,es_port,6_final,24.3,0,10.4,0,0,,1e1a3b5
+duvetyn_es_route_3,duvetyn_es,6_final,18.6,0,17.8,0,1,,af4fdd0+wt
+duvetyn_es_route_4,duvetyn_es,6_final,8.4,0,17.9,0,0,,1e1a3b5
+es_port_route_5,es_port,6_final,-44.9,-27618,8.5,0,0,,33abd9c+wt
+es_port_signoff_5,es_port,signoff,32.0,0,7.7,0,0,5402.3,ec6c214
+es_port_signoff_6,es_port,signoff,32.0,0,7.7,0,0,5402.3,7ebf622
+duvetyn_es_signoff_5,duvetyn_es,signoff,41.4,0,17.3,0,0,3329.5,7ebf622
