@@ -83,3 +83,13 @@ load_ff   = 4.0
 [[goal]]
 figure = "bench_words_per_kcycle"
 min    = 999.0
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# 719.28 x 239.76 um (172,455 um2): eight partitions at 52% utilization,
+# 10 um channels, the centre column and the south band, at 3:1
+[[goal]]
+figure = "die_area_um2"
+max    = 174000.0

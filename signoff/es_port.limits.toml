@@ -29,3 +29,12 @@ name           = "core_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# 74.736 x 218.43 um (16,325 um2) holds the frozen RTL at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 16500.0
