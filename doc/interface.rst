@@ -74,8 +74,10 @@ output with 4 fF.
    ==========================  ====  ======  ======================================================
 
 All eight ports see the same calendar, so ``ing<p>_slot`` and ``gnt<p>_slot``
-carry the same number on every port in a given cycle, and ``mf_start`` is high
-exactly when that number is 0. A grant with ``gnt<p>_valid`` high in cycle 0
+carry the same number on every port in a given cycle, and the switch core
+raises ``mf_start`` when that number is 0. The block does not depend on it:
+section 4 gives what a multiframe start on another slot, or in a cycle with no
+word, does. A grant with ``gnt<p>_valid`` high in cycle 0
 is answered in cycle 6, on ``egr<p>_valid`` and ``egr<p>_data``. The latency is
 fixed and does not depend on the channel, the fill or a resize.
 
@@ -145,7 +147,13 @@ written.
    ========  ================  ======  ===========  ================================================
 
 ``CORE_IN_RESET`` reads 1 from the access that follows the write that sets
-``CORE_SOFT_RESET``. ``apb_irq`` is high while any bit of ``IRQ_STATUS`` and
+``CORE_SOFT_RESET``. A read of ``STATUS`` returns the bits as they stand at the
+``apb_clk`` edge that ends its setup phase. ``CORE_IN_RESET`` follows the core
+reset through a two-stage synchronizer on ``apb_clk``, so after the core's
+release (specification, section 6.3) it still reads 1 in a read whose setup
+phase ends at or before the second ``apb_clk`` rising edge that follows the
+release edge. It reads 0 from the third such edge in simulation, and from the
+third or fourth in silicon, where the first stage may miss the first edge. ``apb_irq`` is high while any bit of ``IRQ_STATUS`` and
 the same bit of ``IRQ_ENABLE`` are both set. ``LOCK_LOST`` is set when ``PLL_LOCK`` falls outside
 bypass, which includes the relock after a write of ``PLL_CFG`` or a clear of
 ``PLL_BYPASS``.
@@ -219,7 +227,7 @@ output side. The following table lists the ports of ``es_port``.
    ``gnt_slot``        in    7      granted slot
    ``egr_valid``       out   1      answer, to the top's G6 register
    ``egr_data``        out   128    egress word
-   ``mf_start``        in    1      retimed multiframe start, beside slot 0 of ``ing_slot``
+   ``mf_start``        in    1      retimed multiframe start, beside its cycle's ``ing_slot``
    ``map_arm``         in    1      swap the maps at the next multiframe start
    ``map_ready``       out   1      the partition may switch
    ``irq``             out   1      interrupt, level
@@ -243,7 +251,8 @@ output side. The following table lists the ports of ``es_port``.
    ==================  ====  =====  ==============================================================
 
 ``mf_start``, ``ing_*`` and ``gnt_*`` come through registers of equal depth at
-the top, so slot 0 and ``mf_start`` reach the partition in the same cycle.
+the top, so ``mf_start`` reaches the partition in the same cycle as the word and
+the grant that came with it.
 
 3.2 Configuration bus
 ---------------------
@@ -346,7 +355,15 @@ passed its edge register. Each partition with ``map_arm`` high copies both
 standby maps into the active maps in the cycle in which ``mf_start`` is in W2,
 so slot 0 is the first slot looked up through the new maps, two cycles after
 ``mf_start`` on the pins. All switched partitions switch in the same cycle. A
-partition that is not armed keeps its maps. The top then clears the switched
+partition that is not armed keeps its maps.
+
+The switch follows ``mf_start`` and not the slot number. If the switch core
+raises ``mf_start`` in a cycle whose slot is not 0, the ingress word and the
+grant of that cycle are, on every armed port, the first to go through the new
+maps, whatever slot they carry. If that cycle carries no ingress word or no
+grant on a port, the switch still takes place, and the next word or grant is
+the first through the new maps. Only a switch on slot 0 keeps the maps aligned
+with the calendar's multiframe, which is the switch core's concern. The top then clears the switched
 bits of ``MAP_ARM``, records them in ``SWITCH_STATUS``, and each switched
 partition sets ``SWITCHED``. A partition switches at most once for each rise
 of ``map_arm``.

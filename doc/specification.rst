@@ -305,7 +305,9 @@ the active maps in the cycle in which the retimed ``mf_start`` is in W2, so
 slot 0 is the first slot through the new maps in every armed partition, looked
 up two cycles after ``mf_start`` on the pins, against a limit of 5. A partition
 that is not armed keeps its maps, so a switch on one port never disturbs a
-resize on another.
+resize on another. The switch follows the retimed ``mf_start`` and not the
+slot number: a multiframe start on another slot switches in the same way, and
+the word and the grant that came with it are the first through the new maps.
 
 6 Clocks, modes and resets
 ==========================
@@ -375,6 +377,14 @@ gives what a reset of one domain alone does.
                than ``PLL_CFG`` and ``PLL_BYPASS`` return to reset. The core keeps running,
                and its traffic is undisturbed.
    ==========  ==============================================================================
+
+The core leaves reset at the third rising edge of the core clock after
+``rst_n`` rises, two for its synchronizer and one for the release register
+that drives the reset tree. In silicon the synchronizer may take one more
+edge, so the release comes at the third or fourth edge and never earlier.
+``CORE_IN_RESET`` in ``STATUS`` follows the release through a second
+synchronizer on ``apb_clk``, with the timing in ``apb_clk`` edges that the
+interface gives in section 2.3.
 
 The core reset is also held while ``CORE_SOFT_RESET`` is set and while the PLL
 is unlocked outside bypass, and a loss of lock asserts it again. ``PLL_CFG``
