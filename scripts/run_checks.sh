@@ -28,24 +28,65 @@ check() {
   fi
 }
 
+# Thread counts are pinned: the top's mutant runs take ten threads beside
+# the sequential checks, which take four, within the machine's fifteen cores.
+BACKGROUND_THREADS=10
+THREADS=4
+
 # Sign-off of a level over some checks; its verdict line must be PASS or PARTIAL
 signoff_only() {
-  local config=$1 only=$2 out=$3
-  signoff run "$config" --only "$only" --out "$out" -j 8
+  local config=$1 only=$2 out=$3 threads=${4:-$THREADS}
+  signoff run "$config" --only "$only" --out "$out" -j "$threads"
 }
 
 signoff_early() {
   local config=$1 database=$2 out=$3
-  signoff run "$config" --early "$database" --out "$out" -j 8
+  signoff run "$config" --early "$database" --out "$out" -j "$THREADS"
 }
+
+# A long check runs beside the others; its result is counted by finish
+start_background() {
+  local name=$1
+  shift
+  ( start=$SECONDS
+    "$@" >"$LOGS/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" >"$LOGS/$name.status" ) &
+  background_names+=("$name")
+}
+
+finish_background() {
+  local name status seconds
+  wait
+  for name in "${background_names[@]}"; do
+    printf '%-28s ' "$name"
+    if [ ! -f "$LOGS/$name.status" ]; then
+      status=missing
+      seconds=0
+    else
+      read -r status seconds <"$LOGS/$name.status"
+    fi
+    if [ "$status" = 0 ]; then
+      passed=$((passed + 1))
+      printf 'pass  %4d s\n' "$seconds"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      printf 'FAIL  %4d s\n' "$seconds"
+      tail -n 40 "$LOGS/$name.log" | sed 's/^/    /'
+    fi
+  done
+}
+background_names=()
 
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 check lock               signoff lock
 check lint               make -s lint
+rm -f "$LOGS"/*.status
+start_background top-function signoff_only signoff/duvetyn_es.toml lock,design,bench,coverage,mutants \
+  "$LOGS/duvetyn_es_function" "$BACKGROUND_THREADS"
 check reset-x            make -s check-reset-x
-check top-function       signoff_only signoff/duvetyn_es.toml lock,design,bench,coverage,mutants "$LOGS/duvetyn_es_function"
 check port-function      signoff_only signoff/es_port.toml    lock,design,bench "$LOGS/es_port_function"
 
 # Partition: synthesis, flow through global placement, equivalence
@@ -60,6 +101,8 @@ check port-early         signoff_early signoff/es_port.toml build/es_port/3_3_pl
 # Top: synthesis with the partitions as black boxes, then its constraints
 check top-synthesis      make -s synth-duvetyn_es
 check top-early          signoff_early signoff/duvetyn_es.toml build/duvetyn_es/synth/duvetyn_es.v "$LOGS/duvetyn_es_early"
+
+finish_background
 
 echo
 for name in "${failures[@]}"; do
