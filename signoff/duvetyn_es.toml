@@ -167,13 +167,14 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ----------------------------------------------------------------------
-# Power: the workload run's activity, the PLL's own figure, and the bump
-# plan's points as sources (in the included table)
+# Power: the workload run's activity and the bump plan's points as
+# sources (in the included table)
 # ----------------------------------------------------------------------
 
+# The PLL's 3 mW comes from its Liberty view's leakage on VDDA, so it is
+# not added again here.
 [power]
 workload        = "+test=workload +apb_period_ns=10"
-macro_mw.es_pll = 3.0
 
 # The committed power sources must follow the bump plan and the
 # partition's abstract
