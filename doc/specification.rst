@@ -421,7 +421,9 @@ and the switchover. Plain channels between partitions are at most 10 um.
 Each partition is 74.736 x 218.43 um, the outline that gives 52%
 utilization (cells, taps and memories over the core) after global placement of
 the RTL with group clock gating, and keeps the die at 3:1, so the die is
-719.28 x 239.76 um with channels of 9.46 um. The outline follows,
+719.28 x 239.76 um with channels of 9.46 um in the plan. Placed on the
+placement grid, the partitions stand 9.504 um apart, and the centre column is
+55.728 um wide. The outline follows,
 to within a micron, from ``8 W + 120 = 3 (H + 21)``, where W and H are the
 partition's width and height in um, 120 um is the centre column and the
 channels, and 21 um the band. The first outline, 72.576 x 212.49 um, was drawn
