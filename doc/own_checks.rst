@@ -35,6 +35,9 @@ and reports every failure.
    ``check-targets``    SLVT share, flat timing figures, floorplan targets     netlists, flat timing summaries, final DEF
    ===================  =====================================================  ===========================================
 
+Two more checks, of the partition's timing views and of the hand-off, run
+under rules of their own (section 8).
+
 The stage that the checks read is ``6_final`` for both levels unless
 ``CHECK_PORT_STAGE`` or ``CHECK_TOP_STAGE`` names another saved stage. Each
 run writes its netlists afresh from the layout databases.
@@ -309,3 +312,158 @@ the RTL.
 The scan exit's cases are listed in ``tests/cases/scan_exit`` and run by
 ``make check-scan-exit-selftest``, each as a whole simulation of the
 netlists.
+
+8 Partition view and hand-off
+=============================
+
+8.1 Partition view against its layout
+-------------------------------------
+
+The top is timed by the partition's Liberty views, and sign-off does not
+compare those views with the partition's layout. ``make check-abstract``
+does, at SS, TT and FF, for the views that the top reads (the folder that
+``ABSTRACT_VIEWS`` names, ``build/es_port/views`` unless set). Each corner is
+timed in two sessions that load that corner's cell libraries alone. Both read
+the views' own SDC, which is the partition's SDC without its
+``set_driving_cell`` lines in the layout flow's mode, with the clocks
+propagated and a source latency of 0, as the views are written. The first
+session times the routed partition with its hand-off SPEF of the corner. The
+second times the view itself, as one cell inside a wrapper with the
+partition's ports. Each session lists, for every port other than ``clk``, the
+early and late times of both transitions for the rising edge of ``core_clk``,
+as given in the following table.
+
+.. table:: Figures of the view check
+
+   ============  =================================  =====================================
+   Ports         Early                              Late
+   ============  =================================  =====================================
+   Inputs        hold required time                 setup required time
+   Outputs       earliest clock-to-output arrival   latest clock-to-output arrival
+   ============  =================================  =====================================
+
+The timer applies the view's conventions as the top applies them. The view's
+arcs leave out the SDC's derates, which the parent adds, its setup and hold
+values include them, and neither includes the clock uncertainty. The check
+fails when a figure differs between the two sessions by more than 5 ps, when
+a port or a figure is timed on one side only, and when a session fails or
+prints a line that the check does not recognize. Each corner reports its
+worst difference and the pin where it occurs.
+
+The tolerance of 5 ps is a sixth of the setup uncertainty and less than half
+of the 13 ps that the revised budgets leave on the control outputs
+(*Duvetyn-ES design specification*, section 8), so a view within it cannot
+move a boundary path across that margin. A good view differs by less than a
+picosecond, which is interpolation in the view's tables, while the worst
+figure of a view of an earlier stage or of another corner is off by 82 ps or
+more. The following table gives the result for the views and the routed
+partition of the clean ``make signoff`` run of commit 7ebf622, with 1,430
+figures of 380 ports compared at each corner.
+
+.. table:: View check on commit 7ebf622
+
+   ======  ================  ===========================================
+   Corner  Worst difference  Figure
+   ======  ================  ===========================================
+   SS      -0.7 ps           ``cfg_rdata[7]``, clock to output, rise, early
+   TT      -0.5 ps           ``cfg_rdata[7]``, clock to output, rise, late
+   FF      +0.3 ps           ``map_ready``, clock to output, fall, late
+   ======  ================  ===========================================
+
+``make check-abstract-selftest`` times the views listed in
+``tests/cases/abstract``, each of which must give the result in the following
+table.
+
+.. table:: Bad views of the view check
+
+   ===========================================  =======  ============================================
+   View                                         Corner   Result
+   ===========================================  =======  ============================================
+   ``6_final``, SS                              SS       passes
+   ``6_final``, FF                              SS       fails, worst -200.1 ps at ``map_ready``
+   ``4_cts``, SS, estimated wires               SS       fails, worst +82.1 ps at ``seg_empty``
+   ``3_place``, SS, ideal clock                 SS       fails, worst -235.1 ps at ``irq``
+   ===========================================  =======  ============================================
+
+The check leaves out the view's clock tree arcs, which give the top's tree the
+partition's insertion delay, its minimum period and pulse width, its pin
+capacitances and limits, and every load other than the SDC's 4 fF. The ports
+that no path of ``core_clk`` reaches on either side are counted and not
+compared: ``cfg_rdata[31:25]``, ``cfg_wdata[31:18]``, ``test_mode`` and the
+falling ``rst_n``. The modes ``func`` and ``shift`` are not timed, because the
+views are written in the layout flow's mode.
+
+8.2 Hand-off manifest
+---------------------
+
+``make handoff`` writes the hand-off of both levels into ``build/handoff``
+from their final databases, and the PLL's committed views and behavioural
+model beside them. The following table lists the files of each level. The
+layout tool writes every file that describes a layout from the database, so
+no sign-off run is needed first.
+
+.. table:: Hand-off files of a level
+
+   ======================  ==================================================================
+   File                    Content
+   ======================  ==================================================================
+   ``L.odb``, ``L.gds``    final database and the flow's merged GDS
+   ``L.def``               DEF of the final database
+   ``L.v``                 netlist without taps, fill and decap cells
+   ``L.lef``               abstract with every used layer blocked
+   ``L_{ss,tt,ff}.lib``    Liberty of one corner, written as the partition's views are, the
+                           top with the partition's and the PLL's views of the same corner
+   ``L_{SS,TT,FF}.spef``   extraction with the corner's rules
+   ``L_{func,shift}.sdc``  the mode's constraints as the timer writes them after reading the
+                           level's SDC on the final layout at SS, with the budgets' reference
+                           registers named
+   ======================  ==================================================================
+
+The kit has a single set of extraction rules with one model, so the three
+SPEF files of a level hold the same extraction. The top's Liberty has arcs
+only for the APB ports, the resets, ``scan_out[16]`` and the bypass from
+``ref_clk`` to ``edge_clk``, because ``core_clk`` is defined at the PLL's
+output inside the top. Its switch-core edge is handed off through the
+netlist, SPEF and SDC.
+
+Every rule that writes a file also writes a record of it, which holds the
+file's SHA-256, its make target, the SHA-256 of the database that it read
+and that of every other input. ``make handoff`` times the partition's
+hand-off views against its layout as in section 8.1, and then runs
+``make check-handoff``, which fails on any of the faults in the following
+table and writes ``MANIFEST.txt`` only when it finds none. The manifest
+gives the commit, marked when the working tree differs from it, the SHA-256
+of both levels' databases, and for each file its SHA-256, make target and
+the database that it describes.
+
+.. table:: Faults of the hand-off
+
+   ==========================================================  ==========================================
+   Fault                                                       Example
+   ==========================================================  ==========================================
+   a file missing or empty                                     a corner's SPEF not written
+   a file that no rule writes                                  a view left from an earlier run
+   a file without a record, or not the file that it records    one mode's SDC copied over another
+   a file written from another database than the level's       a view written from ``4_cts.odb``
+   a file that read another input than the one handed off      the top's Liberty read another partition
+                                                               view
+   an input that has changed or gone since it was read         the level's SDC edited after the hand-off
+   a GDS whose top cell, outline or count of each placed cell  the top's GDS in place of the partition's
+   differs from the level's DEF
+   ==========================================================  ==========================================
+
+The top's record also holds the partition's abstract and GDS that the top's
+flow reads, and both must be the ones handed off.
+``make check-handoff-selftest`` edits a copy of the hand-off and its records
+for each line of ``tests/cases/handoff``, and each must fail with its message,
+or pass where nothing is edited. Its cases are a deleted SPEF, a deleted
+record, the partition's SS view written from ``4_cts.odb``, the top's GDS in
+place of the partition's, the ``shift`` SDC over the ``func`` SDC, and a file
+that no rule writes.
+
+The check judges where each file came from, and the GDS by its cells, not
+what the views say. Timing of the partition's views is judged by the view
+check above, and the top's views and the PLL's committed views are judged by
+nothing here. The records of the top's database hold the partition's abstract
+and GDS as they stand when the hand-off is made, not as the top's flow read
+them.
