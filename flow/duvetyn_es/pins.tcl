@@ -250,16 +250,71 @@ foreach group $group_order {
 # Reference clock
 # ----------------------------------------------------------------------
 # An area pin on M7 over the keep-out, south of the PLL's ref_clk pin,
-# where the reference bump lands, on the first track east of the pin
-# that clears the M7 supply straps there.
+# where the reference bump's via stack lands. The stack passes M8 and M9,
+# so the pin stands in a gap of the M8 straps and on the first M7 track
+# east of the PLL's pin that clears the M7 and M9 straps.
+
+# Horizontal straps on a layer between x1 and x2, as {south north} spans
+# in um, sorted
+proc strap_rows {layer_name x1 x2} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set spans {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $layer
+            || [$sbox xMin] > $x2 * $dbu || [$sbox xMax] < $x1 * $dbu} {
+          continue
+        }
+        lappend spans [list [expr {[$sbox yMin] / double($dbu)}] [expr {[$sbox yMax] / double($dbu)}]]
+      }
+    }
+  }
+  lsort -real -index 0 $spans
+}
+
+# The M8 straps leave gaps of about 1 um, so the pin is centred on the gap
+# nearest to its wanted place, where the stack's M8 landing fits.
 set area_size {0.16 1.0}
+set least_gap 0.4
 foreach term $area_pins {
   set box [[$pll findITerm [$term getName]] getBBox]
-  set y [expr {[[$pll getBBox] yMin] / double($dbu) - 2.5}]
   set pattern [track_pattern M7]
+  set pll_south [expr {[[$pll getBBox] yMin] / double($dbu)}]
+  set wanted [expr {$pll_south - 2.5}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+
+  set y ""
+  set rows [strap_rows M8 [expr {$x - 2.0}] [expr {$x + 2.0}]]
+  foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+    set south [lindex $lower 1]
+    set north [lindex $upper 0]
+    set centre [expr {($south + $north) / 2.0}]
+    if {$north - $south < $least_gap || $centre > $pll_south - 1.0} {
+      continue
+    }
+    if {$y eq "" || abs($centre - $wanted) < abs($y - $wanted)} {
+      set y $centre
+    }
+  }
+  if {$y eq ""} {
+    utl::error FLW 215 "no gap in the M8 straps for [$term getName]"
+  }
+
+  # The M9 landing of the stack keeps 0.4 um more from the M9 straps
   set spans [strap_spans M7 $pattern [expr {$y - 1.0}] [expr {$y + 1.0}]]
-  set x [free_track [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $pattern $spans]
+  foreach span [strap_spans M9 $pattern [expr {$y - 1.0}] [expr {$y + 1.0}]] {
+    lassign $span west east
+    lappend spans [list [expr {$west - 0.4}] [expr {$east + 0.4}]]
+  }
+  set x [free_track $x $pattern [lsort -real -index 0 $spans]]
   place_pin -pin_name [$term getName] -layer M7 -location [list $x $y] -pin_size $area_size
+  utl::info FLW 214 "[$term getName] at ([format %.3f $x], [format %.3f $y]), clear of the M7 to M9 straps"
   incr count
 }
 
