@@ -15,8 +15,12 @@ LAYPNR        := /usr/local/bin/laypnr
 PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # The netlist and SDC are the synthesis results that the flow starts
-# from, so make must never rebuild them with its own synthesis.
-PORT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# from, so make must never rebuild them with its own synthesis. Stages
+# call the flow's do- steps, which skip its own date checks: a checkout
+# gives the hooks new dates, and a later stage's call would otherwise
+# redo each earlier step that names one. The steps run one at a time,
+# also under make -j.
+PORT_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PORT_CONFIG) WORK_HOME=$(PORT_WORK) \
 	OPENROAD_EXE=$(LAYPNR) DONT_USE_CELLS="$(PORT_DONT_USE)" \
 	-o $(PORT_RESULTS)/1_2_yosys.v -o $(PORT_RESULTS)/1_2_yosys.sdc
@@ -28,47 +32,68 @@ PORT_LIBS = $(SS_LIBS) $(MEMORY_LIB)
 # ----------------------------------------------------------------------
 # Start: a new netlist or SDC restarts the flow at its first stage
 # ----------------------------------------------------------------------
-$(PORT_RESULTS)/1_2_yosys.v: $(PORT_NETLIST) $(PORT_SDC)
+# The netlist counts by content, so a synthesis that gives the same
+# netlist again leaves the layout as it is.
+$(PORT_RESULTS)/1_2_yosys.v: $(call stamp,es_port-start)
 	@mkdir -p $(@D)
 	rm -f $(PORT_RESULTS)/[1-6]_*
 	cp $(PORT_NETLIST) $(PORT_RESULTS)/1_2_yosys.v
 	cp $(PORT_SDC) $(PORT_RESULTS)/1_2_yosys.sdc
 
+$(call stamp,es_port-start): $(PORT_NETLIST) FORCE
+	+@$(CONTENT_STAMP) --product $(PORT_NETLIST) $@ $(PORT_SDC)
+
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
 # The flow does not see its hooks change, so each stage starts from
-# nothing when one of its own scripts or settings does, and every later
-# stage follows.
+# nothing when the content of one of its own scripts or settings does,
+# and every later stage follows. The flow's location, the barred cells,
+# the thread count and laypnr's version count at the floorplan.
 PORT_FLOORPLAN := $(PORT_CONFIG) flow/common/scan.tcl $(addprefix flow/es_port/, \
 	macro_place.tcl scan_swap.tcl pdn.tcl pins.tcl)
 PORT_STITCH    := flow/es_port/scan_stitch.tcl
 PORT_REPAIR    := flow/es_port/place_repair.tcl
 PORT_CTS       := flow/es_port/cts_prepare.tcl flow/es_port/cts_repair.tcl
 
-$(PORT_RESULTS)/2_floorplan.odb: $(PORT_RESULTS)/1_2_yosys.v $(PORT_FLOORPLAN)
-	rm -f $(PORT_RESULTS)/[2-6]_*
-	$(PORT_ORFS) floorplan > $(PORT_BUILD)/floorplan.log 2>&1 || { tail -n 40 $(PORT_BUILD)/floorplan.log; exit 1; }
+# The thread count is config.mk's unless make's command line sets
+# NUM_CORES. It counts because the router is not known to give the same
+# layout at every count.
+PORT_THREADS    = $(if $(filter command line,$(origin NUM_CORES)),$(NUM_CORES),config.mk)
 
-$(PORT_RESULTS)/3_3_place_gp.odb: $(PORT_RESULTS)/2_floorplan.odb $(PORT_STITCH)
+$(call stamp,es_port-floorplan): FORCE
+	+@$(CONTENT_STAMP) --set 'flow=$(FLOW_HOME)' --set 'dont_use=$(PORT_DONT_USE)' --set 'threads=$(PORT_THREADS)' \
+	  --run 'laypnr=$(LAYPNR) -version' $@ $(PORT_FLOORPLAN)
+$(eval $(call source_stamp,es_port-gpl,$(PORT_STITCH)))
+$(eval $(call source_stamp,es_port-place,$(PORT_REPAIR)))
+$(eval $(call source_stamp,es_port-cts,$(PORT_CTS)))
+
+$(PORT_RESULTS)/2_floorplan.odb: $(PORT_RESULTS)/1_2_yosys.v $(call stamp,es_port-floorplan)
+	rm -f $(PORT_RESULTS)/1_synth.* $(PORT_RESULTS)/[2-6]_*
+	$(PORT_ORFS) do-1_synth do-floorplan > $(PORT_BUILD)/floorplan.log 2>&1 || { tail -n 40 $(PORT_BUILD)/floorplan.log; exit 1; }
+
+$(PORT_RESULTS)/3_3_place_gp.odb: $(PORT_RESULTS)/2_floorplan.odb $(call stamp,es_port-gpl)
 	rm -f $(PORT_RESULTS)/[3-6]_*
-	$(PORT_ORFS) $@ > $(PORT_BUILD)/gpl.log 2>&1 || { tail -n 40 $(PORT_BUILD)/gpl.log; exit 1; }
+	$(PORT_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $(PORT_BUILD)/gpl.log 2>&1 \
+	  || { tail -n 40 $(PORT_BUILD)/gpl.log; exit 1; }
 
-$(PORT_RESULTS)/3_place.odb: $(PORT_RESULTS)/3_3_place_gp.odb $(PORT_REPAIR)
+$(PORT_RESULTS)/3_place.odb: $(PORT_RESULTS)/3_3_place_gp.odb $(call stamp,es_port-place)
 	rm -f $(PORT_RESULTS)/3_[45]_* $(PORT_RESULTS)/3_place.* $(PORT_RESULTS)/[4-6]_*
-	$(PORT_ORFS) place > $(PORT_BUILD)/place.log 2>&1 || { tail -n 40 $(PORT_BUILD)/place.log; exit 1; }
+	$(PORT_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc > $(PORT_BUILD)/place.log 2>&1 \
+	  || { tail -n 40 $(PORT_BUILD)/place.log; exit 1; }
 
-$(PORT_RESULTS)/4_cts.odb: $(PORT_RESULTS)/3_place.odb $(PORT_CTS)
+$(PORT_RESULTS)/4_cts.odb: $(PORT_RESULTS)/3_place.odb $(call stamp,es_port-cts)
 	rm -f $(PORT_RESULTS)/[4-6]_*
-	$(PORT_ORFS) cts > $(PORT_BUILD)/cts.log 2>&1 || { tail -n 40 $(PORT_BUILD)/cts.log; exit 1; }
+	$(PORT_ORFS) do-cts > $(PORT_BUILD)/cts.log 2>&1 || { tail -n 40 $(PORT_BUILD)/cts.log; exit 1; }
 
 $(PORT_RESULTS)/5_1_grt.odb: $(PORT_RESULTS)/4_cts.odb
 	rm -f $(PORT_RESULTS)/[56]_*
-	$(PORT_ORFS) $@ > $(PORT_BUILD)/grt.log 2>&1 || { tail -n 40 $(PORT_BUILD)/grt.log; exit 1; }
+	$(PORT_ORFS) do-5_1_grt > $(PORT_BUILD)/grt.log 2>&1 || { tail -n 40 $(PORT_BUILD)/grt.log; exit 1; }
 
 $(PORT_RESULTS)/5_route.odb: $(PORT_RESULTS)/5_1_grt.odb
 	rm -f $(PORT_RESULTS)/5_[23]_* $(PORT_RESULTS)/5_route.* $(PORT_RESULTS)/6_*
-	$(PORT_ORFS) route > $(PORT_BUILD)/route.log 2>&1 || { tail -n 40 $(PORT_BUILD)/route.log; exit 1; }
+	$(PORT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(PORT_BUILD)/route.log 2>&1 \
+	  || { tail -n 40 $(PORT_BUILD)/route.log; exit 1; }
 
 # Final database, DEF, SPEF and the merged GDS. The steps are asked for
 # one by one, since the flow's own finish target ran its report twice at
@@ -77,12 +102,14 @@ PORT_LOGS := $(PORT_WORK)/logs/asap7/es_port/base
 
 $(PORT_RESULTS)/6_final.odb: $(PORT_RESULTS)/5_route.odb
 	rm -f $(PORT_RESULTS)/6_* $(PORT_LOGS)/6_*
-	{ $(PORT_ORFS) $(PORT_RESULTS)/6_1_fill.odb $(PORT_RESULTS)/6_1_fill.sdc && \
-	  $(PORT_ORFS) $(PORT_LOGS)/6_report.log && \
-	  $(PORT_ORFS) gds; } > $(PORT_BUILD)/finish.log 2>&1 || { tail -n 40 $(PORT_BUILD)/finish.log; exit 1; }
+	{ $(PORT_ORFS) do-6_1_fill do-6_1_fill.sdc && \
+	  $(PORT_ORFS) do-6_report && \
+	  $(PORT_ORFS) do-gds; } > $(PORT_BUILD)/finish.log 2>&1 || { tail -n 40 $(PORT_BUILD)/finish.log; exit 1; }
 
 # DEF copies for the checker, sign-off's early run and pictures
-$(PORT_BUILD)/%/es_port.def: $(PORT_RESULTS)/%.odb
+$(eval $(call source_stamp,es_port-def,flow/common/write_def.tcl))
+
+$(PORT_BUILD)/%/es_port.def: $(PORT_RESULTS)/%.odb $(call stamp,es_port-def)
 	@mkdir -p $(@D)
 	LAYOUT_DB=$< LAYOUT_OUT=$@ $(LAYPNR) -exit -no_init $(ROOT)/flow/common/write_def.tcl > $(@D)/write_def.log 2>&1
 
@@ -127,10 +154,12 @@ final-es_port: $(PORT_FINAL)/es_port.def $(PORT_FINAL)/es_port.gds
 	$(call port_timing,6_final,FF,$(PORT_RESULTS)/6_final.spef,1)
 	$(PORT_CHECK) --stage route --def $(PORT_FINAL)/es_port.def
 
-$(PORT_FINAL)/es_port.def $(PORT_FINAL)/es_port.gds &: $(PORT_RESULTS)/6_final.odb
+# One rule for each file: make -n does not count the second file of a
+# grouped rule as made, and would leave out the top's final stage, which
+# reads the GDS.
+$(PORT_FINAL)/es_port.def $(PORT_FINAL)/es_port.gds: $(PORT_FINAL)/es_port.%: $(PORT_RESULTS)/6_final.odb
 	@mkdir -p $(PORT_FINAL)
-	cp $(PORT_RESULTS)/6_final.def $(PORT_FINAL)/es_port.def
-	cp $(PORT_RESULTS)/6_final.gds $(PORT_FINAL)/es_port.gds
+	cp $(PORT_RESULTS)/6_final.$* $@
 
 # One corner's timing of a stage: $(1) stage, $(2) corner, $(3) placement,
 # global_routing or a SPEF file, $(4) 1 once the tree is built
@@ -164,13 +193,20 @@ views-es_port: $(PORT_VIEWS)/es_port_ss.lib $(PORT_VIEWS)/es_port_tt.lib $(PORT_
                $(PORT_VIEWS)/es_port.lef
 abstract-es_port: $(PORT_VIEWS)/es_port.lef
 
-$(PORT_VIEWS)/es_port_views.sdc: $(PORT_SDC)
+# The saved stage counts with the scripts
+$(call stamp,es_port-timing_views): FORCE
+	+@$(CONTENT_STAMP) --set 'stage=$(PORT_VIEW_STAGE)' $@ $(PORT_SDC) flow/common/write_timing_view.tcl
+
+$(call stamp,es_port-abstract): FORCE
+	+@$(CONTENT_STAMP) --set 'stage=$(PORT_VIEW_STAGE)' $@ flow/common/write_abstract.tcl
+
+$(PORT_VIEWS)/es_port_views.sdc: $(call stamp,es_port-timing_views)
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $(PORT_SDC) > $@
 
 define port_view
 $(PORT_VIEWS)/es_port_$(1).lib: $(PORT_RESULTS)/$(PORT_VIEW_STAGE).odb $(PORT_VIEWS)/es_port_views.sdc \
-                                flow/common/write_timing_view.tcl
+                                $(call stamp,es_port-timing_views)
 	VIEW_DB=$$< VIEW_LIBS="$$(call corner_libs,$(2)) $$(MEMORY_LIB)" VIEW_SDC=$(PORT_VIEWS)/es_port_views.sdc \
 	VIEW_SPEF=$$(PORT_VIEW_SPEF) VIEW_TREE=$$(PORT_VIEW_TREE) VIEW_NAME=es_port_$(1) VIEW_OUT=$$@ \
 	PLATFORM_DIR=$$(PLATFORM_DIR) $(LAYPNR) -exit -no_init $(ROOT)/flow/common/write_timing_view.tcl \
@@ -181,7 +217,7 @@ $(eval $(call port_view,ss,SS))
 $(eval $(call port_view,tt,TT))
 $(eval $(call port_view,ff,FF))
 
-$(PORT_VIEWS)/es_port.lef: $(PORT_RESULTS)/$(PORT_VIEW_STAGE).odb
+$(PORT_VIEWS)/es_port.lef: $(PORT_RESULTS)/$(PORT_VIEW_STAGE).odb $(call stamp,es_port-abstract)
 	@mkdir -p $(@D)
 	LAYOUT_DB=$< LAYOUT_OUT=$@ $(LAYPNR) -exit -no_init $(ROOT)/flow/common/write_abstract.tcl > $(@D)/abstract.log 2>&1
 

@@ -40,7 +40,7 @@ define synth_level
 .PHONY: synth-$(1)
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 
-$(BUILD)/$(1)/synth/$(1).v: $(2) $(3) $$(call design_files,$(2)) tools/synth.tcl tools/synth.mk
+$(BUILD)/$(1)/synth/$(1).v: $(call stamp,$(1)-synth)
 	@mkdir -p $$(@D)
 	SYNTH_TOP=$(1) \
 	SYNTH_OUT=$$(@D) \
@@ -58,6 +58,15 @@ $(BUILD)/$(1)/synth/$(1).v: $(2) $(3) $$(call design_files,$(2)) tools/synth.tcl
 	gatesyn --run-record $$(@D)/run_record.json tools/synth.tcl > $$(@D)/synth.log 2>&1 \
 	  || { tail -n 30 $$(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-04[0-2]" $$(@D)/synth.log || true
+
+# The stamp holds this file whole, since it sets both levels' options.
+# Installed libraries count by name and committed ones by content. The
+# thread count is left out, because gatesyn gives the same netlist at
+# any count.
+$(call stamp,$(1)-synth): FORCE
+	+@$$(CONTENT_STAMP) --set 'libs=$$(strip $$(SS_LIBS) $(filter /%,$(5)))' --set 'lefs=$$(strip $$(CELL_LEFS))' \
+	  --set 'dont_use=$$(SYNTH_DONT_USE)' --run 'gatesyn=gatesyn --version' \
+	  $$@ $(2) $(3) $$(call design_files,$(2)) $(filter-out /%,$(5)) tools/synth.tcl tools/synth.mk
 endef
 
 $(eval $(call synth_level,es_port,designs/es_port.json,constraints/es_port.sdc,,$(MEMORY_LIB),rst_n))

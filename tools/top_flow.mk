@@ -35,8 +35,9 @@ TOP_DONT_USE  := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* 
                  INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67* SDF* ICG* DFFHQx4*
 
 # The netlist and SDC are the synthesis results that the flow starts
-# from, so make must never rebuild them with its own synthesis.
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# from, so make must never rebuild them with its own synthesis. Stages
+# call the flow's do- steps one at a time, as in port_flow.mk.
+TOP_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
 	OPENROAD_EXE=$(TOP_PNR) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
@@ -52,18 +53,28 @@ TOP_CHECK = python3 scripts/check_floorplan.py --targets $(TOP_TARGETS) --config
 # ----------------------------------------------------------------------
 # Start: a new netlist or SDC restarts the flow at its first stage
 # ----------------------------------------------------------------------
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
+# The netlist counts by content, so a synthesis that gives the same
+# netlist again leaves the layout as it is.
+$(TOP_RESULTS)/1_2_yosys.v: $(call stamp,duvetyn_es-start)
 	@mkdir -p $(@D)
 	rm -f $(TOP_RESULTS)/[1-6]_*
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 
+$(call stamp,duvetyn_es-start): $(TOP_NETLIST) FORCE
+	+@$(CONTENT_STAMP) --product $(TOP_NETLIST) $@ $(TOP_SDC)
+
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
 # The flow does not see its hooks change, so each stage starts from
-# nothing when one of its own scripts, settings or views does, and every
-# later stage follows.
+# nothing when the content of one of its own scripts, settings or views
+# does, and every later stage follows. The flow's location, the barred
+# cells, the thread count and laypnr's version count at the floorplan,
+# as do the slow views, which the flow reads from its first step. The
+# partition's views count by content, so a partition rebuilt to the same
+# abstract and timing leaves the top alone. Its GDS enters the final
+# stage by date, since every GDS written holds the time of writing.
 TOP_FLOORPLAN := $(TOP_CONFIG) flow/common/scan.tcl $(addprefix flow/duvetyn_es/, \
 	outline.tcl macro_place.tcl scan_swap.tcl band.tcl pdn.tcl post_pdn.tcl pll_join.tcl \
 	bumps.tcl bump_pins.tcl pins.tcl fastroute.tcl)
@@ -71,41 +82,57 @@ TOP_STITCH    := flow/duvetyn_es/scan_stitch.tcl
 TOP_REPAIR    := flow/duvetyn_es/place_repair.tcl
 TOP_CTS       := flow/duvetyn_es/cts_prepare.tcl flow/duvetyn_es/cts_repair.tcl
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_FLOORPLAN) $(PORT_LEF) $(PLL_LEF)
-	rm -f $(TOP_RESULTS)/[2-6]_*
-	$(TOP_ORFS) floorplan > $(TOP_BUILD)/floorplan.log 2>&1 || { tail -n 40 $(TOP_BUILD)/floorplan.log; exit 1; }
+$(call stamp,duvetyn_es-floorplan): $(PORT_LEF) $(PORT_LIB) FORCE
+	+@$(CONTENT_STAMP) --set 'flow=$(FLOW_HOME)' --set 'dont_use=$(TOP_DONT_USE)' --set 'threads=$(TOP_THREADS)' \
+	  --run 'laypnr=$(TOP_PNR) -version' --product $(PORT_LEF) --product $(PORT_LIB) \
+	  $@ $(TOP_FLOORPLAN) $(PLL_LEF) $(PLL_LIB)
+$(eval $(call source_stamp,duvetyn_es-gpl,$(TOP_STITCH)))
+$(eval $(call source_stamp,duvetyn_es-place,$(TOP_REPAIR)))
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STITCH) $(PORT_LIB) $(PLL_LIB)
+$(call stamp,duvetyn_es-cts): $(call top_view_libs,FF) FORCE
+	+@$(CONTENT_STAMP) $(addprefix --product ,$(filter $(BUILD)/%,$(call top_view_libs,FF))) \
+	  $@ $(TOP_CTS) $(filter-out $(BUILD)/%,$(call top_view_libs,FF))
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_2_yosys.v $(call stamp,duvetyn_es-floorplan)
+	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-6]_*
+	$(TOP_ORFS) do-1_synth do-floorplan > $(TOP_BUILD)/floorplan.log 2>&1 || { tail -n 40 $(TOP_BUILD)/floorplan.log; exit 1; }
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(call stamp,duvetyn_es-gpl)
 	rm -f $(TOP_RESULTS)/[3-6]_*
-	$(TOP_ORFS) $@ > $(TOP_BUILD)/gpl.log 2>&1 || { tail -n 40 $(TOP_BUILD)/gpl.log; exit 1; }
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $(TOP_BUILD)/gpl.log 2>&1 \
+	  || { tail -n 40 $(TOP_BUILD)/gpl.log; exit 1; }
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_REPAIR)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(call stamp,duvetyn_es-place)
 	rm -f $(TOP_RESULTS)/3_[45]_* $(TOP_RESULTS)/3_place.* $(TOP_RESULTS)/[4-6]_*
-	$(TOP_ORFS) place > $(TOP_BUILD)/place.log 2>&1 || { tail -n 40 $(TOP_BUILD)/place.log; exit 1; }
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc > $(TOP_BUILD)/place.log 2>&1 \
+	  || { tail -n 40 $(TOP_BUILD)/place.log; exit 1; }
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS) $(call top_view_libs,FF)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call stamp,duvetyn_es-cts)
 	rm -f $(TOP_RESULTS)/[4-6]_*
-	$(TOP_ORFS) cts > $(TOP_BUILD)/cts.log 2>&1 || { tail -n 40 $(TOP_BUILD)/cts.log; exit 1; }
+	$(TOP_ORFS) do-cts > $(TOP_BUILD)/cts.log 2>&1 || { tail -n 40 $(TOP_BUILD)/cts.log; exit 1; }
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	rm -f $(TOP_RESULTS)/[56]_*
-	$(TOP_ORFS) $@ > $(TOP_BUILD)/grt.log 2>&1 || { tail -n 40 $(TOP_BUILD)/grt.log; exit 1; }
+	$(TOP_ORFS) do-5_1_grt > $(TOP_BUILD)/grt.log 2>&1 || { tail -n 40 $(TOP_BUILD)/grt.log; exit 1; }
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	rm -f $(TOP_RESULTS)/5_[23]_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
-	$(TOP_ORFS) route > $(TOP_BUILD)/route.log 2>&1 || { tail -n 40 $(TOP_BUILD)/route.log; exit 1; }
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_BUILD)/route.log 2>&1 \
+	  || { tail -n 40 $(TOP_BUILD)/route.log; exit 1; }
 
 # Final database, DEF, SPEF and the GDS merged with the partition's. The
 # steps are asked for one by one, since the flow's own finish target ran
 # its report twice at once.
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(PORT_GDS)
 	rm -f $(TOP_RESULTS)/6_* $(TOP_LOGS)/6_*
-	{ $(TOP_ORFS) $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill.sdc && \
-	  $(TOP_ORFS) $(TOP_LOGS)/6_report.log && \
-	  $(TOP_ORFS) gds; } > $(TOP_BUILD)/finish.log 2>&1 || { tail -n 40 $(TOP_BUILD)/finish.log; exit 1; }
+	{ $(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc && \
+	  $(TOP_ORFS) do-6_report && \
+	  $(TOP_ORFS) do-gds; } > $(TOP_BUILD)/finish.log 2>&1 || { tail -n 40 $(TOP_BUILD)/finish.log; exit 1; }
 
 # DEF copies for the checker, sign-off's early run and pictures
-$(TOP_BUILD)/%/duvetyn_es.def: $(TOP_RESULTS)/%.odb
+$(eval $(call source_stamp,duvetyn_es-def,flow/common/write_def.tcl))
+
+$(TOP_BUILD)/%/duvetyn_es.def: $(TOP_RESULTS)/%.odb $(call stamp,duvetyn_es-def)
 	@mkdir -p $(@D)
 	LAYOUT_DB=$< LAYOUT_OUT=$@ $(TOP_PNR) -exit -no_init $(ROOT)/flow/common/write_def.tcl > $(@D)/write_def.log 2>&1
 
@@ -163,7 +190,7 @@ final-duvetyn_es: $(TOP_FINAL)/duvetyn_es.def $(TOP_FINAL)/duvetyn_es.gds
 # The flow's own final DEF leaves out the routing blockages of the PLL
 # keep-out, so the DEF is written from the final database, which keeps
 # them for the checker.
-$(TOP_FINAL)/duvetyn_es.def $(TOP_FINAL)/duvetyn_es.gds: $(TOP_RESULTS)/6_final.odb
+$(TOP_FINAL)/duvetyn_es.def $(TOP_FINAL)/duvetyn_es.gds: $(TOP_RESULTS)/6_final.odb $(call stamp,duvetyn_es-def)
 	@mkdir -p $(TOP_FINAL)
 	LAYOUT_DB=$< LAYOUT_OUT=$(TOP_FINAL)/duvetyn_es.def $(TOP_PNR) -exit -no_init $(ROOT)/flow/common/write_def.tcl \
 	  > $(TOP_FINAL)/write_def.log 2>&1
