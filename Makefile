@@ -20,7 +20,9 @@ all: lint
 # ----------------------------------------------------------------------
 # Tool-specific rules live under tools/
 # ----------------------------------------------------------------------
-include $(sort $(wildcard tools/*.mk))
+# The stamps come first, since every level's rules name them.
+include tools/stamps.mk
+include $(sort $(filter-out tools/stamps.mk,$(wildcard tools/*.mk)))
 -include model/murphi/model.mk
 
 # ----------------------------------------------------------------------
@@ -52,7 +54,7 @@ test:
 # ----------------------------------------------------------------------
 # The partition is built and judged first, since the top's sign-off reads
 # its views and its verdict. The project's own checks follow.
-.PHONY: signoff signoff-es_port signoff-duvetyn_es power-sources handoff
+.PHONY: signoff signoff-es_port signoff-duvetyn_es power-sources
 
 # Both levels are judged even when the partition's verdict fails, and the
 # target fails at the end on either verdict. RECORD=1 renews the recorded
@@ -83,26 +85,12 @@ signoff-duvetyn_es: final-duvetyn_es power-sources signoff-es_port
 # abstract; sign-off compares them with the committed table
 power-sources: $(BUILD)/duvetyn_es/power_sources.toml
 
-$(BUILD)/duvetyn_es/power_sources.toml: flow/duvetyn_es/bumps.tcl flow/duvetyn_es/outline.tcl $(BUILD)/es_port/views/es_port.lef
+$(BUILD)/duvetyn_es/power_sources.toml: $(call stamp,duvetyn_es-power_sources)
 	@mkdir -p $(@D)
 	tclsh flow/duvetyn_es/bumps.tcl $(BUILD)/es_port/views/es_port.lef > $@
 
-# ----------------------------------------------------------------------
-# Hand-off views for chip integration
-# ----------------------------------------------------------------------
-# The final netlists and parasitics are those that the sign-off command
-# wrote, so make signoff comes first.
-HANDOFF := $(BUILD)/handoff
+$(call stamp,duvetyn_es-power_sources): $(BUILD)/es_port/views/es_port.lef FORCE
+	+@$(CONTENT_STAMP) --run 'tclsh=echo "puts [info patchlevel]" | tclsh' \
+	  --product $(BUILD)/es_port/views/es_port.lef $@ flow/duvetyn_es/bumps.tcl flow/duvetyn_es/outline.tcl
 
-handoff: final-es_port views-es_port final-duvetyn_es
-	mkdir -p $(HANDOFF)
-	cp $(BUILD)/es_port/final/es_port.gds $(BUILD)/es_port/final/es_port.def $(HANDOFF)/
-	cp $(BUILD)/es_port/views/es_port.lef $(BUILD)/es_port/views/es_port_*.lib $(HANDOFF)/
-	cp $(BUILD)/duvetyn_es/final/duvetyn_es.gds $(BUILD)/duvetyn_es/final/duvetyn_es.def $(HANDOFF)/
-	cp views/es_pll.lef views/es_pll_*.lib constraints/es_port.sdc constraints/duvetyn_es.sdc $(HANDOFF)/
-	cp build/signoff/es_port/layout/final.v $(HANDOFF)/es_port.v
-	cp build/signoff/duvetyn_es/layout/final.v $(HANDOFF)/duvetyn_es.v
-	for corner in SS TT FF; do \
-	  cp build/signoff/es_port/parasitics/$$corner.spef $(HANDOFF)/es_port_$$corner.spef; \
-	  cp build/signoff/duvetyn_es/parasitics/$$corner.spef $(HANDOFF)/duvetyn_es_$$corner.spef; \
-	done
+# Hand-off views and their manifest: tools/handoff.mk
