@@ -180,7 +180,7 @@ check-targets:
 # ----------------------------------------------------------------------
 check-own:
 	@failed=""; \
-	for rule in check-scan check-scan-exit check-reset-x flat-timing check-targets; do \
+	for rule in check-scan check-scan-exit check-reset-x flat-timing check-targets check-abstract; do \
 	  echo "== $$rule"; \
 	  $(MAKE) --no-print-directory $$rule || failed="$$failed $$rule"; \
 	done; \
