@@ -113,6 +113,11 @@ enters reset before it answers. An unmapped address in any window, a write to
 a read-only register and a refused write complete with ``apb_pslverr`` and
 change nothing. A read that completes with ``apb_pslverr`` returns zero.
 
+A write to a port register (windows 1 to 8) takes effect in the core at the
+sixth ``core_clk`` rising edge after the ``apb_clk`` rising edge that ends the
+first cycle of its access phase. In silicon it may take effect one edge later,
+since the request's synchronizer can miss the first edge.
+
 The bridge carries one access at a time on a request and acknowledge toggle
 pair. A core-domain access waits, within its 16 ``apb_clk`` cycles, until the
 bridge holds the answer to any earlier core access. An access that ended with
@@ -354,8 +359,10 @@ will switch, and writes their bits into ``MAP_ARM``. The top raises
 passed its edge register. Each partition with ``map_arm`` high copies both
 standby maps into the active maps in the cycle in which ``mf_start`` is in W2,
 so slot 0 is the first slot looked up through the new maps, two cycles after
-``mf_start`` on the pins. All switched partitions switch in the same cycle. A
-partition that is not armed keeps its maps.
+``mf_start`` on the pins. The copy is made at the ``core_clk`` rising edge that
+ends that cycle, the second edge after the one at which the top's edge
+register samples ``mf_start`` on the pins. All switched partitions switch in the same cycle. A partition that is
+not armed keeps its maps.
 
 The switch follows ``mf_start`` and not the slot number. If the switch core
 raises ``mf_start`` in a cycle whose slot is not 0, the ingress word and the
@@ -386,8 +393,9 @@ address or resource.
    Relink and the pointers that read it                          A link is changed only by the write path, as its writer leaves a segment, so the
                                                                  changed link lies at the writer's edge of the occupied span and no unread word
                                                                  depends on it.
-   APB write to a standby map in the cycle of a switch           The copy to the active map takes the standby value from before the write. The
-                                                                 write lands in the standby map only.
+   APB write to a standby map that takes effect at the edge of   The copy to the active map takes the standby value from before the write, and
+   a switch's copy                                               so does the look-up in the switching cycle. The write lands in the standby map
+                                                                 only. A write that takes effect one edge earlier is copied.
    Segment requests of two partitions                            Each port has its own list, so both are answered, in the same cycle if they come
                                                                  in the same cycle.
    Segment request and return on one port in one cycle           Both are taken. The returned segment can be granted from the third cycle.
