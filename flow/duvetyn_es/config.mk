@@ -28,6 +28,14 @@ PLL_LIB                   ?= $(PROJECT_DIR)/views/es_pll_ss.lib
 export ADDITIONAL_LEFS     = $(PORT_LEF) $(PLL_LEF)
 export ADDITIONAL_LIBS     = $(PORT_LIB) $(PLL_LIB)
 
+# The repairs hold the top to the partition's port budgets as well as to
+# its view (port_budgets.tcl). The margin covers the partition's own wire
+# between a pin and its first or last cell, which flat timing counts to
+# the top: up to 40 ps on the control pins.
+export PORT_BUDGET_SDC     = $(PROJECT_DIR)/constraints/es_port.sdc
+export PORT_BUDGET_VIEW    = $(PORT_LIB)
+export PORT_BUDGET_MARGIN  = 40
+
 # Repairs see the slow corner for setup and both corners for hold,
 # each with the partition's and the PLL's view of that corner.
 export CORNERS             = slow fast

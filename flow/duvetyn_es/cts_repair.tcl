@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] port_budgets.tcl]
 
 # The trunk and band tree stay as placed
 set designed {}

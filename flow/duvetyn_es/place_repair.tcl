@@ -41,6 +41,7 @@ utl::info FLW 251 "$moved partition scan_en pins on their own line"
 # The clock is still ideal here, so only setup is repaired. Hold waits
 # for the tree.
 estimate_parasitics -placement
+source [file join [file dirname [info script]] port_budgets.tcl]
 repair_design
 repair_timing -setup -repair_tns 100
 
