@@ -79,8 +79,9 @@ TOP_FLOORPLAN := $(TOP_CONFIG) flow/common/scan.tcl $(addprefix flow/duvetyn_es/
 	outline.tcl macro_place.tcl scan_swap.tcl band.tcl pdn.tcl post_pdn.tcl pll_join.tcl \
 	bumps.tcl bump_pins.tcl pins.tcl fastroute.tcl)
 TOP_STITCH    := flow/duvetyn_es/scan_stitch.tcl
-TOP_REPAIR    := flow/duvetyn_es/place_repair.tcl
-TOP_CTS       := flow/duvetyn_es/cts_prepare.tcl flow/duvetyn_es/cts_repair.tcl
+TOP_REPAIR    := flow/duvetyn_es/place_repair.tcl flow/duvetyn_es/port_budgets.tcl constraints/es_port.sdc
+TOP_CTS       := flow/duvetyn_es/cts_prepare.tcl flow/duvetyn_es/cts_repair.tcl flow/duvetyn_es/port_budgets.tcl \
+                 constraints/es_port.sdc
 
 $(call stamp,duvetyn_es-floorplan): $(PORT_LEF) $(PORT_LIB) FORCE
 	+@$(CONTENT_STAMP) --set 'flow=$(FLOW_HOME)' --set 'dont_use=$(TOP_DONT_USE)' --set 'threads=$(TOP_THREADS)' \
