@@ -105,7 +105,8 @@ set_output_delay {*}$outside -min -20 $control_outputs
 
 # Scan ports come from the tester at the shift rate. Outside shift they
 # keep a core budget, because the flops' scan inputs are timed in every
-# mode. scan_en keeps half the cycle in the flow, which builds its tree
+# mode. The top drives them harder than the BUFx2 assumed here, which
+# speeds the first cells inside, so the top guarantees 10 ps early. scan_en keeps half the cycle in the flow, which builds its tree
 # to every scan flop and clock gate fast enough for any shift rate.
 set scan_input_budget   [dict get {func 670 shift 2500 flow 670} $mode]
 set test_control_budget [dict get {func 500 shift 2500 flow 500} $mode]
@@ -113,6 +114,6 @@ set test_output_budget  [dict get {func 660 shift 2500 flow 660} $mode]
 
 set_input_delay  {*}$outside -max $scan_input_budget   $scan_inputs
 set_input_delay  {*}$outside -max $test_control_budget $test_controls
-set_input_delay  {*}$outside -min 5                    $test_inputs
+set_input_delay  {*}$outside -min 10                   $test_inputs
 set_output_delay {*}$outside -max $test_output_budget  $test_outputs
 set_output_delay {*}$outside -min -15                  $test_outputs

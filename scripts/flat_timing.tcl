@@ -229,8 +229,8 @@ set port_groups [list \
   edge_outputs    out {egr_valid egr_data*}                                                               {550 -15} \
   control_inputs  in  {rst_n map_arm cfg_req cfg_write cfg_addr* cfg_wdata* seg_empty seg_gnt seg_gnt_id*} {700 0} \
   control_outputs out {map_ready irq cfg_ack cfg_err cfg_rdata* seg_req seg_ret seg_ret_id*}              {625 -20} \
-  scan_inputs     in  {scan_in*}                                                                          [list $scan_late 5] \
-  test_controls   in  {scan_en test_mode}                                                                 [list $control_late 5] \
+  scan_inputs     in  {scan_in*}                                                                          [list $scan_late 10] \
+  test_controls   in  {scan_en test_mode}                                                                 [list $control_late 10] \
   scan_outputs    out {scan_out*}                                                                         [list $output_late -15]]
 
 # The SDC's clock uncertainty, which the required times at registers

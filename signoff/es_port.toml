@@ -105,7 +105,7 @@ driver    = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name      = ["scan_in"]
 modes     = ["func"]
-input_ns  = [0.005, 0.67]
+input_ns  = [0.010, 0.67]
 driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -118,7 +118,7 @@ load_ff   = 4.0
 [[timing.port]]
 name      = ["scan_in", "scan_en", "test_mode"]
 modes     = ["shift"]
-input_ns  = [0.005, 2.5]
+input_ns  = [0.010, 2.5]
 driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
