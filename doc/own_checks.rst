@@ -206,9 +206,9 @@ Crosstalk, IR drop and the clock tree inside the memory are left out.
 
 Each session also reports the port budgets of ``es_port`` as the whole design
 sees them. The pins of every instance are taken in the six groups of the
-partition's SDC, each with the late budget that the SDC gives it in the
-session's mode (500 ps, and 2000 ps for the scan pins in ``shift``) and an
-early budget of 0. Times are in ps from the instance's reference, the mean
+partition's SDC, each with the late and early budgets that the SDC gives it
+in the session's mode, as the *Duvetyn-ES design specification* lists them in
+section 8. Times are in ps from the instance's reference, the mean
 arrival of ``core_clk`` at its registers midway between early and late, which
 is the mean that ``at_mean_arrival`` takes. Only paths launched by
 ``core_clk`` count. An input is read at the partition's first cells and an
@@ -239,7 +239,10 @@ same figures for every instance, with the number of pins timed. Pins that no
 path of ``core_clk`` reaches, such as ``scan_en`` and ``test_mode`` under case
 analysis, unused configuration bits and tied read bits, are left out of the
 figures. These figures are reported and not judged, because sign-off holds
-each level to its own budgets. The partition's SDC counts input setup and
+each level to its own budgets. ``scripts/budget_table.py`` turns the four
+summaries into the specification's table of both sides' slack against every
+budget, and stops on a summary or a group line that is missing or that it
+cannot read. The partition's SDC counts input setup and
 output hold from the late arrival of its reference register and the other two
 from the early one, so a budget judged against the midpoint keeps about half
 of the partition's own spread between early and late in hand. A group pattern
