@@ -456,19 +456,15 @@ the design are in the README, each with its run.
    Partition utilization           52%
    ==============================  ==========================================
 
-Every signal port of a partition is registered on both sides of its edge, so
-the 1.0 ns cycle is split between the top's wire and register and the
+Every signal port of a partition is registered on both sides of its edge,
+so the 1.0 ns cycle is split between the top's wire and register and the
 partition's own path, both counted from the mean clock arrival at the
 partition's port registers. The first budgets gave each side half of the
 cycle. Flat timing across both levels, with extracted parasitics on the routed
-layouts of commit 2ffe3ae, measured what each side takes, and the following
-table gives the revision that the partition's constraints now carry. The late
-figures are at SS in ``func`` (``shift`` for the shift rows), where "top" is
-the latest arrival from the top (or the latest time at which the top samples
-an output, counted back from the next edge) and "partition" the latest arrival
-that the partition's own paths allow. Early figures are the worst of both
-modes and corners, and a negative minimum output delay asks the partition to
-hold its output that long after the edge.
+layouts of commit 2ffe3ae, measured what each side takes, and the first
+revision, given in the following table, moved each budget that left less than
+100 ps late or 20 ps early on either side to the middle of the window that
+both sides left.
 
 .. table:: Partition port budgets, first revision
 
@@ -484,11 +480,28 @@ hold its output that long after the edge.
    Scan, shift           2000         2,251           9,743        2,500      as in func
    ====================  ===========  ==============  ===========  =========  ============
 
-The control pins run from the centre column to the outer partitions, so the top
-takes about 690 ps of the cycle for them, and together the two sides leave 27 ps
-on the control inputs and 13 ps on the control outputs. A budget that left at
-least 100 ps late or 20 ps early on both sides stayed as it was, and the others
-moved to the middle of the window that both sides leave.
+On the layouts rebuilt with the outline of section 7, the top took 675 ps of
+the control outputs' 625 ps and 674 ps of the scan inputs' 670 ps, because the
+top's flow timed each partition by its real view, whose outputs come well
+inside their budgets, and stopped repairing the long wires to the outer
+partitions once their slack was positive. The top's flow now also holds every
+partition pin to its late budget, counted from the partition's clock pin and
+its insertion delay, with 40 ps in hand for the partition's own wire between
+the pin and its first or last cell, which flat timing counts to the top. With
+those repairs the top drives the scan inputs harder than the ``BUFx2`` that the
+partition's constraints assume, so the partition's first cells there needed
+6.1 ps early against a budget of 5. The second revision therefore raises the
+early budget of the scan and test inputs to 10 ps, and leaves the others.
+
+The following table gives the budgets as handed off, and the slack that each
+side leaves against each of them, late and early, in both modes. It is
+generated from flat timing (``make flat-timing``) of the routed layouts of
+commit d774c6c, built from nothing, and every figure is the worse of the SS
+and FF corners. A positive slack means that the side keeps within the budget.
+The partition's late slack in ``shift`` is large because the shift clock's
+period is 10 ns.
+
+.. include:: generated/port_budgets.rst
 
 9 Sizing
 ========
