@@ -65,6 +65,7 @@
       "+test=switch",
       "+test=refuse +apb_period_ns=4",
       "+test=core_reset",
+      "+test=core_release",
       "+test=apb_reset",
       "+test=latency",
       "+test=registers"

@@ -19,9 +19,12 @@ reference to the RTL, and they do not reach inside the design.
 The testbench drives ``ref_clk`` and ``apb_clk`` and takes the core clock from
 ``edge_clk``. A calendar counter steps through slots 0 to 79 on the core clock
 and gives every port the same slot on its ingress and grant pins in each
-cycle, with ``mf_start`` high in slot 0. On every port, one source per channel
-sends words into the slots that the active ingress map gives the channel, and
-the grant generator grants every slot unless a run masks or thins the grants.
+cycle. ``mf_start`` is high once in every 80 cycles, in slot 0 unless a run
+moves it to another slot (interface, section 4). On every port, one source
+per channel sends words into the slots that the active ingress map gives the
+channel, and the grant generator grants every slot unless a run masks or thins
+the grants, or makes one cycle of a port quiet, with neither a word nor a
+grant.
 Inputs, ``rst_n`` included, are driven with nonblocking assignments on the
 rising edge of the core clock, and outputs are sampled on the same edge.
 
@@ -62,8 +65,12 @@ rules in the following table, which are those of the specification.
    Idle answer                                 ``egr<p>_data`` is zero. On an unassigned slot the
                                                answer must be idle.
    Map switch                                  Both standby maps are copied to the active maps in
-                                               the cycle in which ``mf_start`` and slot 0 are on the
-                                               pins, for the armed ports only.
+                                               the cycle in which ``mf_start`` is on the pins,
+                                               whatever slot it carries, for the armed ports only.
+                                               The word and the grant of that cycle take the new
+                                               entries.
+   Ramp                                        A ramp lasts (``RAMP_COUNT`` + 1) x
+                                               ``RAMP_INTERVAL`` cycles from its start.
    Open, close                                 An open empties the channel's queue and sets one
                                                segment. A close forgets the queue.
    Core reset                                  Every channel closes, both maps clear and the queues
@@ -126,6 +133,12 @@ named.
    ===============================  =======================================================================
    ``RESIZE_STATUS``                ``BUSY`` is high in every phase but 0, and ``READY`` (``map_ready``)
                                     is high exactly in phases 0, 5 and 8.
+   ``RESIZE_STATUS``, end of a      ``PHASE`` leaves 6 at the ramp's length after the switching cycle plus
+   ramp                             one offset common to all eight ports, of at least 2 cycles
+                                    (section 4.2).
+   ``STATUS`` after a core release  ``CORE_IN_RESET`` is 1 in a read whose setup phase ends at or before
+                                    the second ``apb_clk`` edge after the core's release edge, and 0 from
+                                    the third (interface, section 2.3, and section 4.3).
    ``CHAN_STATUS``, traffic         Inactive channel: 0. Open channel that has taken no word since its
    stopped                          open: ``ACTIVE``, ``SEGMENTS``, ``PRIMED`` low and ``FILL`` 0 exactly.
                                     Otherwise ``ACTIVE`` and ``SEGMENTS`` as in the model, ``FILL`` equal
@@ -154,87 +167,97 @@ fill by two words for every segment.
 4 Runs
 ======
 
-The testbench has eight runs, selected by ``+test=NAME``. The following
+The testbench has nine runs, selected by ``+test=NAME``. The following
 table lists them, what they check, and the review findings and specification
 sections that they cover. The cycle counts are core cycles of simulated time.
 
 .. table:: Runs
 
-   ==============  ========================================================================  ================  =======
-   Run             Checks                                                                    Covers            Cycles
-   ==============  ========================================================================  ================  =======
-   ``workload``    Every port runs the same steps. Nine spare channels are opened and        R8, R9; spec. 2,  137,300
-                   closed. Channel 0 (W) is put on eight slots and grown to 49 segments,     3, 4.2 to 4.5,
-                   one switch for each growth, and its ``FILL`` is checked in the band.      5; interface
-                   The other 79 channels are opened until the list is empty, so the          3.3, 3.4
-                   returned segments 0 to 8 are granted again and all 128 segments have
-                   been granted, and a growth is refused with ``ERROR`` 4. The layout is
-                   switched in, and W is closed with words in its ring and opened again
-                   empty. Nine growth rounds build the shapes (single slots, four
-                   adjacent slots, three and two scattered slots, two adjacent slots),
-                   each taking a spare's slot, and the spare closes after the switch.
-                   Every growth ramps in two steps of one cycle, so each port must read
-                   idle at its first status read after the switch. One shrink and two
-                   growths with ramping sources follow, all eight ports switching in the
-                   same cycle. Then come 20,000 cycles in which all 80 slots of every port
-                   carry data and are granted, and every grant must carry data. Meanwhile
-                   W and the spares are opened once more and read empty, and
-                   ``CHAN_STATUS`` of all 80 channels of every port is read. The run
-                   prints ``FIGURE words_per_kcycle``, the least number of words per
-                   1,000 cycles over the ports, and checks ``OVERFLOW_COUNT``,
-                   ``UNDERFLOW_COUNT``, ``FREE_COUNT``, ``SWITCH_COUNT`` and the fills.
-                   Last, one single-slot channel of every port overflows, and
-                   ``OVERFLOW_COUNT`` must keep its count through writes to
-                   ``IRQ_STATUS`` and ``UNDERFLOW_COUNT`` and clear on its own write.
-   ``resize``      Port 2: a channel on adjacent slots 31 to 33 after an unassigned slot     R4, R6, R8;       13,600
-                   30, the last growth with a 48-step ramp, which must keep its length       spec. 2.4, 4.2
-                   although the ramp registers are rewritten during it; a two-segment        to 4.5;
-                   channel on slots 50 and 51 shrunk to one at full rate, which must         interface 5
-                   finish; close and reopen; a forced overflow with the exact drop count; a
-                   forced underflow.
-   ``switch``      Port 1 switches alone during port 0's shrink ramp, and port 0's active    R1, R7;           10,700
-                   maps, ``SWITCH_COUNT`` and words stay as they were. Ports 0, 2, 3 and 7   interface 4, 5
-                   then switch in one cycle; slot 0 and slot 79 of the switching multiframe
-                   go through the new maps, and their grants must carry data. Slot 0 goes
-                   to channel 79 on port 2 and to channel 48 on port 7, which between them
-                   set and clear every bit of a map entry. A second ``MAP_ARM`` write made
-                   while the first one's arms are raised switches one multiframe later.
-                   Arms of ports 5 and 6 wait while port 5 is not ready, and then switch
-                   together.
-   ``refuse``      Every refusal code: open of an active channel, commands on inactive and   R2; interface     18,800
-                   closed channels, shrink of a one-segment ring, growth of an 80-segment    3.4
-                   ring, commands during a resize, an empty free-segment list, bad
-                   operation and channel numbers, and commands after a core reset.
-                   ``ERROR``, ``REFUSED``, ``DONE``, the phase, ``irq`` and ``apb_irq`` are
-                   checked, with traffic running on other channels. The 80-segment ring
-                   is checked in the fill band.
-   ``core_reset``  ``rst_n`` alone in mid-traffic, with a grant, an ingress word and an APB  R3; spec. 6.3;     5,900
-                   access right after the release. ``CORE_SOFT_RESET`` in mid-traffic, with  interface 2.3,
-                   ``STATUS.CORE_IN_RESET`` read in the very next access. ``PLL_CFG`` and    2.5
-                   ``PLL_BYPASS`` refused while the core runs and accepted in soft reset,
-                   the bypass clock's period and its phase against ``ref_clk``,
-                   ``LOCK_LOST`` and ``apb_irq``, and ``PLL_CFG`` kept through a core
-                   reset.
-   ``apb_reset``   ``apb_rst_n`` alone in mid-traffic, with core traffic checked word by     R3; spec. 6.3;    8,400
-                   word throughout; ``apb_pready`` low and an offered write not taken        interface 2.2,
-                   during the reset; an access in the first cycle after the release;         2.3
-                   ``PLL_CFG`` written in the access right after ``CORE_SOFT_RESET`` is
-                   set; loss of lock from the PLL model; both resets together restoring
-                   ``PLL_CFG``.
-   ``latency``     Half of the grants at random on ports 5 and 6, ingress only in granted    spec. 2.1;        8,300
-                   slots, adjacent slots of different channels, a slot mapped to an          interface 2.1
-                   inactive channel. An answer one cycle early or late meets a cycle with
-                   no grant.
-   ``registers``   Reset values at every edge of every window, unmapped windows and          interface 2.2 to  107,700
-                   offsets, writes to read-only registers, read-write masks, the W1C and     3.4; spec. 4.1,
-                   interrupt enables, core registers refused during a core reset. Every      4.2, 6.3
-                   slot of both standby maps of every port is written with an entry of its
-                   own and read back before a switch, while the active copies are still
-                   0, and port 0's active copies are read back after it. All 80 channels
-                   of every port are opened, closed (64 to 79 first) and opened again,
-                   each batch checked for ``DONE`` without ``REFUSED``, and a core reset
-                   with every channel open must leave every ``CHAN_STATUS`` at 0.
-   ==============  ========================================================================  ================  =======
+   ================  ========================================================================  ================  =======
+   Run               Checks                                                                    Covers            Cycles
+   ================  ========================================================================  ================  =======
+   ``workload``      Every port runs the same steps. Nine spare channels are opened and        R8, R9; spec. 2,  144,100
+                     closed. Channel 0 (W) is put on eight slots and grown to 49 segments,     3, 4.2 to 4.5,
+                     one switch for each growth, and its ``FILL`` is checked in the band. The  5; interface
+                     other 79 channels are opened until the list is empty, so the returned     3.3, 3.4, 4
+                     segments 0 to 8 are granted again and all 128 segments have been
+                     granted, and a growth is refused with ``ERROR`` 4. The layout is
+                     switched in, and W is closed with words in its ring and opened again
+                     empty. Nine growth rounds build the shapes (single slots, four adjacent
+                     slots, three and two scattered slots, two adjacent slots), each taking a
+                     spare's slot, and the spare closes after the switch. Every growth ramps
+                     in two steps of one cycle, so each port must read idle at its first
+                     status read after the switch. One shrink and two growths with ramping
+                     sources follow, all eight ports switching in the same cycle. Then come
+                     20,000 cycles in which all 80 slots of every port carry data and are
+                     granted, and every grant must carry data. Meanwhile W and the spares are
+                     opened once more and read empty, all eight ports switch 80 times with
+                     the maps unchanged and ``mf_start`` on each slot in turn (section 4.1),
+                     and ``CHAN_STATUS`` of all 80 channels of every port is read. The run
+                     prints ``FIGURE words_per_kcycle``, the least number of words per 1,000
+                     cycles over the ports, and checks ``OVERFLOW_COUNT``,
+                     ``UNDERFLOW_COUNT``, ``FREE_COUNT``, ``SWITCH_COUNT`` and the fills.
+                     Last, one single-slot channel of every port overflows, and
+                     ``OVERFLOW_COUNT`` must keep its count through writes to ``IRQ_STATUS``
+                     and ``UNDERFLOW_COUNT`` and clear on its own write.
+   ``resize``        Port 2: a channel on adjacent slots 31 to 33 after an unassigned slot     R4, R6, R8;       19,600
+                     30, the last growth with a 48-step ramp, which must keep its length       spec. 2.4, 4.2
+                     although the ramp registers are rewritten during it; a two-segment        to 4.5;
+                     channel on slots 50 and 51 shrunk to one at full rate, which must         interface 3.4, 5
+                     finish; close and reopen; a forced overflow with the exact drop count; a
+                     forced underflow. Then one growth on every port, each with a ramp of its
+                     own length, whose ends are bracketed (section 4.2).
+   ``switch``        Port 1 switches alone during port 0's shrink ramp, and port 0's active    R1, R7;           24,200
+                     maps, ``SWITCH_COUNT`` and words stay as they were. Ports 0, 2, 3 and 7   interface 4, 5
+                     then switch in one cycle; slot 0 and slot 79 of the switching multiframe
+                     go through the new maps, and their grants must carry data. Slot 0 goes
+                     to channel 79 on port 2 and to channel 48 on port 7, which between them
+                     set and clear every bit of a map entry. A second ``MAP_ARM`` write made
+                     while the first one's arms are raised switches one multiframe later.
+                     Arms of ports 5 and 6 wait while port 5 is not ready, and then switch
+                     together. Last, ``mf_start`` comes with slots 47, 56, 66, 32, 23 and
+                     13, and then 70, and every port changes the entry of the switching slot
+                     in each of these switches (section 4.1).
+   ``refuse``        Every refusal code: open of an active channel, commands on inactive and   R2; interface     18,800
+                     closed channels, shrink of a one-segment ring, growth of an 80-segment    3.4
+                     ring, commands during a resize, an empty free-segment list, bad
+                     operation and channel numbers, and commands after a core reset.
+                     ``ERROR``, ``REFUSED``, ``DONE``, the phase, ``irq`` and ``apb_irq`` are
+                     checked, with traffic running on other channels. The 80-segment ring
+                     is checked in the fill band.
+   ``core_reset``    ``rst_n`` alone in mid-traffic, with a grant, an ingress word and an APB  R3; spec. 6.3;     5,900
+                     access right after the release. ``CORE_SOFT_RESET`` in mid-traffic, with  interface 2.3,
+                     ``STATUS.CORE_IN_RESET`` read in the very next access. ``PLL_CFG`` and    2.5
+                     ``PLL_BYPASS`` refused while the core runs and accepted in soft reset,
+                     the bypass clock's period and its phase against ``ref_clk``,
+                     ``LOCK_LOST`` and ``apb_irq``, and ``PLL_CFG`` kept through a core
+                     reset.
+   ``core_release``  ``rst_n`` is released 64 times at different phases against ``apb_clk``,   spec. 6.3;        9,800
+                     with ``STATUS`` read back to back, and ``CORE_IN_RESET`` is checked in    interface 2.3
+                     every read against the release edge (section 4.3).
+   ``apb_reset``     ``apb_rst_n`` alone in mid-traffic, with core traffic checked word by     R3; spec. 6.3;    8,400
+                     word throughout; ``apb_pready`` low and an offered write not taken        interface 2.2,
+                     during the reset; an access in the first cycle after the release;         2.3
+                     ``PLL_CFG`` written in the access right after ``CORE_SOFT_RESET`` is
+                     set; loss of lock from the PLL model; both resets together restoring
+                     ``PLL_CFG``.
+   ``latency``       Half of the grants at random on ports 5 and 6, ingress only in granted    spec. 2.1;        8,300
+                     slots, adjacent slots of different channels, a slot mapped to an          interface 2.1
+                     inactive channel. An answer one cycle early or late meets a cycle with
+                     no grant.
+   ``registers``     Reset values at every edge of every window, unmapped windows and          interface 2.2 to  154,600
+                     offsets, writes to read-only registers, read-write masks, the W1C and     3.4, 5; spec.
+                     interrupt enables, core registers refused during a core reset. Every      4.1, 4.2, 6.3
+                     slot of both standby maps of every port is written with an entry of its
+                     own and read back before a switch, while the active copies are still 0,
+                     and the active copies of every port are read back after it. A standby
+                     write is then placed in the switching cycle of one entry of every group
+                     of eight, in both maps of every port, and must stay out of the active
+                     map (section 4.4). All 80 channels of every port are opened, closed (64
+                     to 79 first) and opened again, each batch checked for ``DONE`` without
+                     ``REFUSED``, and a core reset with every channel open must leave every
+                     ``CHAN_STATUS`` at 0.
+   ================  ========================================================================  ================  =======
 
 The workload's order of commands also fixes which segments its channels hold,
 because the list grants in rotating order (interface, section 3.3). After the
@@ -248,6 +271,124 @@ on it. Data therefore passes through every memory pair and through
 link-table entries whose values differ in their high bits. The testbench
 cannot see segment numbers, so this coverage rests on the rotating order and
 is not itself checked.
+
+4.1 Map switch on any slot
+--------------------------
+
+The switch follows ``mf_start`` and not the slot number (interface, section
+4), and two runs use this. In the workload's window all eight ports switch 80
+times with the maps unchanged, with ``mf_start`` on each slot in turn, 57 slots
+on from the last. The switching cycle takes every port's entry from the
+standby copy, so these switches check that look-up for every slot of every
+port in both maps, and since every grant of the window must carry data, a
+wrong entry is seen at once. Each slot keeps the entry of the workload's
+layout, in which every channel bit is 0 in some slots and 1 in others on every
+port.
+
+At the end of the switch run, ``mf_start`` comes with slots 47, 56, 66, 32, 23
+and 13 in turn, and each switch changes the entry of its own slot on every
+port. Slot 47 takes the channel that leaves slot 72 in the same switch, and
+every later slot the channel that left the slot before it, so no channel ever
+holds two slots and every word of a moving channel has been counted before it
+moves. The grant of the switching cycle must then carry that channel's next
+word, and the ingress word of that cycle must join its queue. The following
+table gives the channel of each of these slots in the workload's window and
+after these switches, so that each of these entries is checked at two values.
+
+.. table:: Channels of the slots switched in the switch run
+
+   ====  ========  ========  ========  ========  ========  ========
+   Port  Slot 47   Slot 56   Slot 66   Slot 32   Slot 23   Slot 13
+   ====  ========  ========  ========  ========  ========  ========
+   0     44, 63    51, 64    59, 40    32, 33    24, 48    16, 8
+   1     43, 62    49, 65    14, 41    10, 34    22, 49    8, 9
+   2     40, 61    48, 66    55, 42    16, 35    15, 50    77, 10
+   3     38, 60    45, 67    54, 43    27, 36    25, 51    28, 11
+   4     29, 59    43, 68    51, 44    10, 37    3, 52     74, 12
+   5     20, 58    36, 69    49, 45    8, 38     1, 53     72, 13
+   6     18, 57    46, 70    43, 46    6, 39     44, 54    70, 14
+   7     55, 56    24, 71    32, 47    5, 40     76, 55    68, 15
+   ====  ========  ========  ========  ========  ========  ========
+
+A last switch with ``mf_start`` on slot 70 swaps the channels of slots 70 and
+71 on every port, and ports 2 and 5 carry neither an ingress word nor a grant
+in the switching cycle. On those ports slot 71, one cycle later, is the first
+through the new maps, and its grant must carry the new channel's word.
+
+4.2 Ramp lengths
+----------------
+
+In the resize run, channel 40 of every port grows from slot 64 into slot 66
+with the ramp of the following table, ``RAMP_START`` 32768 and ``RAMP_STEP``
+32768 / ``RAMP_COUNT``, and all eight ports switch in one cycle.
+
+.. table:: Ramps of the resize run
+
+   ====  ==============  =================  ======================
+   Port  ``RAMP_COUNT``  ``RAMP_INTERVAL``  Length (cycles)
+   ====  ==============  =================  ======================
+   0     0               75                 75
+   1     1               117                234
+   2     3               99                 396
+   3     7               69                 552
+   4     16              42                 714
+   5     39              22                 880
+   6     4               208                1,040
+   7     57              21                 1,218
+   ====  ==============  =================  ======================
+
+The ends lie about 160 cycles apart, so each port's ``RESIZE_STATUS`` is read
+back to back around its own predicted end. The interface says only that a
+core access is answered within its transfer, so a read that returns phase 6
+places the end after the start of its transfer, and a read that returns 0
+places it at or before the end of its transfer. Each port's reads start one
+APB cycle earlier against its end than the previous port's, so the brackets
+fall at different phases. The specification gives the length of a ramp but
+not the cycle in which it starts after the switch, so the bench requires one
+offset, common to all eight ramps, that lies in every bracket and is at least
+2, because the switch itself takes place two cycles after ``mf_start``. The
+common part of the brackets is one status read long, about 28 cycles at the
+run's 4 ns ``apb_clk``.
+
+4.3 Core release seen by ``STATUS``
+-----------------------------------
+
+The ``core_release`` run releases ``rst_n`` 64 times, each time one core cycle
+later against the stream of ``STATUS`` reads than the time before, and reads
+``STATUS`` back to back throughout. ``apb_clk`` runs at 10.038 ns in this run,
+so its edges move 38 ps against the core edges in every cycle and fall at
+every phase against them. For each release the bench takes the third core
+edge after ``rst_n`` rises as the release edge, and counts the ``apb_clk``
+edges after it as a1, a2 and so on. A read whose setup phase ends at or before
+a2 must return ``CORE_IN_RESET`` 1, and a read whose setup phase ends at a3 or
+later must return 0 (interface, section 2.3).
+
+A release one core cycle early is seen where an ``apb_clk`` edge falls
+between the second and third core edges and a read's setup phase ends at a2,
+and a release one cycle late where a1 falls between the third and fourth core
+edges and a read's setup phase ends at a3. The run counts both cases and fails
+if either never occurs. A release at which an ``apb_clk`` edge falls on one of
+the four core edges is a race and is left out. The core clock's phase follows
+the time at which the PLL's setting settles, so the bench cannot rule such an
+edge out in advance.
+
+4.4 Standby writes in the switching cycle
+-----------------------------------------
+
+A standby write that lands in the cycle of a switch reaches the standby map
+only, and the copy takes the entry from before it (interface, section 5). The
+interface gives no cycle in which a write lands in the core, so the registers
+run finds it at the pins, while every map entry leaves its slot unassigned.
+Each trial arms one port, moves ``mf_start`` to a slot that puts an
+``apb_clk`` edge a chosen number of cycles after the switching ``mf_start``,
+starts a standby write on that edge, and reads the active entry after the
+switch. A search on port 0's ingress entry of slot 0 finds the least distance
+at which the write is no longer copied, which is the write that lands in the
+switching cycle, and confirms that a write one cycle earlier is copied. A
+write at that distance then goes to one entry of every group of eight entries,
+which share a clock gate, in both maps of every port, 160 trials in all, and
+each must leave the active entry as it was. A group whose entries took the
+write half a cycle early would copy it.
 
 5 Bench assumptions
 ===================
@@ -284,11 +425,21 @@ requirement.
 - Both resets are used synchronously after their synchronizers, so the
   checks of section 3.1 give ``apb_rst_n`` two ``apb_clk`` cycles and
   ``rst_n`` four core cycles to reach the outputs.
-- Every run except ``apb_reset`` clocks APB faster than specified to shorten
-  its configuration, which is APB-bound: ``registers`` at 2 ns and the others
-  at 4 ns. ``apb_reset`` uses the specified 10 ns. The design's APB and core
-  clocks are asynchronous, so the ratio changes no function, and a core
-  access still ends well within its 16 wait states.
+- Every run except ``apb_reset`` and ``core_release`` clocks APB faster than
+  specified to shorten its configuration, which is APB-bound: ``registers``
+  at 2 ns and the others at 4 ns. ``apb_reset`` uses the specified 10 ns, and
+  ``core_release`` 10.038 ns, so that its edges move against the core's. The
+  design's APB and core clocks are asynchronous, so the ratio changes no
+  function, and a core access still ends well within its 16 wait states.
+- Where a run moves ``mf_start`` to another slot, the distance between two
+  multiframe starts differs from 80 cycles once. The interface ties the
+  switch to ``mf_start`` alone and gives no rule for that distance.
+- In the register run ``apb_clk`` is exactly two core cycles, so a write to a
+  port register lands the same number of core cycles after its setup phase
+  starts on every port and entry. The bench measures that number on one entry
+  (section 4.4) and uses it for all. The trials write standby entries of an
+  armed port, which section 4.2 of the specification forbids software to do,
+  to check the outcome that the interface gives.
 - The register run fills the maps with entries that leave every slot
   unassigned (``VALID`` clear, or a channel of 80 or more), all 160 of a
   port different from each other and from 0. Channels can then be opened and
@@ -307,10 +458,8 @@ The following items are left out. They are covered elsewhere or remain open.
   their own simulation.
 - The exact grant that carries each word during a ramp, because the rate
   loop's accumulator is not visible at the pins.
-- An APB write to a standby map in the switching cycle (interface, section
-  5), because the bench cannot place an APB write in a given core cycle.
-  Section 4.2 of the specification also forbids software to write an armed
-  port's standby entries until ``SWITCHED``.
+- A standby write one cycle before the switching cycle, which must be
+  copied, is placed on port 0's ingress entry of slot 0 only (section 4.4).
 - ``PLL_BYPASS`` kept through a reset of one domain; ``PLL_CFG`` is checked.
 - A read of the write-only ``CMD`` register, whose outcome the interface does
   not give.
@@ -318,14 +467,15 @@ The following items are left out. They are covered elsewhere or remain open.
   spares of each port, the channels that are opened again after carrying
   words. The register run opens and closes all 80 channels of every port,
   but without words.
-- The active map copies of ports 1 to 7 are not read back entry by entry.
-  Their contents are checked by the workload's traffic, which uses every slot
-  of every port, and their read path shares its slot decode with the standby
-  copies, which are read back.
-- The exact length of every ramp step. A ramp's end is read through
-  ``RESIZE_STATUS``, so it is bounded to within a few tens of cycles, and
-  the two-cycle ramps of the workload bound a longer step from the first
-  status read after the switch.
+- The exact cycle of each ramp step. A step shows at the pins only through
+  the rate loop's carries, and the accumulator that decides them is not
+  visible. Its value at the ramp's start depends on the cycle in which the
+  growth linked its segment in, which follows the command's arrival through
+  the bridge. The specification also gives no cycle for the start of a ramp
+  after the switch, or of a shrink's ramp after its command, and the
+  interface gives no cycle within an access at which a status read samples
+  the core. The whole length of a ramp is checked instead, on every port, to
+  within one status read (section 4.2).
 - Four-state values: the runs use a two-state simulator. A four-state run of
   one test is available (section 8).
 
@@ -341,21 +491,11 @@ cases found, with the reason.
    ============================================  ===================================================================
    Behaviour                                     Reason
    ============================================  ===================================================================
-   Exact cycle of the core reset's release       Every channel closes and every map clears in a core reset, so a
-   (also as the APB side sees it)                grant or ingress word around the release meets no open channel
-                                                 either way. The APB side sees the release through a synchronizer
-                                                 of at least one ``apb_clk`` cycle, so a release seen one core
-                                                 cycle early is still seen after the core's own.
    Exact cycle in which the arms fall            Only a command or ``MAP_ARM`` write landing in those few cycles
-                                                 would differ, and the bench cannot place an access in a given
-                                                 core cycle.
+                                                 would differ, and the interface gives no cycle in which an access
+                                                 lands in the core.
    Value of the arm release count between        The count is loaded whenever a release starts, so its value while
    switches                                      no release runs is never used.
-   Standby-map register clocked half a cycle     Differs only for an APB write that lands in the switching cycle,
-   early                                         which the bench cannot place and section 4.2 of the specification
-                                                 forbids (section 6.1).
-   Standby look-up of a slot other than 0 in     The switch happens with ``mf_start``, which the pins carry only
-   the switching cycle                           with slot 0. Slot 0 is checked (``switch`` run).
    ``READY`` in the cycles between a ``CMD``     An arm is raised in those cycles only if ``MAP_ARM`` was written
    write's decode and the command's start        before the ``CMD`` write, which section 4.2 of the specification
                                                  forbids until ``SWITCHED``. A ``MAP_ARM`` write that follows the

@@ -307,13 +307,26 @@ package es_ref_model;
     endfunction
 
     // Grants of newly assigned slots in the switching multiframe must
-    // carry data when their channels run at full rate and fill
-    function void expect_new_slots(longint switch_cycle);
+    // carry data when their channels run at full rate and fill. The
+    // switching cycle carries first_slot, which need not be slot 0.
+    function void expect_new_slots(longint switch_cycle, int first_slot = 0);
+      longint due [$];
       for (int s = 0; s < N_SLOT; s++) begin
         if (gnt_standby[s] != gnt_active[s] && gnt_standby[s][7]) begin
-          expect_cycles.push_back(switch_cycle + s);
+          due.push_back(switch_cycle + (s - first_slot + N_SLOT) % N_SLOT);
         end
       end
+      due.sort();
+      foreach (due[i]) begin
+        expect_cycles.push_back(due[i]);
+      end
+    endfunction
+
+    // Cycles from the start of a ramp to its end, from the ramp registers
+    function longint ramp_length();
+      longint interval;
+      interval = (ramp_interval == 0) ? 65536 : ramp_interval;
+      return (ramp_count + 1) * interval;
     endfunction
 
     function int segments_in_use();

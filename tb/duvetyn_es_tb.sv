@@ -54,6 +54,8 @@ interface es_bench_if;
 
   longint      cycle        = 0;
   int          slot_now     = N_SLOT - 1;
+  int          mf_slot      = 0;
+  longint      quiet_at     [N_PORT];
   bit          traffic_on   = 1'b0;
   bit          grant_enable [N_PORT][N_SLOT];
   int          grant_density = 100;
@@ -65,6 +67,7 @@ interface es_bench_if;
   longint      window_start  = -1;
   longint      window_end    = -1;
   realtime     ref_rise_time = 0.0;
+  realtime     apb_rise_time = 0.0;
 
   // Reset levels and APB requests that the module's drivers apply
   bit          rst_n_drive     = 1'b0;
@@ -83,9 +86,11 @@ interface es_bench_if;
   int          apb_rsp_waits;
   longint      apb_rsp_start_cycle;
   longint      apb_rsp_end_cycle;
+  realtime     apb_rsp_setup_end;
 
   initial begin
     for (int p = 0; p < N_PORT; p++) begin
+      quiet_at[p] = -1;
       for (int s = 0; s < N_SLOT; s++) begin
         grant_enable[p][s] = 1'b1;
       end
@@ -124,6 +129,11 @@ class es_bench;
     end while (bus.slot_now != slot);
   endtask
 
+  // Slots since the last multiframe start, which comes with bus.mf_slot
+  function int mf_phase();
+    return (bus.slot_now - bus.mf_slot + N_SLOT) % N_SLOT;
+  endfunction
+
   task set_checking(bit on);
     for (int p = 0; p < N_PORT; p++) begin
       ports[p].checking = on;
@@ -148,6 +158,7 @@ class es_bench;
   int      apb_accesses = 0;
   int      apb_longest  = 0;
   longint  apb_done_cycle;
+  realtime apb_setup_end;
 
   function logic [15:0] port_reg(int p, logic [11:0] offset);
     logic [3:0] window;
@@ -191,6 +202,7 @@ class es_bench;
     rdata          = bus.apb_rsp_rdata;
     error          = bus.apb_rsp_error;
     timed_out      = bus.apb_rsp_timeout;
+    apb_setup_end  = bus.apb_rsp_setup_end;
     apb_done_cycle = bus.cycle;
     apb_accesses++;
     if (bus.apb_rsp_waits > apb_longest) begin
@@ -401,8 +413,10 @@ class es_bench;
     longint first_start;
     int     apb_cycles;
     apb_cycles = int'(apb_period_ns + 0.5);
-    wait_slot(N_SLOT + 1 - apb_cycles);
-    first_start = bus.cycle + (N_SLOT - bus.slot_now);
+    do begin
+      @(posedge bus.edge_clk);
+    end while (mf_phase() != N_SLOT + 1 - apb_cycles);
+    first_start = bus.cycle + (N_SLOT - mf_phase());
     apb_write(top_reg(TOP_MAP_ARM), 32'(mask));
     target = first_start + N_SLOT;
     if (bus.apb_rsp_start_cycle + apb_cycles < first_start || bus.apb_rsp_end_cycle >= target) begin
@@ -411,13 +425,20 @@ class es_bench;
     end
   endtask
 
-  task switch_ports(logic [7:0] mask, bit check = 1'b1);
+  // Ports in the quiet mask carry no ingress word and no grant in the
+  // switching cycle
+  task switch_ports(logic [7:0] mask, bit check = 1'b1, logic [7:0] quiet = '0);
     longint target;
     arm_pinned(mask, target);
+    for (int p = 0; p < N_PORT; p++) begin
+      if (quiet[p]) begin
+        bus.quiet_at[p] = target;
+      end
+    end
     if (expect_first_slots) begin
       for (int p = 0; p < N_PORT; p++) begin
         if (mask[p]) begin
-          ports[p].expect_new_slots(target);
+          ports[p].expect_new_slots(target, bus.mf_slot);
         end
       end
     end
@@ -746,6 +767,52 @@ class es_bench;
     end
   endtask
 
+  // ------------------------------------------------------------------
+  // Switches with the multiframe start on every slot
+  // ------------------------------------------------------------------
+  // The maps stay as they are, so every grant of the window must still
+  // carry data. The switching cycle takes each port's entry from the
+  // standby copy, so the sweep checks that look-up for every slot of
+  // every port. Status reads fill the cycles between the switches.
+  localparam int SWEEP_STRIDE = 57;
+
+  int     status_port    [$];
+  int     status_channel [$];
+
+  function int sweep_slot(int step);
+    return (SWEEP_STRIDE * step) % N_SLOT;
+  endfunction
+
+  // A status read takes about 28 core cycles at 4 ns; limit 0 reads all
+  task read_status_until(longint limit);
+    while (status_port.size() > 0 && (limit == 0 || bus.cycle + 40 < limit)) begin
+      check_status_running(status_port.pop_front(), status_channel.pop_front());
+    end
+  endtask
+
+  task sweep_every_slot();
+    int     apb_cycles;
+    int     distance;
+    longint target;
+    apb_cycles = int'(apb_period_ns + 0.5);
+    for (int i = 0; i < N_SLOT; i++) begin
+      bus.mf_slot = sweep_slot(i);
+      distance    = (N_SLOT + 1 - apb_cycles - mf_phase() + N_SLOT) % N_SLOT;
+      read_status_until(bus.cycle + ((distance == 0) ? N_SLOT : distance));
+      arm_pinned(8'hff, target);
+      bus.switch_mask = 8'hff;
+      bus.switch_at   = target;
+      read_status_until(target);
+      wait_until_cycle(target + 8);
+      switches_taken++;
+      last_switch       = 8'hff;
+      last_switch_cycle = target;
+    end
+    bus.mf_slot = 0;
+    apb_expect(top_reg(TOP_MAP_ARM), 32'h0);
+    apb_expect(top_reg(TOP_SWITCH_STATUS), {16'(switches_taken), 8'h0, 8'hff});
+  endtask
+
   // Growth of W by one segment on every port at once. The maps do not
   // change, so the switch may come at any multiframe; the arms wait
   // until every port is ready.
@@ -951,8 +1018,9 @@ class es_bench;
 
     // Full load: every slot assigned, carried and granted. The window
     // leaves the APB free, so W and the spares are opened once more, with
-    // words left in their counts from before the close, and every
-    // channel's status is read meanwhile.
+    // words left in their counts from before the close, the multiframe
+    // start visits every slot, and every channel's status is read
+    // meanwhile.
     for (int p = 0; p < N_PORT; p++) begin
       for (int s = 0; s < N_SLOT; s++) begin
         if (ports[p].mapped_channel(ports[p].ing_active[s]) < 0) begin
@@ -973,9 +1041,17 @@ class es_bench;
     end
     for (int p = 0; p < N_PORT; p++) begin
       for (int c = 0; c < N_CHAN; c++) begin
-        check_status_running(p, c);
+        status_port.push_back(p);
+        status_channel.push_back(c);
       end
     end
+    wait_cycles(40);
+    sweep_every_slot();
+    if (last_switch_cycle + LATENCY >= bus.window_end) begin
+      report_error($sformatf("the last switch of the sweep, in cycle %0d, is not inside the window", last_switch_cycle));
+    end
+    $display("workload: switched with the multiframe start on each of the 80 slots, cycle %0d", bus.cycle);
+    read_status_until(0);
     if (bus.cycle > bus.window_end) begin
       $display("workload: status reads ran %0d cycles past the window", bus.cycle - bus.window_end);
     end
@@ -1000,6 +1076,7 @@ class es_bench;
     for (int p = 0; p < N_PORT; p++) begin
       expect_counters_zero(p);
       expect_free_count(p);
+      expect_switch_count(p);
       for (int k = 0; k < N_SHAPE; k++) begin
         check_channel(p, turn_channel(p, k), 1'b1);
       end
@@ -1183,6 +1260,106 @@ class es_bench;
     expect_counters_zero(p);
     resume();
     $display("resize: forced underflow counted %0d, cycle %0d", underflow_seen, bus.cycle);
+    check_ramp_lengths();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Ramp lengths on every port
+  // ------------------------------------------------------------------
+  // Channel 40 of every port grows from slot 64 into slot 66 with a ramp
+  // of its own length, and all eight switch together. Status reads back
+  // to back around each predicted end bracket the cycle at which PHASE
+  // leaves 6. The specification gives a ramp's length but not its first
+  // cycle after the switch, so one offset, the same for all eight ramps,
+  // must fit every bracket. The switch itself comes two cycles after
+  // mf_start, so that offset is at least 2.
+  int ramp_counts    [N_PORT] = '{0, 1, 3, 7, 16, 39, 4, 57};
+  int ramp_intervals [N_PORT] = '{75, 117, 99, 69, 42, 22, 208, 21};
+
+  task check_ramp_lengths();
+    longint switch_cycle;
+    longint predicted;
+    longint last_ramp;
+    longint first_idle;
+    longint poll_from;
+    longint low_offset;
+    longint high_offset;
+    int     phase;
+    int     error;
+    int     channel;
+    for (int p = 0; p < N_PORT; p++) begin
+      open_channel(p, 40);
+      write_maps(p, 64, map_entry(40));
+    end
+    switch_ports(8'hff);
+    wait_cycles(80 * 4);
+    for (int p = 0; p < N_PORT; p++) begin
+      start_grow(p, 40, 66, 32768, (ramp_counts[p] == 0) ? 0 : 32768 / ramp_counts[p],
+                 ramp_counts[p], ramp_intervals[p]);
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      wait_phase(p, PH_GROW_READY);
+    end
+    switch_ports(8'hff, 1'b0);
+    switch_cycle = last_switch_cycle;
+
+    // Ports in the order of their ends, which lie about 160 cycles apart.
+    // Each port's reads start one APB cycle earlier than the previous
+    // port's, against its predicted end, so the brackets fall at
+    // different phases and their common part is narrower than any one.
+    low_offset  = -1000;
+    high_offset = 1000;
+    for (int p = 0; p < N_PORT; p++) begin
+      predicted = switch_cycle + ports[p].ramp_length();
+      poll_from = predicted - 40 - longint'(apb_period_ns) * (p % 7);
+      if (bus.cycle > poll_from) begin
+        report_error($sformatf("port %0d: reads for the ramp end of cycle %0d start late, in cycle %0d",
+                               p, predicted, bus.cycle));
+      end
+      wait_until_cycle(poll_from);
+      last_ramp  = -1;
+      first_idle = -1;
+      for (int r = 0; r < 12 && first_idle < 0; r++) begin
+        read_resize(p, phase, error, channel);
+        if (phase == PH_GROW_RAMP) begin
+          last_ramp = bus.apb_rsp_start_cycle;
+        end else if (phase == PH_IDLE) begin
+          first_idle = bus.apb_rsp_end_cycle;
+        end else begin
+          report_error($sformatf("port %0d: phase %0d while its ramp ends", p, phase));
+        end
+      end
+      if (last_ramp < 0 || first_idle < 0) begin
+        report_error($sformatf("port %0d: ramp end not bracketed around cycle %0d (last ramp read %0d, first idle read %0d)",
+                               p, predicted, last_ramp, first_idle));
+        continue;
+      end
+      $display("resize: port %0d ramp of %0d cycles ended after cycle %0d and by cycle %0d, offset %0d to %0d",
+               p, ports[p].ramp_length(), last_ramp, first_idle, last_ramp - predicted + 1, first_idle - predicted);
+      if (last_ramp - predicted + 1 > low_offset) begin
+        low_offset = last_ramp - predicted + 1;
+      end
+      if (first_idle - predicted < high_offset) begin
+        high_offset = first_idle - predicted;
+      end
+    end
+    if (low_offset > high_offset || high_offset < 2) begin
+      report_error($sformatf("no common ramp offset of 2 or more: the brackets leave %0d to %0d cycles",
+                             low_offset, high_offset));
+    end
+    $display("resize: every ramp ended %0d to %0d cycles after the switching cycle and its length",
+             low_offset, high_offset);
+
+    for (int p = 0; p < N_PORT; p++) begin
+      finish_resize(p, 40, 1);
+    end
+    wait_cycles(80 * 8);
+    quiesce();
+    for (int p = 0; p < N_PORT; p++) begin
+      check_channel(p, 40, 1'b1);
+      expect_counters_zero(p);
+    end
+    resume();
   endtask
 
   task start_grow_wait_switch(int p, logic [7:0] mask);
@@ -1339,6 +1516,71 @@ class es_bench;
     end
     resume();
     $display("switch: arms of ports 5 and 6 waited for port 5, cycle %0d", bus.cycle);
+    switch_other_slots();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Switches with the multiframe start on slots other than 0
+  // ------------------------------------------------------------------
+  // Each switch changes the entry of its own slot on every port, which
+  // takes the channel that the previous switch moved out: slot 47 takes
+  // the channel of slot 72, slot 56 the one that held 47, and so on to
+  // slot 13. No channel holds two slots, and each has rested a while
+  // before it moves, so the grant of the switching cycle must carry its
+  // next word. Port 4's channels for slots 47 and 32 have bit 5 set.
+  // The last two channels hold slots 70 and 71 for the quiet switch.
+  localparam int N_CHAIN = 7;
+  localparam int N_MOVE  = N_CHAIN + 2;
+
+  int move_slot [N_MOVE] = '{72, 47, 56, 66, 32, 23, 13, 70, 71};
+
+  function int move_channel(int p, int k);
+    int base [N_MOVE] = '{63, 64, 40, 33, 48, 8, 56, 16, 72};
+    return (k == 0) ? base[k] - p : base[k] + p;
+  endfunction
+
+  task switch_other_slots();
+    for (int p = 0; p < N_PORT; p++) begin
+      for (int k = 0; k < N_MOVE; k++) begin
+        open_channel(p, move_channel(p, k));
+        write_maps(p, move_slot[k], map_entry(move_channel(p, k)));
+      end
+    end
+    switch_ports(8'hff);
+    wait_cycles(80 * 5);
+
+    expect_first_slots = 1'b1;
+    for (int k = 1; k < N_CHAIN; k++) begin
+      for (int p = 0; p < N_PORT; p++) begin
+        write_maps(p, move_slot[k], map_entry(move_channel(p, k - 1)));
+        if (k == 1) begin
+          write_maps(p, move_slot[0], 8'h00);
+        end
+      end
+      bus.mf_slot = move_slot[k];
+      switch_ports(8'hff);
+    end
+    $display("switch: slots 47, 56, 66, 32, 23 and 13 switched to new channels on every port, cycle %0d", bus.cycle);
+
+    // Ports 2 and 5 carry no word and no grant in the switching cycle,
+    // so slot 71 is the first to go through their new maps
+    for (int p = 0; p < N_PORT; p++) begin
+      write_maps(p, move_slot[N_CHAIN], map_entry(move_channel(p, N_CHAIN + 1)));
+      write_maps(p, move_slot[N_CHAIN + 1], map_entry(move_channel(p, N_CHAIN)));
+    end
+    bus.mf_slot = move_slot[N_CHAIN];
+    switch_ports(8'hff, 1'b1, 8'h24);
+    expect_first_slots = 1'b0;
+    bus.mf_slot = 0;
+    wait_cycles(80 * 4);
+    quiesce();
+    for (int p = 0; p < N_PORT; p++) begin
+      check_channel(p, move_channel(p, 0), 1'b1);
+      expect_counters_zero(p);
+      expect_switch_count(p);
+    end
+    resume();
+    $display("switch: slots 70 and 71 swapped with ports 2 and 5 quiet in the switching cycle, cycle %0d", bus.cycle);
   endtask
 
   // ==================================================================
@@ -1586,6 +1828,127 @@ class es_bench;
   endtask
 
   // ==================================================================
+  // Run: core_release
+  // ==================================================================
+  // rst_n is released at many phases against apb_clk, which runs at
+  // 10.038 ns, so its edges move 38 ps against the core edges every cycle
+  // and seldom meet one. STATUS is read back to back throughout. Counting
+  // the apb_clk edges after the core's release edge, the third core edge
+  // after rst_n rises, as a1, a2 and so on, a read whose setup phase ends
+  // at a2 or earlier must return CORE_IN_RESET 1, and one that ends at a3
+  // or later must return 0. A release one core cycle early or late is
+  // seen where an apb_clk edge falls between the second and third, or
+  // the third and fourth, core edges. A release at which an apb_clk edge
+  // meets one of those core edges is a race, and is left out.
+  localparam int RELEASE_PHASES = 64;
+
+  realtime release_edges [1:4];
+  realtime apb_edges     [5];
+  bit      release_seen;
+  realtime read_setup_end [$];
+  bit      read_in_reset  [$];
+
+  task watch_release(int delay_cycles);
+    @(posedge bus.apb_clk);
+    repeat (delay_cycles) @(posedge bus.edge_clk);
+    #0.1;
+    bus.rst_n_drive = 1'b1;
+    @(posedge bus.rst_n);
+    for (int k = 1; k <= 4; k++) begin
+      @(posedge bus.edge_clk);
+      release_edges[k] = $realtime;
+      if (k == 3) begin
+        apb_edges[0] = bus.apb_rise_time;
+      end
+    end
+
+    // At most one apb_clk edge lies between the third and fourth core edges
+    if (bus.apb_rise_time > release_edges[3]) begin
+      apb_edges[1] = bus.apb_rise_time;
+    end else begin
+      @(posedge bus.apb_clk);
+      apb_edges[1] = $realtime;
+    end
+    for (int k = 2; k <= 4; k++) begin
+      @(posedge bus.apb_clk);
+      apb_edges[k] = $realtime;
+    end
+    repeat (2) @(posedge bus.apb_clk);
+    release_seen = 1'b1;
+  endtask
+
+  task read_status_stream();
+    logic [31:0] value;
+    while (!release_seen) begin
+      apb_read(top_reg(TOP_STATUS), value);
+      read_setup_end.push_back(apb_setup_end);
+      read_in_reset.push_back(value[1]);
+      if (value[0] !== 1'b1) begin
+        report_error($sformatf("STATUS %h: PLL_LOCK low with the PLL locked", value));
+      end
+    end
+  endtask
+
+  task test_core_release();
+    logic [31:0] value;
+    int          early_cases;
+    int          late_cases;
+    int          races;
+    bit          expected;
+    bit          race;
+    bring_up();
+    bus.traffic_on = 1'b0;
+    early_cases = 0;
+    late_cases  = 0;
+    races       = 0;
+    for (int d = 0; d < RELEASE_PHASES; d++) begin
+      bus.rst_n_drive = 1'b0;
+      do begin
+        apb_read(top_reg(TOP_STATUS), value);
+      end while (value[1] !== 1'b1);
+      release_seen = 1'b0;
+      read_setup_end.delete();
+      read_in_reset.delete();
+      fork
+        watch_release(d);
+        read_status_stream();
+      join
+
+      race = 1'b0;
+      foreach (apb_edges[a]) begin
+        for (int k = 1; k <= 4; k++) begin
+          race = race || (apb_edges[a] == release_edges[k]);
+        end
+      end
+      if (race) begin
+        races++;
+        continue;
+      end
+
+      // Every read of the stream against the window
+      foreach (read_setup_end[i]) begin
+        expected = (read_setup_end[i] <= apb_edges[2]);
+        if (read_in_reset[i] !== expected) begin
+          report_error($sformatf("STATUS read with setup ending at %0.3f ns returned CORE_IN_RESET %b; core edges %0.3f, %0.3f, %0.3f ns, a1 to a4 %0.3f, %0.3f, %0.3f, %0.3f ns",
+                                 read_setup_end[i], read_in_reset[i], release_edges[2], release_edges[3],
+                                 release_edges[4], apb_edges[1], apb_edges[2], apb_edges[3], apb_edges[4]));
+        end
+        if (read_setup_end[i] == apb_edges[2] && apb_edges[0] > release_edges[2]) begin
+          early_cases++;
+        end
+        if (read_setup_end[i] == apb_edges[3] && apb_edges[1] < release_edges[4]) begin
+          late_cases++;
+        end
+      end
+    end
+    $display("core_release: %0d releases, %0d left out as races; a read ended its setup at a2 with an apb_clk edge between the second and third core edges %0d times, at a3 with a1 before the fourth core edge %0d times",
+             RELEASE_PHASES, races, early_cases, late_cases);
+    if (early_cases == 0 || late_cases == 0) begin
+      report_error("the releases did not place a read at both edges of the window");
+    end
+  endtask
+
+  // ==================================================================
   // Run: apb_reset
   // ==================================================================
   task test_apb_reset();
@@ -1793,8 +2156,7 @@ class es_bench;
 
   // Standby copies are read back before the switch, while every active
   // entry is still 0, so a read that takes the wrong copy is seen. The
-  // active copies of port 0 are read after it; traffic in the workload
-  // run covers the active copies of every port.
+  // active copies of every port are read after it.
   task check_all_maps();
     for (int p = 0; p < N_PORT; p++) begin
       for (int s = 0; s < N_SLOT; s++) begin
@@ -1808,11 +2170,129 @@ class es_bench;
       end
     end
     switch_ports(8'hff);
-    for (int s = 0; s < N_SLOT; s++) begin
-      apb_expect(port_reg(0, REG_ING_MAP_ACTIVE + 12'(4 * s)), 32'(ports[0].ing_active[s]));
-      apb_expect(port_reg(0, REG_GNT_MAP_ACTIVE + 12'(4 * s)), 32'(ports[0].gnt_active[s]));
+    for (int p = 0; p < N_PORT; p++) begin
+      for (int s = 0; s < N_SLOT; s++) begin
+        apb_expect(port_reg(p, REG_ING_MAP_ACTIVE + 12'(4 * s)), 32'(ports[p].ing_active[s]));
+        apb_expect(port_reg(p, REG_GNT_MAP_ACTIVE + 12'(4 * s)), 32'(ports[p].gnt_active[s]));
+      end
     end
     $display("registers: every map entry of every port read back, cycle %0d", bus.cycle);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Standby writes in the switching cycle
+  // ------------------------------------------------------------------
+  // A standby write that lands in the cycle of a switch reaches the
+  // standby map only (interface, section 5). The interface gives no cycle
+  // in which a write lands, but apb_clk is exactly two core cycles here,
+  // so every write lands the same number of cycles after its setup phase
+  // starts. Port 0's ingress entry of slot 0 gives the least distance from
+  // the switching mf_start at which a write is no longer copied; at that
+  // distance a write then goes to one entry of every group of eight, in
+  // both maps of every port, and must not be copied. The entries keep
+  // their slots unassigned.
+  int write_distance;
+
+  // Arms port p, with mf_start on a slot of the parity that puts an APB
+  // edge exactly distance cycles after the switching mf_start, and starts
+  // the write of one standby entry on that edge
+  task write_at_switch(int p, bit grant_map, int slot, int distance, output bit copied);
+    logic [11:0] region;
+    logic [11:0] active_region;
+    logic [7:0]  old_entry;
+    logic [7:0]  new_entry;
+    logic [31:0] value;
+    longint      target;
+    int          edge_parity;
+    int          calendar_offset;
+    string       map_name;
+    map_name      = "ingress";
+    if (grant_map) begin
+      map_name = "grant";
+    end
+    region        = grant_map ? REG_GNT_MAP : REG_ING_MAP;
+    active_region = grant_map ? REG_GNT_MAP_ACTIVE : REG_ING_MAP_ACTIVE;
+    old_entry     = grant_map ? ports[p].gnt_standby[slot] : ports[p].ing_standby[slot];
+    new_entry     = old_entry ^ 8'h01;
+
+    @(posedge bus.apb_clk);
+    edge_parity     = int'(bus.cycle % 2);
+    calendar_offset = int'((bus.cycle - bus.slot_now) % N_SLOT);
+    bus.mf_slot     = (N_SLOT / 2) + ((edge_parity + calendar_offset + distance + N_SLOT / 2) % 2);
+    arm_pinned(8'(1 << p), target);
+    bus.switch_mask = 8'(1 << p);
+    bus.switch_at   = target;
+    do begin
+      @(posedge bus.apb_clk);
+    end while (bus.cycle + 2 < target + distance);
+    #0.1;
+    apb_write(port_reg(p, region + 12'(4 * slot)), 32'(new_entry));
+    if (bus.apb_rsp_start_cycle != target + distance) begin
+      report_error($sformatf("standby write started in cycle %0d, %0d cycles after the switching mf_start, not %0d",
+                             bus.apb_rsp_start_cycle, bus.apb_rsp_start_cycle - target, distance));
+    end
+    wait_until_cycle(target + 8);
+    switches_taken++;
+    apb_read(port_reg(p, active_region + 12'(4 * slot)), value);
+    copied = (value[7:0] == new_entry);
+    if (!copied && value[7:0] != old_entry) begin
+      report_error($sformatf("port %0d %s map slot %0d: active entry %h, neither %h nor %h",
+                             p, map_name, slot, value[7:0], old_entry, new_entry));
+    end
+    if (grant_map) begin
+      ports[p].gnt_standby[slot] = new_entry;
+      ports[p].gnt_active[slot]  = copied ? new_entry : old_entry;
+    end else begin
+      ports[p].ing_standby[slot] = new_entry;
+      ports[p].ing_active[slot]  = copied ? new_entry : old_entry;
+    end
+  endtask
+
+  task check_writes_at_switch();
+    bit copied;
+    int copied_at;
+    int missed_at;
+    int middle;
+    int slot;
+
+    // The copy takes a write that starts 40 cycles before the switching
+    // mf_start and leaves out one that starts with it
+    copied_at = -40;
+    missed_at = 0;
+    write_at_switch(0, 1'b0, 0, copied_at, copied);
+    if (!copied) begin
+      report_error($sformatf("a standby write %0d cycles before the switching mf_start was not copied", -copied_at));
+    end
+    write_at_switch(0, 1'b0, 0, missed_at, copied);
+    if (copied) begin
+      report_error("a standby write starting with the switching mf_start was copied");
+    end
+    while (missed_at - copied_at > 1) begin
+      middle = (copied_at + missed_at) / 2;
+      write_at_switch(0, 1'b0, 0, middle, copied);
+      if (copied) begin
+        copied_at = middle;
+      end else begin
+        missed_at = middle;
+      end
+    end
+    write_distance = missed_at;
+
+    for (int p = 0; p < N_PORT; p++) begin
+      for (int m = 0; m < 2; m++) begin
+        for (int g = 0; g < N_SLOT / 8; g++) begin
+          slot = 8 * g + (p + 3 * g + m) % 8;
+          write_at_switch(p, m[0], slot, write_distance, copied);
+          if (copied) begin
+            report_error($sformatf("port %0d map %0d (0 ingress, 1 grant) slot %0d: a write in the switching cycle reached the active map",
+                                   p, m, slot));
+          end
+        end
+      end
+    end
+    bus.mf_slot = 0;
+    $display("registers: standby writes starting %0d cycles after the switching mf_start miss the copy on every group, cycle %0d",
+             write_distance, bus.cycle);
   endtask
 
   // ------------------------------------------------------------------
@@ -1906,6 +2386,7 @@ class es_bench;
       end
     end
     check_all_maps();
+    check_writes_at_switch();
     check_all_channels();
 
     // Port interrupt enables and the W1C status
@@ -1954,6 +2435,7 @@ class es_bench;
       "switch":     test_switch();
       "refuse":     test_refuse();
       "core_reset": test_core_reset();
+      "core_release": test_core_release();
       "apb_reset":  test_apb_reset();
       "latency":    test_latency();
       "registers":  test_registers();
@@ -2046,6 +2528,7 @@ module duvetyn_es_tb;
       case (test_name)
         "apb_reset": apb_period_ns = 10.0;
         "registers": apb_period_ns = 2.0;
+        "core_release": apb_period_ns = 10.038;
         default:     apb_period_ns = 4.0;
       endcase
     end
@@ -2093,6 +2576,10 @@ module duvetyn_es_tb;
     bus.ref_rise_time = $realtime;
   end
 
+  always @(posedge bus.apb_clk) begin
+    bus.apb_rise_time = $realtime;
+  end
+
   // rst_n asserts the core reset at once, and the output registers
   // clear at the following edges
   int core_reset_cycles = 0;
@@ -2101,6 +2588,7 @@ module duvetyn_es_tb;
     bit           word_valid;
     logic [127:0] word;
     bit           grant;
+    bit           quiet;
     if (models_ready) begin
       bus.cycle = bus.cycle + 1;
 
@@ -2151,15 +2639,17 @@ module duvetyn_es_tb;
         end
       end
 
-      // Grants and ingress words of this cycle
+      // Grants and ingress words of this cycle; a quiet cycle has neither
       for (int p = 0; p < N_PORT; p++) begin
-        grant = bus.traffic_on && bus.grant_enable[p][bus.slot_now];
+        quiet = (bus.cycle == bus.quiet_at[p]);
+        grant = bus.traffic_on && bus.grant_enable[p][bus.slot_now] && !quiet;
         if (grant && bus.grant_density < 100) begin
           bus.grant_random = next_random(bus.grant_random);
           grant        = (bus.grant_random % 100) < bus.grant_density;
         end
         ports[p].record_grant(bus.cycle, bus.slot_now, grant);
-        ports[p].drive_ingress(bus.cycle, bus.slot_now, bus.traffic_on && (bus.grant_density >= 100 || grant),
+        ports[p].drive_ingress(bus.cycle, bus.slot_now,
+                               bus.traffic_on && !quiet && (bus.grant_density >= 100 || grant),
                                word_valid, word);
         bus.ing_valid[p] <= word_valid;
         bus.ing_slot[p]  <= SLOT_W'(bus.slot_now);
@@ -2167,7 +2657,7 @@ module duvetyn_es_tb;
         bus.gnt_valid[p] <= grant;
         bus.gnt_slot[p]  <= SLOT_W'(bus.slot_now);
       end
-      bus.mf_start <= (bus.slot_now == 0);
+      bus.mf_start <= (bus.slot_now == bus.mf_slot);
     end
   end
 
@@ -2237,6 +2727,7 @@ module duvetyn_es_tb;
       end
       1: begin
         bus.apb_penable <= 1'b1;
+        bus.apb_rsp_setup_end = $realtime;
         apb_waits = 0;
         bus.apb_rsp_ready_seen = 1'b0;
         apb_phase = 2;
