@@ -15,6 +15,7 @@ BENCH_RUNS     := workload:+test=workload,+apb_period_ns=4 \
                   switch:+test=switch \
                   refuse:+test=refuse,+apb_period_ns=4 \
                   core_reset:+test=core_reset \
+                  core_release:+test=core_release \
                   apb_reset:+test=apb_reset \
                   latency:+test=latency \
                   registers:+test=registers
