@@ -517,14 +517,20 @@ cases found, with the reason.
 The sign-off command's mutant check runs the same runs at the top level and
 at the level of ``es_port``, where only ``dut.u_port0`` is mutated. The
 top-level draw puts a mutant in any of the eight ports, so the map read-back,
-the channel commands, the reset check, the short ramps and the overflow
-count run on every port. The active copies are read back on port 0 alone
-(section 6.1), and slot 0's switch to channels 79 and 48 runs on ports 2
-and 7. With the runs of section 4 the partition's draw catches 27 of 30
-mutants and its control draw 19 of 20. The top level's draw catches 23 of 30
-and its control draw 18 of 20, one more in each being proved equivalent. The
-following table gives every survivor of the two levels' draws before these
-runs, and how each is answered.
+the switch on every slot, the channel commands, the reset checks, the ramps
+and the overflow count run on every port. With the runs of section 4 the
+partition's draw catches 29 of 30 mutants (one set aside by the command's own
+rule for a clock gate's test pin) and its control draw 19 of 20. The top
+level's draw catches 26 of 30 and its control draw 18 of 20, one more in each
+being proved equivalent. Both levels meet the bar of 26 and 14. These figures
+come from the mutant checks run at both levels on the bench of the commit
+that adds this section, and the sign-off record gives those of the release.
+
+The following table gives every survivor of the two levels' draws since the
+first full draw, and how each was answered. The mutants are named as the
+command names them. Where a survivor is left, sign-off's own proof of
+equivalence was left undecided on it: its proof log is empty at the end of
+the proof's time limit.
 
 .. table:: Mutant survivors
 
@@ -537,30 +543,36 @@ runs, and how each is answered.
           of the channel stuck at 0                                 later close of 4 a refusal)
    port   ``es_resize.sv:160`` bit 14 of the ramp interval          Caught by ``workload`` (two-cycle ramps)
           inverted
-   port   ``es_chan_state.sv:75`` reset no longer overrides the     Not placeable: acts only on an open whose
-          open of channel 32 in ``ACTIVE``                          segment arrives in the reset's first cycle
-   port   ``es_slot_map.sv:104`` standby look-up of slots 56 and    Not visible: a slot other than 0
-          66
+   port   ``es_slot_map.sv:104`` standby look-up of slots 56 and    Caught by ``workload`` and ``switch`` (the switch
+          66 in the switching cycle                                 on every slot, section 4.1)
    port   ``es_port_cfg.sv:301`` decode of ``OVERFLOW_COUNT``       Caught by ``workload`` (count kept through other
           inverted (control)                                        writes)
    port   ``es_chan_state.sv:75`` reset inverted for the close of   Caught by ``registers`` (the reopen is refused)
           channel 52 (control)
-   port   ``es_resize.sv:254`` ``command_pending`` lost from        Not visible under the rules of specification
-          ``READY`` (control)                                       section 4.2
-   top    ``es_clkrst.sv:46`` core release seen one cycle early by  Not visible
-          the APB status
-   top    ``es_switchover.sv:64`` release count after a release     Equivalent: the count is reloaded at each start
-   top    ``es_clock_gate.sv:12`` clock inverted at the gate of     Not placeable: needs a write in the switching
-          one standby-map group, port 1                             cycle
-   top    ``es_slot_map.sv:104`` standby look-up of slot 47 of      Not visible: a slot other than 0
-          port 4
-   top    ``es_chan_state.sv`` ``PRIMED`` set by the close of       Not visible
-          channel 19, port 4
-   top    ``es_free_list.sv:88`` search start of port 7's list      Not visible: segment numbers
-   top    ``es_rd_path.sv:230`` read enable of pair 0 held high,    Not visible: the reads are not selected
-          port 3
-   top    ``es_chan_state.sv:78`` and ``:75`` ``PRIMED`` of         Not visible
-          channels 45 and 53, port 5 (control)
+   port   ``es_chan_state.sv:75`` reset no longer overrides the     Left: acts only on an open whose segment arrives
+          open of a channel in ``ACTIVE``                           in the reset's first cycle, and the segment
+                                                                    grant's cycle is not visible at the pins
+   port   ``es_resize.sv:254`` ``command_pending`` lost from        Left: shows only with a ``MAP_ARM`` write ahead
+          ``READY`` (control)                                       of a ``CMD`` write, which specification section
+                                                                    4.2 forbids
+   top    ``es_clkrst.sv:46`` core release one core cycle early,    Caught by ``core_release`` (``CORE_IN_RESET`` at
+          as the APB status sees it                                 the early edge of its window)
+   top    ``es_slot_map.sv:104`` standby look-up of one slot of     Caught by ``switch`` (the switch on every slot,
+          port 4's grant map in the switching cycle                 each changing its own slot's entry)
+   top    ``es_clock_gate.sv:12`` clock inverted at the gate of     Caught by ``registers`` (standby writes that meet
+          one standby-map group, port 1                             a switch's copy, every eighth of both maps)
+   top    ``es_switchover.sv:64`` release count after a release     Left: equivalent, because the count is reloaded
+                                                                    at every release start. Switches on every slot
+                                                                    at every phase of ``mf_start`` did not show it
+   top    ``es_chan_state.sv`` ``PRIMED`` set by the close of a     Left: a closed channel's ``CHAN_STATUS`` reads 0
+          channel, port 4, and ``PRIMED`` of a channel of port 5    and an open clears ``PRIMED``. Reopens after
+          (control, two mutants)                                    closes, read back, did not show them
+   top    ``es_free_list.sv:88`` search start of port 7's list      Left: which free segment is granted is not
+                                                                    visible, only a segment lost when the list runs
+                                                                    empty, which the refusal runs check
+   top    ``es_rd_path.sv:230`` read enable of one memory pair      Left: the extra reads are never selected into the
+          held high, port 3                                         output register, which is zero in every cycle
+                                                                    without a word
    =====  ========================================================  ================================================
 
 8 Running
