@@ -195,11 +195,15 @@ sections that they cover. The cycle counts are core cycles of simulated time.
                      the maps unchanged and ``mf_start`` on each slot in turn (section 4.1),
                      and ``CHAN_STATUS`` of all 80 channels of every port is read. The run
                      prints ``FIGURE words_per_kcycle``, the least number of words per 1,000
-                     cycles over the ports, and checks ``OVERFLOW_COUNT``,
+                     cycles over the ports, and each port's own figure with the window's
+                     first and last cycle, and checks ``OVERFLOW_COUNT``,
                      ``UNDERFLOW_COUNT``, ``FREE_COUNT``, ``SWITCH_COUNT`` and the fills.
                      Last, one single-slot channel of every port overflows, and
                      ``OVERFLOW_COUNT`` must keep its count through writes to ``IRQ_STATUS``
-                     and ``UNDERFLOW_COUNT`` and clear on its own write.
+                     and ``UNDERFLOW_COUNT`` and clear on its own write. The run also prints
+                     every port's resize steps with the cycles at which the bench saw them,
+                     and its words lost, repeated and checked, and fails unless the first two
+                     are 0 (section 4.5).
    ``resize``        Port 2: a channel on adjacent slots 31 to 33 after an unassigned slot     R4, R6, R8;       19,600
                      30, the last growth with a 48-step ramp, which must keep its length       spec. 2.4, 4.2
                      although the ramp registers are rewritten during it; a two-segment        to 4.5;
@@ -245,18 +249,19 @@ sections that they cover. The cycle counts are core cycles of simulated time.
                      slots, adjacent slots of different channels, a slot mapped to an          interface 2.1
                      inactive channel. An answer one cycle early or late meets a cycle with
                      no grant.
-   ``registers``     Reset values at every edge of every window, unmapped windows and          interface 2.2 to  154,600
+   ``registers``     Reset values at every edge of every window, unmapped windows and          interface 2.2 to  151,600
                      offsets, writes to read-only registers, read-write masks, the W1C and     3.4, 5; spec.
                      interrupt enables, core registers refused during a core reset. Every      4.1, 4.2, 6.3
                      slot of both standby maps of every port is written with an entry of its
                      own and read back before a switch, while the active copies are still 0,
-                     and the active copies of every port are read back after it. A standby
-                     write is then placed in the switching cycle of one entry of every group
-                     of eight, in both maps of every port, and must stay out of the active
-                     map (section 4.4). All 80 channels of every port are opened, closed (64
-                     to 79 first) and opened again, each batch checked for ``DONE`` without
-                     ``REFUSED``, and a core reset with every channel open must leave every
-                     ``CHAN_STATUS`` at 0.
+                     and the active copies of every port are read back after it. One entry of
+                     every group of eight, in both maps of every port, is then written so
+                     that the write takes effect at the edge of a switch's copy, where it
+                     must stay out of the active map, and so that it takes effect one edge
+                     earlier, where it must be copied (section 4.4). All 80 channels of every
+                     port are opened, closed (64 to 79 first) and opened again, each batch
+                     checked for ``DONE`` without ``REFUSED``, and a core reset with every
+                     channel open must leave every ``CHAN_STATUS`` at 0.
    ================  ========================================================================  ================  =======
 
 The workload's order of commands also fixes which segments its channels hold,
@@ -372,23 +377,66 @@ the four core edges is a race and is left out. The core clock's phase follows
 the time at which the PLL's setting settles, so the bench cannot rule such an
 edge out in advance.
 
-4.4 Standby writes in the switching cycle
------------------------------------------
+4.4 Standby writes at a switch's copy
+-------------------------------------
 
-A standby write that lands in the cycle of a switch reaches the standby map
-only, and the copy takes the entry from before it (interface, section 5). The
-interface gives no cycle in which a write lands in the core, so the registers
-run finds it at the pins, while every map entry leaves its slot unassigned.
-Each trial arms one port, moves ``mf_start`` to a slot that puts an
-``apb_clk`` edge a chosen number of cycles after the switching ``mf_start``,
-starts a standby write on that edge, and reads the active entry after the
-switch. A search on port 0's ingress entry of slot 0 finds the least distance
-at which the write is no longer copied, which is the write that lands in the
-switching cycle, and confirms that a write one cycle earlier is copied. A
-write at that distance then goes to one entry of every group of eight entries,
-which share a clock gate, in both maps of every port, 160 trials in all, and
-each must leave the active entry as it was. A group whose entries took the
-write half a cycle early would copy it.
+A write to a port register takes effect at the sixth core edge after the
+``apb_clk`` edge that ends the first cycle of its access phase, and a switch
+copies the standby maps at the third core edge after the one that drives
+``mf_start`` onto the pins (interface, sections 2.2 and 4). A standby write
+that takes effect at the copy edge reaches the standby map only, and one that
+takes effect an edge earlier is copied (interface, section 5). The register
+run checks both outcomes on one entry of every group of eight entries, which
+share a clock gate, in both maps of every port. Port p writes slot
+8k + (p + 3k + m) mod 8 for k = 0 to 9, where m is 0 for the ingress map and 1
+for the grant map. Every entry keeps its slot unassigned, and each write
+inverts one bit of it.
+
+Each trial moves the next multiframe start 60 cycles away, arms the port,
+waits 8 cycles and starts the standby write. The bench notes the core cycle
+in which the ``apb_clk`` edge that ends the write's first access cycle falls,
+and places ``mf_start`` from it so that the write takes effect exactly at the
+copy edge, or one edge before it. After the switch the active entry is read
+back. It must keep the old value in the first case and take the new one in
+the second. In the first case the standby entry must also read the new value
+and ``MAP_ARM`` must read 0, so that a switch that did not take place is not
+taken for a write that missed the copy. The 320 trials take about 23,700
+cycles.
+
+Because the landing edge is predicted from the interface and not measured on
+the design, a group whose entries take a write half a cycle early, a copy one
+edge early or late, and a write that lands an edge early or late in every
+group each change one of the two outcomes.
+
+4.5 Throughput record
+---------------------
+
+The workload run is the acceptance run of the block, and it prints the
+following lines besides its checks, without adding any access or cycle.
+
+.. table:: Record lines of the workload run
+
+   ==============================================  ==============================================================
+   Line                                            Content
+   ==============================================  ==============================================================
+   ``port P grew channel 0 48 times``              For each growth of W, the cycle in which the ``CMD`` write
+                                                   was answered and the cycle of the ``MAP_ARM`` read that saw
+                                                   the arms clear. These switches are not pinned.
+   ``port P steps with command, READY, switch``    For each other growth and the shrink, the command, the
+   ``and idle``                                    channel, and the cycles of the ``CMD`` answer, of the status
+                                                   read that showed ``READY``, of the switching ``mf_start``
+                                                   and of the status read that showed phase 0.
+   ``port P delivered``                            Words and grants in the measured window, the window's first
+                                                   and last cycle, and the words per 1,000 cycles.
+   ``FIGURE words_per_kcycle``                     The least of the eight ports' figures.
+   ``port P words lost``                           Words lost and repeated over the whole run, which must both
+                                                   be 0, and the words checked.
+   ==============================================  ==============================================================
+
+A data answer that is a word of the granted channel, but not the head of its
+queue, counts the words ahead of it in the queue as lost, and checking goes on
+after it. A word that the channel has already delivered counts as repeated.
+Either is also an error at the cycle in which it is seen.
 
 5 Bench assumptions
 ===================
@@ -396,14 +444,15 @@ write half a cycle early would copy it.
 The bench makes the following assumptions of its own. None of them relaxes a
 requirement.
 
-- The switching multiframe is pinned from the APB transfer. The ``MAP_ARM``
-  write takes effect in the core after the APB edge that follows its setup
-  phase and before the transfer ends. The bench starts the setup phase within
-  one APB cycle before a multiframe start and requires the transfer to end
-  before the next one. If it does not, the run fails with a message, because
-  the switching multiframe would then be unknown. Switches that change no map
-  entry (the growths of W and of the refusal run's 80-segment ring) are not
-  pinned, and the bench only waits for ``MAP_ARM`` to read 0.
+- Outside the trials of section 4.4, the switching multiframe is pinned
+  from the APB transfer. The ``MAP_ARM`` write takes effect in the core after
+  the APB edge that follows its setup phase and before the transfer ends. The
+  bench starts the setup phase within one APB cycle before a multiframe start
+  and requires the transfer to end before the next one. If it does not, the
+  run fails with a message, because the switching multiframe would then be
+  unknown. Switches that change no map entry (the growths of W and of the
+  refusal run's 80-segment ring) are not pinned, and the bench only waits for
+  ``MAP_ARM`` to read 0.
 - The bench powers up in test mode: ``test_mode`` is high at time zero, which
   holds every reset released, and 1 ps later it falls as ``rst_n`` and
   ``apb_rst_n`` are asserted, before any clock edge. A simulator models an
@@ -432,14 +481,21 @@ requirement.
   design's APB and core clocks are asynchronous, so the ratio changes no
   function, and a core access still ends well within its 16 wait states.
 - Where a run moves ``mf_start`` to another slot, the distance between two
-  multiframe starts differs from 80 cycles once. The interface ties the
-  switch to ``mf_start`` alone and gives no rule for that distance.
-- In the register run ``apb_clk`` is exactly two core cycles, so a write to a
-  port register lands the same number of core cycles after its setup phase
-  starts on every port and entry. The bench measures that number on one entry
-  (section 4.4) and uses it for all. The trials write standby entries of an
-  armed port, which section 4.2 of the specification forbids software to do,
-  to check the outcome that the interface gives.
+  multiframe starts differs from 80 cycles once, and in every trial of
+  section 4.4. The interface ties the switch to ``mf_start`` alone and gives
+  no rule for that distance.
+- A port-register write takes effect at the first of the two edges that the
+  interface allows, since in a zero-delay simulation the request's
+  synchronizer never misses an edge. The bench counts the core edges from the
+  ``apb_clk`` edge that it drove, and an ``apb_clk`` edge within 10 ps of a
+  core edge would make the count a race, so it fails the run. In the
+  register run the two clocks' edges lie 0.5 ns apart.
+- In the trials of section 4.4 the ``MAP_ARM`` write ends at least 8 cycles
+  before the standby write starts, with no multiframe start between them, and
+  the bench takes the arm as raised by the time the placed ``mf_start``
+  reaches W2. The trials write standby entries of an armed port, which
+  section 4.2 of the specification forbids software to do, to check the
+  outcome that the interface gives.
 - The register run fills the maps with entries that leave every slot
   unassigned (``VALID`` clear, or a channel of 80 or more), all 160 of a
   port different from each other and from 0. Channels can then be opened and
@@ -458,8 +514,11 @@ The following items are left out. They are covered elsewhere or remain open.
   their own simulation.
 - The exact grant that carries each word during a ramp, because the rate
   loop's accumulator is not visible at the pins.
-- A standby write one cycle before the switching cycle, which must be
-  copied, is placed on port 0's ingress entry of slot 0 only (section 4.4).
+- The look-up in the switching cycle of an entry written at the copy edge.
+  The register run's entries leave every slot unassigned, so only the
+  read-back of both copies is checked (section 4.4).
+- A write that takes effect one edge late, which the interface allows in
+  silicon and a zero-delay simulation never shows.
 - ``PLL_BYPASS`` kept through a reset of one domain; ``PLL_CFG`` is checked.
 - A read of the write-only ``CMD`` register, whose outcome the interface does
   not give.

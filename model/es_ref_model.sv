@@ -82,6 +82,7 @@ package es_ref_model;
     int          next_seq;
     int          accepted;
     int          delivered;
+    int          last_seq;
     int          seq_queue[$];
     longint      cycle_queue[$];
 
@@ -252,6 +253,8 @@ package es_ref_model;
     longint        window_grants;
     longint        words_out;
     longint        idle_out;
+    longint        words_lost;
+    longint        words_repeated;
 
     function new(int port);
       this.port = port;
@@ -266,6 +269,8 @@ package es_ref_model;
       junk_seq     = 0;
       words_out    = 0;
       idle_out     = 0;
+      words_lost   = 0;
+      words_repeated = 0;
       window_on    = 0;
     endfunction
 
@@ -464,6 +469,7 @@ package es_ref_model;
         if (!record.lenient) begin
           report_error($sformatf("port %0d cycle %0d: grant of slot %0d (channel %0d, no word due) answered with %s",
                                  port, cycle, record.slot, record.channel, describe_word(data)));
+          count_slip(ch, data);
         end
         return;
       end
@@ -473,6 +479,7 @@ package es_ref_model;
           report_error($sformatf("port %0d cycle %0d: grant of slot %0d expects channel %0d seq %0d, got %s",
                                  port, cycle, record.slot, record.channel, ch.seq_queue[0],
                                  describe_word(data)));
+          count_slip(ch, data);
         end
         return;
       end
@@ -494,11 +501,48 @@ package es_ref_model;
       end
       void'(ch.seq_queue.pop_front());
       void'(ch.cycle_queue.pop_front());
+      ch.last_seq = int'(data[21:0]);
       ch.delivered++;
       words_out++;
       if (window_on) begin
         window_words++;
         window_grants++;
+      end
+    endfunction
+
+    // A word of the channel out of turn. One still queued means that the
+    // words ahead of it were lost; they are taken off so that checking
+    // goes on from it. One already read is repeated.
+    function void count_slip(es_chan_model ch, logic [127:0] data);
+      logic [31:0] tag;
+      int          seq;
+      int          queued;
+      int          behind;
+      tag = data[31:0];
+      if (data != make_word(tag) || int'(tag[31:29]) != port || int'(tag[28:22]) != ch.number) begin
+        return;
+      end
+      seq    = int'(tag[21:0]);
+      queued = -1;
+      foreach (ch.seq_queue[i]) begin
+        if (queued < 0 && ch.seq_queue[i] == seq) begin
+          queued = i;
+        end
+      end
+      if (queued >= 0) begin
+        words_lost += queued;
+        for (int k = 0; k <= queued; k++) begin
+          void'(ch.seq_queue.pop_front());
+          void'(ch.cycle_queue.pop_front());
+        end
+        ch.last_seq = seq;
+        ch.delivered++;
+        words_out++;
+        return;
+      end
+      behind = (ch.last_seq - seq) & SEQ_MASK;
+      if (ch.delivered > 0 && behind < ch.delivered) begin
+        words_repeated++;
       end
     endfunction
   endclass

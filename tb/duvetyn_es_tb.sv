@@ -68,6 +68,8 @@ interface es_bench_if;
   longint      window_end    = -1;
   realtime     ref_rise_time = 0.0;
   realtime     apb_rise_time = 0.0;
+  realtime     core_rise_time = 0.0;
+  realtime     core_period    = 0.0;
 
   // Reset levels and APB requests that the module's drivers apply
   bit          rst_n_drive     = 1'b0;
@@ -87,6 +89,13 @@ interface es_bench_if;
   longint      apb_rsp_start_cycle;
   longint      apb_rsp_end_cycle;
   realtime     apb_rsp_setup_end;
+
+  // Edge that ends the first cycle of each access phase
+  int          apb_access_edges = 0;
+  longint      apb_rsp_access_cycle;
+  int          apb_rsp_access_slot;
+  realtime     apb_rsp_access_time;
+  realtime     apb_rsp_access_core_time;
 
   initial begin
     for (int p = 0; p < N_PORT; p++) begin
@@ -274,6 +283,79 @@ class es_bench;
   int          early_refused      = 0;
   logic [31:0] underflow_seen;
 
+  // ------------------------------------------------------------------
+  // Resize steps, as the bench sees them
+  // ------------------------------------------------------------------
+  // Cycles are those of the command's answer, of the status reads that
+  // showed READY and idle, and of the switch's mf_start. A switch that
+  // is not pinned gives the cycle of the MAP_ARM read that saw the arms
+  // clear instead.
+  typedef struct {
+    bit     shrink;
+    int     channel;
+    longint issued;
+    longint ready;
+    longint switched;
+    bit     unpinned;
+    longint idle;
+    bit     running;
+  } resize_step_t;
+
+  resize_step_t steps [N_PORT][$];
+
+  function void step_issued(int p, bit shrink, int channel);
+    resize_step_t step;
+    step.shrink      = shrink;
+    step.channel     = channel;
+    step.issued      = apb_done_cycle;
+    step.ready       = -1;
+    step.switched    = -1;
+    step.unpinned    = 1'b0;
+    step.idle        = -1;
+    step.running     = 1'b1;
+    steps[p].push_back(step);
+  endfunction
+
+  function void step_phase(int p, int phase);
+    int last;
+    last = steps[p].size() - 1;
+    if (last < 0 || !steps[p][last].running) begin
+      return;
+    end
+    if ((phase == PH_GROW_READY || phase == PH_SHRINK_READY) && steps[p][last].ready < 0) begin
+      steps[p][last].ready = apb_done_cycle;
+    end
+    if (phase == PH_IDLE && steps[p][last].switched >= 0 && steps[p][last].idle < 0) begin
+      steps[p][last].idle = apb_done_cycle;
+    end
+  endfunction
+
+  function void step_switched(logic [7:0] mask, longint cycle, bit unpinned);
+    int last;
+    for (int p = 0; p < N_PORT; p++) begin
+      last = steps[p].size() - 1;
+      if (mask[p] && last >= 0 && steps[p][last].running && steps[p][last].switched < 0) begin
+        steps[p][last].switched = cycle;
+        steps[p][last].unpinned = unpinned;
+      end
+    end
+  endfunction
+
+  function void step_closed(int p);
+    int last;
+    last = steps[p].size() - 1;
+    if (last >= 0) begin
+      steps[p][last].running = 1'b0;
+    end
+  endfunction
+
+  function string cycle_text(longint cycle);
+    if (cycle < 0) begin
+      return "-";
+    end
+    return $sformatf("%0d", cycle);
+  endfunction
+
   function logic [31:0] command(logic [2:0] op, int channel);
     logic [6:0] field;
     field = channel[6:0];
@@ -324,6 +406,7 @@ class es_bench;
       write_maps(p, slot, map_entry(channel));
     end
     apb_write(port_reg(p, REG_CMD), command(OP_GROW, channel));
+    step_issued(p, 1'b0, channel);
     ports[p].chan[channel].grow_at_switch(start, step, count, interval);
   endtask
 
@@ -334,6 +417,7 @@ class es_bench;
       write_maps(p, slot, 8'h00);
     end
     apb_write(port_reg(p, REG_CMD), command(OP_SHRINK, channel));
+    step_issued(p, 1'b1, channel);
     ports[p].chan[channel].start_ramp(bus.cycle, start, step, count, interval, start + step * count);
     ports[p].chan[channel].shrink_at_switch();
   endtask
@@ -349,6 +433,7 @@ class es_bench;
     phase   = value[7:4];
     error   = value[10:8];
     channel = value[22:16];
+    step_phase(p, phase);
     if (busy !== (phase != 0)) begin
       report_error($sformatf("port %0d RESIZE_STATUS %h: BUSY %b in phase %0d", p, value, busy, phase));
     end
@@ -390,6 +475,7 @@ class es_bench;
   // Ends a resize: idle again, DONE raised, segment count moved
   task finish_resize(int p, int channel, int delta, int limit_cycles = 20000);
     wait_phase(p, 0, limit_cycles);
+    step_closed(p);
     ports[p].chan[channel].segments += delta;
     ports[p].chan[channel].stop_ramp(65536);
   endtask
@@ -448,6 +534,7 @@ class es_bench;
     switches_taken++;
     last_switch       = mask;
     last_switch_cycle = target;
+    step_switched(mask, target, 1'b0);
     if (check) begin
       apb_expect(top_reg(TOP_MAP_ARM), 32'h0);
       apb_expect(top_reg(TOP_SWITCH_STATUS), {16'(switches_taken), 8'h0, mask});
@@ -819,10 +906,13 @@ class es_bench;
   task grow_wide_round();
     for (int p = 0; p < N_PORT; p++) begin
       apb_write(port_reg(p, REG_CMD), command(OP_GROW, WIDE));
+      step_issued(p, 1'b0, WIDE);
     end
     apb_write(top_reg(TOP_MAP_ARM), 32'hff);
     wait_arms_clear();
+    step_switched(8'hff, apb_done_cycle, 1'b1);
     for (int p = 0; p < N_PORT; p++) begin
+      step_closed(p);
       ports[p].chan[WIDE].segments++;
       ports[p].switch_count++;
     end
@@ -1015,6 +1105,7 @@ class es_bench;
       expect_switch_count(p);
     end
     $display("workload: grow and shrink steps done, cycle %0d", bus.cycle);
+    print_steps();
 
     // Full load: every slot assigned, carried and granted. The window
     // leaves the APB free, so W and the spares are opened once more, with
@@ -1060,8 +1151,9 @@ class es_bench;
     least = 1000.0;
     for (int p = 0; p < N_PORT; p++) begin
       figure = 1000.0 * real'(ports[p].window_words) / real'(bus.window_end - bus.window_start);
-      $display("workload: port %0d delivered %0d words in %0d cycles (%0d grants)",
-               p, ports[p].window_words, bus.window_end - bus.window_start, ports[p].window_grants);
+      $display("workload: port %0d delivered %0d words in %0d cycles (%0d grants), cycles %0d to %0d, %0.3f words per 1,000 cycles",
+               p, ports[p].window_words, bus.window_end - bus.window_start, ports[p].window_grants,
+               bus.window_start, bus.window_end - 1, figure);
       if (figure < least) begin
         least = figure;
       end
@@ -1129,9 +1221,42 @@ class es_bench;
     number = 0;
     for (int p = 0; p < N_PORT; p++) begin
       number += int'(ports[p].words_out);
+      $display("workload: port %0d words lost %0d, repeated %0d, checked %0d",
+               p, ports[p].words_lost, ports[p].words_repeated, ports[p].words_out);
+      if (ports[p].words_lost != 0 || ports[p].words_repeated != 0) begin
+        report_error($sformatf("port %0d: words lost %0d, repeated %0d", p, ports[p].words_lost, ports[p].words_repeated));
+      end
     end
     $display("workload: %0d words checked on 8 ports, %0d APB accesses, longest wait %0d apb cycles",
              number, apb_accesses, apb_longest);
+  endtask
+
+  // W's growths switch unpinned and are never read back one by one, so
+  // each gives its command and the MAP_ARM read that saw the arms clear
+  task print_steps();
+    string wide_line;
+    string line;
+    string name;
+    int    wide_count;
+    for (int p = 0; p < N_PORT; p++) begin
+      wide_line  = "";
+      line       = "";
+      wide_count = 0;
+      foreach (steps[p][i]) begin
+        if (steps[p][i].unpinned) begin
+          wide_line = {wide_line, " ", cycle_text(steps[p][i].issued), "/", cycle_text(steps[p][i].switched)};
+          wide_count++;
+        end else begin
+          name = steps[p][i].shrink ? "shrink" : "grow";
+          line = {line, $sformatf(" %s %0d ", name, steps[p][i].channel),
+                  cycle_text(steps[p][i].issued), "/", cycle_text(steps[p][i].ready), "/",
+                  cycle_text(steps[p][i].switched), "/", cycle_text(steps[p][i].idle)};
+        end
+      end
+      $display("workload: port %0d grew channel %0d %0d times, command and arms clear in cycles:%s",
+               p, WIDE, wide_count, wide_line);
+      $display("workload: port %0d steps with command, READY, switch and idle in cycles:%s", p, line);
+    end
   endtask
 
   // ==================================================================
@@ -2180,119 +2305,123 @@ class es_bench;
   endtask
 
   // ------------------------------------------------------------------
-  // Standby writes in the switching cycle
+  // Standby writes against a switch's copy
   // ------------------------------------------------------------------
-  // A standby write that lands in the cycle of a switch reaches the
-  // standby map only (interface, section 5). The interface gives no cycle
-  // in which a write lands, but apb_clk is exactly two core cycles here,
-  // so every write lands the same number of cycles after its setup phase
-  // starts. Port 0's ingress entry of slot 0 gives the least distance from
-  // the switching mf_start at which a write is no longer copied; at that
-  // distance a write then goes to one entry of every group of eight, in
-  // both maps of every port, and must not be copied. The entries keep
-  // their slots unassigned.
-  int write_distance;
+  // A port-register write takes effect at the sixth core edge after the
+  // APB edge that ends the first cycle of its access phase. The copy is
+  // made at the third core edge after the one that drives mf_start onto
+  // the pins, the second after the top samples it. A write that lands on
+  // the copy edge reaches the standby map only, and one that lands an
+  // edge earlier is copied. The bench places mf_start from the APB edge
+  // it drove and the core edges it saw, so the landing edge is predicted
+  // and never searched for. In zero-delay simulation the request's
+  // synchronizer takes the first core edge, and an APB edge that meets a
+  // core edge would be a race, which fails the run.
+  //
+  // Software must not write an armed port's standby maps before
+  // SWITCHED. These trials break that rule on purpose to check the
+  // outcome that the hardware must give when a write meets the copy.
+  localparam int COPY_EDGE    = 3;
+  localparam int LANDING_EDGE = 6;
+  localparam int ARM_SETTLE   = 8;
+  localparam int START_AWAY   = 60;
 
-  // Arms port p, with mf_start on a slot of the parity that puts an APB
-  // edge exactly distance cycles after the switching mf_start, and starts
-  // the write of one standby entry on that edge
-  task write_at_switch(int p, bit grant_map, int slot, int distance, output bit copied);
+  // lead 0 lands the write on the copy edge, lead 1 one edge earlier
+  task write_at_copy(int p, bit grant_map, int slot, int lead);
     logic [11:0] region;
     logic [11:0] active_region;
     logic [7:0]  old_entry;
     logic [7:0]  new_entry;
+    logic [7:0]  expected;
     logic [31:0] value;
+    longint      away_cycle;
     longint      target;
-    int          edge_parity;
-    int          calendar_offset;
+    int          edges_before;
+    realtime     before_gap;
     string       map_name;
-    map_name      = "ingress";
-    if (grant_map) begin
-      map_name = "grant";
-    end
+    string       landing;
+    map_name      = grant_map ? "grant" : "ingress";
+    landing       = (lead > 0) ? "an edge before the copy" : "on the copy edge";
     region        = grant_map ? REG_GNT_MAP : REG_ING_MAP;
     active_region = grant_map ? REG_GNT_MAP_ACTIVE : REG_ING_MAP_ACTIVE;
     old_entry     = grant_map ? ports[p].gnt_standby[slot] : ports[p].ing_standby[slot];
-    new_entry     = old_entry ^ 8'h01;
+    new_entry     = old_entry ^ 8'(1 << lead);
+    expected      = (lead > 0) ? new_entry : old_entry;
 
-    @(posedge bus.apb_clk);
-    edge_parity     = int'(bus.cycle % 2);
-    calendar_offset = int'((bus.cycle - bus.slot_now) % N_SLOT);
-    bus.mf_slot     = (N_SLOT / 2) + ((edge_parity + calendar_offset + distance + N_SLOT / 2) % 2);
-    arm_pinned(8'(1 << p), target);
-    bus.switch_mask = 8'(1 << p);
-    bus.switch_at   = target;
-    do begin
-      @(posedge bus.apb_clk);
-    end while (bus.cycle + 2 < target + distance);
-    #0.1;
-    apb_write(port_reg(p, region + 12'(4 * slot)), 32'(new_entry));
-    if (bus.apb_rsp_start_cycle != target + distance) begin
-      report_error($sformatf("standby write started in cycle %0d, %0d cycles after the switching mf_start, not %0d",
-                             bus.apb_rsp_start_cycle, bus.apb_rsp_start_cycle - target, distance));
+    // No multiframe start between the arm and the placed one
+    away_cycle  = bus.cycle + START_AWAY;
+    bus.mf_slot = (bus.slot_now + START_AWAY) % N_SLOT;
+    apb_write(top_reg(TOP_MAP_ARM), 32'(1 << p));
+
+    // The arm is raised a cycle or two after its write lands
+    wait_cycles(ARM_SETTLE);
+
+    // mf_start goes on the pins once the write's landing edge is known
+    edges_before = bus.apb_access_edges;
+    target       = -1;
+    fork
+      apb_write(port_reg(p, region + 12'(4 * slot)), 32'(new_entry));
+      begin
+        do begin
+          @(posedge bus.edge_clk);
+        end while (bus.apb_access_edges == edges_before);
+        target          = bus.apb_rsp_access_cycle + LANDING_EDGE - COPY_EDGE + lead;
+        bus.mf_slot     = (bus.apb_rsp_access_slot + LANDING_EDGE - COPY_EDGE + lead) % N_SLOT;
+        bus.switch_mask = 8'(1 << p);
+        bus.switch_at   = target;
+      end
+    join
+    before_gap = bus.apb_rsp_access_time - bus.apb_rsp_access_core_time;
+    if (before_gap < 0.01 || bus.core_period - before_gap < 0.01) begin
+      report_error($sformatf("APB edge at %0.3f ns is %0.3f ns from a core edge: the landing edge is a race",
+                             bus.apb_rsp_access_time, before_gap));
+    end
+    if (target >= away_cycle) begin
+      report_error($sformatf("placed multiframe start of cycle %0d comes after the one of cycle %0d",
+                             target, away_cycle));
     end
     wait_until_cycle(target + 8);
     switches_taken++;
+    last_switch       = 8'(1 << p);
+    last_switch_cycle = target;
+
+    // Without the switch the active entry would also read old, so a
+    // miss is judged only with MAP_ARM clear
     apb_read(port_reg(p, active_region + 12'(4 * slot)), value);
-    copied = (value[7:0] == new_entry);
-    if (!copied && value[7:0] != old_entry) begin
-      report_error($sformatf("port %0d %s map slot %0d: active entry %h, neither %h nor %h",
-                             p, map_name, slot, value[7:0], old_entry, new_entry));
+    if (value[7:0] !== expected) begin
+      report_error($sformatf("port %0d %s map slot %0d, write landing %s: active %h, expected %h (standby before %h, written %h)",
+                             p, map_name, slot, landing, value[7:0], expected, old_entry, new_entry));
+    end
+    if (lead == 0) begin
+      apb_expect(port_reg(p, region + 12'(4 * slot)), 32'(new_entry));
+      apb_expect(top_reg(TOP_MAP_ARM), 32'h0);
     end
     if (grant_map) begin
       ports[p].gnt_standby[slot] = new_entry;
-      ports[p].gnt_active[slot]  = copied ? new_entry : old_entry;
+      ports[p].gnt_active[slot]  = expected;
     end else begin
       ports[p].ing_standby[slot] = new_entry;
-      ports[p].ing_active[slot]  = copied ? new_entry : old_entry;
+      ports[p].ing_active[slot]  = expected;
     end
   endtask
 
-  task check_writes_at_switch();
-    bit copied;
-    int copied_at;
-    int missed_at;
-    int middle;
+  // One entry of every group of eight, which share a clock gate, in
+  // both maps of every port
+  task check_writes_at_copy();
     int slot;
-
-    // The copy takes a write that starts 40 cycles before the switching
-    // mf_start and leaves out one that starts with it
-    copied_at = -40;
-    missed_at = 0;
-    write_at_switch(0, 1'b0, 0, copied_at, copied);
-    if (!copied) begin
-      report_error($sformatf("a standby write %0d cycles before the switching mf_start was not copied", -copied_at));
-    end
-    write_at_switch(0, 1'b0, 0, missed_at, copied);
-    if (copied) begin
-      report_error("a standby write starting with the switching mf_start was copied");
-    end
-    while (missed_at - copied_at > 1) begin
-      middle = (copied_at + missed_at) / 2;
-      write_at_switch(0, 1'b0, 0, middle, copied);
-      if (copied) begin
-        copied_at = middle;
-      end else begin
-        missed_at = middle;
-      end
-    end
-    write_distance = missed_at;
-
     for (int p = 0; p < N_PORT; p++) begin
       for (int m = 0; m < 2; m++) begin
         for (int g = 0; g < N_SLOT / 8; g++) begin
           slot = 8 * g + (p + 3 * g + m) % 8;
-          write_at_switch(p, m[0], slot, write_distance, copied);
-          if (copied) begin
-            report_error($sformatf("port %0d map %0d (0 ingress, 1 grant) slot %0d: a write in the switching cycle reached the active map",
-                                   p, m, slot));
-          end
+          write_at_copy(p, m[0], slot, 0);
+          write_at_copy(p, m[0], slot, 1);
         end
       end
     end
     bus.mf_slot = 0;
-    $display("registers: standby writes starting %0d cycles after the switching mf_start miss the copy on every group, cycle %0d",
-             write_distance, bus.cycle);
+    apb_expect(top_reg(TOP_SWITCH_STATUS), {16'(switches_taken), 8'h0, last_switch});
+    $display("registers: standby writes landing on the copy edge stay out of the active map, and one edge earlier are copied, on every group, cycle %0d",
+             bus.cycle);
   endtask
 
   // ------------------------------------------------------------------
@@ -2386,7 +2515,7 @@ class es_bench;
       end
     end
     check_all_maps();
-    check_writes_at_switch();
+    check_writes_at_copy();
     check_all_channels();
 
     // Port interrupt enables and the W1C status
@@ -2590,7 +2719,9 @@ module duvetyn_es_tb;
     bit           grant;
     bit           quiet;
     if (models_ready) begin
-      bus.cycle = bus.cycle + 1;
+      bus.cycle          = bus.cycle + 1;
+      bus.core_period    = $realtime - bus.core_rise_time;
+      bus.core_rise_time = $realtime;
 
       // Egress held at zero in a core reset
       core_reset_cycles = bus.rst_n ? 0 : core_reset_cycles + 1;
@@ -2707,8 +2838,18 @@ module duvetyn_es_tb;
   int         irq_enable_age   = 0;
   int         apb_reset_cycles = 0;
 
+  bit access_edge_taken = 1'b0;
+
   // A transfer that ends may be followed by the next setup phase at once
   always @(posedge bus.apb_clk) begin : apb_driver
+    if (apb_phase >= 2 && !access_edge_taken) begin
+      bus.apb_rsp_access_time      = $realtime;
+      bus.apb_rsp_access_cycle     = bus.cycle;
+      bus.apb_rsp_access_slot      = bus.slot_now;
+      bus.apb_rsp_access_core_time = bus.core_rise_time;
+      bus.apb_access_edges++;
+      access_edge_taken = 1'b1;
+    end
     case (apb_phase)
       0, 3: begin
         if (bus.apb_request != bus.apb_served) begin
@@ -2728,6 +2869,7 @@ module duvetyn_es_tb;
       1: begin
         bus.apb_penable <= 1'b1;
         bus.apb_rsp_setup_end = $realtime;
+        access_edge_taken     = 1'b0;
         apb_waits = 0;
         bus.apb_rsp_ready_seen = 1'b0;
         apb_phase = 2;
