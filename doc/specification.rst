@@ -497,7 +497,8 @@ The following table gives the budgets as handed off, and the slack that each
 side leaves against each of them, late and early, in both modes. It is
 generated from flat timing (``make flat-timing``) of the routed layouts of
 commit d774c6c, built from nothing, and every figure is the worse of the SS
-and FF corners. A positive slack means that the side keeps within the budget.
+and FF corners. The release build of commit 7e2a2b9 gave the same top
+database and the same figures. A positive slack means that the side keeps within the budget.
 The partition's late slack in ``shift`` is large because the shift clock's
 period is 10 ns.
 

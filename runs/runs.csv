@@ -20,3 +20,8 @@ es_port_route_5,es_port,6_final,-44.9,-27618,8.5,0,0,,33abd9c+wt
 es_port_signoff_5,es_port,signoff,32.0,0,7.7,0,0,5402.3,ec6c214
 es_port_signoff_6,es_port,signoff,32.0,0,7.7,0,0,5402.3,7ebf622
 duvetyn_es_signoff_5,duvetyn_es,signoff,41.4,0,17.3,0,0,3329.5,7ebf622
+duvetyn_es_route_budgets,duvetyn_es,6_final,26.4,0,17.7,0,0,,afb8a47+wt
+es_port_signoff_7,es_port,signoff,17.0,0,10.5,0,0,5392.2,d774c6c
+duvetyn_es_signoff_6,duvetyn_es,signoff,25.4,0,16.9,0,0,3308.8,d774c6c
+es_port_signoff_8,es_port,signoff,17.0,0,10.5,0,0,5392.2,7e2a2b9
+duvetyn_es_signoff_7,duvetyn_es,signoff,25.4,0,16.9,0,0,3308.8,7e2a2b9
