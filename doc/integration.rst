@@ -16,17 +16,34 @@ pins along its south edge, and the clock PLL ``u_pll`` on the north edge of
 its centre column. The partitions and the PLL are macros inside the top's
 layout, so the chip places the top alone.
 
-Every figure in this document comes from run H of the run record *Second
-pass: outline, resets, budgets, PLL ground* (section 1), unless it names
-another run. Run H is ``make signoff RECORD=1`` on a clean clone of commit
-7ebf622, which built both levels from nothing, ran the sign-off command on
-both and ran the project's own checks. Its recorded figures are in
-``runs/signoff.csv``. The tables marked as generated were printed by
-``scripts/pin_table.py`` from the routed top and the partition's abstract of
-that run, and from the PLL's committed abstract. The script fails when a pin
-is not placed, a pin group is split along the edge or a port group orders its
-pins differently from the others. Positions are in um from the lower left
-corner of the die, and a pin's position is the centre of its shape.
+Every figure in this document comes from the release run, unless it names
+another run. The release run is ``make signoff RECORD=1`` on a clean clone of
+commit 7e2a2b9, which built both levels from nothing, ran the sign-off command
+on both and ran the project's own checks. ``signoff run --release`` then held
+each level to the release bars, and ``make handoff`` wrote the hand-off of
+section 9 from the same databases. The run's recorded figures are in
+``runs/signoff.csv``, and the run record *Release 1.0* describes it. The
+following table gives its verdicts.
+
+.. table:: Verdicts of the release run
+
+   ==============  =======================  ===============================
+   Level           ``make signoff``         ``signoff run --release``
+   ==============  =======================  ===============================
+   ``es_port``     SIGNOFF PASS, 28 passed  SIGNOFF PASS, 29 passed
+   ``duvetyn_es``  SIGNOFF PASS, 30 passed  in the run record *Release 1.0*
+   ==============  =======================  ===============================
+
+The project's own checks (scan shift, scan exit, four-state reset, flat
+timing, targets, floorplan and the partition's view check) all passed, and
+``make handoff`` checked all 32 files of the hand-off and wrote its manifest.
+
+The tables marked as generated were printed by ``scripts/pin_table.py`` from
+the routed top and the partition's abstract of the release run, and from the
+PLL's committed abstract. The script fails when a pin is not placed, a pin
+group is split along the edge or a port group orders its pins differently
+from the others. Positions are in um from the lower left corner of the die,
+and a pin's position is the centre of its shape.
 
 1.1 Outline
 -----------
@@ -62,7 +79,8 @@ placed in orientation N.
 The following table, from the same run of the script, gives the gaps between
 neighbouring partitions. The gap between ``u_port5`` and ``u_port2`` is the
 centre column, and every other gap is a plain channel within the limit of
-10 um.
+10 um. The channels are 9.504 um as placed on the placement grid, against
+9.46 um in the plan of the *Duvetyn-ES design specification*, section 7.
 
 .. table:: Gaps between partitions
 
@@ -104,7 +122,7 @@ first and last pin of each.
    port 6       south  273   M5/M7   472.86        518.556
    port 3       south  273   M5/M7   557.1         603.036
    port 7       south  273   M5/M7   641.34        687.564
-   ``ref_clk``  area   1     M7      359.44        359.44
+   ``ref_clk``  area   1     M7      361.36        361.36
    ===========  =====  ====  ======  ============  ===========
 
 Every port group holds its pins in the order of the following table
@@ -153,19 +171,37 @@ following table (generated).
    ``edge_clk``           1      M5      386.796       386.796
    =====================  =====  ======  ============  ===========
 
-``ref_clk`` is an area pin on M7 inside the PLL keep-out, 2.5 um south of the
-PLL, as the following table (generated) gives. In the routed top it lies
-under an M8 VDD strap (y = 206.8 to 208.2) and an M9 VSS strap (x = 359.2 to
-360.8), and the bump plan of section 3 holds no bump for it, so a via stack
-from above cannot reach it without a cut in both straps.
+``ref_clk`` is an area pin on M7 inside the PLL keep-out, south of the PLL,
+as the following table (generated) gives. It is placed clear of every supply
+strap of M7 to M9, so a via stack from above can land on it, and section 3
+gives how the chip connects to it.
 
 .. table:: Area pin ref_clk
 
    ===========  =====  =======  =======  =======  =======
    Pin          Layer  x1 (um)  y1 (um)  x2 (um)  y2 (um)
    ===========  =====  =======  =======  =======  =======
-   ``ref_clk``  M7     359.36   206.76   359.52   207.76
+   ``ref_clk``  M7     361.28   205.75   361.44   206.75
    ===========  =====  =======  =======  =======  =======
+
+The straps on either side of the pin are given in the following table, read
+from the routed top's DEF. The pin lies between the two M7 straps, and the
+stack's M8 landing fits the 1.1 um gap between the two M8 straps. Its M9
+landing stands in the 3.4 um between the two M9 straps, where no other shape
+lies.
+
+.. table:: Supply straps beside ref_clk
+
+   =====  ===  ==============  ============================
+   Layer  Net  Direction       Extent across the strap (um)
+   =====  ===  ==============  ============================
+   M7     VDD  north to south  x = 358.708 to 359.252
+   M7     VSS  north to south  x = 364.108 to 364.652
+   M8     VSS  east to west    y = 204.3 to 205.7
+   M8     VDD  east to west    y = 206.8 to 208.2
+   M9     VSS  north to south  x = 359.2 to 360.8
+   M9     VDD  north to south  x = 364.2 to 365.8
+   =====  ===  ==============  ============================
 
 1.3 Pins of the partition
 -------------------------
@@ -244,20 +280,20 @@ gives the use of each layer.
 
 Above a partition the top routes on M7 alone, so every horizontal top wire
 runs in the south band. The following table gives the signal wire on each
-layer, as the sign-off routing check of each level measured it in run H.
+layer, as the sign-off routing check of each level measured it.
 
-.. table:: Signal wire by layer, run H
+.. table:: Signal wire by layer
 
    =====  ================  ===================
    Layer  ``es_port`` (mm)  ``duvetyn_es`` (mm)
    =====  ================  ===================
-   M2     43.27             51.25
-   M3     93.15             59.34
-   M4     60.23             67.64
-   M5     87.91             43.25
-   M6     16.19             43.21
-   M7     0                 7.98
-   All    300.75            272.67
+   M2     42.51             51.44
+   M3     92.38             57.90
+   M4     59.08             68.50
+   M5     86.49             43.32
+   M6     16.71             41.25
+   M7     0                 7.14
+   All    297.17            269.55
    =====  ================  ===================
 
 The supply straps of both levels are given in the following table. The
@@ -323,10 +359,20 @@ its M9 straps over the PLL meet the die edge. They are not bumps, and the bump
 plan does not use them. The sign-off drop analysis feeds each bump at ten
 points along its strap.
 
+The bump plan carries supply only and holds no bump for ``ref_clk``. The
+chip's reference clock bump is placed over the area pin, and a via stack from
+it down through M9 and M8 lands on the pin in the gaps of the straps given in
+section 1.2. A 16 um pad centred on the pin at (361.36, 206.25) overlaps no
+bump of the plan, because the VSS bump at (350, 200) is left out for the PLL
+keep-out. Its nearest neighbours are the two ``VDDA`` bumps, 23.2 and 24.9 um
+from its centre, with 2.75 um between the pads' edges. Both are closer than
+the 25 um, centre to centre, that the plan keeps between a ``VDDA`` bump and
+any other, so the chip must judge the spacing by its own bump rules.
+
 The PLL and its keep-out are given in the following table. The keep-out holds
 no cells and no M1 to M4 signal shapes. The final DEF carries it as one
 placement blockage and routing blockages on M1 to M4 over the same box, and
-the floorplan checker found it clear on the routed top of run H.
+the floorplan checker found it clear on the routed top of the release run.
 
 .. table:: PLL and keep-out
 
@@ -355,18 +401,18 @@ pins. The external delays of section 4.2 count from that mean arrival, so they
 count from the edge that ``edge_clk`` gives the switch core. The SDC declares
 ``edge_clk`` as a clock generated from ``u_pll/clk_out`` with a division of 1,
 and it was timed with a load of 4 fF. In ``shift`` it follows ``ref_clk``
-through the PLL bypass. Flat timing of run H placed it against the edge
-registers as the following table gives, with latencies counted from
-``u_pll/clk_out``. The limit is 100 ps either way.
+through the PLL bypass. Flat timing placed it against the edge registers as
+the following table gives, with latencies counted from ``u_pll/clk_out``. The
+limit is 100 ps either way.
 
-.. table:: ``edge_clk`` against the edge registers, run H
+.. table:: ``edge_clk`` against the edge registers
 
-   ======  ==========================  =====================  ===========
-   Corner  Edge registers, mean (ps)   ``edge_clk`` pin (ps)  Offset (ps)
-   ======  ==========================  =====================  ===========
-   SS      490.3                       495.7                  +5.5
-   FF      330.4                       330.2                  -0.2
-   ======  ==========================  =====================  ===========
+   ======  =========================  =====================  ===========
+   Corner  Edge registers, mean (ps)  ``edge_clk`` pin (ps)  Offset (ps)
+   ======  =========================  =====================  ===========
+   SS      485.8                      486.5                  +0.7
+   FF      326.9                      324.7                  -2.2
+   ======  =========================  =====================  ===========
 
 The switch core's own insertion delay from the ``edge_clk`` pin is not part of
 these figures. It delays the switch core's launch on the ingress and grant
@@ -405,13 +451,27 @@ counts from their mean arrival. ``ref_clk`` is a clock of 6.4 ns in ``func``
 and 10 ns in ``shift``, where ``core_clk`` follows it through the bypass, and
 ``apb_clk`` one of 10 ns in both.
 
-Sign-off of the top in run H met every budget of the table. The worst setup
-slack of the whole top was +41.4 ps (``func``, SS) and the worst hold slack
-+17.3 ps (``func``, FF). At the output pins the worst setup slack was
-+226.3 ps (``scan_out[1]``, ``func``, SS) and the worst hold slack +57.3 ps
-(``egr5_valid``, ``func``, FF). The report gives no separate figure for the
-input pins. The 2,194 port registers of ``core_clk`` lay within 9.5 ps of
+Sign-off of the top met every budget of the table. The worst setup slack of
+the whole top was +25.4 ps (``func``, SS) and the worst hold slack +16.9 ps
+(``func``, FF). At the output pins the worst setup slack was +228.0 ps
+(``scan_out[15]``, ``func``, SS) and the worst hold slack +59.6 ps
+(``scan_out[16]``, ``func``, FF). The report gives no separate figure for the
+input pins. The 2,194 port registers of ``core_clk`` lay within 9.7 ps of
 their mean arrival at SS, against a limit of 50 ps.
+
+4.3 Multiframe start
+--------------------
+
+The switch core raises ``mf_start`` in the cycle whose slot is 0. Every armed
+partition copies its standby maps into its active maps on ``mf_start`` and
+not on the slot number, so a multiframe start on another slot, or in a cycle
+with no word, still switches, and only a start on slot 0 keeps the maps in
+line with the calendar. The copy is made at the second ``core_clk`` edge
+after the one at which the top's edge register samples ``mf_start``. An APB
+write to a standby map takes effect at the sixth ``core_clk`` edge after the
+``apb_clk`` edge that ends the first cycle of its access phase, or one edge
+later in silicon, and it is copied only when it takes effect before the
+copy's edge. The interface document gives both edges in sections 2.2 and 4.
 
 5 Partition budgets
 ===================
@@ -419,25 +479,14 @@ their mean arrival at SS, against a limit of 50 ps.
 Every signal port of ``es_port`` is registered on both sides of the
 partition's edge, and the 1.0 ns cycle is split between the top and the
 partition, both counted from the mean clock arrival at the partition's port
-registers. The budgets are as given in the *Duvetyn-ES design
-specification*, section 8, whose final table stands as follows. A second
-revision of the control outputs' budget is left for the next pass (run record
-*Second pass*, section 4), and this section will follow the specification's
-table when it changes.
-
-.. table:: Partition port budgets, first revision
-
-   ====================  ===========  ==============  ===========  =========  ============
-   Pins                  First (ps)   Top late (ps)   Room (ps)    Revised    Revised min
-   ====================  ===========  ==============  ===========  =========  ============
-   Edge inputs           500, min 0   342             723          500        0
-   Edge outputs          500, min 0   407             693          550        -15
-   Control inputs        500, min 0   690             717          700        0
-   Control outputs       500, min 0   618             631          625        -20
-   Scan inputs, func     500, min 0   599             745          670        5
-   Scan outputs, func    500, min 0   596             728          660        -15
-   Scan, shift           2000         2,251           9,743        2,500      as in func
-   ====================  ===========  ==============  ===========  =========  ============
+registers. The budgets handed off are the second revision of the *Duvetyn-ES
+design specification*, section 8, which raised the early budget of the scan
+and test inputs from 5 to 10 ps and kept the others of the first revision.
+The partition's constraints carry them, and its sign-off holds the partition
+to them. The top's flow repairs every partition pin to its late budget,
+counted from the partition's clock pin and its insertion delay, and keeps
+40 ps of it for the partition's own wire between the pin and its first or
+last cell, which flat timing counts to the top.
 
 The groups hold the pins of the following table, as the partition's SDC
 defines them.
@@ -454,31 +503,28 @@ defines them.
                     ``seg_empty``, ``seg_gnt``, ``seg_gnt_id``
    Control outputs  ``map_ready``, ``irq``, ``cfg_ack``, ``cfg_err``, ``cfg_rdata``, ``seg_req``,
                     ``seg_ret``, ``seg_ret_id``
-   Scan             ``scan_in`` and ``scan_out``, and in ``shift`` also ``scan_en`` and ``test_mode``
+   Scan inputs      ``scan_in``
+   Test controls    ``scan_en``, ``test_mode``
+   Scan outputs     ``scan_out``
    ===============  =================================================================================
 
-Flat timing of run H measured the top's side of each group as the following
-table gives. Late figures are at SS in ``func`` (``shift`` for the last two
-rows) and early ones the worst of SS and FF, defined as in the project's own
-checks. The top took more than the revised budget on the control outputs, by
-50.1 ps on ``u_port7/cfg_rdata[5]``, and on the scan inputs in ``func``, by
-3.9 ps on ``u_port4/scan_in[0]``. Flat setup across both levels held with
-+30.0 ps, and sign-off holds each level to its own budgets.
+The following table is the specification's table of the budgets as handed
+off. It gives the slack that each side leaves against each budget, late and
+early, in both modes, from flat timing (``make flat-timing``) of the routed
+layouts of commit d774c6c, each figure the worse of SS and FF. A positive
+slack means that the side keeps within its budget. The test controls carry
+500 ps in ``func`` and 2,500 ps in ``shift``, with 10 ps early, but both modes
+hold them constant by case analysis, so no path through them is timed.
 
-.. table:: Top side of the partition budgets, run H
+.. include:: generated/port_budgets.rst
 
-   ====================  ===============  =============  ================  =============
-   Pins                  Top late (ps)    Revised (ps)   Top early (ps)    Revised min
-   ====================  ===============  =============  ================  =============
-   Edge inputs           258.8            500            38.8              0
-   Edge outputs          398.8            550            12.9              -15
-   Control inputs        660.9            700            43.2              0
-   Control outputs       675.1            625            15.4              -20
-   Scan inputs, func     673.9            670            22.3              5
-   Scan outputs, func    605.6            660            24.9              -15
-   Scan inputs, shift    2,326.3          2,500          21.1              5
-   Scan outputs, shift   2,253.2          2,500          26.0              -15
-   ====================  ===============  =============  ================  =============
+Flat timing of the release run gave the same table, figure for figure, so
+every side keeps within every budget. The smallest slacks are the
+partition's late slack on the control inputs (+8.8 ps at
+``u_port6/cfg_wdata[3]``) and its early slack on the scan inputs (+2.0 ps at
+``u_port2/scan_in[0]`` in ``shift``). Flat setup across both levels held
+with +7.1 ps (``func``, SS), on a path inside the top's free-segment list of
+port 0, and flat hold with +10.8 ps (FF).
 
 6 Reset and test-mode exit
 ==========================
@@ -511,13 +557,17 @@ The sequence is given in the following table.
          ``CORE_IN_RESET`` is 0                                      partitions leave reset one cycle after the top
    ====  ==========================================================  =================================================
 
-While the core is in reset, an access to a core register completes at once
-with ``apb_pslverr``. A reset of one domain alone has the effects given in the
+``CORE_IN_RESET`` follows the core's release through a two-stage
+synchronizer on ``apb_clk``. A read of ``STATUS`` gives 0 when its setup phase
+ends at the third ``apb_clk`` rising edge after the release edge or later, and
+in silicon possibly only from the fourth (interface, section 2.3). While the
+core is in reset, an access to a core register completes at once with
+``apb_pslverr``. A reset of one domain alone has the effects given in the
 design specification, section 6.3, and the core domain is also held in reset
 while ``CORE_SOFT_RESET`` is set and while the PLL is unlocked outside bypass.
-The project's four-state reset check of run H asserted both resets from time
-0 for 32 ``apb_clk`` cycles with every register unknown, and every control
-output was known from 160 ns on.
+The project's four-state reset check asserted both resets from time 0 for 32
+``apb_clk`` cycles with every register unknown, and every control output was
+known from 160 ns on.
 
 6.2 Scan and test-mode exit
 ---------------------------
@@ -526,9 +576,9 @@ While ``test_mode`` is 1 the PLL is bypassed, so the core clock is
 ``ref_clk``, and every reset is held inactive. Scan shift runs with
 ``scan_en`` and ``test_mode`` at 1 and ``ref_clk`` and ``apb_clk`` together
 at 10 ns. The 17 chains are given in the following table, as the scan shift
-check of run H traced and shifted them.
+check traced and shifted them.
 
-.. table:: Scan chains, run H
+.. table:: Scan chains
 
    ==========================================  ================  ==========================================
    Chains                                      Flops per chain   Place
@@ -539,8 +589,8 @@ check of run H traced and shifted them.
 
 Scan shifting leaves arbitrary bits in ``PLL_CFG`` and ``PLL_BYPASS``, so
 leaving test mode needs both resets together. The following table gives the
-sequence as the scan exit check of run H simulated it on the routed netlists,
-where it passed 20 of 20 checks.
+sequence as the scan exit check simulated it on the routed netlists, where
+it passed 20 of 20 checks.
 
 .. table:: Test-mode exit
 
@@ -638,24 +688,24 @@ models no jitter, duty-cycle error, frequency range or supply dependence. The
 The static drop limit of 2.5% on each core rail is shared between the levels,
 since their drops add. The partition holds 0.5% and the top 2.0%. ``VDDA``,
 which only the top carries, is held to 2.0%. The following table gives the
-drops of run H, each from the sign-off drop check of its level at TT (0.70 V)
-with the activity of the bench's workload run.
+drops, each from the sign-off drop check of its level at TT (0.70 V) with
+the activity of the bench's workload run.
 
-.. table:: Static drop, run H
+.. table:: Static drop
 
    ==============  ========  =========  ========  =========  ============================================
    Level           Rail      Limit (%)  Drop (%)  Drop (mV)  Worst point (um)
    ==============  ========  =========  ========  =========  ============================================
-   ``es_port``     VDD       0.5        0.36      2.51       (63.045, 67.77) of the partition
-   ``es_port``     VSS       0.5        0.39      2.73       (62.991, 65.88) of the partition
-   ``duvetyn_es``  VDD       2.0        1.24      8.67       ``u_port5``, (294.408, 128.607)
-   ``duvetyn_es``  VSS       2.0        1.53      10.70      clock buffer of port 0's tap, (26.622, 9.18)
-   ``duvetyn_es``  ``VDDA``  2.0        0.30      2.09       ``u_pll``, (359.552, 224.76)
+   ``es_port``     VDD       0.5        0.36      2.51       (62.991, 65.07) of the partition
+   ``es_port``     VSS       0.5        0.41      2.90       (63.045, 68.04) of the partition
+   ``duvetyn_es``  VDD       2.0        1.24      8.70       ``u_port5``, (294.408, 128.607)
+   ``duvetyn_es``  VSS       2.0        1.62      11.30      clock buffer of port 0's tap, (25.542, 9.18)
+   ``duvetyn_es``  ``VDDA``  2.0        0.15      1.04       ``u_pll``, (359.552, 224.76)
    ==============  ========  =========  ========  =========  ============================================
 
 The partition's analysis feeds it at its M6 supply pins as ideal supplies. The
 top's feeds the bump points and draws each partition's power as its own run
-gave it. Added, the two levels give 1.60% on VDD and 1.92% on VSS. The sum is
+gave it. Added, the two levels give 1.60% on VDD and 2.03% on VSS. The sum is
 a bound rather than a measurement, because the two worst points need not
 coincide.
 
@@ -665,21 +715,18 @@ and the top's from the workload at the APB clock's specified 10 ns, both at TT
 in ``func``. The activity comes from a simulation without cell delays, so
 glitch power is left out.
 
-.. table:: Power of the workload, run H
+.. table:: Power of the workload
 
-   ============================  ==========  ===========================================================
-   Part                          Power (mW)  Source
-   ============================  ==========  ===========================================================
-   One ``es_port``               60.48       partition sign-off, of which the ten memories 55.15
-   Eight partitions              483.88      the top's sign-off, each partition at 60.48
-   PLL                           6.00        the top's sign-off, 3 mW from the PLL's Liberty leakage and
-                                             3 mW more from the sign-off configuration
-   Top's own cells               9.10        the top's sign-off, per instance
-   Top, total                    498.98      the top's sign-off
-   ============================  ==========  ===========================================================
-
-The PLL's own figure is 3 mW, so the total appears to count it twice and is
-3 mW high.
+   ================  ==========  ========================================================
+   Part              Power (mW)  Source
+   ================  ==========  ========================================================
+   One ``es_port``   60.68       partition sign-off, of which the ten memories 55.15
+   Eight partitions  485.48      the top's sign-off, each partition at 60.68
+   PLL               3.00        the top's sign-off, the leakage on ``VDDA`` of the PLL's
+                                 Liberty view
+   Top's own cells   9.01        the top's sign-off, per instance
+   Top, total        497.49      the top's sign-off
+   ================  ==========  ========================================================
 
 9 Hand-off views
 ================
@@ -703,7 +750,8 @@ gives the files of each level and their corners and modes.
    ``L_{ss,tt,ff}.lib``       Liberty at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C, one corner
                               a session
    ``L_{SS,TT,FF}.spef``      extraction with each corner's rules
-   ``L_{func,shift}.sdc``     each mode's constraints as written on the final layout
+   ``L_{func,shift}.sdc``     each mode's constraints as written on the final layout, with the
+                              reference register of every port budget named
    ``es_pll.lef``, ``.lib``   the PLL's abstract and Liberty at SS, TT and FF
    ``es_pll*.sv``             the PLL's behavioural model and its control
    =========================  ==========================================================================
@@ -715,15 +763,18 @@ routed layout at each corner, which must agree within 5 ps, and checks the
 records. It writes ``MANIFEST.txt`` with the commit and each file's SHA-256,
 make target and database only when no view is missing and none was written
 from another layout. The rules of both checks are in *Duvetyn-ES own checks*,
-section 8.
+section 8. In the release run the views agreed with the layout within 0.8 ps
+at every corner (-0.8 ps at SS on ``egr_data[69]``), and the manifest lists
+32 files. It marks commit 7e2a2b9 as differing from the working tree, because
+``RECORD=1`` had rewritten ``runs/signoff.csv``, the only file changed.
 
 The kit has one set of extraction rules with one model, so the three SPEF
 files of a level hold the same extraction. The top's Liberty has arcs only
-for the APB ports, the resets, ``scan_out[16]`` and the bypass from
-``ref_clk`` to ``edge_clk``, because ``core_clk`` is defined at the PLL's
-output inside the top. Its switch-core edge is handed off through the
-netlist, SPEF and SDC. The PLL's views and model are the project's own
-stand-ins for the analog PLL.
+for the APB ports, the resets, ``scan_en`` and ``scan_out[16]``, all against
+``apb_clk``, and the bypass from ``ref_clk`` to ``edge_clk``, because
+``core_clk`` is defined at the PLL's output inside the top. Its switch-core
+edge is handed off through the netlist, SPEF and SDC. The PLL's views and
+model are the project's own stand-ins for the analog PLL.
 
 10 Estimates
 ============
@@ -734,20 +785,20 @@ of the following table rest on it and are estimates.
 
 .. table:: Figures resting on the memories' typical view
 
-   ======================================  ==================  ==========================================================
-   Figure                                  Value, run H        Why
-   ======================================  ==================  ==========================================================
-   Partition setup and hold slack          +32.0, +7.7 ps      worst over paths that include those through the memories
-   Top setup and hold slack                +41.4, +17.3 ps     the partitions are timed by views written with the
-                                                               memory's typical view at every corner
-   Flat setup and hold slack               +30.0, +7.7 ps      worst over paths that include those through the memories
-   Insertion delay and skew                498.2 ps, 31.0 ps   the memory clock pins are among the sinks, with their load
-                                                               from the typical view
-   Partition Liberty views                 SS, TT, FF          written with the memory's typical view at every corner
-   Partition budget room                   section 5           the partition's own paths include the memories
-   Partition and top power                 section 8           the memories' 55.15 mW comes from the typical view
-   Static drop of both levels              section 8           drawn from that power
-   ======================================  ==================  ==========================================================
+   ==============================  ===============  ==========================================================
+   Figure                          Value            Why
+   ==============================  ===============  ==========================================================
+   Partition setup and hold slack  +17.0, +10.5 ps  worst over paths that include those through the memories
+   Top setup and hold slack        +25.4, +16.9 ps  the partitions are timed by views written with the
+                                                    memory's typical view at every corner
+   Flat setup and hold slack       +7.1, +10.8 ps   worst over paths that include those through the memories
+   Insertion delay and skew, SS    493.1, 22.0 ps   the memory clock pins are among the sinks, with their load
+                                                    from the typical view
+   Partition Liberty views         SS, TT, FF       written with the memory's typical view at every corner
+   Partition budget slack          section 5        the partition's own paths include the memories
+   Partition and top power         section 8        the memories' 55.15 mW comes from the typical view
+   Static drop of both levels      section 8        drawn from that power
+   ==============================  ===============  ==========================================================
 
 11 Not checked
 ==============
@@ -765,8 +816,8 @@ and why.
                                                device. The memories and the PLL are taken as their LEF pins, and the top
                                                traces the partitions to their pins.
    DRC over the whole die                      The sign-off deck ran on 36 of the partition's 176 windows and 346 of the
-                                               top's 1,728 in run H. Markers of rules that stock blocks also break (17,671
-                                               in 11 rules, 327,518 in 16) are not judged.
+                                               top's 1,728. Markers of rules that stock blocks also break (18,190 in 11
+                                               rules, 326,732 in 16) are not judged.
    Antennas                                    The kit has no antenna rules, so sign-off's antenna check did not apply.
                                                Neither abstract carries antenna data, so a chip-level antenna check gets
                                                no gate or diffusion areas at the block's pins.
@@ -777,18 +828,23 @@ and why.
                                                of section 8.
    RC corners and crosstalk                    One set of RC rules serves every corner, so the three SPEF files of a level
                                                are identical. Crosstalk was not analysed.
-   Abstract and timing view of the top         Not made. The top is handed over as GDS, DEF, netlist, SPEF and SDC.
+   Timing view of the top                      Its Liberty has arcs only against ``apb_clk`` and for the bypass (section 9),
+                                               so the switch-core edge must be timed from the netlist, SPEF and SDC.
+                                               Neither the top's views nor the PLL's are compared with a layout.
    Memory and PLL layouts                      Empty cells in the GDS, to be merged at chip level.
-   SDC outside this machine                    Both SDCs source the sign-off command's procedures for
-                                               ``at_mean_arrival`` (``/opt/signoff/sdc.tcl``), which pick the reference
-                                               register of the port budgets. Elsewhere those procedures, or the
-                                               reference pins, must be supplied.
-   ``ref_clk`` at chip level                   No bump is planned, and the area pin lies under an M8 and an M9 strap.
+   Reference registers of the budgets          The hand-off SDCs name, with ``-reference_pin``, the register clock pin
+                                               nearest the mean arrival, as chosen on the final layout, and need nothing
+                                               else. The project's own SDCs choose it with the sign-off command's
+                                               procedures, so a changed layout needs those procedures to write new ones.
+   ``ref_clk`` bump and via stack              Placed by the chip (section 3). Neither was drawn or checked here.
    Chip wires over the block                   Not planned, since M8 and M9 carry the supply mesh.
    Other PLL settings than 0x5120              Not timed. The PLL itself is a behavioural model.
    Dynamic drop, electromigration, ESD         Not analysed. Only static drop at TT was run.
    Supply order of VDD and ``VDDA``            Not analysed.
    Metal density fill                          Not inserted (the flow's ``USE_FILL`` is not set).
-   Top's mutant score                          23 of 30 against 26 in run H, so the top is not signed off.
-   Partition budgets on the top's side         Exceeded on the control outputs and the scan inputs (section 5).
+   Partition netlist against the RTL           The final netlist matches the RTL by proof on every output, clock and reset,
+                                               but 7,394 of 23,261 compare points, the memories' inputs among them, rest on
+                                               64 random runs of 20,000 cycles. Both levels' final netlists are proved equal
+                                               to their synthesized ones, and the top's to its RTL, with ``scan_en`` and
+                                               ``test_mode`` at 0.
    ==========================================  ==============================================================================

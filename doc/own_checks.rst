@@ -424,7 +424,8 @@ no sign-off run is needed first.
 
 The kit has a single set of extraction rules with one model, so the three
 SPEF files of a level hold the same extraction. The top's Liberty has arcs
-only for the APB ports, the resets, ``scan_out[16]`` and the bypass from
+only for the APB ports, the resets, ``scan_en`` against ``apb_clk``,
+``scan_out[16]`` and the bypass from
 ``ref_clk`` to ``edge_clk``, because ``core_clk`` is defined at the PLL's
 output inside the top. Its switch-core edge is handed off through the
 netlist, SPEF and SDC.
