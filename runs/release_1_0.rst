@@ -1,0 +1,128 @@
+.. ======================================================================
+.. release_1_0.rst: sign-off and release runs of release 1.0
+.. ======================================================================
+
+===========
+Release 1.0
+===========
+
+1 Release commit
+================
+
+Release 1.0 is commit 7e2a2b9, tagged ``v1.0``. It was built from nothing in
+a clean clone with the lock beside it, and judged there by ``make signoff
+RECORD=1`` (05:11 to 06:48 UTC, 97 minutes at 8 threads) and by ``signoff run
+--release`` of each level at 3 threads, started once the level's own sign-off
+had begun. ``make handoff`` ran in the same clone once the
+top's sign-off had ended. Its manifest marks the commit as differing from the
+working tree, because the record run had renewed ``runs/signoff.csv`` there.
+The following table gives the verdicts.
+
+.. table:: Verdicts of the release runs
+
+   ==============================  ==============  ===================================================
+   Run                             Level           Verdict
+   ==============================  ==============  ===================================================
+   ``make signoff RECORD=1``       ``es_port``     SIGNOFF PASS, 28 passed, 6 not applicable
+   ``make signoff RECORD=1``       ``duvetyn_es``  SIGNOFF PASS, 30 passed, 4 not applicable
+   ``make signoff RECORD=1``       own checks      all passed (``check-own``)
+   ``signoff run --release``       ``es_port``     SIGNOFF PASS, 29 passed, 5 not applicable
+   ``signoff run --release``       ``duvetyn_es``  not finished: 26 checks passed, ``drc`` and
+                                                   ``mutants`` still running (section 2)
+   ``make handoff``                both            passed, 32 files and ``MANIFEST.txt``
+   ==============================  ==============  ===================================================
+
+The checks left not applicable are the same at both levels and in every run:
+``frozen`` (nothing is frozen), ``antenna`` (the kit has no antenna rules),
+``faults`` (no project fault is listed) and, at the partition, ``rebuilt`` and
+``levels`` (nothing of the kind at that level). ``record`` is not applicable
+in a run that writes the record, and passed in the partition's release run.
+
+The top's release run was started at 3 threads so as not to slow the record
+run, and it had not ended when the session that ran it closed. At 07:30 UTC,
+after 100 minutes, it had passed 26 checks (``lock``, ``rebuilt``, ``placement``, ``size``,
+``structure``, ``design``, ``equiv``, ``grid``, ``crossings``, ``parasitics``,
+``electrical``, ``slack``, ``corners``, ``bench``, ``macros``, ``lvs``,
+``coverage``, ``power``, ``rtl``, ``routing``, ``ir``, ``exceptions``,
+``clocks``, ``constrained``, ``sdc`` and ``gatesim``), while ``drc`` had
+judged 203 of its 346 windows and ``mutants`` had finished 40 of its
+50 mutants, and ``levels``, ``goals`` and ``record`` were still to come. All
+five passed in the record run on the same build. The top's
+release verdict is therefore not given here, and the release run must be
+repeated to give one.
+
+2 Figures
+=========
+
+The following table gives the main figures of ``make signoff RECORD=1``, which
+``runs/signoff.csv`` records. Slack is the worst of its mode and corner over
+the whole level, as the sign-off command times it.
+
+.. table:: Sign-off figures of release 1.0
+
+   ===================================  ===========================  ===============================
+   Figure                               ``es_port``                  ``duvetyn_es``
+   ===================================  ===========================  ===============================
+   Setup slack, func SS                 +17.0 ps                     +25.4 ps
+   Hold slack, func SS                  +18.7 ps                     +47.2 ps
+   Hold slack, func FF                  +10.5 ps                     +16.9 ps
+   Hold slack, shift SS / FF            +18.7 / +10.5 ps             +47.2 / +16.9 ps
+   Die area (goal)                      16,325 um2 (16,500)          172,455 um2 (174,000)
+   Utilization                          52.7%                        92.6% (macros included)
+   Cells after synthesis                29,276                       18,216
+   DRC, LVS, router markers             0                            0
+   Static drop, worst rail (limit)      0.41% VSS (0.5%)             1.62% VSS, 1.24% VDD,
+                                                                     0.15% VDDA (2.0%)
+   Power of the workload, TT            60.68 mW                     497.5 mW
+   Mutants, all / control               29 of 30 / 19 of 20          26 of 30 / 18 of 20
+   Lines / branches covered             99.3% / 98.3%                99.6% / 98.8%
+   Words per 1,000 cycles               1000                         1000
+   ===================================  ===========================  ===============================
+
+The project's own checks of the same run gave the figures in the following
+table.
+
+.. table:: Own checks of release 1.0
+
+   ===================================  ========================================================
+   Check                                Result
+   ===================================  ========================================================
+   Scan shift                           17 of 17 chains, 61,478 scan flops
+   Scan exit                            20 of 20 checks
+   Four-state reset                     passed
+   Flat setup, func SS                  +7.1 ps
+   Flat hold, func SS / FF              +18.4 / +10.8 ps (the same in shift)
+   Insertion delay, SS                  493.1 ps (limit 600)
+   Skew over both levels, SS / FF       22.0 / 28.5 ps (limit 100)
+   ``edge_clk`` against the edge        +0.7 ps at SS, -2.2 ps at FF
+   registers' mean
+   SLVT share                           7.0% of 297,988 cells (limit 32%)
+   Port budgets                         every budget held on both sides (specification,
+                                        section 8)
+   Partition views against layout       -0.8, -0.4 and +0.3 ps at SS, TT and FF (tolerance 5 ps)
+   Targets                              31 of 31
+   ===================================  ========================================================
+
+3 After the release
+===================
+
+Commit 3721c3f, after the release commit, changed the testbench alone. It
+places the standby writes that meet a switch's copy from the interface's
+edges instead of a search, and prints the workload's per-port figures that
+the run record *Throughput run record* quotes. Its mutant checks at both
+levels gave the release's scores (26 of 30 and 29 of 30), and the landing
+checks passed on it (a rehearsal of the landing run on a clean clone passed 14 of 14 checks in 930 s).
+
+4 Not checked
+=============
+
+- The memories have only a typical timing view, so every path through a
+  memory and the drop and power that rest on it are estimates.
+- The flow's own LVS step is not used, since the sign-off command traces the
+  GDS to the cells' pins. ASAP7 has no LVS deck, so no device was extracted.
+- The hand-off's top-level Liberty has arcs only for the APB ports, the
+  resets, ``scan_en`` against ``apb_clk``, ``scan_out[16]`` and the
+  ``ref_clk`` bypass.
+- The top's release run did not finish (section 1).
+- A ramp's step lengths are checked to a common bracket of 28 cycles, because
+  the specification gives no exact start cycle of a ramp.
