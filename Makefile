@@ -13,7 +13,7 @@ FLOW_HOME  ?= /opt/orfs/flow
 PDK_ROOT   ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
-.PHONY: all lint test clean
+.PHONY: all lint test clean check-pin-table-selftest
 
 all: lint
 
@@ -42,6 +42,30 @@ lint:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ----------------------------------------------------------------------
+# The pin-table script on its own small layouts
+# ----------------------------------------------------------------------
+# Each good layout must print the committed tables, and each bad one must
+# fail with its own fault (tests/cases/pin_table/cases.txt).
+PIN_TABLE_CASES := tests/cases/pin_table
+
+check-pin-table-selftest:
+	@passed=0; failed=0; \
+	while read layout lef expected; do \
+	  case "$$layout" in \#*|"") continue;; esac; \
+	  arguments="$(PIN_TABLE_CASES)/$$layout"; \
+	  [ "$$lef" = - ] || arguments="$$arguments --lef $(PIN_TABLE_CASES)/$$lef"; \
+	  output=$$(python3 scripts/pin_table.py $$arguments 2>&1); status=$$?; \
+	  case "$$expected" in \
+	    *.rst) [ $$status -eq 0 ] && diff -u $(PIN_TABLE_CASES)/$$expected - <<< "$$output" > /dev/null; good=$$?;; \
+	    *) [ $$status -eq 1 ] && grep -q "^pin_table: " <<< "$$output" && grep -qF -- "$$expected" <<< "$$output"; good=$$?;; \
+	  esac; \
+	  if [ $$good -eq 0 ]; then result=pass; passed=$$((passed + 1)); else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-4s %-24s exit %d  %s\n' $$result $$layout $$status "$$(head -n 1 <<< "$$output" | cut -c1-70)"; \
+	done < $(PIN_TABLE_CASES)/cases.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # ----------------------------------------------------------------------
 # Continuous integration: the test command

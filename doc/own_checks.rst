@@ -36,7 +36,8 @@ and reports every failure.
    ===================  =====================================================  ===========================================
 
 Two more checks, of the partition's timing views and of the hand-off, run
-under rules of their own (section 8).
+under rules of their own (section 8), as does the self-test of the script
+that prints the integration notes' pin tables (section 8.3).
 
 The stage that the checks read is ``6_final`` for both levels unless
 ``CHECK_PORT_STAGE`` or ``CHECK_TOP_STAGE`` names another saved stage. Each
@@ -471,3 +472,22 @@ check above, and the top's views and the PLL's committed views are judged by
 nothing here. The records of the top's database hold the partition's abstract
 and GDS as they stand when the hand-off is made, not as the top's flow read
 them.
+
+8.3 Pin tables of the integration notes
+---------------------------------------
+
+``scripts/pin_table.py`` prints the generated pin, outline and supply tables
+of the integration notes from the top's DEF and from the LEF abstracts. It
+stops with a message, and prints no table, when a layout does not fit the
+tables: a macro without a size, a pin without a shape or placement, a turned
+macro or pin, a missing row, a count of pins that differs from the ``PINS``
+statement, a pin group split along its edge, a port group whose pins stand
+in another order than the other ports', or a macro's signal pins on more
+than one side. ``make check-pin-table-selftest``, which ``make test`` runs,
+tabulates two small layouts in ``tests/cases/pin_table`` (a top with two
+partitions and an abstract) and compares the output with the committed
+tables, whose figures were compared with those layouts when they were
+written, and runs one layout with each fault above, each of which must fail
+with its own message. A changed figure in a committed table was seen to fail
+the check. The check says nothing of the real layouts' tables beyond what
+the script reads.

@@ -95,6 +95,7 @@ check port-placement     make -s gpl-es_port
 check port-equivalence   make -s eq-es_port
 check port-scan          make -s check-scan-es_port CHECK_PORT_STAGE=3_3_place_gp
 check floorplan-selftest make -s check-floorplan-selftest
+check pin-table-selftest make -s check-pin-table-selftest
 check placement-selftest make -s check-gpl-selftest
 check port-early         signoff_early signoff/es_port.toml build/es_port/3_3_place_gp/es_port.def "$LOGS/es_port_early"
 
