@@ -31,7 +31,7 @@ following table gives its verdicts.
    Level           ``make signoff``         ``signoff run --release``
    ==============  =======================  ===============================
    ``es_port``     SIGNOFF PASS, 28 passed  SIGNOFF PASS, 29 passed
-   ``duvetyn_es``  SIGNOFF PASS, 30 passed  in the run record *Release 1.0*
+   ``duvetyn_es``  SIGNOFF PASS, 30 passed  SIGNOFF PASS, 31 passed
    ==============  =======================  ===============================
 
 The project's own checks (scan shift, scan exit, four-state reset, flat

@@ -12,9 +12,10 @@ Release 1.0
 Release 1.0 is commit 7e2a2b9, tagged ``v1.0``. It was built from nothing in
 a clean clone with the lock beside it, and judged there by ``make signoff
 RECORD=1`` (05:11 to 06:48 UTC, 97 minutes at 8 threads) and by ``signoff run
---release`` of each level at 3 threads, started once the level's own sign-off
-had begun. ``make handoff`` ran in the same clone once the
-top's sign-off had ended. Its manifest marks the commit as differing from the
+--release`` of each level: the partition's at 3 threads, started once its own
+sign-off had begun, and the top's at 12 threads on the same build, after the
+record run (08:04 to 08:42 UTC the next day, 38 minutes). ``make handoff`` ran
+in the same clone once the top's sign-off had ended. Its manifest marks the commit as differing from the
 working tree, because the record run had renewed ``runs/signoff.csv`` there.
 The following table gives the verdicts.
 
@@ -27,8 +28,7 @@ The following table gives the verdicts.
    ``make signoff RECORD=1``       ``duvetyn_es``  SIGNOFF PASS, 30 passed, 4 not applicable
    ``make signoff RECORD=1``       own checks      all passed (``check-own``)
    ``signoff run --release``       ``es_port``     SIGNOFF PASS, 29 passed, 5 not applicable
-   ``signoff run --release``       ``duvetyn_es``  not finished: 26 checks passed, ``drc`` and
-                                                   ``mutants`` still running (section 2)
+   ``signoff run --release``       ``duvetyn_es``  SIGNOFF PASS, 31 passed, 3 not applicable
    ``make handoff``                both            passed, 32 files and ``MANIFEST.txt``
    ==============================  ==============  ===================================================
 
@@ -36,20 +36,44 @@ The checks left not applicable are the same at both levels and in every run:
 ``frozen`` (nothing is frozen), ``antenna`` (the kit has no antenna rules),
 ``faults`` (no project fault is listed) and, at the partition, ``rebuilt`` and
 ``levels`` (nothing of the kind at that level). ``record`` is not applicable
-in a run that writes the record, and passed in the partition's release run.
+in a run that writes the record, and passed in both release runs.
 
-The top's release run was started at 3 threads so as not to slow the record
-run, and it had not ended when the session that ran it closed. At 07:30 UTC,
-after 100 minutes, it had passed 26 checks (``lock``, ``rebuilt``, ``placement``, ``size``,
-``structure``, ``design``, ``equiv``, ``grid``, ``crossings``, ``parasitics``,
-``electrical``, ``slack``, ``corners``, ``bench``, ``macros``, ``lvs``,
-``coverage``, ``power``, ``rtl``, ``routing``, ``ir``, ``exceptions``,
-``clocks``, ``constrained``, ``sdc`` and ``gatesim``), while ``drc`` had
-judged 203 of its 346 windows and ``mutants`` had finished 40 of its
-50 mutants, and ``levels``, ``goals`` and ``record`` were still to come. All
-five passed in the record run on the same build. The top's
-release verdict is therefore not given here, and the release run must be
-repeated to give one.
+A first release run of the top, started at 3 threads beside the record run,
+was stopped unfinished when the session that ran it closed, with 26 checks
+passed and ``drc`` and ``mutants`` still running. It gave no verdict and is
+not counted. The top's release run was then made again in full, in the same
+clone and on the same build (``signoff run signoff/duvetyn_es.toml --release
+-j 12``). Its verdict lines follow; the notes under each check are left out
+except those of ``mutants``, ``drc`` and ``ir``.
+
+::
+
+   signoff 1.6d: duvetyn_es (block, asap7); logs in build/release/duvetyn_es
+   PASS  slack        42 of 42 items passed, 78 s
+   PASS  gatesim      18 of 18 items passed, 330 s
+   PASS  ir           3 of 3 items passed, 512 s
+           note: static, with ideal supplies: VDD at the 680 points of power.sources; VDDA at
+           the 20 points of power.sources; VSS at the 550 points of power.sources
+   PASS  lvs          7 of 7 items passed, 590 s
+   PASS  mutants      2 of 2 items passed, 1633 s
+           note: survivor 7 (all): ... in the logic of u_switch.release_count
+           note: survivor 22 (all): ... in the logic of u_port4.u_chan.primed
+           note: survivor 27 (all): ... in the logic of u_free7.ahead_map
+           note: survivor 28 (all): u_port3.u_rd_path.data_read_enable[0] stuck at 1
+           note: survivor 94 (control): ... in the logic of u_port5.u_chan.primed
+           note: survivor 98 (control): ... in the logic of u_port5.u_chan.primed
+   PASS  drc          3 of 3 items passed, 2288 s
+           note: the deck ran on 346 of the die's 1728 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=497.49 ... setup_slack_ns=0.025361 hold_slack_ns=0.016945
+   SIGNOFF PASS duvetyn_es: 31 passed; not applicable: frozen, antenna, faults
+
+Its figures equal the record run's, and its mutant survivors are the same
+four of the 30 and two of the 20 control mutants. ``drc`` judges a draw of
+346 of the top's 1,728 windows, in this run as in the record run, and the
+other windows were run in neither.
 
 2 Figures
 =========
@@ -123,6 +147,5 @@ checks passed on it (a rehearsal of the landing run on a clean clone passed 14 o
 - The hand-off's top-level Liberty has arcs only for the APB ports, the
   resets, ``scan_en`` against ``apb_clk``, ``scan_out[16]`` and the
   ``ref_clk`` bypass.
-- The top's release run did not finish (section 1).
 - A ramp's step lengths are checked to a common bracket of 28 cycles, because
   the specification gives no exact start cycle of a ramp.
