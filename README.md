@@ -99,7 +99,8 @@ The test command is `make test`, which `.ci/run` calls. It runs the RTL lint,
 the lock, design, bench, coverage and mutant checks of the sign-off command at
 the top and its design and bench checks at the partition, the partition's
 flow through global placement with its checks and the equivalence proof, the
-floorplan checker's self-tests, and the early sign-off runs of both levels. It
+floorplan checker's and the pin-table script's self-tests, and the early
+sign-off runs of both levels. It
 ends with a line `checks: N passed, N failed`. The top's mutant check runs
 beside the others at 10 threads, and the rest at 4. A rehearsal on a clean
 clone of commit 3721c3f passed its 14 checks in 930 s (`runs/closure.rst`).
@@ -121,6 +122,7 @@ rebuilds nothing (`runs/rebuild_by_content.rst`).
 | `make check-own` | the project's own checks on the routed levels: scan shift, scan exit, four-state reset, flat timing, the targets and the partition's views against its layout |
 | `make handoff` | writes the hand-off of both levels (databases, GDS, DEF, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC of each mode, and the PLL's views and model) into `build/handoff`, checks the partition's views against its layout, and writes `MANIFEST.txt`; needs no sign-off run |
 | `make check-abstract`, `make check-handoff-selftest`, `make check-abstract-selftest` | the partition's views against its layout at each corner, and both checks on their own bad inputs |
+| `make check-pin-table-selftest` | the script that prints the integration notes' pin tables, on small good and faulty layouts |
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools that `tools/README.rst`
