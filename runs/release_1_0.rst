@@ -137,6 +137,13 @@ the run record *Throughput run record* quotes. Its mutant checks at both
 levels gave the release's scores (26 of 30 and 29 of 30), and the landing
 checks passed on it (a rehearsal of the landing run on a clean clone passed 14 of 14 checks in 930 s).
 
+Commit 5aaf3d3 added a self-test of the script that prints the integration
+notes' pin tables (*Own checks*, section 8.3) to the landing checks, and the
+commits after it record the top's release run. A rehearsal of the landing
+run (``.ci/run`` on a clean clone of commit 89ad369, with an empty ``HOME`` and
+``CI=true``) passed 15 of 15 checks in 896 s, 890 of them in the top's
+function checks, which run beside the others.
+
 4 Not checked
 =============
 

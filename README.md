@@ -103,7 +103,8 @@ floorplan checker's and the pin-table script's self-tests, and the early
 sign-off runs of both levels. It
 ends with a line `checks: N passed, N failed`. The top's mutant check runs
 beside the others at 10 threads, and the rest at 4. A rehearsal on a clean
-clone of commit 3721c3f passed its 14 checks in 930 s (`runs/closure.rst`).
+clone of commit 89ad369 (empty `HOME`, `CI=true`) passed its 15 checks in 896 s
+(`runs/release_1_0.rst`, section 3).
 
 Make reruns a stage when the content of one of its inputs, settings or tools
 changes, and only then, so a fresh checkout beside a restored `build/`
