@@ -16,7 +16,7 @@ A second reading of the plan against the requirements added the cases of
 section 3, and the Murphi models of the resize protocol added those of
 section 4. Every finding was fixed in the specification unless a reason is
 given. The last column names the bench run (``+test=...``), model or flow run
-that covers it. Section 5 gives the outcome.
+that covers it. Section 6 gives the outcome.
 
 2 First review
 ==============
@@ -99,7 +99,34 @@ protocol found in the specification while they were written.
          carries an open channel.
    ====  ==============================================  ========  ==================================================  ==================================
 
-5 Outcome
+5 Release 1.1
+=============
+
+The change of release 1.1 (specification, section 11) was read against the
+interface and the 1.0 layouts in the same way, with concrete cases. The
+following table lists the cases that the reading found.
+
+.. table:: Release 1.1
+
+   ====  ==============================================  ========  ==================================================  ==================================
+   No.   Failing case                                    Severity  Fix or reason                                       Test or run
+   ====  ==============================================  ========  ==================================================  ==================================
+   E1    A calendar that slips while its start cycle     low       No fix: such a start carries no slot number. The    patched ``switch`` run, start
+         carries no ingress word is not reported.                  next start with a word is judged, and a start with  with no word
+                                                                   no word is specified as not judged.
+   E2    The 16 revision bits share one tie cell of      medium    Each bit is driven by its own tie cell from the     ECO report of the top: 16 tie
+         each value after synthesis or tie repair, so              RTL wrapper ``es_revision``, kept by the flow.      cells, one per bit
+         a metal-only change can only set all bits.
+   E3    The new register bits lengthen a scan chain,    medium    The chains are traced from the netlist, and the     scan shift simulation on the 1.1
+         so a test program built for 1.0's chain                   hand-off gives the 1.1 chain lengths.               netlists
+         lengths shifts the wrong bits.
+   E4    The workload and the switch run raise           low       No fix: the slip is reported as specified. The      patched ``workload`` and
+         ``mf_start`` on every slot, and each such                 patched bench expects the bit and the count on      ``switch`` runs
+         start on a slot other than 0 now sets                     every port.
+         ``MF_SLIP`` and counts.
+   ====  ==============================================  ========  ==================================================  ==================================
+
+6 Outcome
 =========
 
 The following table gives the outcome of each covering test or run. The bench

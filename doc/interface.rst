@@ -149,6 +149,7 @@ written.
    0x010     ``STATUS``        RO      --           [0] ``PLL_LOCK``, [1] ``CORE_IN_RESET``
    0x014     ``IRQ_STATUS``    mixed   0x0          [7:0] ``PORT_IRQ`` (RO, each port's ``irq``), [8] ``LOCK_LOST`` (RW1C)
    0x018     ``IRQ_ENABLE``    RW      0x0          [8:0] enables for ``IRQ_STATUS``
+   0x01C     ``REVISION``      RO      0x0000_0101  [15:8] major, [7:0] minor release number (1.1)
    ========  ================  ======  ===========  ================================================
 
 ``CORE_IN_RESET`` reads 1 from the access that follows the write that sets
@@ -171,6 +172,10 @@ The APB side sees the core leave reset up to 3 ``apb_clk`` cycles late, so
 software writes ``PLL_CFG`` and ``PLL_BYPASS`` only while ``CORE_SOFT_RESET`` is
 1.
 The reset setting gives 156.25 MHz x 32 / (1 x 5) = 1.0 GHz.
+
+``REVISION`` is new in release 1.1. In release 1.0 its offset is unmapped and
+answers with ``apb_pslverr``. A write to ``REVISION`` completes with
+``apb_pslverr`` and changes nothing, as for ``ID``.
 
 2.4 Top registers in the core domain
 ------------------------------------
@@ -307,8 +312,8 @@ with offsets inside the window.
    0x800 + 4c       ``CHAN_STATUS<c>``     RO      0x0      [0] ``ACTIVE``, [1] ``PRIMED``, [14:8] ``SEGMENTS``, [24:16] ``FILL``
    0xC00            ``CMD``                WO      --       [2:0] ``OP`` (1 open, 2 close, 3 grow, 4 shrink), [14:8] ``CHANNEL``
    0xC04            ``RESIZE_STATUS``      RO      0x2      [0] ``BUSY``, [1] ``READY``, [7:4] ``PHASE``, [10:8] ``ERROR``, [22:16] ``CHANNEL``
-   0xC08            ``IRQ_STATUS``         RW1C    0x0      [0] ``DONE``, [1] ``REFUSED``, [2] ``READY``, [3] ``SWITCHED``, [4] ``OVERFLOW``, [5] ``UNDERFLOW``
-   0xC0C            ``IRQ_ENABLE``         RW      0x0      [5:0] enables for ``IRQ_STATUS``
+   0xC08            ``IRQ_STATUS``         RW1C    0x0      [0] ``DONE``, [1] ``REFUSED``, [2] ``READY``, [3] ``SWITCHED``, [4] ``OVERFLOW``, [5] ``UNDERFLOW``, [6] ``MF_SLIP``
+   0xC0C            ``IRQ_ENABLE``         RW      0x0      [6:0] enables for ``IRQ_STATUS``
    0xC10            ``RAMP_START``         RW      0x10000  [16:0] nominal rate at the first ramp step
    0xC14            ``RAMP_STEP``          RW      0x0      [17:0] signed change of the nominal rate at each step
    0xC18            ``RAMP_COUNT``         RW      0x0      [7:0] number of steps after the first
@@ -316,6 +321,7 @@ with offsets inside the window.
    0xC20            ``OVERFLOW_COUNT``     RW      0x0      [15:0] words dropped, saturating; a write clears it
    0xC24            ``UNDERFLOW_COUNT``    RW      0x0      [15:0] grants answered idle on an empty primed channel; a write clears it
    0xC28            ``SWITCH_COUNT``       RO      0x0      [15:0] map switches taken
+   0xC2C            ``MF_SLIP_COUNT``      RW      0x0      [15:0] multiframe starts that slipped, saturating; a write clears it
    ===============  =====================  ======  =======  ===================================================
 
 Slots 80 to 127 of the map windows and channels 80 to 127 of ``CHAN_STATUS``
@@ -348,6 +354,18 @@ holds the reason of the last refused command, as in the following table.
 
 ``irq`` is high, one cycle after the fact, while any bit of ``IRQ_STATUS`` and
 the same bit of ``IRQ_ENABLE`` are both set. ``map_ready`` equals ``READY``.
+
+A multiframe start is a slip when ``mf_start`` comes in a cycle with
+``ing_valid`` high and ``ing_slot`` other than 0, all three as they stand
+together on the partition's pins (and so on the top's pins, since the edge
+registers delay them alike). A slip sets ``MF_SLIP`` and adds one to
+``MF_SLIP_COUNT``, whether or not the port is armed. A start in a cycle
+without an ingress word, or with slot 0, is no slip. ``MF_SLIP_COUNT``
+saturates, and follows the same-cycle rules as the other counts, as
+``MF_SLIP`` does those of the other ``IRQ_STATUS`` bits. ``MF_SLIP``,
+bit 6 of ``IRQ_ENABLE`` and ``MF_SLIP_COUNT`` are new in release 1.1. In
+release 1.0 offset 0xC2C is unmapped and answers with ``cfg_err``, and the
+two bits read 0 and ignore writes.
 
 4 Map switch
 ============

@@ -570,3 +570,99 @@ the memory pairs called for. The freeze covers every file of the design's RTL
 and the wrappers. From the freeze on, a change to the RTL needs a reason from a
 sign-off or run report, a review finding or a failing test, and its commit
 states that reason.
+
+11 Release 1.1
+==============
+
+Release 1.1 is made as an ECO on the routed databases of release 1.0, the
+change that a released block meets first. The RTL, scripts and settings of
+1.0 stay as they are, so the build rebuilds the 1.0 databases exactly. The
+RTL, testbench and model changes of 1.1 are patches (``eco/``) that the build
+applies to a copy of the sources, and each level's ECO script edits the 1.0
+routed database: new cells go into free space with every 1.0 cell fixed, new
+flops are scan flops stitched into a chain, the spare cells are placed at the
+same time, and the changed nets are routed again. The base layers are opened
+once for this release, so that later changes can be made in metal alone.
+
+11.1 Multiframe slip
+--------------------
+
+Interface section 4 lets the switch core raise ``mf_start`` in a cycle whose
+slot is not 0, which switches every armed port and leaves its maps out of line
+with the calendar until the next switch. Software could not tell such a slipped
+calendar from a misprogrammed map, so the partition reports it. A multiframe
+start that comes in a cycle with an ingress word of a slot other than 0 is a
+slip. It sets ``MF_SLIP`` (``IRQ_STATUS`` bit 6) and adds one to
+``MF_SLIP_COUNT``. A start in a cycle with no ingress word is not judged,
+since no slot number comes with it, and a start with slot 0 is no slip. The
+port's arming plays no part, and the switch itself is unchanged.
+
+The partition judges the start in W2, where the retimed ``mf_start`` stands
+beside the W2 copy of the ingress word's valid bit and slot. Detection therefore
+needs no new register. The change adds 18 flops to each partition
+(``MF_SLIP``, its enable and the 16-bit count), and its other logic is a
+saturating incrementer, two address decodes and an OR term on each read-data
+bit that the new fields drive.
+
+11.2 Revision register
+----------------------
+
+The top's ``REVISION`` register reads the release as major and minor numbers,
+so that software can tell 1.0, whose ``ID`` holds no revision, from 1.1 and
+later. Each of its 16 bits is driven by its own tie cell, a TIEHI for a 1 and
+a TIELO for a 0, instantiated in the RTL through the wrapper ``es_revision``
+and kept by the flow. A later metal-only change sets another value by moving
+a bit's read-data input to a tie cell of the other value, which every spare
+group holds (section 11.3).
+
+11.3 Spare cells
+----------------
+
+After tape-out a change can be made in metal alone only with cells that are
+already on the die. Both levels therefore carry groups of spare cells, placed
+on a grid over the standard-cell area, so that a fix anywhere finds gates close
+to the nets it changes. A group is enough for a few gates and one counter bit.
+The following table gives its cells. The library has no mux cell, so an AO22
+with one of the inverters serves as a 2:1 mux.
+
+.. table:: Cells of one spare group
+
+   ================  =====  ===========================================
+   Cell              Count  Use
+   ================  =====  ===========================================
+   TIELOx1           1      ties the group's inputs low
+   TIEHIx1           1      a 1 for a changed input or a revision bit
+   INVx1             2      inverters, mux select
+   BUFx2             1      buffer
+   NAND2x1           2      gates
+   NOR2x1            2      gates
+   AO21x1            1      and-or
+   OA21x2            1      or-and
+   AO22x1            1      2:1 mux with an inverter
+   XOR2x1            1      counter bit, compare
+   SDFHx1            1      scan flop of a new register bit
+   ================  =====  ===========================================
+
+Every input of a spare cell is tied to the group's TIELO, the flop's clock
+too, and every output is left open, so a spare draws only leakage and needs no
+timing. Spare instances are named ``spare_`` followed by the group and cell,
+and their count and area are reported apart from the function's cells. The
+groups stand on a grid whose pitch is 20 um across and 21.6 um (80 rows) up,
+starting half a pitch from the core's corner, at every grid point whose
+neighbourhood holds standard-cell rows. A point of the standard-cell area
+therefore lies within 10 um across and 10.8 um up of its group's grid point,
+less than 15 um in a straight line, which is a short wire for a metal-only fix
+at 1.0 GHz. At the top the grid covers the band and the centre column and
+skips the partitions and the PLL's keep-out. Legalization may move a group's
+cells from their grid point by a few microns, and the ECO's report gives the
+largest distance from a row to its nearest spare group.
+
+11.4 ECO limits
+---------------
+
+Each level's ECO is judged by its own sign-off configuration, with the locked
+limits of that level and a frozen comparison against the 1.0 routed database.
+No 1.0 cell may move or be removed (filler cells excepted, since new cells take
+their place), and pins, pin order and outline stay as they are. The cells that
+the ECO adds are bounded by its own goals: 400 in each partition (the change
+with its repair buffers, and the spare groups) and 600 at the top.
