@@ -5,6 +5,7 @@
 SHELL      := /bin/bash
 ROOT       := $(abspath .)
 BUILD      := $(ROOT)/build
+ECO_SRC    := $(BUILD)/eco/src
 THREADS    ?= 8
 
 # Install locations of the layout flow and the kits on this machine, where
@@ -22,7 +23,9 @@ all: lint
 # ----------------------------------------------------------------------
 # The stamps come first, since every level's rules name them.
 include tools/stamps.mk
-include $(sort $(filter-out tools/stamps.mk,$(wildcard tools/*.mk)))
+include $(sort $(filter-out tools/stamps.mk tools/eco.mk,$(wildcard tools/*.mk)))
+# The ECO's rules name both levels' stages, so they come last
+include tools/eco.mk
 -include model/murphi/model.mk
 
 # ----------------------------------------------------------------------
@@ -66,6 +69,37 @@ check-pin-table-selftest:
 	done < $(PIN_TABLE_CASES)/cases.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# ----------------------------------------------------------------------
+# Release 1.1: the patched copy of the sources
+# ----------------------------------------------------------------------
+# The 1.0 sources stay as they are. The 1.1 changes of the RTL, the
+# testbench and the model are patches in eco/, applied here to a copy,
+# which the 1.1 synthesis, bench and sign-off configurations read.
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f model/*.sv))
+
+.PHONY: eco-src eco-lint
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(call stamp,eco-src)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	@find $(ECO_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
+	touch $@
+
+$(eval $(call source_stamp,eco-src,$(ECO_PATCHES) $(ECO_SOURCES)))
+
+# Lint of the patched RTL, with the kit cells' models
+ECO_LINT_FILES := $(patsubst %,$(ECO_SRC)/%,$(filter-out rtl/es_pll.sv,$(filter rtl/%,$(subst build/eco/src/,,\
+                  $(shell python3 -c "import json;print(' '.join(json.load(open('designs/duvetyn_es_eco.json'))['files']))" 2>/dev/null))))) \
+                  $(addprefix $(ECO_SRC)/model/,es_pll_control.sv es_pll.sv ICGx1_ASAP7_75t_R.sv fakeregfile_128x64.sv \
+                  TIEHIx1_ASAP7_75t_R.sv TIELOx1_ASAP7_75t_R.sv)
+
+eco-lint: eco-src
+	verilator --lint-only --timing --no-sched-zero-delay --timescale 1ns/1ps -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module duvetyn_es lint/waivers.vlt $(ECO_LINT_FILES)
 
 # ----------------------------------------------------------------------
 # Continuous integration: the test command
