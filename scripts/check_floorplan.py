@@ -573,7 +573,12 @@ class Checker:
                 net = pin_net.get((flop, "QN")) or pin_net.get((flop, "Q"))
             lengths.append(length)
             self.notes.append(f"chain {scan_in} -> {scan_out}: {length} flops")
-        missing = scan_flops - stitched
+        # Spare flops stand apart, with their inputs tied, and no chain
+        # may pass through one
+        spares = {n for n in scan_flops if any(fnmatch.fnmatch(n, p) for p in rules.get("spares", []))}
+        for name in sorted(spares & stitched):
+            self.fault(f"spare flop {name} is in a chain")
+        missing = scan_flops - stitched - spares
         if missing:
             self.fault(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
         if lengths and max(lengths) - min(lengths) > rules["max_imbalance"]:
