@@ -40,8 +40,13 @@ proc pin_net {inst_name pin} {
   return [$net getName]
 }
 
-# Every net that gains or loses a pin is routed again
+# Every net that gains or loses a pin is routed again. New nets of the
+# change are named eco_net_..., apart from the cells, since a netlist
+# cannot give a cell and a wire one name.
 proc eco_net {name} {
+  if {[string match ${::eco_prefix}* $name] && [[eco_block] findNet $name] eq "NULL"} {
+    set name ${::eco_prefix}net_[string range $name [string length $::eco_prefix] end]
+  }
   set net [[eco_block] findNet $name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create [eco_block] $name]
@@ -253,8 +258,12 @@ proc eco_stitch {chain_flop new_flops} {
     eco_cell ${link}_hold BUFx2_ASAP7_75t_R A $source Y ${link}_in
     [$flop findITerm SI] connect [eco_net ${link}_in]
     [$flop findITerm SE] connect [eco_net $enable]
-    set source ${link}_out
-    [$flop findITerm QN] connect [eco_net $source]
+    # The chain goes on from the flop's own output net
+    set output [$flop findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [eco_net ${link}_out]
+    }
+    set source [[$output getNet] getName]
   }
 
   # The link back into the chain gets its buffer too: a flop's output
@@ -402,22 +411,37 @@ proc eco_repair {frozen} {
 
 # A 1.0 path that the change lengthened is made faster by giving its
 # logic cells the SLVT twin of the same size, which keeps footprint, pins
-# and wires: no cell moves. Paths under the margin are taken worst
-# first. Flops and clock gates keep their flavour, so the clock tree's
+# and wires: no cell moves. Only paths through a new cell are taken,
+# worst first, while they stay under the margin. Flops and clock gates keep their flavour, so the clock tree's
 # latencies stay as they were.
-proc eco_vt_swap {margin {rounds 20}} {
+proc eco_vt_swap {margin new_cells {rounds 20}} {
+  set new [dict create]
+  foreach name $new_cells {
+    dict set new $name 1
+  }
   set swapped 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 20 -endpoint_path_count 1]
-    if {[llength $paths] == 0} {
-      break
-    }
+    set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1]
     set changed 0
     foreach path $paths {
+      # Only paths through the change
+      set through 0
       foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set inst_name [get_full_name [get_cells -of_objects $pin]]
-        set inst [[eco_block] findInst $inst_name]
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell ne "" && [dict exists $new [get_full_name $cell]]} {
+          set through 1
+          break
+        }
+      }
+      if {!$through} {
+        continue
+      }
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq ""} {
+          continue
+        }
+        set inst [[eco_block] findInst [get_full_name $cell]]
         if {$inst eq "NULL"} {
           continue
         }

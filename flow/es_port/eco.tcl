@@ -253,7 +253,7 @@ read_spef $::env(ECO_SPEF)
 report_worst_slack -max -digits 1
 
 eco_repair $frozen
-utl::info FLW 315 "[eco_vt_swap 45.0] cells on lengthened 1.0 paths given their SLVT twins"
+utl::info FLW 315 "[eco_vt_swap 45.0 [eco_new_instances $frozen]] cells on lengthened 1.0 paths given their SLVT twins"
 set change [eco_new_instances $frozen]
 eco_touch_new $change
 eco_lock_frozen $frozen LOCKED
