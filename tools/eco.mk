@@ -134,3 +134,98 @@ eco-es_port: $(ECO_PORT_FINAL)/es_port.def $(ECO_PORT_FINAL)/es_port.gds
 	$(call eco_port_timing,SS)
 	$(call eco_port_timing,FF)
 	$(PORT_CHECK) --stage route --def $(ECO_PORT_FINAL)/es_port.def
+
+# ----------------------------------------------------------------------
+# Views of the ECO'd partition for the top
+# ----------------------------------------------------------------------
+# As for release 1.0: each corner in a session of its own, from the SDC
+# less its set_driving_cell lines.
+ECO_PORT_VIEWS := $(ECO_PORT_BUILD)/views
+
+.PHONY: eco-views-es_port
+eco-views-es_port: $(ECO_PORT_VIEWS)/es_port_ss.lib $(ECO_PORT_VIEWS)/es_port_tt.lib $(ECO_PORT_VIEWS)/es_port_ff.lib \
+                   $(ECO_PORT_VIEWS)/es_port.lef
+
+define eco_port_view
+$(ECO_PORT_VIEWS)/es_port_$(1).lib: $(ECO_PORT_RESULTS)/6_final.odb $(PORT_VIEWS)/es_port_views.sdc
+	@mkdir -p $$(@D)
+	VIEW_DB=$$< VIEW_LIBS="$$(call corner_libs,$(2)) $$(MEMORY_LIB)" VIEW_SDC=$(PORT_VIEWS)/es_port_views.sdc \
+	VIEW_SPEF=$(ECO_PORT_RESULTS)/6_final.spef VIEW_TREE=1 VIEW_NAME=es_port_$(1) VIEW_OUT=$$@ \
+	PLATFORM_DIR=$$(PLATFORM_DIR) $(LAYPNR) -exit -no_init $(ROOT)/flow/common/write_timing_view.tcl \
+	  > $(ECO_PORT_VIEWS)/es_port_$(1).log 2>&1 || { tail -n 20 $(ECO_PORT_VIEWS)/es_port_$(1).log; exit 1; }
+endef
+$(eval $(call eco_port_view,ss,SS))
+$(eval $(call eco_port_view,tt,TT))
+$(eval $(call eco_port_view,ff,FF))
+
+$(ECO_PORT_VIEWS)/es_port.lef: $(ECO_PORT_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	LAYOUT_DB=$< LAYOUT_OUT=$@ $(LAYPNR) -exit -no_init $(ROOT)/flow/common/write_abstract.tcl > $(@D)/abstract.log 2>&1
+
+# ----------------------------------------------------------------------
+# Top: the change on the 1.0 routed database, with the ECO'd partition
+# ----------------------------------------------------------------------
+ECO_TOP_BUILD   := $(ECO_BUILD)/duvetyn_es
+ECO_TOP_RESULTS := $(TOP_WORK)/results/asap7/duvetyn_es/eco
+ECO_PORT_LEF    := $(ECO_PORT_VIEWS)/es_port.lef
+ECO_PORT_LIB    := $(ECO_PORT_VIEWS)/es_port_ss.lib
+ECO_PORT_GDS    := $(ECO_PORT_FINAL)/es_port.gds
+ECO_TOP_ORFS     = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco \
+	OPENROAD_EXE=$(TOP_PNR) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
+	PORT_LEF=$(ECO_PORT_LEF) PORT_LIB=$(ECO_PORT_LIB) PORT_GDS=$(ECO_PORT_GDS) PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB) \
+	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+$(eval $(call source_stamp,eco-duvetyn_es-place,flow/duvetyn_es/eco.tcl flow/common/eco.tcl $(TOP_SDC)))
+$(eval $(call source_stamp,eco-duvetyn_es-route,flow/common/eco_route.tcl))
+
+$(ECO_TOP_BUILD)/eco_placed.odb: $(TOP_RESULTS)/6_final.odb $(ECO_PORT_LIB) $(ECO_PORT_LEF) $(call stamp,eco-duvetyn_es-place)
+	@mkdir -p $(@D)
+	ECO_SLOW_LIBS="$(SS_LIBS) $(MEMORY_LIB) $(ECO_PORT_LIB) $(PLL_LIB)" ECO_SDC=$(TOP_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_START=$< ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_PLACED=$@ \
+	  $(LAYPNR) -exit -no_init $(ROOT)/flow/duvetyn_es/eco.tcl > $(ECO_TOP_BUILD)/eco_place.log 2>&1 \
+	  || { tail -n 30 $(ECO_TOP_BUILD)/eco_place.log; exit 1; }
+	@grep -h "FLW-031" $(ECO_TOP_BUILD)/eco_place.log
+
+$(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP_BUILD)/eco_placed.odb $(call stamp,eco-duvetyn_es-route)
+	@mkdir -p $(@D)
+	rm -f $(ECO_TOP_RESULTS)/6_*
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
+	ECO_PLACED=$< ECO_ROUTED=$@ ECO_LAYERS=M2-M7 ECO_DRC_REPORT=$(ECO_TOP_BUILD)/eco_route_drc.rpt \
+	  $(LAYPNR) -exit -no_init $(ROOT)/flow/common/eco_route.tcl > $(ECO_TOP_BUILD)/eco_route.log 2>&1 \
+	  || { tail -n 30 $(ECO_TOP_BUILD)/eco_route.log; exit 1; }
+	@grep -h "Number of violations" $(ECO_TOP_BUILD)/eco_route.log | tail -n 1
+
+$(ECO_TOP_RESULTS)/6_final.odb: $(ECO_TOP_RESULTS)/6_1_fill.odb $(ECO_PORT_GDS)
+	rm -f $(ECO_TOP_RESULTS)/6_final.* $(TOP_WORK)/logs/asap7/duvetyn_es/eco/6_*
+	{ $(ECO_TOP_ORFS) do-6_report && $(ECO_TOP_ORFS) do-gds; } > $(ECO_TOP_BUILD)/finish.log 2>&1 \
+	  || { tail -n 40 $(ECO_TOP_BUILD)/finish.log; exit 1; }
+
+ECO_TOP_FINAL := $(ECO_TOP_BUILD)/final
+
+# The DEF comes from the final database, which keeps the routing
+# blockages of the PLL keep-out, as for release 1.0
+$(ECO_TOP_FINAL)/duvetyn_es.def $(ECO_TOP_FINAL)/duvetyn_es.gds: $(ECO_TOP_RESULTS)/6_final.odb
+	@mkdir -p $(ECO_TOP_FINAL)
+	LAYOUT_DB=$< LAYOUT_OUT=$(ECO_TOP_FINAL)/duvetyn_es.def $(TOP_PNR) -exit -no_init $(ROOT)/flow/common/write_def.tcl \
+	  > $(ECO_TOP_FINAL)/write_def.log 2>&1
+	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_FINAL)/duvetyn_es.gds
+
+# Timing of the ECO'd top at one corner: $(1) corner
+define eco_top_timing
+	LAYOUT_DB=$(ECO_TOP_RESULTS)/6_final.odb TIMING_SDC=$(TOP_SDC) \
+	TIMING_LIBS="$(call corner_libs,$(1)) $(MEMORY_LIB) $(subst _ss.lib,_$(call corner_tag,$(1)).lib,$(ECO_PORT_LIB) $(PLL_LIB))" \
+	TIMING_PARASITICS=$(ECO_TOP_RESULTS)/6_final.spef TIMING_TREE=1 TIMING_REPORT=$(ECO_TOP_BUILD)/timing_$(1).txt \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -exit -no_init $(ROOT)/flow/common/report_timing.tcl \
+	  > $(ECO_TOP_BUILD)/timing_$(1).log 2>&1 || { tail -n 20 $(ECO_TOP_BUILD)/timing_$(1).log; exit 1; }
+	@echo "ECO'd top at $(1):"; head -n 3 $(ECO_TOP_BUILD)/timing_$(1).txt | sed 's/^/  /'
+endef
+
+.PHONY: eco-duvetyn_es eco
+eco-duvetyn_es: $(ECO_TOP_FINAL)/duvetyn_es.def $(ECO_TOP_FINAL)/duvetyn_es.gds
+	$(call eco_top_timing,SS)
+	$(call eco_top_timing,FF)
+	$(TOP_CHECK) --stage route --def $(ECO_TOP_FINAL)/duvetyn_es.def
+
+eco: eco-es_port eco-views-es_port eco-duvetyn_es
