@@ -110,9 +110,13 @@ test:
 # ----------------------------------------------------------------------
 # Sign-off of every level from a clean checkout
 # ----------------------------------------------------------------------
-# The partition is built and judged first, since the top's sign-off reads
-# its views and its verdict. The project's own checks follow.
-.PHONY: signoff signoff-es_port signoff-duvetyn_es power-sources
+# Release 1.1 is the ECO of release 1.0, so make signoff builds both
+# releases' layouts and judges the ECO's: each level's sign-off, the
+# partition first since the top's reads its verdict, then the project's
+# own checks on the ECO'd layouts. make signoff-base judges release 1.0
+# the same way.
+.PHONY: signoff signoff-base signoff-es_port signoff-duvetyn_es signoff-es_port_eco signoff-duvetyn_es_eco \
+        power-sources power-sources-eco
 
 # Both levels are judged even when the partition's verdict fails, and the
 # target fails at the end on either verdict. RECORD=1 renews the recorded
@@ -120,16 +124,25 @@ test:
 SIGNOFF_FLAGS := -j $(THREADS) $(if $(filter 1,$(RECORD)),--record)
 SIGNOFF_STATUS = $(BUILD)/signoff_status
 
-signoff:
+# $(1) the levels' sign-off targets, $(2) the own checks, $(3) the names
+define signoff_run
 	@rm -rf $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory signoff-es_port signoff-duvetyn_es
-	$(MAKE) --no-print-directory check-own
-	@failed=""; for level in es_port duvetyn_es; do \
+	$(MAKE) --no-print-directory $(1)
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory $(2); echo $$? > $(SIGNOFF_STATUS)/own
+	@failed=""; for level in $(3) own; do \
 	  status=$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null || echo missing); \
 	  echo "signoff $$level: exit $$status"; \
 	  [ "$$status" = 0 ] || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff failed:$$failed"; exit 1; fi
+endef
+
+signoff:
+	$(call signoff_run,signoff-es_port_eco signoff-duvetyn_es_eco,check-own-eco,es_port_eco duvetyn_es_eco)
+
+signoff-base:
+	$(call signoff_run,signoff-es_port signoff-duvetyn_es,check-own HANDOFF_RELEASE=1.0,es_port duvetyn_es)
 
 signoff-es_port: final-es_port views-es_port
 	@mkdir -p $(SIGNOFF_STATUS)
@@ -139,9 +152,18 @@ signoff-duvetyn_es: final-duvetyn_es power-sources signoff-es_port
 	@mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/duvetyn_es.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/duvetyn_es
 
+signoff-es_port_eco: eco-src eco-synth-es_port eco-es_port
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/es_port_eco.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/es_port_eco
+
+signoff-duvetyn_es_eco: eco-synth-duvetyn_es eco-views-es_port eco-duvetyn_es power-sources-eco signoff-es_port_eco
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/duvetyn_es_eco.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/duvetyn_es_eco
+
 # Sign-off's power sources under the top's bumps, from the partition's
 # abstract; sign-off compares them with the committed table
 power-sources: $(BUILD)/duvetyn_es/power_sources.toml
+power-sources-eco: $(BUILD)/eco/duvetyn_es/power_sources.toml
 
 $(BUILD)/duvetyn_es/power_sources.toml: $(call stamp,duvetyn_es-power_sources)
 	@mkdir -p $(@D)
@@ -150,5 +172,10 @@ $(BUILD)/duvetyn_es/power_sources.toml: $(call stamp,duvetyn_es-power_sources)
 $(call stamp,duvetyn_es-power_sources): $(BUILD)/es_port/views/es_port.lef FORCE
 	+@$(CONTENT_STAMP) --run 'tclsh=echo "puts [info patchlevel]" | tclsh' \
 	  --product $(BUILD)/es_port/views/es_port.lef $@ flow/duvetyn_es/bumps.tcl flow/duvetyn_es/outline.tcl
+
+$(BUILD)/eco/duvetyn_es/power_sources.toml: $(BUILD)/eco/es_port/views/es_port.lef flow/duvetyn_es/bumps.tcl \
+                                            flow/duvetyn_es/outline.tcl
+	@mkdir -p $(@D)
+	tclsh flow/duvetyn_es/bumps.tcl $< > $@
 
 # Hand-off views and their manifest: tools/handoff.mk

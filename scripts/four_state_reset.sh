@@ -5,7 +5,7 @@
 set -uo pipefail
 
 usage() {
-  echo "usage: $0 --work DIR --simulator 'COMMAND {files} {top}' [--patch FILE] [--timeout SECONDS]" >&2
+  echo "usage: $0 --work DIR --simulator 'COMMAND {files} {top}' [--design FILE] [--models DIR] [--patch FILE] [--timeout SECONDS]" >&2
   exit 2
 }
 
@@ -13,10 +13,14 @@ work=
 simulator=
 patch_file=
 timeout_s=1800
+design=design.json
+models=model
 while [ $# -gt 0 ]; do
   case $1 in
     --work)      work=$2; shift 2;;
     --simulator) simulator=$2; shift 2;;
+    --design)    design=$2; shift 2;;
+    --models)    models=$2; shift 2;;
     --patch)     patch_file=$2; shift 2;;
     --timeout)   timeout_s=$2; shift 2;;
     *)           usage;;
@@ -39,8 +43,8 @@ cd "$(dirname "$0")/.."
 # ----------------------------------------------------------------------
 # Sources: the design's RTL, or a patched copy of it
 # ----------------------------------------------------------------------
-rtl_files=$(python3 -c "import json; print(' '.join(f for f in json.load(open('design.json'))['files'] if f != 'rtl/es_pll.sv'))") \
-  || fail "design.json cannot be read"
+rtl_files=$(python3 -c "import json,sys; print(' '.join(f for f in json.load(open(sys.argv[1]))['files'] if not f.endswith('rtl/es_pll.sv')))" "$design") \
+  || fail "$design cannot be read"
 rtl_root=$PWD
 if [ -n "$patch_file" ]; then
   [ -f "$patch_file" ] || fail "no patch $patch_file"
@@ -57,10 +61,15 @@ fi
   for file in $rtl_files; do
     echo "$rtl_root/$file"
   done
-  for file in model/es_pll_control.sv model/es_pll.sv model/fakeregfile_128x64.sv model/ICGx1_ASAP7_75t_R.sv \
-              tb/reset_x_tb.sv; do
-    echo "$PWD/$file"
+  for file in es_pll_control.sv es_pll.sv fakeregfile_128x64.sv ICGx1_ASAP7_75t_R.sv; do
+    echo "$PWD/$models/$file"
   done
+
+  # Tie cells stand in the RTL of release 1.1
+  for file in TIEHIx1_ASAP7_75t_R.sv TIELOx1_ASAP7_75t_R.sv; do
+    [ ! -f "$models/$file" ] || echo "$PWD/$models/$file"
+  done
+  echo "$PWD/tb/reset_x_tb.sv"
 } > "$work/files.f"
 for file in $(cat "$work/files.f"); do
   [ -f "$file" ] || fail "no source $file"

@@ -18,12 +18,11 @@ gds   = "build/eco/es_port/final/es_port.gds"
 # The change adds logic, so netlist and logic are not kept, and its new
 # flops join the clock tree. The base layers are opened once for the
 # new cells and the spare groups. No 1.0 cell moves or goes, except
-# fillers where new cells stand.
+# the fillers where new cells stand, which the comparison leaves out.
 [frozen]
 start  = "build/es_port/final/es_port.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "the functional change adds logic and flops, on a clock leaf of their own, and spare groups in the base layers; fillers give way to them"
+reason = "the functional change adds logic and flops, on a clock leaf of their own, and spare groups in the base layers; fillers give way to them, and the comparison leaves fillers out"
 
 [[goal]]
 figure = "cells_moved"
