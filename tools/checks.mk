@@ -96,8 +96,9 @@ check-scan-exit-selftest: checks-netlists
 # the first clock edge, while their reset is still unknown.
 RESET_X_SIM = $(CHECKS_SIM) --timescale 1ns/1ps
 
+RESET_X_ARGS ?=
 check-reset-x:
-	bash scripts/four_state_reset.sh --work $(CHECKS_BUILD)/reset_x --simulator "$(RESET_X_SIM)"
+	bash scripts/four_state_reset.sh --work $(CHECKS_BUILD)/reset_x --simulator "$(RESET_X_SIM)" $(RESET_X_ARGS)
 
 # ----------------------------------------------------------------------
 # Flat timing of both levels, each mode at SS and FF

@@ -229,3 +229,17 @@ eco-duvetyn_es: $(ECO_TOP_FINAL)/duvetyn_es.def $(ECO_TOP_FINAL)/duvetyn_es.gds
 	$(TOP_CHECK) --stage route --def $(ECO_TOP_FINAL)/duvetyn_es.def
 
 eco: eco-es_port eco-views-es_port eco-duvetyn_es
+
+# ----------------------------------------------------------------------
+# The project's own checks on the ECO'd layouts
+# ----------------------------------------------------------------------
+# The same checks as for release 1.0, on the ECO's databases, DEFs and
+# views, with the patched RTL for the four-state reset.
+ECO_CHECK_VARS = CHECKS_BUILD=$(ECO_BUILD)/checks CHECK_PORT_DB=$(ECO_PORT_RESULTS) CHECK_TOP_DB=$(ECO_TOP_RESULTS) \
+	FLAT_PORT_DEF=$(ECO_PORT_FINAL)/es_port.def FLAT_TOP_DEF=$(ECO_TOP_FINAL)/duvetyn_es.def \
+	FLAT_PORT_LEF=$(ECO_PORT_LEF) FLAT_PORT_LIB=$(ECO_PORT_LIB) HANDOFF_RELEASE=1.1 ABSTRACT_VIEWS=$(ECO_PORT_VIEWS) \
+	RESET_X_ARGS="--design designs/duvetyn_es_eco.json --models $(ECO_SRC)/model"
+
+.PHONY: check-own-eco
+check-own-eco: eco-src
+	$(MAKE) --no-print-directory check-own $(ECO_CHECK_VARS)

@@ -10,10 +10,21 @@ HANDOFF_JOBS     ?= 4
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift
 
-# This file is read before the flows' own, so the final layouts are
-# named here again
-HANDOFF_PORT_RESULTS := $(BUILD)/es_port/orfs/results/asap7/es_port/base
-HANDOFF_TOP_RESULTS  := $(BUILD)/duvetyn_es/orfs/results/asap7/duvetyn_es/base
+# The release handed off: 1.1, the ECO'd layouts, unless
+# HANDOFF_RELEASE=1.0 asks for the layouts of release 1.0. This file is
+# read before the flows' own, so the final layouts are named here again.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_VARIANT      := base
+HANDOFF_LEVELS       := $(BUILD)
+else
+HANDOFF_VARIANT      := eco
+HANDOFF_LEVELS       := $(BUILD)/eco
+endif
+HANDOFF_PORT_RESULTS := $(BUILD)/es_port/orfs/results/asap7/es_port/$(HANDOFF_VARIANT)
+HANDOFF_TOP_RESULTS  := $(BUILD)/duvetyn_es/orfs/results/asap7/duvetyn_es/$(HANDOFF_VARIANT)
+HANDOFF_PORT_LEF     := $(HANDOFF_LEVELS)/es_port/views/es_port.lef
+HANDOFF_PORT_GDS     := $(HANDOFF_LEVELS)/es_port/final/es_port.gds
 
 # Extraction rules and model of each corner. The kit ships one set of
 # rules with a single model, so the three SPEF files of a level hold the
@@ -71,7 +82,7 @@ $(HANDOFF)/$(1)/$(1).def: $(2)/6_final.odb flow/common/write_def.tcl
 
 # The GDS is the flow's merge of the final DEF, and is judged against
 # the hand-off DEF by its content
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final/$(1).gds
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_LEVELS)/$(1)/final/$(1).gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 	$$(HANDOFF_RECORD) --file $(1)/$(1).gds --level $(1) --target $$@ --input "flow GDS=$$<" \
@@ -139,8 +150,8 @@ endef
 
 # The top was laid out on the partition's abstract and merged with its
 # GDS, so both must be the ones handed off
-HANDOFF_duvetyn_es_SOURCES = --input "partition abstract=$(PORT_LEF)=es_port/es_port.lef" \
-	--input "partition GDS=$(PORT_GDS)=es_port/es_port.gds"
+HANDOFF_duvetyn_es_SOURCES = --input "partition abstract=$(HANDOFF_PORT_LEF)=es_port/es_port.lef" \
+	--input "partition GDS=$(HANDOFF_PORT_GDS)=es_port/es_port.gds"
 
 $(eval $(call handoff_level,es_port,$(HANDOFF_PORT_RESULTS)))
 $(eval $(call handoff_level,duvetyn_es,$(HANDOFF_TOP_RESULTS)))
@@ -176,8 +187,9 @@ handoff_level_of = $(if $(filter es_pll/%,$(1)),-,$(firstword $(subst /, ,$(1)))
 .PHONY: handoff handoff-files check-handoff check-handoff-selftest check-abstract check-abstract-selftest
 
 handoff:
-	$(MAKE) --no-print-directory $(HANDOFF_PORT_RESULTS)/6_final.odb $(BUILD)/es_port/final/es_port.gds
-	$(MAKE) --no-print-directory $(HANDOFF_TOP_RESULTS)/6_final.odb $(BUILD)/duvetyn_es/final/duvetyn_es.gds
+	$(MAKE) --no-print-directory $(HANDOFF_PORT_RESULTS)/6_final.odb $(HANDOFF_LEVELS)/es_port/final/es_port.gds \
+	  $(HANDOFF_PORT_LEF)
+	$(MAKE) --no-print-directory $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_LEVELS)/duvetyn_es/final/duvetyn_es.gds
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-files
 	$(MAKE) --no-print-directory check-abstract ABSTRACT_VIEWS=$(HANDOFF)/es_port
 	$(MAKE) --no-print-directory check-handoff
@@ -271,7 +283,7 @@ check-handoff-selftest: $(HANDOFF_SPOILED)
 # the corner, and the view inside a wrapper of the same ports. The views
 # judged are those that the top is timed by, unless ABSTRACT_VIEWS names
 # another folder.
-ABSTRACT_VIEWS     ?= $(BUILD)/es_port/views
+ABSTRACT_VIEWS     ?= $(HANDOFF_LEVELS)/es_port/views
 ABSTRACT_TOLERANCE := 5
 ABSTRACT_WORK      := $(HANDOFF_WORK)/abstract
 ABSTRACT_WRAPPER   := $(ABSTRACT_WORK)/es_port_view.v
