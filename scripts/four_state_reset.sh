@@ -39,6 +39,7 @@ mkdir -p "$work"
 work=$(cd "$work" && pwd)
 [ -z "$patch_file" ] || patch_file=$(realpath -e "$patch_file") || fail "no patch $patch_file"
 cd "$(dirname "$0")/.."
+models=$(realpath -e "$models") || fail "no model folder"
 
 # ----------------------------------------------------------------------
 # Sources: the design's RTL, or a patched copy of it
@@ -62,12 +63,12 @@ fi
     echo "$rtl_root/$file"
   done
   for file in es_pll_control.sv es_pll.sv fakeregfile_128x64.sv ICGx1_ASAP7_75t_R.sv; do
-    echo "$PWD/$models/$file"
+    echo "$models/$file"
   done
 
   # Tie cells stand in the RTL of release 1.1
   for file in TIEHIx1_ASAP7_75t_R.sv TIELOx1_ASAP7_75t_R.sv; do
-    [ ! -f "$models/$file" ] || echo "$PWD/$models/$file"
+    [ ! -f "$models/$file" ] || echo "$models/$file"
   done
   echo "$PWD/tb/reset_x_tb.sv"
 } > "$work/files.f"

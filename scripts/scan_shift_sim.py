@@ -4,6 +4,7 @@
 # ======================================================================
 
 import argparse
+import fnmatch
 import os
 import re
 import shlex
@@ -420,13 +421,16 @@ def verilog_name(net):
     return "\\" + net + " "
 
 
-def scan_flop_count(modules, name):
+# Spare flops of an ECO stand in no chain, with their inputs tied, so
+# they are left out of the count that the chains must reach
+def scan_flop_count(modules, name, spares=()):
     count = 0
-    for instance in modules[name].instances.values():
+    for instance_name, instance in modules[name].instances.items():
         if SCAN_FLOP.match(instance.cell):
-            count += 1
+            if not any(fnmatch.fnmatch(instance_name, pattern) for pattern in spares):
+                count += 1
         elif instance.cell in modules:
-            count += scan_flop_count(modules, instance.cell)
+            count += scan_flop_count(modules, instance.cell, spares)
     return count
 
 
@@ -561,7 +565,9 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulator", required=True, help="command with {files}, {top} and {log}")
     parser.add_argument("--timeout", type=int, default=3600)
-    parser.add_argument("--break", dest="break_kind", help="cut:N, swap:N or unstitch:N, on a copy, to see the check fail")
+    parser.add_argument("--spare", action="append", default=[], help="name pattern of spare flops, in no chain")
+    parser.add_argument("--break", dest="break_kind",
+                        help="cut:N, swap:N or unstitch:N, on a copy, or spare:PATTERN, to see the check fail")
     args = parser.parse_args()
 
     work = os.path.abspath(args.work)
@@ -590,6 +596,13 @@ def main():
     scan_outputs = {f"scan_out[{bit}]" for bit in range(width_of(modules[top], "scan_out"))}
     chains = [tracer.trace(top, f"scan_in[{bit}]", scan_outputs) for bit in range(args.chains)]
     print(f"scan: {top}, {len(chains)} chains, netlists {', '.join(args.netlist)}")
+
+    # A spare pattern that names chained flops leaves the count short of
+    # the chains, as a stitched spare would
+    if args.break_kind and args.break_kind.startswith("spare:"):
+        args.spare.append(args.break_kind.split(":", 1)[1])
+        print(f"scan: spare pattern {args.spare[-1]} names chained flops")
+        args.break_kind = None
 
     if args.break_kind:
         kind, number = args.break_kind.split(":")
@@ -659,7 +672,7 @@ def main():
             failed += 1
         else:
             print(f"pass: {label}: {chain.length} flops, output {parity}, {compared} bits compared")
-    placed = scan_flop_count(modules, top)
+    placed = scan_flop_count(modules, top, args.spare)
     if not failed and lengths != placed:
         print(f"FAIL: the chains hold {lengths} flops, the netlist {placed} scan flops")
         failed += 1
