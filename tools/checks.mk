@@ -44,7 +44,7 @@ SCAN_ARGS = --netlist $(CHECK_NETLISTS)/duvetyn_es.v --netlist $(CHECK_NETLISTS)
 	--cell-models $(PLATFORM_DIR)/verilog/stdcell \
 	--model model/fakeregfile_128x64.sv --model model/es_pll_control.sv --model model/es_pll.sv \
 	--clock ref_clk --clock apb_clk --high scan_en --high test_mode --high rst_n --high apb_rst_n \
-	--chains 17 --simulator "$(CHECKS_SIM) -nospecify --timescale 1ns/1ps"
+	--chains 17 --spare 'spare_*' --simulator "$(CHECKS_SIM) -nospecify --timescale 1ns/1ps"
 
 check-scan: checks-netlists
 	python3 scripts/scan_shift_sim.py $(SCAN_ARGS) --work $(CHECKS_BUILD)/scan
@@ -54,7 +54,7 @@ check-scan: checks-netlists
 check-scan-es_port:
 	$(call checks_netlist,$(CHECK_PORT_DB)/$(CHECK_PORT_STAGE).odb,$(CHECK_NETLISTS)/es_port.v)
 	python3 scripts/scan_shift_sim.py --netlist $(CHECK_NETLISTS)/es_port.v --cell-models $(PLATFORM_DIR)/verilog/stdcell \
-	  --model model/fakeregfile_128x64.sv --clock clk --high scan_en --high test_mode --high rst_n --chains 2 \
+	  --model model/fakeregfile_128x64.sv --clock clk --high scan_en --high test_mode --high rst_n --chains 2 --spare 'spare_*' \
 	  --simulator "$(CHECKS_SIM) -nospecify --timescale 1ns/1ps" --work $(CHECKS_BUILD)/scan_es_port
 
 # ----------------------------------------------------------------------
