@@ -664,5 +664,9 @@ Each level's ECO is judged by its own sign-off configuration, with the locked
 limits of that level and a frozen comparison against the 1.0 routed database.
 No 1.0 cell may move or be removed (filler cells excepted, since new cells take
 their place), and pins, pin order and outline stay as they are. The cells that
-the ECO adds are bounded by its own goals: 400 in each partition (the change
-with its repair buffers, and the spare groups) and 600 at the top.
+the ECO adds, fillers aside, are bounded by its own goals: 800 in the
+partition, where the change with its scan links, clock buffer and repair
+comes to about 175 cells and 40 spare groups to 560, and 1,200 at the top,
+where the change is 40 cells and 72 spare groups come to 1,008. A 1.0 cell
+may change its threshold voltage in place, which keeps its footprint and
+wires, where a path through the change needs it.

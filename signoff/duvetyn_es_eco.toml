@@ -17,13 +17,15 @@ gds   = "build/eco/duvetyn_es/final/duvetyn_es.gds"
 # Frozen against release 1.0
 # ----------------------------------------------------------------------
 # The change adds logic, so netlist and logic are not kept. It adds no
-# flop, so the clock tree is kept. The base layers are opened once for
+# flop, so the clock tree is kept; the spare flops, whose clock pins are
+# tied low, are left out of it. The base layers are opened once for
 # the new cells and the spare groups. No 1.0 cell moves or goes, except
 # the fillers where new cells stand, which the comparison leaves out.
 [frozen]
 start  = "build/duvetyn_es/final/duvetyn_es.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the functional change adds logic and spare groups in the base layers; fillers give way to them, and the comparison leaves fillers out"
+except = ["spare_*_flop"]
+reason = "the functional change adds logic and spare groups in the base layers, and fillers give way to them; the spare flops' clock pins are tied low, so they join no clock tree"
 
 [[goal]]
 figure = "cells_moved"
@@ -33,11 +35,11 @@ max    = 0
 figure = "cells_removed"
 max    = 0
 
-# The change (40 cells), the spare groups (1,008) and the fillers that
-# fill the gaps around them
+# The change (40 cells) and the 72 spare groups of 14 cells (1,008);
+# fillers are not counted
 [[goal]]
 figure = "cells_added"
-max    = 2500
+max    = 1200
 
 # ----------------------------------------------------------------------
 # Hardened partition, PLL and memories

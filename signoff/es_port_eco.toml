@@ -32,11 +32,11 @@ max    = 0
 figure = "cells_removed"
 max    = 0
 
-# The change with its scan links and clock buffer (175), the spare
-# groups (560) and the fillers that fill the gaps around them
+# The change with its scan links, clock buffer and repair, and the 40
+# spare groups of 14 cells (560); fillers are not counted
 [[goal]]
 figure = "cells_added"
-max    = 1500
+max    = 800
 
 # ----------------------------------------------------------------------
 # Memories

@@ -609,6 +609,17 @@ proc eco_spares {pitch_x pitch_y margin} {
   return $groups
 }
 
+# Cell area of a list of instances, in um2
+proc eco_area {names} {
+  set dbu [[eco_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach name $names {
+    set master [[eco_inst $name] getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return [format %.1f $area]
+}
+
 # Largest distance from a row site to its nearest spare group, in um,
 # sampled on a grid of the given step
 proc eco_spare_reach {step} {

@@ -259,7 +259,7 @@ eco_touch_new $change
 eco_lock_frozen $frozen LOCKED
 detailed_placement
 eco_lock_frozen $frozen PLACED
-utl::info FLW 314 "change after repair: [llength $change] cells"
+utl::info FLW 314 "change after repair: [llength $change] cells of [eco_area $change] um2"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -279,7 +279,7 @@ foreach name $change {
 }
 set spare_cells [llength $::eco_added]
 set spares $::eco_added
-utl::info FLW 311 "spares: $groups groups, $spare_cells cells, farthest row [format %.1f [eco_spare_reach 2.0]] um from a group"
+utl::info FLW 311 "spares: $groups groups, $spare_cells cells of [eco_area $spares] um2, farthest row [format %.1f [eco_spare_reach 2.0]] um from a group"
 
 set restored [eco_restore_fillers $saved_fillers [concat $change $spares]]
 utl::info FLW 313 "fillers: $restored of [llength $saved_fillers] kept"
