@@ -6,6 +6,7 @@
 set ::eco_prefix  eco_
 set ::eco_added   {}
 set ::eco_touched [dict create]
+set ::eco_swapped {}
 
 proc eco_block {} {
   return [ord::get_db_block]
@@ -451,6 +452,7 @@ proc eco_vt_swap {margin new_cells {rounds 20}} {
         }
         set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
         if {$faster ne "NULL"} {
+          lappend ::eco_swapped "[$inst getName] $cell"
           $inst swapMaster $faster
           incr swapped
           incr changed
@@ -607,6 +609,19 @@ proc eco_spares {pitch_x pitch_y margin} {
     }
   }
   return $groups
+}
+
+# One line per new cell: name, cell and place in um, for the records
+proc eco_write_cells {names path} {
+  set dbu [[eco_block] getDbUnitsPerMicron]
+  set out [open $path w]
+  foreach name [lsort $names] {
+    set inst [eco_inst $name]
+    lassign [$inst getLocation] x y
+    puts $out [format "%-60s %-24s %9.3f %9.3f" $name [[$inst getMaster] getName] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  close $out
 }
 
 # Cell area of a list of instances, in um2

@@ -125,4 +125,10 @@ check_placement
 global_connect
 utl::info FLW 312 "[eco_unroute_touched] nets to route again"
 
+eco_write_cells $change $::env(ECO_REPORT_DIR)/change.txt
+eco_write_cells $spares $::env(ECO_REPORT_DIR)/spares.txt
+set swapped [open $::env(ECO_REPORT_DIR)/swapped.txt w]
+puts $swapped [join $::eco_swapped \n]
+close $swapped
+
 write_db $::env(ECO_PLACED)
