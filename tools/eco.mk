@@ -95,7 +95,7 @@ $(eval $(call source_stamp,eco-es_port-route,flow/common/eco_route.tcl))
 $(ECO_PORT_BUILD)/eco_placed.odb: $(PORT_RESULTS)/6_final.odb $(call stamp,eco-es_port-place)
 	@mkdir -p $(@D)
 	ECO_SLOW_LIBS="$(SS_LIBS) $(MEMORY_LIB)" ECO_FAST_LIBS="$(call corner_libs,FF) $(MEMORY_LIB)" ECO_SDC=$(PORT_SDC) \
-	PLATFORM_DIR=$(PLATFORM_DIR) ECO_START=$< ECO_SPEF=$(PORT_RESULTS)/6_final.spef ECO_PLACED=$@ \
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_START=$< ECO_SPEF=$(PORT_RESULTS)/6_final.spef ECO_PLACED=$@ ECO_REPORT_DIR=$(@D) \
 	  $(LAYPNR) -exit -no_init $(ROOT)/flow/es_port/eco.tcl > $(ECO_PORT_BUILD)/eco_place.log 2>&1 \
 	  || { tail -n 30 $(ECO_PORT_BUILD)/eco_place.log; exit 1; }
 	@grep -h "FLW-031" $(ECO_PORT_BUILD)/eco_place.log
@@ -183,7 +183,7 @@ $(eval $(call source_stamp,eco-duvetyn_es-route,flow/common/eco_route.tcl))
 $(ECO_TOP_BUILD)/eco_placed.odb: $(TOP_RESULTS)/6_final.odb $(ECO_PORT_LIB) $(ECO_PORT_LEF) $(call stamp,eco-duvetyn_es-place)
 	@mkdir -p $(@D)
 	ECO_SLOW_LIBS="$(SS_LIBS) $(MEMORY_LIB) $(ECO_PORT_LIB) $(PLL_LIB)" ECO_SDC=$(TOP_SDC) \
-	PLATFORM_DIR=$(PLATFORM_DIR) ECO_START=$< ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_PLACED=$@ \
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_START=$< ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_PLACED=$@ ECO_REPORT_DIR=$(@D) \
 	  $(LAYPNR) -exit -no_init $(ROOT)/flow/duvetyn_es/eco.tcl > $(ECO_TOP_BUILD)/eco_place.log 2>&1 \
 	  || { tail -n 30 $(ECO_TOP_BUILD)/eco_place.log; exit 1; }
 	@grep -h "FLW-031" $(ECO_TOP_BUILD)/eco_place.log
