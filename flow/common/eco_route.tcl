@@ -2,6 +2,7 @@
 # eco_route.tcl: incremental routing of an ECO'd layout
 # ======================================================================
 
+set_thread_count $::env(ECO_THREADS)
 read_db $::env(ECO_PLACED)
 
 # Nets that kept their wires stay as they are; the router loads them

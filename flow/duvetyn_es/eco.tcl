@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] .. common eco.tcl]
 
+set_thread_count $::env(ECO_THREADS)
 read_db $::env(ECO_START)
 set block [eco_block]
 
