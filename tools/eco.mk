@@ -4,6 +4,10 @@
 
 ECO_BUILD := $(BUILD)/eco
 
+# The router is not known to give the same layout at every thread
+# count, so the ECO stages run at a fixed one, which their stamps hold
+ECO_THREADS := 4
+
 # ----------------------------------------------------------------------
 # Synthesis of the patched RTL
 # ----------------------------------------------------------------------
@@ -89,13 +93,15 @@ ECO_PORT_BUILD   := $(ECO_BUILD)/es_port
 ECO_PORT_RESULTS := $(PORT_WORK)/results/asap7/es_port/eco
 ECO_PORT_ORFS     = $(PORT_ORFS) FLOW_VARIANT=eco
 
-$(eval $(call source_stamp,eco-es_port-place,flow/es_port/eco.tcl flow/common/eco.tcl $(PORT_SDC)))
-$(eval $(call source_stamp,eco-es_port-route,flow/common/eco_route.tcl))
+$(call stamp,eco-es_port-place): FORCE
+	+@$(CONTENT_STAMP) --set 'threads=$(ECO_THREADS)' $@ flow/es_port/eco.tcl flow/common/eco.tcl $(PORT_SDC)
+$(call stamp,eco-es_port-route): FORCE
+	+@$(CONTENT_STAMP) --set 'threads=$(ECO_THREADS)' $@ flow/common/eco_route.tcl
 
 $(ECO_PORT_BUILD)/eco_placed.odb: $(PORT_RESULTS)/6_final.odb $(call stamp,eco-es_port-place)
 	@mkdir -p $(@D)
 	ECO_SLOW_LIBS="$(SS_LIBS) $(MEMORY_LIB)" ECO_FAST_LIBS="$(call corner_libs,FF) $(MEMORY_LIB)" ECO_SDC=$(PORT_SDC) \
-	PLATFORM_DIR=$(PLATFORM_DIR) ECO_START=$< ECO_SPEF=$(PORT_RESULTS)/6_final.spef ECO_PLACED=$@ ECO_REPORT_DIR=$(@D) \
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_START=$< ECO_SPEF=$(PORT_RESULTS)/6_final.spef ECO_PLACED=$@ ECO_REPORT_DIR=$(@D) ECO_THREADS=$(ECO_THREADS) \
 	  $(LAYPNR) -exit -no_init $(ROOT)/flow/es_port/eco.tcl > $(ECO_PORT_BUILD)/eco_place.log 2>&1 \
 	  || { tail -n 30 $(ECO_PORT_BUILD)/eco_place.log; exit 1; }
 	@grep -h "FLW-031" $(ECO_PORT_BUILD)/eco_place.log
@@ -104,7 +110,7 @@ $(ECO_PORT_RESULTS)/6_1_fill.odb: $(ECO_PORT_BUILD)/eco_placed.odb $(call stamp,
 	@mkdir -p $(@D)
 	rm -f $(ECO_PORT_RESULTS)/6_*
 	cp $(PORT_RESULTS)/6_1_fill.sdc $(ECO_PORT_RESULTS)/6_1_fill.sdc
-	ECO_PLACED=$< ECO_ROUTED=$@ ECO_LAYERS=M2-M6 ECO_DRC_REPORT=$(ECO_PORT_BUILD)/eco_route_drc.rpt \
+	ECO_THREADS=$(ECO_THREADS) ECO_PLACED=$< ECO_ROUTED=$@ ECO_LAYERS=M2-M6 ECO_DRC_REPORT=$(ECO_PORT_BUILD)/eco_route_drc.rpt \
 	  $(LAYPNR) -exit -no_init $(ROOT)/flow/common/eco_route.tcl > $(ECO_PORT_BUILD)/eco_route.log 2>&1 \
 	  || { tail -n 30 $(ECO_PORT_BUILD)/eco_route.log; exit 1; }
 	@grep -h "Number of violations" $(ECO_PORT_BUILD)/eco_route.log | tail -n 1
@@ -177,13 +183,15 @@ ECO_TOP_ORFS     = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	PORT_LEF=$(ECO_PORT_LEF) PORT_LIB=$(ECO_PORT_LIB) PORT_GDS=$(ECO_PORT_GDS) PLL_LEF=$(PLL_LEF) PLL_LIB=$(PLL_LIB) \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-$(eval $(call source_stamp,eco-duvetyn_es-place,flow/duvetyn_es/eco.tcl flow/common/eco.tcl $(TOP_SDC)))
-$(eval $(call source_stamp,eco-duvetyn_es-route,flow/common/eco_route.tcl))
+$(call stamp,eco-duvetyn_es-place): FORCE
+	+@$(CONTENT_STAMP) --set 'threads=$(ECO_THREADS)' $@ flow/duvetyn_es/eco.tcl flow/common/eco.tcl $(TOP_SDC)
+$(call stamp,eco-duvetyn_es-route): FORCE
+	+@$(CONTENT_STAMP) --set 'threads=$(ECO_THREADS)' $@ flow/common/eco_route.tcl
 
 $(ECO_TOP_BUILD)/eco_placed.odb: $(TOP_RESULTS)/6_final.odb $(ECO_PORT_LIB) $(ECO_PORT_LEF) $(call stamp,eco-duvetyn_es-place)
 	@mkdir -p $(@D)
 	ECO_SLOW_LIBS="$(SS_LIBS) $(MEMORY_LIB) $(ECO_PORT_LIB) $(PLL_LIB)" ECO_SDC=$(TOP_SDC) \
-	PLATFORM_DIR=$(PLATFORM_DIR) ECO_START=$< ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_PLACED=$@ ECO_REPORT_DIR=$(@D) \
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_START=$< ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_PLACED=$@ ECO_REPORT_DIR=$(@D) ECO_THREADS=$(ECO_THREADS) \
 	  $(LAYPNR) -exit -no_init $(ROOT)/flow/duvetyn_es/eco.tcl > $(ECO_TOP_BUILD)/eco_place.log 2>&1 \
 	  || { tail -n 30 $(ECO_TOP_BUILD)/eco_place.log; exit 1; }
 	@grep -h "FLW-031" $(ECO_TOP_BUILD)/eco_place.log
@@ -192,7 +200,7 @@ $(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP_BUILD)/eco_placed.odb $(call stamp,ec
 	@mkdir -p $(@D)
 	rm -f $(ECO_TOP_RESULTS)/6_*
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
-	ECO_PLACED=$< ECO_ROUTED=$@ ECO_LAYERS=M2-M7 ECO_DRC_REPORT=$(ECO_TOP_BUILD)/eco_route_drc.rpt \
+	ECO_THREADS=$(ECO_THREADS) ECO_PLACED=$< ECO_ROUTED=$@ ECO_LAYERS=M2-M7 ECO_DRC_REPORT=$(ECO_TOP_BUILD)/eco_route_drc.rpt \
 	  $(LAYPNR) -exit -no_init $(ROOT)/flow/common/eco_route.tcl > $(ECO_TOP_BUILD)/eco_route.log 2>&1 \
 	  || { tail -n 30 $(ECO_TOP_BUILD)/eco_route.log; exit 1; }
 	@grep -h "Number of violations" $(ECO_TOP_BUILD)/eco_route.log | tail -n 1
