@@ -255,8 +255,7 @@ check-own-eco: eco-src
 # ----------------------------------------------------------------------
 # Pictures of the ECO'd layouts, spares in magenta, the change in cyan
 # ----------------------------------------------------------------------
-ECO_MARKS = --mark 'spare_*' FF00FF --mark 'eco_*' 00E0FF --mark '*irq_status[[]6]*' 00E0FF \
-	--mark '*irq_enable[[]6]*' 00E0FF --mark '*mf_slip_count*' 00E0FF
+ECO_MARKS = --mark 'spare_*' FF00FF --mark 'eco_*' 00E0FF
 
 .PHONY: image-eco
 image-eco: $(ECO_PORT_FINAL)/es_port_eco.png $(ECO_TOP_FINAL)/duvetyn_es_eco.png
@@ -268,5 +267,6 @@ $(ECO_BUILD)/$(1)/final/$(1)_eco.png: $(ECO_BUILD)/$(1)/final/$(1).def flow/comm
 	  openroad -no_init -exit $(ROOT)/flow/common/eco_picture.tcl > $$(@D)/image.log 2>&1
 	python3 scripts/mark_picture.py --png $$(@D)/$(1)_plain.png --def $$< --resolution $(3) $(4) --out $$@
 endef
-$(eval $(call eco_image,es_port,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,0.3,$(ECO_MARKS)))
+$(eval $(call eco_image,es_port,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,0.3,$(ECO_MARKS) \
+	--mark '*irq_status[[]6]*' 00E0FF --mark '*irq_enable[[]6]*' 00E0FF --mark '*mf_slip_count*' 00E0FF))
 $(eval $(call eco_image,duvetyn_es,$(ECO_PORT_LEF) $(PLL_LEF),1.0,$(ECO_MARKS) --mark '*u_revision*' 00E0FF))
