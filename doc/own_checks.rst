@@ -41,7 +41,9 @@ that prints the integration notes' pin tables (section 8.3).
 
 The stage that the checks read is ``6_final`` for both levels unless
 ``CHECK_PORT_STAGE`` or ``CHECK_TOP_STAGE`` names another saved stage. Each
-run writes its netlists afresh from the layout databases.
+run writes its netlists afresh from the layout databases. ``make
+check-own-eco`` runs the same checks on the ECO'd layouts of release 1.1,
+with their views and the patched RTL, and ``make signoff`` runs it.
 ``check-scan-es_port`` shifts through the partition's two chains alone, from
 its own pins, at a stage that the top has not reached.
 
@@ -56,7 +58,8 @@ resets inactive, every other input at 0, and ``ref_clk`` and ``apb_clk`` run
 together at 10 ns. The PLL passes ``ref_clk`` in bypass, so one run covers the
 16 chains of the partitions, which reach the top's pins through
 ``u_port0`` to ``u_port7``, and the top's own chain from ``scan_in[16]`` to
-``scan_out[16]``.
+``scan_out[16]``. The chains must hold every scan flop of the netlists but
+the spare flops of release 1.1 (``spare_*``), whose inputs are tied low.
 
 Each chain is first traced in the netlist from its ``scan_in`` pin, through
 buffers, inverters and partition ports, to find its flops and inversions.
@@ -298,6 +301,8 @@ the RTL.
    Scan shift      scan inputs of two flops of the partition's      the second chain of every partition
                    second chain swapped                             compares wrong bits
    Scan shift      chain 16 left as before stitching                chain 16 failed as not simulated
+   Scan shift      a spare pattern that names the chained           the chains hold more flops than the
+                   ``irq_status`` flops                             netlist's count
    Reset           the APB ready register without its reset         ``apb_pready`` unknown after the release
    Targets         skew, insertion delay, setup, hold or            that figure failed
                    ``edge_clk`` beyond its limit
