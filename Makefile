@@ -120,8 +120,9 @@ test:
 
 # Both levels are judged even when the partition's verdict fails, and the
 # target fails at the end on either verdict. RECORD=1 renews the recorded
-# figures in runs/signoff.csv, which is then committed.
-SIGNOFF_FLAGS := -j $(THREADS) $(if $(filter 1,$(RECORD)),--record)
+# figures in runs/signoff.csv, which is then committed, and RELEASE=1
+# holds both levels to the release bars in the same run.
+SIGNOFF_FLAGS := -j $(THREADS) $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_STATUS = $(BUILD)/signoff_status
 
 # $(1) the levels' sign-off targets, $(2) the own checks, $(3) the names
