@@ -227,7 +227,14 @@ ramps the nominal rate from ``RAMP_START`` by ``RAMP_STEP`` every
 ``RAMP_INTERVAL`` cycles for ``RAMP_COUNT`` steps, and then returns the nominal
 rate to 65536 and finishes. Each value is held for ``RAMP_INTERVAL`` cycles
 (0 means 65536), so a ramp lasts ``(RAMP_COUNT + 1) * RAMP_INTERVAL`` cycles, and
-the rate is clamped to 0 to 65536 after each step. For a channel growing from n
+the rate is clamped to 0 to 65536 after each step. The ramp starts in the
+switching cycle, two cycles after ``mf_start`` on the pins, so its first value
+decides the grant that came with ``mf_start``. With ``mf_start`` on the pins in
+cycle M, the grants of cycles M + k * ``RAMP_INTERVAL`` to
+M + (k + 1) * ``RAMP_INTERVAL`` - 1 are decided at the k-th value, the grant of
+cycle M + (``RAMP_COUNT`` + 1) * ``RAMP_INTERVAL`` is the first at 65536 again,
+and ``PHASE`` reads 6 from cycle M + 3 to cycle
+M + 2 + (``RAMP_COUNT`` + 1) * ``RAMP_INTERVAL``. For a channel growing from n
 to n + 1 slots,
 software sets ``RAMP_START`` to about 65536 * n / (n + 1) and the steps to end
 at 65536. The ingress source follows the same G.7044 BWR ramp, so part of its
@@ -238,11 +245,22 @@ slots carry no word until the ramp ends.
 
 The unit ramps the nominal rate from ``RAMP_START`` by ``RAMP_STEP`` for
 ``RAMP_COUNT`` steps, normally from 65536 down to about 65536 * (n - 1) / n,
-while the rate loop aims at the centre of the smaller ring. Once the ramp has
-ended and a grant of the channel has seen a fill no greater than that centre,
-it reports ready. The spare grants of the ramp make that drain possible at
-full load: after the switch the channel's grants only match its words, and the
-fill cannot fall. After the switch the nominal rate returns to 65536, and the
+while the rate loop aims at the centre of the smaller ring. The unit accepts a
+command two cycles after its ``CMD`` write takes effect (interface, section
+2.2), and a shrink's ramp starts in that cycle. With the write taking effect at
+the edge that ends cycle W, the grants of cycles W + k * ``RAMP_INTERVAL`` to
+W + (k + 1) * ``RAMP_INTERVAL`` - 1 are decided at the k-th value and against
+the smaller ring's centre, and ``PHASE`` reads 7 from cycle W + 3. The grant
+of cycle W is the exception when the unit's previous command named another
+channel. It is still decided at 65536 and against the larger ring's centre,
+because the grant path compares each grant's channel with the unit's in G2,
+one cycle before the decision, and the unit takes a command's channel when it
+accepts it. The last value holds until the switch, and the grant that comes
+with the switching ``mf_start`` is the first decided at 65536 again. Once the
+ramp has ended and a grant of the channel has seen a fill no greater than the
+smaller ring's centre, the unit reports ready. The spare grants of the ramp
+make that drain possible at full load: after the switch the channel's grants
+only match its words, and the fill cannot fall. After the switch the nominal rate returns to 65536, and the
 write path removes the segment ``B`` that follows the writer's segment ``A``
 at the next point where the writer leaves ``A``, provided the fill plus the
 channel's words in W3 (the word that leaves ``A``) and W4 is at most four words

@@ -69,8 +69,12 @@ rules in the following table, which are those of the specification.
                                                whatever slot it carries, for the armed ports only.
                                                The word and the grant of that cycle take the new
                                                entries.
-   Ramp                                        A ramp lasts (``RAMP_COUNT`` + 1) x
-                                               ``RAMP_INTERVAL`` cycles from its start.
+   Ramp                                        A growth's ramp starts in the switching cycle
+                                               and a shrink's in the cycle that accepts its
+                                               command. Each value holds for ``RAMP_INTERVAL``
+                                               cycles (specification, sections 4.3 and 4.4).
+   Grant decision                              Only as the rate loop of the channel allows,
+                                               with the ramp's value of the decision's cycle.
    Open, close                                 An open empties the channel's queue and sets one
                                                segment. A close forgets the queue.
    Core reset                                  Every channel closes, both maps clear and the queues
@@ -79,17 +83,35 @@ rules in the following table, which are those of the specification.
                                                queue holds four words for each segment.
    ==========================================  ===================================================
 
-The model does not predict which grant of a channel carries data, because the
-rate loop's state is not visible at the pins. It checks instead that every data
-answer is the right word, that no word is lost or repeated, and that, once the
-fill of every channel is at its target under full load, every grant of an
-assigned slot carries data (specification, section 2.5).
+The model follows the rate loop of every channel (specification, section
+2.5). The accumulator is not visible at the pins, so the model keeps the range
+of accumulator values that the answers so far allow, with the increment stored
+for the next grant. Each data or idle answer must be possible for some value
+in the range. The range is then cut to those values and advanced by the
+increment, and the next increment is formed from the fill after the grant, the
+target and the nominal rate of the decision's cycle. The accumulator is 0 when
+the channel primes, so the range is a single value from then on, unless an
+answer with a fill of 0 or a reset leaves it open, after which the answers
+narrow it again. A growth links its segment in at the first crossing of a
+segment's end by the writer after the unit holds the segment. The segment
+arrives 3 to 6 cycles after the command is accepted, as the free-segment list
+answers within 4 cycles, so a crossing in that span gives the model a second
+state, one for each possible link. Every answer of every channel is thereby
+checked against the cycle of each ramp step, the link and the switch.
+
+The model also checks that every data answer is the right word, that no word
+is lost or repeated, and that, once the fill of every channel is at its target
+under full load, every grant of an assigned slot carries data, except for a
+channel resized since that check last started, whose fill may still be
+settling on its new ring.
 
 Sources follow the BWR ramp. A growing channel's source sends, from the switch
 on, at the nominal rate of the ramp written into ``RAMP_START``, ``RAMP_STEP``,
 ``RAMP_COUNT`` and ``RAMP_INTERVAL``. A shrinking channel's source ramps down
 from the command on, holds the final rate until the switch, and sends at full
-rate into its remaining slots afterwards.
+rate into its remaining slots afterwards. After a ramp the runs slow the
+resized channel's source to seven words in eight grants for some multiframes
+(section 4.2).
 
 3 Checks
 ========
@@ -133,9 +155,8 @@ named.
    ===============================  =======================================================================
    ``RESIZE_STATUS``                ``BUSY`` is high in every phase but 0, and ``READY`` (``map_ready``)
                                     is high exactly in phases 0, 5 and 8.
-   ``RESIZE_STATUS``, end of a      ``PHASE`` leaves 6 at the ramp's length after the switching cycle plus
-   ramp                             one offset common to all eight ports, of at least 2 cycles
-                                    (section 4.2).
+   ``RESIZE_STATUS``, end of a      ``PHASE`` reads 6 in a read that starts by the ramp's last cycle, and
+   ramp                             0 in a read that ends after it (section 4.2).
    ``STATUS`` after a core release  ``CORE_IN_RESET`` is 1 in a read whose setup phase ends at or before
                                     the second ``apb_clk`` edge after the core's release edge, and 0 from
                                     the third (interface, section 2.3, and section 4.3).
@@ -176,7 +197,7 @@ sections that they cover. The cycle counts are core cycles of simulated time.
    ================  ========================================================================  ================  =======
    Run               Checks                                                                    Covers            Cycles
    ================  ========================================================================  ================  =======
-   ``workload``      Every port runs the same steps. Nine spare channels are opened and        R8, R9; spec. 2,  144,100
+   ``workload``      Every port runs the same steps. Nine spare channels are opened and        R8, R9; spec. 2,  147,400
                      closed. Channel 0 (W) is put on eight slots and grown to 49 segments,     3, 4.2 to 4.5,
                      one switch for each growth, and its ``FILL`` is checked in the band. The  5; interface
                      other 79 channels are opened until the list is empty, so the returned     3.3, 3.4, 4
@@ -187,48 +208,55 @@ sections that they cover. The cycle counts are core cycles of simulated time.
                      slots, three and two scattered slots, two adjacent slots), each taking a
                      spare's slot, and the spare closes after the switch. Every growth ramps
                      in two steps of one cycle, so each port must read idle at its first
-                     status read after the switch. One shrink and two growths with ramping
-                     sources follow, all eight ports switching in the same cycle. Then come
-                     20,000 cycles in which all 80 slots of every port carry data and are
-                     granted, and every grant must carry data. Meanwhile W and the spares are
-                     opened once more and read empty, all eight ports switch 80 times with
-                     the maps unchanged and ``mf_start`` on each slot in turn (section 4.1),
+                     status read after the switch. Then comes the measured window, in which
+                     all 80 slots of every port are granted and every grant of a channel that
+                     is not resized in it must carry data. In it every port shrinks X from
+                     three slots to two, grows Z into the slot that X left and grows Y into
+                     the spare slot that W leaves, each with a ramping source and a switch of
+                     its own (section 4.5). The run prints ``FIGURE words_per_kcycle``, the
+                     least number of words per 1,000 cycles over the ports, and fails below
+                     999. The resized channels' sources then slow down for a while (section
+                     4.2). After that W and the spares are opened once more and read empty,
+                     all eight ports switch 80 times with the maps unchanged and ``mf_start``
+                     on each slot in turn while every grant must carry data (section 4.1),
                      and ``CHAN_STATUS`` of all 80 channels of every port is read. The run
-                     prints ``FIGURE words_per_kcycle``, the least number of words per 1,000
-                     cycles over the ports, and each port's own figure with the window's
-                     first and last cycle, and checks ``OVERFLOW_COUNT``,
-                     ``UNDERFLOW_COUNT``, ``FREE_COUNT``, ``SWITCH_COUNT`` and the fills.
-                     Last, one single-slot channel of every port overflows, and
-                     ``OVERFLOW_COUNT`` must keep its count through writes to ``IRQ_STATUS``
-                     and ``UNDERFLOW_COUNT`` and clear on its own write. The run also prints
-                     every port's resize steps with the cycles at which the bench saw them,
-                     and its words lost, repeated and checked, and fails unless the first two
-                     are 0 (section 4.5).
-   ``resize``        Port 2: a channel on adjacent slots 31 to 33 after an unassigned slot     R4, R6, R8;       19,600
-                     30, the last growth with a 48-step ramp, which must keep its length       spec. 2.4, 4.2
-                     although the ramp registers are rewritten during it; a two-segment        to 4.5;
-                     channel on slots 50 and 51 shrunk to one at full rate, which must         interface 3.4, 5
-                     finish; close and reopen; a forced overflow with the exact drop count; a
-                     forced underflow. Then one growth on every port, each with a ramp of its
-                     own length, whose ends are bracketed (section 4.2).
-   ``switch``        Port 1 switches alone during port 0's shrink ramp, and port 0's active    R1, R7;           24,200
-                     maps, ``SWITCH_COUNT`` and words stay as they were. Ports 0, 2, 3 and 7   interface 4, 5
-                     then switch in one cycle; slot 0 and slot 79 of the switching multiframe
-                     go through the new maps, and their grants must carry data. Slot 0 goes
-                     to channel 79 on port 2 and to channel 48 on port 7, which between them
-                     set and clear every bit of a map entry. A second ``MAP_ARM`` write made
-                     while the first one's arms are raised switches one multiframe later.
-                     Arms of ports 5 and 6 wait while port 5 is not ready, and then switch
-                     together. Last, ``mf_start`` comes with slots 47, 56, 66, 32, 23 and
-                     13, and then 70, and every port changes the entry of the switching slot
-                     in each of these switches (section 4.1).
-   ``refuse``        Every refusal code: open of an active channel, commands on inactive and   R2; interface     18,800
+                     checks ``OVERFLOW_COUNT``, ``UNDERFLOW_COUNT``, ``FREE_COUNT``,
+                     ``SWITCH_COUNT`` and the fills. Last, one single-slot channel of every
+                     port overflows, and ``OVERFLOW_COUNT`` must keep its count through
+                     writes to ``IRQ_STATUS`` and ``UNDERFLOW_COUNT`` and clear on its own
+                     write. The run also prints every port's resize steps with the cycles at
+                     which the bench saw them, and its words lost, repeated and checked, and
+                     fails unless the first two are 0.
+   ``resize``        Port 2: a channel on adjacent slots 31 to 33 after an unassigned slot     R4, R6, R8, S1;   30,800
+                     30, the last growth with a ramp of five values 400 cycles apart, the      spec. 2.4, 4.2
+                     last clamped, which must keep its length although the ramp registers are  to 4.5;
+                     rewritten during it; a two-segment channel on slots 50 and 51 shrunk to   interface 3.4, 5
+                     one at full rate, which must finish; close and reopen; a forced overflow
+                     with the exact drop count; a forced underflow. Then one growth on every
+                     port, each with a ramp of its own, whose ends are bracketed and whose
+                     steps are checked by the answers (section 4.2). Last, every port shrinks
+                     that channel back from two segments to one with a ramp from 65536 to
+                     32768, and each shrink must finish within 800 cycles and drop no word.
+   ``switch``        Port 1 switches alone during port 0's shrink ramp, and port 0's active    R1, R7;           23,500
+                     maps, ``SWITCH_COUNT`` and words stay as they were. Both ramps step       interface 4, 5;
+                     between the grants of their channel's two adjacent slots. Ports 0, 2, 3   spec. 4.3, 4.4
+                     and 7 then switch in one cycle; slot 0 and slot 79 of the switching       6,
+                     multiframe go through the new maps, and their grants must carry data.
+                     Slot 0 goes to channel 79 on port 2 and to channel 48 on port 7, which
+                     between them set and clear every bit of a map entry. A second
+                     ``MAP_ARM`` write made while the first one's arms are raised switches
+                     one multiframe later. Arms of ports 5 and 6 wait while port 5 is not
+                     ready, and then switch together. Last, ``mf_start`` comes with slots 47,
+                     5 66, 32, 23 and 13, and then 70, and every port changes the entry of
+                     the switching slot in each of these switches (section 4.1).
+   ``refuse``        Every refusal code: open of an active channel, commands on inactive and   R2; interface     19,700
                      closed channels, shrink of a one-segment ring, growth of an 80-segment    3.4
                      ring, commands during a resize, an empty free-segment list, bad
                      operation and channel numbers, and commands after a core reset.
                      ``ERROR``, ``REFUSED``, ``DONE``, the phase, ``irq`` and ``apb_irq`` are
-                     checked, with traffic running on other channels. The 80-segment ring
-                     is checked in the fill band.
+                     checked, with traffic running on other channels. The growth during which
+                     commands are refused ramps between the grants of its two adjacent slots.
+                     The 80-segment ring is checked in the fill band.
    ``core_reset``    ``rst_n`` alone in mid-traffic, with a grant, an ingress word and an APB  R3; spec. 6.3;     5,900
                      access right after the release. ``CORE_SOFT_RESET`` in mid-traffic, with  interface 2.3,
                      ``STATUS.CORE_IN_RESET`` read in the very next access. ``PLL_CFG`` and    2.5
@@ -281,14 +309,14 @@ is not itself checked.
 --------------------------
 
 The switch follows ``mf_start`` and not the slot number (interface, section
-4), and two runs use this. In the workload's window all eight ports switch 80
-times with the maps unchanged, with ``mf_start`` on each slot in turn, 57 slots
-on from the last. The switching cycle takes every port's entry from the
-standby copy, so these switches check that look-up for every slot of every
-port in both maps, and since every grant of the window must carry data, a
-wrong entry is seen at once. Each slot keeps the entry of the workload's
-layout, in which every channel bit is 0 in some slots and 1 in others on every
-port.
+4), and two runs use this for every slot. After the workload's window all
+eight ports switch 80 times with the maps unchanged, with ``mf_start`` on each
+slot in turn, 57 slots on from the last. The switching cycle takes every
+port's entry from the standby copy, so these switches check that look-up for
+every slot of every port in both maps, and since every grant must then carry
+data, a wrong entry is seen at once. Each slot keeps the entry of the
+workload's layout, in which every channel bit is 0 in some slots and 1 in
+others on every port.
 
 At the end of the switch run, ``mf_start`` comes with slots 47, 56, 66, 32, 23
 and 13 in turn, and each switch changes the entry of its own slot on every
@@ -297,22 +325,23 @@ every later slot the channel that left the slot before it, so no channel ever
 holds two slots and every word of a moving channel has been counted before it
 moves. The grant of the switching cycle must then carry that channel's next
 word, and the ingress word of that cycle must join its queue. The following
-table gives the channel of each of these slots in the workload's window and
-after these switches, so that each of these entries is checked at two values.
+table gives the channel of each of these slots in the workload's switches on
+every slot and after these switches, so that each of these entries is checked
+at two values.
 
 .. table:: Channels of the slots switched in the switch run
 
    ====  ========  ========  ========  ========  ========  ========
    Port  Slot 47   Slot 56   Slot 66   Slot 32   Slot 23   Slot 13
    ====  ========  ========  ========  ========  ========  ========
-   0     44, 63    51, 64    59, 40    32, 33    24, 48    16, 8
+   0     44, 63    51, 64    60, 40    32, 33    24, 48    16, 8
    1     43, 62    49, 65    14, 41    10, 34    22, 49    8, 9
-   2     40, 61    48, 66    55, 42    16, 35    15, 50    77, 10
-   3     38, 60    45, 67    54, 43    27, 36    25, 51    28, 11
-   4     29, 59    43, 68    51, 44    10, 37    3, 52     74, 12
-   5     20, 58    36, 69    49, 45    8, 38     1, 53     72, 13
-   6     18, 57    46, 70    43, 46    6, 39     44, 54    70, 14
-   7     55, 56    24, 71    32, 47    5, 40     76, 55    68, 15
+   2     40, 61    48, 66    55, 42    16, 35    15, 50    78, 10
+   3     38, 60    45, 67    54, 43    27, 36    25, 51    76, 11
+   4     29, 59    43, 68    51, 44    11, 37    3, 52     74, 12
+   5     21, 58    36, 69    49, 45    8, 38     1, 53     72, 13
+   6     19, 57    46, 70    43, 46    6, 39     44, 54    70, 14
+   7     17, 56    24, 71    33, 47    5, 40     76, 55    68, 15
    ====  ========  ========  ========  ========  ========  ========
 
 A last switch with ``mf_start`` on slot 70 swaps the channels of slots 70 and
@@ -320,40 +349,72 @@ A last switch with ``mf_start`` on slot 70 swaps the channels of slots 70 and
 in the switching cycle. On those ports slot 71, one cycle later, is the first
 through the new maps, and its grant must carry the new channel's word.
 
-4.2 Ramp lengths
-----------------
+4.2 Ramp steps
+--------------
 
-In the resize run, channel 40 of every port grows from slot 64 into slot 66
-with the ramp of the following table, ``RAMP_START`` 32768 and ``RAMP_STEP``
-32768 / ``RAMP_COUNT``, and all eight ports switch in one cycle.
+A ramp step shows at the pins only through the answers of the rate loop,
+which the model follows (section 2). A step that comes a cycle early or late
+changes an answer only if the channel has a grant in that cycle, the
+increment of that grant is not clamped at 0 or 65536, and the accumulator then
+carries differently. Every run that ramps is laid out for this.
+
+- Every ``RAMP_INTERVAL`` is a whole number of multiframes, and the channel
+  holds two adjacent slots on either side of the cycle in which its steps
+  fall. A growth switches with ``mf_start`` on the second of them, and a
+  shrink's ``CMD`` write is placed so that its first value decides the grant
+  of the second (section 5). Each step then changes the rate between the
+  grants of those two slots.
+- Ramp values are multiples of 8192, mostly from 16384 to 49152, so the
+  increment stays clear of the clamps for fills within two words of the
+  target, and the accumulator moves on a grid of 8192.
+- After each ramp the channel's source sends seven words in eight grants for
+  some multiframes, so the loop runs at an increment of 57344 and the
+  accumulator steps down one point of the grid at each grant. An accumulator
+  left one or more points off by a step in the wrong cycle then gives another
+  answer within eight grants.
+
+In the resize run, channel 40 of every port grows from slot 79 into slot 0
+with ``RAMP_START`` 16384, ``RAMP_STEP`` 8192 and the count and interval of
+the following table, and all eight ports switch in one cycle with
+``mf_start`` on slot 0.
 
 .. table:: Ramps of the resize run
 
    ====  ==============  =================  ======================
    Port  ``RAMP_COUNT``  ``RAMP_INTERVAL``  Length (cycles)
    ====  ==============  =================  ======================
-   0     0               75                 75
-   1     1               117                234
-   2     3               99                 396
-   3     7               69                 552
-   4     16              42                 714
-   5     39              22                 880
-   6     4               208                1,040
-   7     57              21                 1,218
+   0     0               160                160
+   1     1               160                320
+   2     2               160                480
+   3     3               160                640
+   4     4               160                800
+   5     2               320                960
+   6     1               560                1,120
+   7     3               320                1,280
    ====  ==============  =================  ======================
 
-The ends lie about 160 cycles apart, so each port's ``RESIZE_STATUS`` is read
-back to back around its own predicted end. The interface says only that a
-core access is answered within its transfer, so a read that returns phase 6
-places the end after the start of its transfer, and a read that returns 0
-places it at or before the end of its transfer. Each port's reads start one
-APB cycle earlier against its end than the previous port's, so the brackets
-fall at different phases. The specification gives the length of a ramp but
-not the cycle in which it starts after the switch, so the bench requires one
-offset, common to all eight ramps, that lies in every bracket and is at least
-2, because the switch itself takes place two cycles after ``mf_start``. The
-common part of the brackets is one status read long, about 28 cycles at the
-run's 4 ns ``apb_clk``.
+The ends lie 160 cycles apart, and each port's ``RESIZE_STATUS`` is read back
+to back around its own end, each port's reads one APB cycle earlier against
+its end than the previous port's. The interface says only that a core access
+is answered within its transfer, so a read that returns phase 6 must start by
+the ramp's last cycle, M + 2 + (``RAMP_COUNT`` + 1) * ``RAMP_INTERVAL`` for
+``mf_start`` in cycle M (specification, section 4.3), and a read that returns
+0 must end after it.
+
+Moving any one step of these ramps a cycle early or late in the model, one
+step at a time, made its run fail with an answer that the rate loop does not
+allow. This was tried for both directions of every step of every ramp of the
+workload, resize, switch and refuse runs, 130 steps in all. Three steps of
+the resize run are not seen, as section 6.1 expects: two past the clamp at
+65536 in the long ramp, which leave the rate at 65536, and the step from 8192
+to 0 in the first growth, whose grants all see an increment clamped at 0,
+since the source that follows the ramp leaves the fill below the target. The
+first value of a shrink was tried by moving the command's acceptance a cycle
+either way, which made the resize, switch and workload runs fail, and by
+taking the previous command's channel as the same or as another one, which
+made the resize and switch runs fail. In the workload, whose shrink starts at
+49152, that choice changes no increment, because the first value and the
+larger ring's centre give the same sum as 65536 and the smaller one's.
 
 4.3 Core release seen by ``STATUS``
 -----------------------------------
@@ -411,8 +472,26 @@ group each change one of the two outcomes.
 4.5 Throughput record
 ---------------------
 
-The workload run is the acceptance run of the block, and it prints the
-following lines besides its checks, without adding any access or cycle.
+The workload run is the acceptance run of the block. Its measured window
+starts once the layout is built and every slot of every port is assigned and
+granted, and it ends when every port's last resize is back at idle, so that
+it holds a whole shrink and two whole growths on every port, each from its
+command to the unit's return to idle:
+
+- X shrinks from three slots to its two adjacent ones, with ``RAMP_START``
+  49152, ``RAMP_STEP`` -8192, ``RAMP_COUNT`` 1 and ``RAMP_INTERVAL`` 160, and
+  its third slot is unassigned from the switch on.
+- Z grows from its slot into the next one, which X left, with ``RAMP_START``
+  32768, ``RAMP_STEP`` 8192, ``RAMP_COUNT`` 2 and ``RAMP_INTERVAL`` 160.
+- Y grows in the same way into the spare slot after its own, which W leaves.
+
+The sources of the three channels follow the same ramps. Every port takes
+its steps in the same order and switches alone, with ``mf_start`` on the
+second of the two slots between which its channel's steps fall. Grants of a
+channel that has not been resized in the window must carry data throughout,
+and the model checks every answer of the resized channels against their
+ramps. The run
+prints the following lines besides its checks.
 
 .. table:: Record lines of the workload run
 
@@ -426,9 +505,16 @@ following lines besides its checks, without adding any access or cycle.
    ``and idle``                                    channel, and the cycles of the ``CMD`` answer, of the status
                                                    read that showed ``READY``, of the switching ``mf_start``
                                                    and of the status read that showed phase 0.
-   ``port P delivered``                            Words and grants in the measured window, the window's first
-                                                   and last cycle, and the words per 1,000 cycles.
-   ``FIGURE words_per_kcycle``                     The least of the eight ports' figures.
+   ``port P window cycles``                        The window's first and last cycle and its length, and the
+                                                   port's words, grants and words entered in it. Then the idle
+                                                   answers of unassigned slots, and those of each channel with
+                                                   the first and last cycle in which one was seen.
+   ``port P steps in the window``                  The steps that lie wholly in the window, as in the line of
+                                                   steps above.
+   ``port P delivered``                            The port's words and cycles in the window, and its words per
+                                                   1,000 cycles.
+   ``FIGURE words_per_kcycle``                     The least of the eight ports' figures. Below 999 the run
+                                                   fails.
    ``port P words lost``                           Words lost and repeated over the whole run, which must both
                                                    be 0, and the words checked.
    ==============================================  ==============================================================
@@ -484,6 +570,14 @@ requirement.
   multiframe starts differs from 80 cycles once, and in every trial of
   section 4.4. The interface ties the switch to ``mf_start`` alone and gives
   no rule for that distance.
+- A ``CMD`` write is accepted two cycles after it takes effect
+  (specification, section 4.4), and the bench takes the write's first access
+  edge as the one that it drove. To place a shrink's first value on a chosen
+  slot, the bench posts the write when that edge falls in the right core
+  cycle, and stretches one low phase of ``apb_clk`` by one to three core
+  periods when no edge of the running clock does. The clocks are
+  asynchronous, so the stretch changes no function, and it keeps the edges
+  of both clocks apart.
 - A port-register write takes effect at the first of the two edges that the
   interface allows, since in a zero-delay simulation the request's
   synchronizer never misses an edge. The bench counts the core edges from the
@@ -512,8 +606,6 @@ The following items are left out. They are covered elsewhere or remain open.
 
 - Scan shift and ``test_mode`` beyond their inactive levels. Scan chains have
   their own simulation.
-- The exact grant that carries each word during a ramp, because the rate
-  loop's accumulator is not visible at the pins.
 - The look-up in the switching cycle of an entry written at the copy edge.
   The register run's entries leave every slot unassigned, so only the
   read-back of both copies is checked (section 4.4).
@@ -526,14 +618,15 @@ The following items are left out. They are covered elsewhere or remain open.
   spares of each port, the channels that are opened again after carrying
   words. The register run opens and closes all 80 channels of every port,
   but without words.
-- The exact cycle of each ramp step. A step shows at the pins only through
-  the rate loop's carries, and the accumulator that decides them is not
-  visible. Its value at the ramp's start depends on the cycle in which the
-  growth linked its segment in, which follows the command's arrival through
-  the bridge. The specification also gives no cycle for the start of a ramp
-  after the switch, or of a shrink's ramp after its command, and the
-  interface gives no cycle within an access at which a status read samples
-  the core. The whole length of a ramp is checked instead, on every port, to
+- A ramp step that leaves the rate as it was, as a step past a clamp does,
+  changes no answer, and neither does a step whose grants all see an
+  increment clamped by the fill. Three steps of the resize run, whose ramps
+  also cover the clamps, are of these kinds (section 4.2).
+- The cycle in which a growth links its segment in is placed only to one of
+  two crossings when a crossing falls in the span in which the segment can
+  arrive (section 2). The interface gives that span, not the cycle.
+- The cycle within an access at which a status read samples the core, which
+  the interface does not give, so the end of a ramp's phase is checked to
   within one status read (section 4.2).
 - Four-state values: the runs use a two-state simulator. A four-state run of
   one test is available (section 8).
@@ -642,3 +735,45 @@ and fails if any run fails. A run passes when its last line is ``BENCH PASS``
 and no error was printed. ``make bench-one RUN=NAME SEED=N`` runs one test in
 the four-state simulator. Each run stops at its twentieth error and has a
 watchdog in simulated time.
+
+9 Release 1.1
+=============
+
+The testbench and model of release 1.1 are a patch in ``eco/`` that the
+build applies to a copy of the sources with the RTL's (specification,
+section 11). The model adds ``REVISION``, bit 6 of ``IRQ_STATUS`` and
+``IRQ_ENABLE`` and ``MF_SLIP_COUNT`` to its register map, and the slips of
+every port. A multiframe start in a cycle with an ingress word of a slot
+other than 0 is counted at the edge that ends the second cycle after it, as
+the partition judges it in W2, and a write clears at the edge at which it
+takes effect (section 5). ``MF_SLIP_COUNT`` and ``MF_SLIP`` are read against
+the model at any edge of the read. The following table gives what each run
+adds.
+
+.. table:: Checks of release 1.1
+
+   ================  ========================================================================
+   Run               Checks
+   ================  ========================================================================
+   ``registers``     ``REVISION`` reads 0x0000_0101 and refuses a write, and offset 0xC2C of
+                     every port reads 0 and takes writes, both through the reset-value and
+                     write checks of the register map. While the maps are written and read
+                     back, ``mf_start`` is high in every cycle but around the switch, so
+                     every port counts about 68,000 slips, on every slot but 0, and every
+                     count must read 0xFFFF. ``PORT_IRQ`` of each port stays 0 while bit 6
+                     of its ``IRQ_ENABLE`` is clear and is 1 while it is set, and
+                     ``apb_irq`` follows through the top's enable until ``MF_SLIP`` is
+                     cleared. A write of any value clears every count. Then, on every port,
+                     a clear of ``MF_SLIP_COUNT`` and one of ``MF_SLIP`` take effect at the
+                     edge that counts a placed slip, where the count reads 1 and the bit
+                     stays set, and one edge after it, where both read 0.
+   ``workload``      Every switch with ``mf_start`` away from slot 0 slips on every port, and
+                     each port's count and ``MF_SLIP`` are read at the end of the run.
+   ``switch``        The switches on slots 47, 56, 66, 32, 23, 13 and 70 slip, except on
+                     ports 2 and 5 in the last, whose switching cycle carries no ingress
+                     word. Starts on slot 0 never count.
+   ================  ========================================================================
+
+Moving the model's slip an edge early or late, letting its count pass
+0xFFFF, and counting starts without a word or on slot 0 each made these runs
+fail.

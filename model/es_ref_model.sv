@@ -73,6 +73,36 @@ package es_ref_model;
   endfunction
 
   // ------------------------------------------------------------------
+  // Rate loop
+  // ------------------------------------------------------------------
+  // The accumulator is not visible at the pins, so the model keeps every
+  // range of values that the answers so far allow, each with the stored
+  // increment and, during a growth, the crossing at which it takes the
+  // new segment to be linked in.
+  localparam int RATE_ONE_Q16 = 65536;
+  localparam int LOOP_GAIN    = 8192;
+  localparam int LOOP_STATES  = 16;
+
+  typedef struct {
+    int lo;
+    int hi;
+    int increment;
+    int crossing;
+  } loop_state_t;
+
+  function automatic int loop_increment(int fill, int target, int nominal);
+    int sum;
+    sum = nominal + LOOP_GAIN * (fill - target);
+    if (sum < 0) begin
+      return 0;
+    end
+    if (sum > RATE_ONE_Q16) begin
+      return RATE_ONE_Q16;
+    end
+    return sum;
+  endfunction
+
+  // ------------------------------------------------------------------
   // One channel
   // ------------------------------------------------------------------
   class es_chan_model;
@@ -110,6 +140,14 @@ package es_ref_model;
     int          next_count;
     int          next_interval;
 
+    // Grant path's view: primed, and the accumulator ranges still possible.
+    // A resized channel's fill settles on its new ring after the ramp, so
+    // some of its grants may be idle at full load until strict checking
+    // starts again.
+    bit          loop_primed;
+    loop_state_t loop [$];
+    bit          settling;
+
     function new(int number);
       this.number = number;
       active      = 0;
@@ -138,15 +176,31 @@ package es_ref_model;
       ramp_on       = 0;
       predict_drops = 0;
       on_switch     = SWITCH_NONE;
+      loop_primed   = 0;
+      settling      = 0;
+      loop.delete();
       if (next_seq == 0) begin
         next_seq = first_seq(port, number);
       end
     endfunction
 
     function void close();
-      active = 0;
+      active      = 0;
+      loop_primed = 0;
+      loop.delete();
       seq_queue.delete();
       cycle_queue.delete();
+    endfunction
+
+    // Nothing known of the accumulator; the next answer gives the increment
+    function void loop_lost();
+      loop_state_t state;
+      state.lo        = 0;
+      state.hi        = RATE_ONE_Q16 - 1;
+      state.increment = -1;
+      state.crossing  = 0;
+      loop.delete();
+      loop.push_back(state);
     endfunction
 
     function int fill();
@@ -162,7 +216,11 @@ package es_ref_model;
       if (steps > ramp_count) begin
         return ramp_final;
       end
-      return ramp_start + ramp_step * int'(steps);
+      return clamp_rate(clamp_rate(ramp_start) + ramp_step * int'(steps));
+    endfunction
+
+    function int clamp_rate(int rate);
+      return (rate < 0) ? 0 : (rate > RATE_ONE_Q16) ? RATE_ONE_Q16 : rate;
     endfunction
 
     function void start_ramp(longint from, int start, int step, int count, int interval, int final_rate);
@@ -172,7 +230,7 @@ package es_ref_model;
       ramp_step     = step;
       ramp_count    = count;
       ramp_interval = interval;
-      ramp_final    = final_rate;
+      ramp_final    = clamp_rate(final_rate);
     endfunction
 
     function void stop_ramp(int rate);
@@ -217,7 +275,12 @@ package es_ref_model;
     bit     expect_data;
   } grant_record_t;
 
-  localparam int LATENCY = 6;
+  localparam int LATENCY        = 6;
+  localparam int DECISION_DELAY = 3;
+  localparam int SWITCH_DELAY   = 2;
+  localparam int COMMAND_DELAY  = 7;
+  localparam int LINK_EARLIEST  = 2;
+  localparam int LINK_LATEST    = 8;
 
   // ------------------------------------------------------------------
   // One port
@@ -247,10 +310,32 @@ package es_ref_model;
     bit            send_junk;
     int            junk_seq;
 
-    // Throughput window
+    // Resize as the grant path follows it: the ring before the command,
+    // the cycle in which the command was accepted, and the ramp taken
+    bit            resize_on;
+    bit            resize_shrink;
+    int            resize_channel;
+    int            resize_segments;
+    longint        resize_accept;
+    longint        resize_switch;
+    longint        ramp_begin;
+    longint        crossings [$];
+    bit            crossing_open;
+    int            ramp_values [$];
+    int            ramp_hold;
+    bit            ramp_flat;
+    int            unit_channel;
+    bit            resize_same;
+
+    // Throughput window: answers, and the idle ones by channel
     bit            window_on;
     longint        window_words;
     longint        window_grants;
+    longint        window_entered;
+    longint        window_unassigned;
+    longint        window_idle [N_CHAN];
+    longint        window_idle_first [N_CHAN];
+    longint        window_idle_last [N_CHAN];
     longint        words_out;
     longint        idle_out;
     longint        words_lost;
@@ -296,6 +381,13 @@ package es_ref_model;
       ramp_interval = 32'h100;
       irq_enable    = 0;
       switch_count  = 0;
+      resize_on     = 0;
+      unit_channel  = 0;
+    endfunction
+
+    // Channel of the unit's last accepted command
+    function void note_command(int channel);
+      unit_channel = channel;
     endfunction
 
     function void switch_maps(longint cycle);
@@ -308,7 +400,140 @@ package es_ref_model;
           chan[c].apply_switch(cycle);
         end
       end
+      if (resize_on && resize_accept >= 0 && resize_switch < 0) begin
+        resize_switch = cycle + SWITCH_DELAY;
+        if (!resize_shrink) begin
+          ramp_begin = resize_switch;
+        end
+      end
       switch_count++;
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Resize and ramp
+    // ----------------------------------------------------------------
+    // Each value of the ramp is held for RAMP_INTERVAL cycles, clamped to
+    // 0 to 65536 after each step
+    function void resize_command(int channel, bit shrink, int start, int step, int count, int interval);
+      int value;
+      resize_on       = 1;
+      resize_shrink   = shrink;
+      resize_channel  = channel;
+      chan[channel].settling = 1;
+      resize_same     = unit_channel == channel;
+      unit_channel    = channel;
+      resize_segments = chan[channel].segments;
+      resize_accept   = -1;
+      resize_switch   = -1;
+      ramp_begin      = -1;
+      crossings.delete();
+      crossing_open   = 0;
+      ramp_hold       = (interval == 0) ? 65536 : interval;
+      ramp_flat       = 1;
+      ramp_values.delete();
+      value = (start > RATE_ONE_Q16) ? RATE_ONE_Q16 : start;
+      for (int k = 0; k <= count; k++) begin
+        if (k > 0) begin
+          value = value + step;
+          value = (value < 0) ? 0 : (value > RATE_ONE_Q16) ? RATE_ONE_Q16 : value;
+        end
+        ramp_values.push_back(value);
+        ramp_flat = ramp_flat && value == RATE_ONE_Q16;
+      end
+    endfunction
+
+    // The CMD write takes effect at the sixth core edge after the apb_clk
+    // edge that ends its first access cycle, which falls in access_cycle,
+    // and the command is accepted two cycles later. A shrink's ramp
+    // starts in that cycle.
+    function void command_accepted(longint access_cycle);
+      resize_accept = access_cycle + COMMAND_DELAY;
+      if (resize_shrink) begin
+        ramp_begin = resize_accept;
+      end
+    endfunction
+
+    // A growth links its segment in at the first crossing of a segment's
+    // end by the writer, in W3, after the unit holds the segment. The
+    // segment arrives 3 to 6 cycles after the acceptance, as the
+    // free-segment list answers within 4 cycles, and the model allows a
+    // cycle more each way. A crossing within that span leaves two possible
+    // links.
+    function void note_crossing(es_chan_model ch, longint cycle);
+      if (resize_on && !resize_shrink && ch.number == resize_channel && resize_accept >= 0
+          && cycle + 3 >= resize_accept + LINK_EARLIEST && crossings.size() < 2) begin
+        crossings.push_back(cycle + 3);
+      end
+    endfunction
+
+    function bit linked_at(int crossing, longint t);
+      return crossing < crossings.size() && t > crossings[crossing];
+    endfunction
+
+    function void resize_end();
+      es_chan_model ch;
+      loop_state_t  states [$];
+      if (!resize_on) begin
+        return;
+      end
+      ch = chan[resize_channel];
+      if (!resize_shrink && !ramp_flat && ramp_begin < 0) begin
+        report_error($sformatf("port %0d channel %0d: growth ended without a pinned switch, so its ramp was not followed",
+                               port, resize_channel));
+      end
+      states = ch.loop;
+      ch.loop.delete();
+      foreach (states[i]) begin
+        loop_keep(ch.loop, states[i].lo, states[i].hi, states[i].increment, 0);
+      end
+      resize_on = 0;
+    endfunction
+
+    // The grant path compares each channel with the unit's in G2, one
+    // cycle ahead of the decision, and the unit takes a command's channel
+    // when it accepts it. A shrink of another channel than the previous
+    // command's therefore reaches the decisions one cycle after its start.
+    function bit resize_seen(int channel, longint t);
+      if (!resize_on || channel != resize_channel || resize_accept < 0 || t <= resize_accept) begin
+        return 0;
+      end
+      return t > resize_accept + 1 || resize_same;
+    endfunction
+
+    // Nominal rate in the G3 decision of cycle t. The ramp's first value
+    // applies in the cycle after its start: the switching cycle of a
+    // growth, two cycles after mf_start on the pins, or the acceptance of
+    // a shrink. A growth's ramp then ends after (RAMP_COUNT + 1) *
+    // RAMP_INTERVAL cycles, and a shrink holds its last value until the
+    // switch.
+    function int nominal_at(int channel, longint t);
+      longint k;
+      if (!resize_seen(channel, t) || ramp_begin < 0 || t <= ramp_begin || ramp_flat) begin
+        return RATE_ONE_Q16;
+      end
+      k = (t - ramp_begin - 1) / ramp_hold;
+      if (resize_shrink) begin
+        if (resize_switch >= 0 && t > resize_switch) begin
+          return RATE_ONE_Q16;
+        end
+        return ramp_values[(k < ramp_values.size()) ? k : ramp_values.size() - 1];
+      end
+      if (k >= ramp_values.size()) begin
+        return RATE_ONE_Q16;
+      end
+      return ramp_values[k];
+    endfunction
+
+    // A shrink aims at the smaller ring from its start on, and a growth
+    // at the larger one from the link
+    function int target_at(int channel, longint t, int crossing);
+      if (resize_on && channel == resize_channel && resize_accept >= 0) begin
+        if (resize_shrink) begin
+          return 2 * (resize_seen(channel, t) ? resize_segments - 1 : resize_segments);
+        end
+        return 2 * (resize_segments + int'(linked_at(crossing, t)));
+      end
+      return 2 * chan[channel].segments;
     endfunction
 
     // Grants of newly assigned slots in the switching multiframe must
@@ -398,6 +623,12 @@ package es_ref_model;
         ch.seq_queue.push_back(ch.next_seq);
         ch.cycle_queue.push_back(cycle);
         ch.accepted++;
+        if (window_on) begin
+          window_entered++;
+        end
+        if (ch.accepted % SEG_WORDS == 0) begin
+          note_crossing(ch, cycle);
+        end
       end
       ch.next_seq = (ch.next_seq + 1) & SEQ_MASK;
     endfunction
@@ -446,6 +677,18 @@ package es_ref_model;
         end
         return;
       end
+      if (window_on) begin
+        window_grants++;
+        if (record.channel < 0) begin
+          window_unassigned++;
+        end else if (!valid) begin
+          if (window_idle[record.channel] == 0) begin
+            window_idle_first[record.channel] = cycle;
+          end
+          window_idle[record.channel]++;
+          window_idle_last[record.channel] = cycle;
+        end
+      end
       if (record.channel < 0) begin
         if (valid && !record.lenient) begin
           report_error($sformatf("port %0d cycle %0d: grant of unassigned slot %0d answered with %s",
@@ -454,14 +697,18 @@ package es_ref_model;
         return;
       end
       ch = chan[record.channel];
+      if (record.lenient) begin
+        ch.loop_lost();
+      end
       if (!valid) begin
         idle_out++;
-        if (window_on) begin
-          window_grants++;
-        end
-        if (!record.lenient && (record.expect_data || strict)) begin
+        if (!record.lenient
+            && (record.expect_data || (strict && !ch.settling))) begin
           report_error($sformatf("port %0d cycle %0d: grant of slot %0d (channel %0d, fill %0d) answered idle",
                                  port, cycle, record.slot, record.channel, ch.fill()));
+        end
+        if (!record.lenient) begin
+          loop_answer(ch, record.cycle, record.slot, 0, fill_at(ch, record.cycle));
         end
         return;
       end
@@ -470,6 +717,7 @@ package es_ref_model;
           report_error($sformatf("port %0d cycle %0d: grant of slot %0d (channel %0d, no word due) answered with %s",
                                  port, cycle, record.slot, record.channel, describe_word(data)));
           count_slip(ch, data);
+          ch.loop_lost();
         end
         return;
       end
@@ -480,8 +728,12 @@ package es_ref_model;
                                  port, cycle, record.slot, record.channel, ch.seq_queue[0],
                                  describe_word(data)));
           count_slip(ch, data);
+          ch.loop_lost();
         end
         return;
+      end
+      if (!record.lenient) begin
+        loop_answer(ch, record.cycle, record.slot, 1, fill_at(ch, record.cycle));
       end
       if (ch.cycle_queue[0] > record.cycle - 2) begin
         report_error($sformatf("port %0d cycle %0d: channel %0d seq %0d read by the grant of cycle %0d, entered in cycle %0d",
@@ -506,8 +758,122 @@ package es_ref_model;
       words_out++;
       if (window_on) begin
         window_words++;
-        window_grants++;
       end
+    endfunction
+
+    // ----------------------------------------------------------------
+    // Rate loop: one G3 decision of a channel
+    // ----------------------------------------------------------------
+    // Words that entered the pins by cycle g - 2 are counted when the
+    // grant of cycle g is decided
+    function int fill_at(es_chan_model ch, longint grant_cycle);
+      int n;
+      n = ch.cycle_queue.size();
+      while (n > 0 && ch.cycle_queue[n - 1] > grant_cycle - 2) begin
+        n--;
+      end
+      return n;
+    endfunction
+
+    function void loop_keep(ref loop_state_t states [$], input int lo, input int hi,
+                            input int increment, input int crossing);
+      loop_state_t state;
+      foreach (states[i]) begin
+        if (states[i].increment == increment && states[i].crossing == crossing) begin
+          states[i].lo = (lo < states[i].lo) ? lo : states[i].lo;
+          states[i].hi = (hi > states[i].hi) ? hi : states[i].hi;
+          return;
+        end
+      end
+      state.lo        = lo;
+      state.hi        = hi;
+      state.increment = increment;
+      state.crossing  = crossing;
+      states.push_back(state);
+    endfunction
+
+    // A carry out of 16 bits reads a word when the channel is primed and
+    // its fill is above 0; with a fill of 0 it is an underflow, answered
+    // idle like no carry
+    function void loop_answer(es_chan_model ch, longint grant_cycle, int slot, bit took, int fill);
+      longint      t;
+      int          nominal;
+      int          target;
+      int          increment;
+      int          lo;
+      int          hi;
+      loop_state_t states [$];
+      string       states_text;
+      t       = grant_cycle + DECISION_DELAY;
+      nominal = nominal_at(ch.number, t);
+
+      // Priming
+      if (!ch.loop_primed) begin
+        target = target_at(ch.number, t, 0);
+        if (took) begin
+          report_error($sformatf("port %0d cycle %0d: channel %0d read by the grant of slot %0d before it was primed (fill %0d, target %0d)",
+                                 port, grant_cycle + LATENCY, ch.number, slot, fill, target));
+        end
+        if (fill >= target) begin
+          ch.loop_primed = 1;
+          ch.loop.delete();
+          loop_keep(ch.loop, 0, 0, loop_increment(fill, target, nominal), 0);
+        end
+        return;
+      end
+
+      // With a crossing inside the span of the segment's arrival, each
+      // state splits in two, one for each possible link
+      if (resize_on && !resize_shrink && ch.number == resize_channel && !crossing_open
+          && crossings.size() > 0 && crossings[0] < resize_accept + LINK_LATEST) begin
+        crossing_open = 1;
+        states = ch.loop;
+        foreach (states[i]) begin
+          loop_keep(ch.loop, states[i].lo, states[i].hi, states[i].increment, 1);
+        end
+        states.delete();
+      end
+
+      // Every state that allows this answer, advanced by its increment
+      foreach (ch.loop[i]) begin
+        target    = target_at(ch.number, t, ch.loop[i].crossing);
+        increment = loop_increment(took ? fill - 1 : fill, target, nominal);
+        if (ch.loop[i].increment < 0) begin
+          loop_keep(states, 0, RATE_ONE_Q16 - 1, increment, ch.loop[i].crossing);
+          continue;
+        end
+        if (took || fill == 0) begin
+          lo = (ch.loop[i].lo > RATE_ONE_Q16 - ch.loop[i].increment) ? ch.loop[i].lo : RATE_ONE_Q16 - ch.loop[i].increment;
+          hi = ch.loop[i].hi;
+          if (lo <= hi) begin
+            loop_keep(states, lo + ch.loop[i].increment - RATE_ONE_Q16, hi + ch.loop[i].increment - RATE_ONE_Q16,
+                      increment, ch.loop[i].crossing);
+          end
+        end
+        if (!took) begin
+          lo = ch.loop[i].lo;
+          hi = (ch.loop[i].hi < RATE_ONE_Q16 - 1 - ch.loop[i].increment) ? ch.loop[i].hi : RATE_ONE_Q16 - 1 - ch.loop[i].increment;
+          if (lo <= hi) begin
+            loop_keep(states, lo + ch.loop[i].increment, hi + ch.loop[i].increment, increment, ch.loop[i].crossing);
+          end
+        end
+      end
+      if (states.size() == 0) begin
+        states_text = "";
+        foreach (ch.loop[i]) begin
+          states_text = {states_text, $sformatf(" [%0d..%0d]+%0d", ch.loop[i].lo, ch.loop[i].hi, ch.loop[i].increment)};
+        end
+        report_error($sformatf("port %0d cycle %0d: channel %0d's grant of slot %0d answered %s, which its rate loop does not allow (fill %0d, target %0d, nominal %0d, accumulator and increment%s)",
+                               port, grant_cycle + LATENCY, ch.number, slot, took ? "with data" : "idle",
+                               fill, target_at(ch.number, t, 0), nominal, states_text));
+        ch.loop_lost();
+        return;
+      end
+      if (states.size() > LOOP_STATES) begin
+        ch.loop_lost();
+        return;
+      end
+      ch.loop = states;
     endfunction
 
     // A word of the channel out of turn. One still queued means that the

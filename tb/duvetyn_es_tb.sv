@@ -70,6 +70,7 @@ interface es_bench_if;
   realtime     apb_rise_time = 0.0;
   realtime     core_rise_time = 0.0;
   realtime     core_period    = 0.0;
+  realtime     apb_stretch    = 0.0;
 
   // Reset levels and APB requests that the module's drivers apply
   bit          rst_n_drive     = 1'b0;
@@ -149,9 +150,13 @@ class es_bench;
     end
   endtask
 
+  // Strict checking starts afresh, with every resized channel settled
   task set_strict(bit on);
     for (int p = 0; p < N_PORT; p++) begin
       ports[p].strict = on;
+      for (int c = 0; c < N_CHAN; c++) begin
+        ports[p].chan[c].settling = ports[p].chan[c].settling && !on;
+      end
     end
   endtask
 
@@ -378,6 +383,7 @@ class es_bench;
   task open_channel(int p, int channel);
     apb_write(port_reg(p, REG_CMD), command(OP_OPEN, channel));
     ports[p].chan[channel].open(p);
+    ports[p].note_command(channel);
   endtask
 
   task set_ramp(int p, int start, int step, int count, int interval);
@@ -399,24 +405,80 @@ class es_bench;
     end
   endtask
 
+  // A growth or shrink that the port accepts, COMMAND_DELAY cycles after
+  // the first access edge of its CMD write. With slot 0 or more, the
+  // write is posted so that the first grant decided at a shrink's first
+  // value comes in that slot. The access edge comes two apb_clk cycles
+  // after the next rising edge, and a low phase stretched by whole core
+  // periods moves it to any core cycle.
+  task write_resize(int p, logic [2:0] op, int channel, int slot = -1);
+    realtime access_time;
+    realtime before_gap;
+    longint  access_cycle;
+    int      late;
+    int      apb_cycles;
+    int      edges_before;
+    access_cycle = -1;
+    while (slot >= 0) begin
+      @(negedge bus.apb_clk);
+      #(apb_period_ns / 4.0);
+      apb_cycles   = $rtoi(apb_period_ns / bus.core_period + 0.5);
+      access_time  = $realtime + apb_period_ns / 4.0 + 2.0 * apb_period_ns;
+      access_cycle = bus.cycle + $rtoi((access_time - bus.core_rise_time) / bus.core_period);
+      late         = (slot - int'((bus.slot_now + access_cycle + COMMAND_DELAY + 1 - DECISION_DELAY - bus.cycle) % N_SLOT)
+                      + N_SLOT) % N_SLOT;
+      if (late == 0) begin
+        break;
+      end
+      if (late % apb_cycles != 0) begin
+        bus.apb_stretch = bus.core_period * (late % apb_cycles);
+      end
+    end
+
+    ports[p].resize_command(channel, op == OP_SHRINK, ports[p].ramp_start, ports[p].ramp_step,
+                            ports[p].ramp_count, ports[p].ramp_interval);
+    edges_before = bus.apb_access_edges;
+    fork
+      apb_write(port_reg(p, REG_CMD), command(op, channel));
+      begin
+        do begin
+          @(posedge bus.edge_clk);
+        end while (bus.apb_access_edges == edges_before);
+        ports[p].command_accepted(bus.apb_rsp_access_cycle);
+        if (access_cycle >= 0 && bus.apb_rsp_access_cycle != access_cycle) begin
+          report_error($sformatf("port %0d: CMD write's access edge in cycle %0d, placed in cycle %0d",
+                                 p, bus.apb_rsp_access_cycle, access_cycle));
+        end
+      end
+    join
+    before_gap = bus.apb_rsp_access_time - bus.apb_rsp_access_core_time;
+    if (before_gap < 0.01 || bus.core_period - before_gap < 0.01) begin
+      report_error($sformatf("APB edge at %0.3f ns is %0.3f ns from a core edge: the command's acceptance is a race",
+                             bus.apb_rsp_access_time, before_gap));
+    end
+  endtask
+
   // Growth by one segment; slot < 0 leaves the maps as they are
   task start_grow(int p, int channel, int slot, int start, int step, int count, int interval);
     set_ramp(p, start, step, count, interval);
     if (slot >= 0) begin
       write_maps(p, slot, map_entry(channel));
     end
-    apb_write(port_reg(p, REG_CMD), command(OP_GROW, channel));
+    write_resize(p, OP_GROW, channel);
     step_issued(p, 1'b0, channel);
     ports[p].chan[channel].grow_at_switch(start, step, count, interval);
   endtask
 
-  // Shrink by one segment, taking slot out of the maps at the switch
-  task start_shrink(int p, int channel, int slot, int start, int step, int count, int interval);
+  // Shrink by one segment, taking slot out of the maps at the switch.
+  // With first_slot 0 or more, the ramp's first value is placed on the
+  // grant of that slot.
+  task start_shrink(int p, int channel, int slot, int start, int step, int count, int interval,
+                    int first_slot = -1);
     set_ramp(p, start, step, count, interval);
     if (slot >= 0) begin
       write_maps(p, slot, 8'h00);
     end
-    apb_write(port_reg(p, REG_CMD), command(OP_SHRINK, channel));
+    write_resize(p, OP_SHRINK, channel, first_slot);
     step_issued(p, 1'b1, channel);
     ports[p].chan[channel].start_ramp(bus.cycle, start, step, count, interval, start + step * count);
     ports[p].chan[channel].shrink_at_switch();
@@ -478,6 +540,7 @@ class es_bench;
     step_closed(p);
     ports[p].chan[channel].segments += delta;
     ports[p].chan[channel].stop_ramp(65536);
+    ports[p].resize_end();
   endtask
 
   task expect_port_irq(int p, logic [5:0] expected, logic [5:0] mask, bit clear = 1'b1);
@@ -781,7 +844,7 @@ class es_bench;
   localparam int SPARE_SLOT  = 79;
   localparam int SHRINK_SLOT = 55;
 
-  int layout_first [N_SHAPE] = '{0, 10, 20, 30, 40, 50, 60};
+  int layout_first [N_SHAPE] = '{0, 10, 20, 30, 40, 78, 54};
   int grow_round_channel [N_SPARE] = '{CH_A, CH_A, CH_A, CH_B, CH_B, CH_C, CH_D, CH_X, CH_X};
   int grow_round_slot    [N_SPARE] = '{1,    2,    3,    37,   63,   21,   70,   41,   55};
 
@@ -801,7 +864,7 @@ class es_bench;
 
   // Single-slot channels take every slot that no shape uses
   function bit shape_slot(int slot);
-    int shape_slots [17] = '{0, 1, 2, 3, 10, 37, 63, 20, 21, 30, 70, 40, 41, 55, 50, 60, 79};
+    int shape_slots [17] = '{0, 1, 2, 3, 10, 37, 63, 20, 21, 30, 70, 40, 41, 55, 78, 54, 79};
     foreach (shape_slots[i]) begin
       if (shape_slots[i] == slot) begin
         return 1'b1;
@@ -820,6 +883,7 @@ class es_bench;
     end
     apb_write(port_reg(p, REG_CMD), command(OP_CLOSE, channel));
     ch.close();
+    ports[p].note_command(channel);
   endtask
 
   // CHAN_STATUS with traffic running. A read falls between a grant and
@@ -905,7 +969,7 @@ class es_bench;
   // until every port is ready.
   task grow_wide_round();
     for (int p = 0; p < N_PORT; p++) begin
-      apb_write(port_reg(p, REG_CMD), command(OP_GROW, WIDE));
+      write_resize(p, OP_GROW, WIDE);
       step_issued(p, 1'b0, WIDE);
     end
     apb_write(top_reg(TOP_MAP_ARM), 32'hff);
@@ -915,6 +979,7 @@ class es_bench;
       step_closed(p);
       ports[p].chan[WIDE].segments++;
       ports[p].switch_count++;
+      ports[p].resize_end();
     end
   endtask
 
@@ -975,7 +1040,7 @@ class es_bench;
     for (int r = 0; r < WIDE_GROWTH; r++) begin
       grow_wide_round();
     end
-    wait_cycles(800);
+    wait_cycles(240);
     quiesce();
     for (int p = 0; p < N_PORT; p++) begin
       check_channel(p, WIDE, 1'b1);
@@ -1067,51 +1132,7 @@ class es_bench;
     end
     $display("workload: layout built, cycle %0d", bus.cycle);
 
-    // Shrink X with its source ramping down first
-    for (int p = 0; p < N_PORT; p++) begin
-      start_shrink(p, turn_channel(p, CH_X), turn_slot(p, SHRINK_SLOT), 65536, -2730, 8, 32);
-    end
-    for (int p = 0; p < N_PORT; p++) begin
-      wait_phase(p, PH_SHRINK_READY);
-    end
-    switch_ports(8'hff);
-    for (int p = 0; p < N_PORT; p++) begin
-      finish_resize(p, turn_channel(p, CH_X), -1);
-      expect_port_irq(p, 6'h0d, 6'h3f);
-    end
-
-    // Grow Y into the spare slot, which W leaves, and Z into the freed
-    // one, both ramping
-    for (int p = 0; p < N_PORT; p++) begin
-      start_grow(p, turn_channel(p, CH_Y), turn_slot(p, SPARE_SLOT), 32768, 4096, 8, 32);
-    end
-    for (int p = 0; p < N_PORT; p++) begin
-      wait_phase(p, PH_GROW_READY);
-    end
-    switch_ports(8'hff);
-    for (int p = 0; p < N_PORT; p++) begin
-      finish_resize(p, turn_channel(p, CH_Y), 1);
-      close_channel(p, WIDE);
-    end
-    for (int p = 0; p < N_PORT; p++) begin
-      start_grow(p, turn_channel(p, CH_Z), turn_slot(p, SHRINK_SLOT), 32768, 4096, 8, 32);
-    end
-    for (int p = 0; p < N_PORT; p++) begin
-      wait_phase(p, PH_GROW_READY);
-    end
-    switch_ports(8'hff);
-    for (int p = 0; p < N_PORT; p++) begin
-      finish_resize(p, turn_channel(p, CH_Z), 1);
-      expect_switch_count(p);
-    end
-    $display("workload: grow and shrink steps done, cycle %0d", bus.cycle);
-    print_steps();
-
-    // Full load: every slot assigned, carried and granted. The window
-    // leaves the APB free, so W and the spares are opened once more, with
-    // words left in their counts from before the close, the multiframe
-    // start visits every slot, and every channel's status is read
-    // meanwhile.
+    // Full load from here on: every slot assigned, carried and granted
     for (int p = 0; p < N_PORT; p++) begin
       for (int s = 0; s < N_SLOT; s++) begin
         if (ports[p].mapped_channel(ports[p].ing_active[s]) < 0) begin
@@ -1119,11 +1140,89 @@ class es_bench;
         end
       end
     end
-    wait_cycles(1600);
+    wait_cycles(400);
     set_strict(1'b1);
     bus.window_start = bus.cycle + 10;
-    bus.window_end   = bus.window_start + 20000;
+    bus.window_end   = -1;
     wait_until_cycle(bus.window_start);
+
+    // Shrink X from three slots to its two adjacent ones, with its ramp
+    // placed so that every step falls between the grants of those two
+    for (int p = 0; p < N_PORT; p++) begin
+      start_shrink(p, turn_channel(p, CH_X), turn_slot(p, SHRINK_SLOT), 49152, -8192, 1, 160,
+                   turn_slot(p, layout_first[CH_X] + 1));
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      wait_phase(p, PH_SHRINK_READY);
+      switch_on_slot(8'(1 << p), turn_slot(p, layout_first[CH_X] + 1));
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      finish_resize(p, turn_channel(p, CH_X), -1);
+      expect_port_irq(p, 6'h0d, 6'h3f);
+    end
+
+    // Grow Z into the slot after its own, which X left, and Y into the
+    // spare slot after its own, which W leaves. Each port switches with
+    // mf_start on the new slot, so the steps fall between the two.
+    for (int p = 0; p < N_PORT; p++) begin
+      start_grow(p, turn_channel(p, CH_Z), turn_slot(p, SHRINK_SLOT), 32768, 8192, 2, 160);
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      wait_phase(p, PH_GROW_READY);
+      switch_on_slot(8'(1 << p), turn_slot(p, SHRINK_SLOT));
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      finish_resize(p, turn_channel(p, CH_Z), 1);
+      start_grow(p, turn_channel(p, CH_Y), turn_slot(p, SPARE_SLOT), 32768, 8192, 2, 160);
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      wait_phase(p, PH_GROW_READY);
+      switch_on_slot(8'(1 << p), turn_slot(p, SPARE_SLOT));
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      finish_resize(p, turn_channel(p, CH_Y), 1);
+      expect_switch_count(p);
+    end
+    bus.window_end = bus.cycle + 1;
+    wait_cycles(8);
+    set_strict(1'b0);
+    $display("workload: grow and shrink steps done, cycle %0d", bus.cycle);
+    print_steps();
+    least = 1000.0;
+    for (int p = 0; p < N_PORT; p++) begin
+      figure = print_window(p);
+      if (figure < least) begin
+        least = figure;
+      end
+    end
+    $display("FIGURE words_per_kcycle %0.3f", least);
+    if (least < 999.0) begin
+      report_error($sformatf("throughput %0.3f words per 1,000 cycles is below 999", least));
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      close_channel(p, WIDE);
+    end
+
+    // The resized channels' sources slow down for a while, which shows an
+    // accumulator that a ramp step left off
+    for (int p = 0; p < N_PORT; p++) begin
+      for (int k = CH_X; k <= CH_Z; k++) begin
+        slow_source(p, turn_channel(p, k), 1'b1);
+      end
+    end
+    wait_cycles(80 * 12);
+    for (int p = 0; p < N_PORT; p++) begin
+      for (int k = CH_X; k <= CH_Z; k++) begin
+        slow_source(p, turn_channel(p, k), 1'b0);
+      end
+    end
+    wait_cycles(80 * 20);
+
+    // Every grant carries data while the multiframe start visits every
+    // slot, W and the spares are opened once more, with words left in
+    // their counts from before the close, and every channel's status is
+    // read
+    set_strict(1'b1);
     for (int p = 0; p < N_PORT; p++) begin
       open_channel(p, WIDE);
       for (int e = 0; e < N_SPARE; e++) begin
@@ -1138,30 +1237,10 @@ class es_bench;
     end
     wait_cycles(40);
     sweep_every_slot();
-    if (last_switch_cycle + LATENCY >= bus.window_end) begin
-      report_error($sformatf("the last switch of the sweep, in cycle %0d, is not inside the window", last_switch_cycle));
-    end
     $display("workload: switched with the multiframe start on each of the 80 slots, cycle %0d", bus.cycle);
     read_status_until(0);
-    if (bus.cycle > bus.window_end) begin
-      $display("workload: status reads ran %0d cycles past the window", bus.cycle - bus.window_end);
-    end
-    wait_until_cycle(bus.window_end + 8);
+    wait_cycles(8);
     set_strict(1'b0);
-    least = 1000.0;
-    for (int p = 0; p < N_PORT; p++) begin
-      figure = 1000.0 * real'(ports[p].window_words) / real'(bus.window_end - bus.window_start);
-      $display("workload: port %0d delivered %0d words in %0d cycles (%0d grants), cycles %0d to %0d, %0.3f words per 1,000 cycles",
-               p, ports[p].window_words, bus.window_end - bus.window_start, ports[p].window_grants,
-               bus.window_start, bus.window_end - 1, figure);
-      if (figure < least) begin
-        least = figure;
-      end
-    end
-    $display("FIGURE words_per_kcycle %0.3f", least);
-    if (least < 999.0) begin
-      report_error($sformatf("throughput %0.3f words per 1,000 cycles is below 999", least));
-    end
 
     // Counts, fills and segments with traffic stopped
     quiesce();
@@ -1186,7 +1265,7 @@ class es_bench;
       bus.grant_enable[p][overflow_slot[p]]            = 1'b0;
       ports[p].chan[overflow_channel[p]].predict_drops = 1'b1;
     end
-    wait_cycles(80 * 10);
+    wait_cycles(80 * 6);
     for (int p = 0; p < N_PORT; p++) begin
       ports[p].chan[overflow_channel[p]].hold = 1'b1;
     end
@@ -1230,6 +1309,40 @@ class es_bench;
     $display("workload: %0d words checked on 8 ports, %0d APB accesses, longest wait %0d apb cycles",
              number, apb_accesses, apb_longest);
   endtask
+
+  // Words, grants and idle answers of the window, and the steps in it
+  function real print_window(int p);
+    real    figure;
+    longint cycles;
+    string  idle;
+    string  line;
+    string  name;
+    cycles = bus.window_end - bus.window_start;
+    figure = 1000.0 * real'(ports[p].window_words) / real'(cycles);
+    idle   = "";
+    for (int c = 0; c < N_CHAN; c++) begin
+      if (ports[p].window_idle[c] > 0) begin
+        idle = {idle, $sformatf(", channel %0d %0d in cycles %0d to %0d", c, ports[p].window_idle[c],
+                                ports[p].window_idle_first[c], ports[p].window_idle_last[c])};
+      end
+    end
+    $display("workload: port %0d window cycles %0d to %0d (%0d cycles): %0d words, %0d grants, %0d words entered, idle answers: unassigned slot %0d%s",
+             p, bus.window_start, bus.window_end - 1, cycles, ports[p].window_words, ports[p].window_grants,
+             ports[p].window_entered, ports[p].window_unassigned, idle);
+    line = "";
+    foreach (steps[p][i]) begin
+      if (steps[p][i].issued >= bus.window_start && steps[p][i].idle >= 0 && steps[p][i].idle < bus.window_end) begin
+        name = steps[p][i].shrink ? "shrink" : "grow";
+        line = {line, $sformatf(" %s %0d ", name, steps[p][i].channel),
+                cycle_text(steps[p][i].issued), "/", cycle_text(steps[p][i].ready), "/",
+                cycle_text(steps[p][i].switched), "/", cycle_text(steps[p][i].idle)};
+      end
+    end
+    $display("workload: port %0d steps in the window with command, READY, switch and idle in cycles:%s", p, line);
+    $display("workload: port %0d delivered %0d words in %0d cycles, %0.3f words per 1,000 cycles",
+             p, ports[p].window_words, cycles, figure);
+    return figure;
+  endfunction
 
   // W's growths switch unpinned and are never read back one by one, so
   // each gives its command and the MAP_ARM read that saw the arms clear
@@ -1281,31 +1394,39 @@ class es_bench;
     expect_free_count(p);
 
     // Adjacent slots
-    start_grow(p, 5, 32, 65536, 0, 0, 8);
-    start_grow_wait_switch(p, 8'h04);
+    start_grow(p, 5, 32, 8192, -16384, 1, 80);
+    wait_phase(p, PH_GROW_READY);
+    switch_on_slot(8'h04, 32);
     finish_resize(p, 5, 1);
-    start_grow(p, 6, 51, 32768, 8192, 4, 16);
-    start_grow_wait_switch(p, 8'h04);
+    start_grow(p, 6, 51, 16384, 8192, 4, 80);
+    wait_phase(p, PH_GROW_READY);
+    switch_on_slot(8'h04, 51);
     finish_resize(p, 6, 1);
-    wait_cycles(800);
+    slow_source(p, 6, 1'b1);
+    wait_cycles(80 * 12);
+    slow_source(p, 6, 1'b0);
 
     // Long ramp with an unassigned slot just before the channel
-    start_grow(p, 5, 33, 43690, 455, 48, 40);
+    start_grow(p, 5, 33, 16384, 16384, 4, 400);
     expect_phase_soon(p, 5);
-    start_grow_wait_switch(p, 8'h04);
+    wait_phase(p, PH_GROW_READY);
+    switch_on_slot(8'h04, 33);
     expect_phase(p, PH_GROW_RAMP);
 
     // Ramp registers written now count only for later resizes, so the
-    // ramp still lasts its 49 intervals of 40 cycles
+    // ramp still lasts its 5 intervals of 400 cycles
     set_ramp(p, 65536, 0, 0, 8);
-    wait_until_cycle(last_switch_cycle + 49 * 40 - 120);
+    wait_until_cycle(last_switch_cycle + SWITCH_DELAY + 5 * 400 - 120);
     expect_phase(p, PH_GROW_RAMP);
     finish_resize(p, 5, 1, 4000);
-    if (bus.cycle > last_switch_cycle + 49 * 40 + 400) begin
-      report_error($sformatf("port %0d: ramp of 49 intervals from cycle %0d ended after cycle %0d",
+    if (bus.cycle > last_switch_cycle + SWITCH_DELAY + 5 * 400 + 400) begin
+      report_error($sformatf("port %0d: ramp of 5 intervals from cycle %0d ended after cycle %0d",
                              p, last_switch_cycle, bus.cycle));
     end
-    wait_cycles(800);
+    slow_source(p, 5, 1'b1);
+    wait_cycles(80 * 10);
+    slow_source(p, 5, 1'b0);
+    wait_cycles(80 * 6);
     quiesce();
     check_channel(p, 5, 1'b1);
     check_channel(p, 6, 1'b1);
@@ -1314,12 +1435,15 @@ class es_bench;
     $display("resize: adjacent slots and long ramp done, cycle %0d", bus.cycle);
 
     // Two segments to one at full load
-    start_shrink(p, 6, 51, 65536, -2048, 16, 32);
+    start_shrink(p, 6, 51, 40960, -8192, 1, 80, 51);
     wait_phase(p, PH_SHRINK_READY, 4000);
-    switch_ports(8'h04);
+    switch_on_slot(8'h04, 51);
     finish_resize(p, 6, -1, 4000);
     expect_port_irq(p, 6'h0d, 6'h3f);
-    wait_cycles(400);
+    slow_source(p, 6, 1'b1);
+    wait_cycles(80 * 20);
+    slow_source(p, 6, 1'b0);
+    wait_cycles(80 * 8);
     quiesce();
     check_channel(p, 6, 1'b1);
     expect_free_count(p);
@@ -1332,6 +1456,7 @@ class es_bench;
     switch_ports(8'h04);
     apb_write(port_reg(p, REG_CMD), command(OP_CLOSE, 8));
     ports[p].chan[8].close();
+    ports[p].note_command(8);
     wait_phase(p, 0);
     expect_free_count(p);
     open_channel(p, 8);
@@ -1386,41 +1511,38 @@ class es_bench;
     resume();
     $display("resize: forced underflow counted %0d, cycle %0d", underflow_seen, bus.cycle);
     check_ramp_lengths();
+    check_full_shrinks();
   endtask
 
   // ------------------------------------------------------------------
   // Ramp lengths on every port
   // ------------------------------------------------------------------
-  // Channel 40 of every port grows from slot 64 into slot 66 with a ramp
-  // of its own length, and all eight switch together. Status reads back
-  // to back around each predicted end bracket the cycle at which PHASE
-  // leaves 6. The specification gives a ramp's length but not its first
-  // cycle after the switch, so one offset, the same for all eight ramps,
-  // must fit every bracket. The switch itself comes two cycles after
-  // mf_start, so that offset is at least 2.
-  int ramp_counts    [N_PORT] = '{0, 1, 3, 7, 16, 39, 4, 57};
-  int ramp_intervals [N_PORT] = '{75, 117, 99, 69, 42, 22, 208, 21};
+  // Channel 40 of every port grows from slot 79 into slot 0, and all
+  // eight switch together with mf_start on slot 0. Every interval is a
+  // whole number of multiframes, so each step changes the rate between
+  // the grants of slots 79 and 0, and the rate loop's answers show a step
+  // one cycle early or late. The ramp's phase ends at a cycle that the
+  // status reads back to back around it must bracket.
+  int ramp_counts    [N_PORT] = '{0, 1, 2, 3, 4, 2, 1, 3};
+  int ramp_intervals [N_PORT] = '{160, 160, 160, 160, 160, 320, 560, 320};
 
   task check_ramp_lengths();
     longint switch_cycle;
-    longint predicted;
+    longint last_cycle;
     longint last_ramp;
     longint first_idle;
     longint poll_from;
-    longint low_offset;
-    longint high_offset;
     int     phase;
     int     error;
     int     channel;
     for (int p = 0; p < N_PORT; p++) begin
       open_channel(p, 40);
-      write_maps(p, 64, map_entry(40));
+      write_maps(p, 79, map_entry(40));
     end
     switch_ports(8'hff);
     wait_cycles(80 * 4);
     for (int p = 0; p < N_PORT; p++) begin
-      start_grow(p, 40, 66, 32768, (ramp_counts[p] == 0) ? 0 : 32768 / ramp_counts[p],
-                 ramp_counts[p], ramp_intervals[p]);
+      start_grow(p, 40, 0, 16384, 8192, ramp_counts[p], ramp_intervals[p]);
     end
     for (int p = 0; p < N_PORT; p++) begin
       wait_phase(p, PH_GROW_READY);
@@ -1428,18 +1550,15 @@ class es_bench;
     switch_ports(8'hff, 1'b0);
     switch_cycle = last_switch_cycle;
 
-    // Ports in the order of their ends, which lie about 160 cycles apart.
-    // Each port's reads start one APB cycle earlier than the previous
-    // port's, against its predicted end, so the brackets fall at
-    // different phases and their common part is narrower than any one.
-    low_offset  = -1000;
-    high_offset = 1000;
+    // Ports in the order of their ends, which lie 160 cycles apart. Each
+    // port's reads start one APB cycle earlier than the previous port's,
+    // so the brackets fall at different phases.
     for (int p = 0; p < N_PORT; p++) begin
-      predicted = switch_cycle + ports[p].ramp_length();
-      poll_from = predicted - 40 - longint'(apb_period_ns) * (p % 7);
+      last_cycle = switch_cycle + SWITCH_DELAY + ports[p].ramp_length();
+      poll_from  = last_cycle - 40 - longint'(apb_period_ns) * (p % 7);
       if (bus.cycle > poll_from) begin
         report_error($sformatf("port %0d: reads for the ramp end of cycle %0d start late, in cycle %0d",
-                               p, predicted, bus.cycle));
+                               p, last_cycle, bus.cycle));
       end
       wait_until_cycle(poll_from);
       last_ramp  = -1;
@@ -1454,29 +1573,21 @@ class es_bench;
           report_error($sformatf("port %0d: phase %0d while its ramp ends", p, phase));
         end
       end
-      if (last_ramp < 0 || first_idle < 0) begin
-        report_error($sformatf("port %0d: ramp end not bracketed around cycle %0d (last ramp read %0d, first idle read %0d)",
-                               p, predicted, last_ramp, first_idle));
-        continue;
-      end
-      $display("resize: port %0d ramp of %0d cycles ended after cycle %0d and by cycle %0d, offset %0d to %0d",
-               p, ports[p].ramp_length(), last_ramp, first_idle, last_ramp - predicted + 1, first_idle - predicted);
-      if (last_ramp - predicted + 1 > low_offset) begin
-        low_offset = last_ramp - predicted + 1;
-      end
-      if (first_idle - predicted < high_offset) begin
-        high_offset = first_idle - predicted;
+      $display("resize: port %0d ramp of %0d cycles, last cycle %0d, read in the ramp from cycle %0d, idle by cycle %0d",
+               p, ports[p].ramp_length(), last_cycle, last_ramp, first_idle);
+      if (last_ramp < 0 || first_idle < 0 || last_ramp > last_cycle || first_idle <= last_cycle) begin
+        report_error($sformatf("port %0d: ramp's last cycle %0d not bracketed (last ramp read from %0d, first idle read by %0d)",
+                               p, last_cycle, last_ramp, first_idle));
       end
     end
-    if (low_offset > high_offset || high_offset < 2) begin
-      report_error($sformatf("no common ramp offset of 2 or more: the brackets leave %0d to %0d cycles",
-                             low_offset, high_offset));
-    end
-    $display("resize: every ramp ended %0d to %0d cycles after the switching cycle and its length",
-             low_offset, high_offset);
 
     for (int p = 0; p < N_PORT; p++) begin
       finish_resize(p, 40, 1);
+      slow_source(p, 40, 1'b1);
+    end
+    wait_cycles(80 * 12);
+    for (int p = 0; p < N_PORT; p++) begin
+      slow_source(p, 40, 1'b0);
     end
     wait_cycles(80 * 8);
     quiesce();
@@ -1485,6 +1596,54 @@ class es_bench;
       expect_counters_zero(p);
     end
     resume();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Shrinks from two segments to one at full load
+  // ------------------------------------------------------------------
+  // Channel 40 of every port shrinks back to slot 79 with a ramp from
+  // 65536 down to 32768, in a number of steps of its own. Each shrink
+  // must finish and drop no word.
+  int shrink_counts    [N_PORT] = '{1, 2, 4, 8, 1, 2, 4, 8};
+  int shrink_intervals [N_PORT] = '{80, 80, 80, 80, 160, 160, 160, 160};
+
+  task check_full_shrinks();
+    for (int p = 0; p < N_PORT; p++) begin
+      start_shrink(p, 40, 0, 65536, -32768 / shrink_counts[p], shrink_counts[p], shrink_intervals[p], 0);
+    end
+    for (int p = 0; p < N_PORT; p++) begin
+      wait_phase(p, PH_SHRINK_READY, 4000);
+    end
+    switch_ports(8'hff);
+    for (int p = 0; p < N_PORT; p++) begin
+      finish_resize(p, 40, -1, 800);
+    end
+    wait_cycles(80 * 4);
+    quiesce();
+    for (int p = 0; p < N_PORT; p++) begin
+      check_channel(p, 40, 1'b1);
+      expect_counters_zero(p);
+    end
+    resume();
+    $display("resize: channel 40 of every port shrunk from two segments to one, cycle %0d", bus.cycle);
+  endtask
+
+  // A ramp with a whole number of multiframes between its steps changes
+  // its value between the same two slots each time. A growth's ramp
+  // starts with the grant that comes with mf_start, so the switch is
+  // placed on the second slot of the pair.
+  task switch_on_slot(logic [7:0] mask, int slot);
+    bus.mf_slot = slot;
+    switch_ports(mask);
+    bus.mf_slot = 0;
+  endtask
+
+  // After a ramp the source sends seven words for eight grants for a
+  // while, so the loop's increment falls a step below 65536. Ramp values
+  // are multiples of 8192, so an accumulator left off by a step that came
+  // a cycle early or late then changes an answer within eight grants.
+  task slow_source(int p, int channel, bit on);
+    ports[p].chan[channel].base_rate = on ? 57344 : 65536;
   endtask
 
   task start_grow_wait_switch(int p, logic [7:0] mask);
@@ -1514,7 +1673,7 @@ class es_bench;
     logic [31:0] value;
     bring_up();
 
-    // Port 0: channel 3 on slots 10 and 45; ports 1 to 3 and 5, 6 one slot each
+    // Port 0: channel 3 on slots 10 and 11; ports 1 to 3 and 5, 6 one slot each
     open_channel(0, 3);
     open_channel(0, 20);
     open_channel(0, 21);
@@ -1528,7 +1687,7 @@ class es_bench;
     open_channel(6, 3);
     open_channel(7, 48);
     write_maps(0, 10, map_entry(3));
-    write_maps(0, 11, map_entry(20));
+    write_maps(0, 45, map_entry(20));
     write_maps(0, 46, map_entry(21));
     write_maps(1, 20, map_entry(5));
     write_maps(1, 22, map_entry(22));
@@ -1540,29 +1699,31 @@ class es_bench;
     write_maps(6, 6, map_entry(3));
     write_maps(7, 30, map_entry(48));
     switch_ports(8'hef);
-    start_grow(0, 3, 45, 65536, 0, 0, 8);
+    start_grow(0, 3, 11, 65536, 0, 0, 8);
     start_grow_wait_switch(0, 8'h01);
     finish_resize(0, 3, 1);
     wait_cycles(80 * 20);
 
-    // One port switches while another port's shrink ramp runs
+    // One port switches while another port's shrink ramp runs. Both
+    // ramps step between the grants of the channel's two adjacent slots.
     apb_write(port_reg(0, REG_IRQ_STATUS), 32'h3f);
     apb_write(port_reg(1, REG_IRQ_STATUS), 32'h3f);
-    start_shrink(0, 3, 45, 65536, -1024, 32, 64);
-    start_grow(1, 5, 21, 32768, 8192, 4, 32);
+    start_shrink(0, 3, 11, 40960, -8192, 1, 800, 11);
+    start_grow(1, 5, 21, 16384, 8192, 4, 80);
     wait_phase(1, PH_GROW_READY);
     expect_phase(0, PH_SHRINK_RAMP);
-    switch_ports(8'h02);
+    switch_on_slot(8'h02, 21);
     expect_phase(0, PH_SHRINK_RAMP);
-    apb_expect(port_reg(0, REG_ING_MAP_ACTIVE + 12'(4 * 45)), 32'(map_entry(3)));
-    apb_expect(port_reg(0, REG_GNT_MAP_ACTIVE + 12'(4 * 45)), 32'(map_entry(3)));
-    apb_expect(port_reg(0, REG_ING_MAP + 12'(4 * 45)), 32'h0);
+    apb_expect(port_reg(0, REG_ING_MAP_ACTIVE + 12'(4 * 11)), 32'(map_entry(3)));
+    apb_expect(port_reg(0, REG_GNT_MAP_ACTIVE + 12'(4 * 11)), 32'(map_entry(3)));
+    apb_expect(port_reg(0, REG_ING_MAP + 12'(4 * 11)), 32'h0);
     apb_expect(port_reg(1, REG_GNT_MAP_ACTIVE + 12'(4 * 21)), 32'(map_entry(5)));
     expect_switch_count(0);
     expect_switch_count(1);
     expect_port_irq(0, 6'h00, 6'h08, 1'b0);
     expect_port_irq(1, 6'h0c, 6'h0c);
     finish_resize(1, 5, 1);
+    slow_source(1, 5, 1'b1);
     $display("switch: port 1 switched alone during port 0's shrink ramp, cycle %0d", bus.cycle);
 
     // Four ports switch in one cycle; slot 0 and slot 79 of the
@@ -1571,12 +1732,13 @@ class es_bench;
     // clear every bit of the entry.
     start_grow(2, 79, 0, 65536, 0, 0, 8);
     start_grow(3, 9, 79, 65536, 0, 0, 8);
-    start_grow(7, 48, 0, 65536, 0, 0, 8);
+    start_grow(7, 48, 0, 131071, 0, 0, 8);
     wait_phase(2, PH_GROW_READY);
     wait_phase(3, PH_GROW_READY);
     wait_phase(7, PH_GROW_READY);
     wait_phase(0, PH_SHRINK_READY, 4000);
     wait_cycles(80 * 16);
+    slow_source(1, 5, 1'b0);
     expect_first_slots = 1'b1;
     switch_ports(8'h8d);
     expect_first_slots = 1'b0;
@@ -1585,6 +1747,7 @@ class es_bench;
     end
     expect_switch_count(7);
     finish_resize(0, 3, -1, 4000);
+    slow_source(0, 3, 1'b1);
     finish_resize(2, 79, 1);
     finish_resize(3, 9, 1);
     finish_resize(7, 48, 1);
@@ -1629,6 +1792,7 @@ class es_bench;
     expect_switch_count(5);
     expect_switch_count(6);
     finish_resize(5, 2, 1);
+    slow_source(0, 3, 1'b0);
     wait_cycles(80 * 8);
     quiesce();
     check_channel(0, 3, 1'b1);
@@ -1766,13 +1930,16 @@ class es_bench;
     $display("refuse: state, limit and argument refusals done, cycle %0d", bus.cycle);
 
     // Commands while a resize runs
-    start_grow(p, 10, 9, 32768, 8192, 4, 100);
+    start_grow(p, 10, 9, 16384, 8192, 4, 80);
     wait_phase(p, PH_GROW_READY);
     expect_refusal(p, OP_OPEN, 41, ERR_BUSY, PH_GROW_READY);
     expect_refusal(p, OP_SHRINK, 11, ERR_BUSY, PH_GROW_READY);
-    switch_ports(8'h10);
+    switch_on_slot(8'h10, 9);
     expect_refusal(p, OP_GROW, 11, ERR_BUSY, PH_GROW_RAMP);
     finish_resize(p, 10, 1);
+    slow_source(p, 10, 1'b1);
+    wait_cycles(80 * 12);
+    slow_source(p, 10, 1'b0);
     expect_port_irq(p, 6'h01, 6'h03);
     $display("refuse: commands during a resize refused, cycle %0d", bus.cycle);
 
@@ -1781,6 +1948,7 @@ class es_bench;
     switch_ports(8'h10);
     apb_write(port_reg(p, REG_CMD), command(OP_CLOSE, 12));
     ports[p].chan[12].close();
+    ports[p].note_command(12);
     wait_phase(p, 0);
     expect_free_count(p);
     expect_refusal(p, OP_GROW, 12, ERR_STATE, 0);
@@ -1792,11 +1960,12 @@ class es_bench;
     set_ramp(p, 65536, 0, 0, 1);
     apb_write(port_reg(p, REG_IRQ_STATUS), 32'h3f);
     for (int g = ports[p].chan[11].segments; g < 80; g++) begin
-      apb_write(port_reg(p, REG_CMD), command(OP_GROW, 11));
+      write_resize(p, OP_GROW, 11);
       apb_write(top_reg(TOP_MAP_ARM), 32'h10);
       wait_arms_clear();
       ports[p].chan[11].segments++;
       ports[p].switch_count++;
+      ports[p].resize_end();
     end
     expect_port_irq(p, 6'h01, 6'h03);
     expect_switch_count(p);
@@ -1820,6 +1989,7 @@ class es_bench;
     expect_refusal(p, OP_GROW, 10, ERR_EMPTY, 0);
     apb_write(port_reg(p, REG_CMD), command(OP_CLOSE, 20));
     ports[p].chan[20].close();
+    ports[p].note_command(20);
     wait_phase(p, 0);
     expect_free_count(p);
     open_channel(p, channel);
@@ -2682,7 +2852,15 @@ module duvetyn_es_tb;
     models_ready = 1'b1;
     fork
       forever #(ref_period_ns / 2.0) bus.ref_clk = ~bus.ref_clk;
-      forever #(apb_period_ns / 2.0) bus.apb_clk = ~bus.apb_clk;
+      // A stretch requested during a low phase delays the next rising edge
+      forever begin
+        #(apb_period_ns / 2.0);
+        if (!bus.apb_clk && bus.apb_stretch > 0.0) begin
+          #(bus.apb_stretch);
+          bus.apb_stretch = 0.0;
+        end
+        bus.apb_clk = ~bus.apb_clk;
+      end
       begin
         #(watchdog_us * 1000.0);
         $display("ERROR %0t: watchdog expired after %0.1f us in %s", $realtime, watchdog_us, test_name);
@@ -2759,9 +2937,14 @@ module duvetyn_es_tb;
       // Throughput window
       if (bus.cycle == bus.window_start) begin
         for (int p = 0; p < N_PORT; p++) begin
-          ports[p].window_on     = 1'b1;
-          ports[p].window_words  = 0;
-          ports[p].window_grants = 0;
+          ports[p].window_on         = 1'b1;
+          ports[p].window_words      = 0;
+          ports[p].window_grants     = 0;
+          ports[p].window_entered    = 0;
+          ports[p].window_unassigned = 0;
+          for (int c = 0; c < N_CHAN; c++) begin
+            ports[p].window_idle[c] = 0;
+          end
         end
       end
       if (bus.cycle == bus.window_end) begin
