@@ -49,8 +49,9 @@ The following table lists the findings of the first review.
          late.                                                     armed partitions swap at W2 and G2 with slot 0.
    R8    An open-loop ramp overflows a grown ring.       high      Closed rate loop, count arrays in flops, and a      ``resize``
                                                                    word that would overwrite is dropped and counted.
-   R9    A window across a resize cannot carry one word  high      The measured window has all slots carrying data,    ``workload``
-         per cycle.                                                and the resizes run in the same run outside it.
+   R9    A window across a resize cannot carry one word  high      None in the design. The workload's window holds     ``workload``
+         per cycle.                                                a shrink and two growths on every port, and its
+                                                                   figure shows the cost.
    R10   If a port's pins were not contiguous, about     medium    No change. The frozen order lists ports, each       pin-order check, band congestion
          1,060 wires would cross the band.                         contiguous, and two spare grant cycles remain.      at global route
    ====  ==============================================  ========  ==================================================  ==================================
@@ -130,9 +131,9 @@ following table lists the cases that the reading found.
 =========
 
 The following table gives the outcome of each covering test or run. The bench
-runs were made by the sign-off command's bench check at commit 0ac95dc, and
-the flat timing by the project's own script on the routed layouts of both
-levels.
+runs were made by the sign-off command's bench check at commit 0ac95dc, those
+of R9, S1 and E1 to E4 on the bench of release 1.1, and the flat timing by the
+project's own script on the routed layouts of both levels.
 
 .. table:: Outcome
 
@@ -144,10 +145,26 @@ levels.
    R2, M2                      ``refuse`` passes: every refusal code, including a command while ``map_arm`` is high, with
                                no word lost or repeated.
    R3                          ``core_reset`` and ``apb_reset`` pass, with loss of lock and a refused PLL write.
-   R4, R6, R8, S1              ``resize`` passes, including the two-segment shrink at full load, which finishes. The
-                               pipeline model passes and fails as expected with the bypass omitted.
+   R4, R6, R8                  ``resize`` passes these cases. The pipeline model passes and fails as expected with the
+                               bypass omitted.
+   S1                          Open again. The bench's exact ramp checks, with every port shrinking a two-segment
+                               channel to one at full load on the normal ramp from 65536 to 32768, show ports 4 to 6
+                               waiting in phase 9 for the removal's room, which never comes once the fill cannot fall,
+                               and port 2 losing one word to the ramp's stored increment after the switch
+                               (``resize`` fails, listed in ``signoff/pending``). The fault is in the RTL of release 1.0
+                               and stays in 1.1.
    R5                          Trial synthesis: 128 segments kept (specification section 9).
-   R9                          ``workload`` passes with ``FIGURE words_per_kcycle 1000.000``.
+   R9                          Confirmed. Measured over a full-load window that holds a shrink and two growths on
+                               every port, ``workload`` gives ``FIGURE words_per_kcycle 991.459`` against 999, with no
+                               word lost or repeated: the slot that a shrink frees stays empty until the next growth's
+                               switch, and the sources send at the ramps' rates (listed in ``signoff/pending``).
+   E1, E4                      The patched ``switch`` and ``workload`` runs expect ``MF_SLIP`` and ``MF_SLIP_COUNT``
+                               on every port, count no start without a word and none on slot 0, and pass their
+                               slip checks.
+   E2                          The top's ECO places 16 tie cells, one for each bit of ``REVISION`` (release 1.1
+                               run record, section 2).
+   E3                          The scan shift check on the ECO'd netlists shifts all 17 chains, 3,613 flops in each
+                               partition chain, and leaves the 392 spare flops out.
    R10                         The floorplan checker finds the pin order and pin sides correct on both levels. Band
                                congestion at global route: no overflow.
    S2, S3                      Flat timing of the layouts of commit 7ebf622: ``edge_clk`` within 5.5 ps of the edge

@@ -38,6 +38,20 @@ The project's own checks (scan shift, scan exit, four-state reset, flat
 timing, targets, floorplan and the partition's view check) all passed, and
 ``make handoff`` checked all 32 files of the hand-off and wrote its manifest.
 
+Release 1.1 is an ECO of these layouts (*Duvetyn-ES design specification*,
+section 11), and ``make handoff`` now hands it off by default. Its outline,
+pins, pin order, bumps, supplies, budgets and clock structure are those of
+release 1.0, and no 1.0 cell moved, so every table of this document holds for
+it unless this paragraph says otherwise. It adds the ``REVISION`` register at
+0x01C of the top's window and ``MF_SLIP_COUNT`` with ``MF_SLIP`` to each port
+(*Duvetyn-ES interface*, sections 2.3 and 3.4), lengthens each partition's
+chains to 3,613 flops (section 6.2), and places spare groups of 14 cells on a
+20 by 21.6 um grid at both levels, 40 in each partition and 72 in the top,
+whose inputs are tied low and whose outputs are open. Its sign-off figures
+are in the run record *Release 1.1 ECO* and in ``runs/signoff.csv``. Its
+bench finds two failing tests, listed in ``signoff/pending``, so neither
+level of release 1.1 is signed off (see the README's status).
+
 The tables marked as generated were printed by ``scripts/pin_table.py`` from
 the routed top and the partition's abstract of the release run, and from the
 PLL's committed abstract. The script fails when a pin is not placed, a pin
@@ -576,14 +590,17 @@ While ``test_mode`` is 1 the PLL is bypassed, so the core clock is
 ``ref_clk``, and every reset is held inactive. Scan shift runs with
 ``scan_en`` and ``test_mode`` at 1 and ``ref_clk`` and ``apb_clk`` together
 at 10 ns. The 17 chains are given in the following table, as the scan shift
-check traced and shifted them.
+check traced and shifted them. In release 1.1 each partition chain holds nine
+more flops, the new registers of the port, and the spare flops stand in no
+chain.
 
 .. table:: Scan chains
 
    ==========================================  ================  ==========================================
    Chains                                      Flops per chain   Place
    ==========================================  ================  ==========================================
-   ``scan_in[0..15]`` to ``scan_out[0..15]``   3,604             two per partition
+   ``scan_in[0..15]`` to ``scan_out[0..15]``   3,604 (1.0),      two per partition
+                                               3,613 (1.1)
    ``scan_in[16]`` to ``scan_out[16]``         3,814             the top, core flops first, APB flops last
    ==========================================  ================  ==========================================
 
