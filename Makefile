@@ -153,11 +153,13 @@ signoff-duvetyn_es: final-duvetyn_es power-sources signoff-es_port
 	@mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/duvetyn_es.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/duvetyn_es
 
-signoff-es_port_eco: eco-src eco-synth-es_port eco-es_port
+# The frozen comparison starts from release 1.0's final DEF
+signoff-es_port_eco: eco-src eco-synth-es_port final-es_port eco-es_port
 	@mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/es_port_eco.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/es_port_eco
 
-signoff-duvetyn_es_eco: eco-synth-duvetyn_es eco-views-es_port eco-duvetyn_es power-sources-eco signoff-es_port_eco
+signoff-duvetyn_es_eco: eco-synth-duvetyn_es final-duvetyn_es eco-views-es_port eco-duvetyn_es power-sources-eco \
+                        signoff-es_port_eco
 	@mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/duvetyn_es_eco.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/duvetyn_es_eco
 
