@@ -83,7 +83,9 @@ TOP_REPAIR    := flow/duvetyn_es/place_repair.tcl flow/duvetyn_es/port_budgets.t
 TOP_CTS       := flow/duvetyn_es/cts_prepare.tcl flow/duvetyn_es/cts_repair.tcl flow/duvetyn_es/port_budgets.tcl \
                  constraints/es_port.sdc
 
-$(call stamp,duvetyn_es-floorplan): $(PORT_LEF) $(PORT_LIB) FORCE
+# The flow reads the fast views from its first step too, so they must
+# exist; their content counts from the clock tree stage on
+$(call stamp,duvetyn_es-floorplan): $(PORT_LEF) $(PORT_LIB) $(call top_view_libs,FF) FORCE
 	+@$(CONTENT_STAMP) --set 'flow=$(FLOW_HOME)' --set 'dont_use=$(TOP_DONT_USE)' --set 'threads=$(TOP_THREADS)' \
 	  --run 'laypnr=$(TOP_PNR) -version' --product $(PORT_LEF) --product $(PORT_LIB) \
 	  $@ $(TOP_FLOORPLAN) $(PLL_LEF) $(PLL_LIB)
