@@ -142,7 +142,7 @@
    longint      quiet_at     [N_PORT];
    bit          traffic_on   = 1'b0;
    bit          grant_enable [N_PORT][N_SLOT];
-@@ -1297,6 +1298,12 @@
+@@ -1300,6 +1301,12 @@
      resume();
      $display("workload: forced overflow counted on every port, cycle %0d", bus.cycle);
  
@@ -155,7 +155,7 @@
      number = 0;
      for (int p = 0; p < N_PORT; p++) begin
        number += int'(ports[p].words_out);
-@@ -1870,6 +1877,12 @@
+@@ -1873,6 +1880,12 @@
      end
      resume();
      $display("switch: slots 70 and 71 swapped with ports 2 and 5 quiet in the switching cycle, cycle %0d", bus.cycle);
@@ -168,7 +168,7 @@
    endtask
  
    // ==================================================================
-@@ -2451,8 +2464,12 @@
+@@ -2454,8 +2467,12 @@
  
    // Standby copies are read back before the switch, while every active
    // entry is still 0, so a read that takes the wrong copy is seen. The
@@ -182,7 +182,7 @@
      for (int p = 0; p < N_PORT; p++) begin
        for (int s = 0; s < N_SLOT; s++) begin
          write_map_entry(p, s, unassigned_entry(p, s), unassigned_entry(p, N_SLOT + s));
-@@ -2464,13 +2481,16 @@
+@@ -2467,13 +2484,16 @@
          apb_expect(port_reg(p, REG_GNT_MAP + 12'(4 * s)), 32'(ports[p].gnt_standby[s]));
        end
      end
@@ -199,7 +199,7 @@
      $display("registers: every map entry of every port read back, cycle %0d", bus.cycle);
    endtask
  
-@@ -2595,6 +2615,139 @@
+@@ -2598,6 +2618,139 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -339,7 +339,7 @@
    // Every channel of every port opened, closed and reset
    // ------------------------------------------------------------------
    // A refused command sets REFUSED, so each batch of commands is judged
-@@ -2685,7 +2838,9 @@
+@@ -2688,7 +2841,9 @@
        end
      end
      check_all_maps();
@@ -349,7 +349,7 @@
      check_all_channels();
  
      // Port interrupt enables and the W1C status
-@@ -2896,6 +3051,7 @@
+@@ -2899,6 +3054,7 @@
      logic [127:0] word;
      bit           grant;
      bit           quiet;
@@ -357,7 +357,7 @@
      if (models_ready) begin
        bus.cycle          = bus.cycle + 1;
        bus.core_period    = $realtime - bus.core_rise_time;
-@@ -2912,9 +3068,10 @@
+@@ -2915,9 +3071,10 @@
          end
        end
  
@@ -369,7 +369,7 @@
        end
  
        // Calendar and map switch
-@@ -2953,7 +3110,9 @@
+@@ -2956,7 +3113,9 @@
          end
        end
  
@@ -380,7 +380,7 @@
        for (int p = 0; p < N_PORT; p++) begin
          quiet = (bus.cycle == bus.quiet_at[p]);
          grant = bus.traffic_on && bus.grant_enable[p][bus.slot_now] && !quiet;
-@@ -2970,8 +3129,11 @@
+@@ -2973,8 +3132,11 @@
          bus.ing_data[p]  <= word;
          bus.gnt_valid[p] <= grant;
          bus.gnt_slot[p]  <= SLOT_W'(bus.slot_now);
