@@ -36,7 +36,7 @@ repository, so each release is named by its commit in the following table.
 
 | Release | Commit | Layouts | Sign-off |
 |---|---|---|---|
-| 1.0 | 7e2a2b9 | built by the layout flow | SIGNOFF PASS at both levels in its release run (`runs/release_1_0.rst`); its bench of today fails two tests, so its configurations are **open** (below) |
+| 1.0 | 7e2a2b9 | built by the layout flow | SIGNOFF PASS at both levels in its release run (`runs/release_1_0.rst`); today's bench finds the same two failures in it, so its configurations are **open** (below) |
 | 1.1 | RELEASE_COMMIT | the 1.0 databases changed by `flow/es_port/eco.tcl` and `flow/duvetyn_es/eco.tcl` | **open** at both levels (below); `runs/eco_1_1.rst` |
 
 ## Status
@@ -55,14 +55,18 @@ in `signoff/pending` with their figures, so both levels are SIGNOFF OPEN:
   exact ramp checks of this bench, and it stays in 1.1, which changes no
   resize logic. It reopens design review finding S1.
 - **Throughput through grow and shrink steps is 991.46 words per 1,000
-  cycles** on the least port, against 999 (`workload` run). No word is lost
+  cycles** on the least port, against 999 (the sign-off goal on the
+  `workload` run's figure). No word is lost
   or repeated, and the design answers idle only where it holds no word: the
   slot that a shrink frees stays empty until the next growth's switch, and
   the sources send at the ramps' rates (design review R9,
   `runs/throughput.rst`).
 
-While those runs fail, coverage and mutants cannot be judged at either
-level, and the gate-level runs fail with them; they are listed too. The
+While the resize run fails, coverage and mutants cannot be judged at either
+level, and the gate-level runs fail with it; they are listed too, with a
+weakness of the bench that the gate-level runs found: from one random start
+of the clocks, the bench's guard stops the switch and refuse runs where it
+would place a command's acceptance 4 ps from a core edge. The
 release runs of sign-off (`--release`) need nothing open, so they were not
 made for 1.1. Release 1.0's configurations are open in the same way on
 today's bench.
@@ -75,7 +79,7 @@ typical-only timing view are estimates.
 
 | Target | Limit | Measured (1.1) | Run |
 |---|---|---|---|
-| Throughput through grow and shrink steps | at least 999 words per 1,000 cycles on every port | **991.46** (least port), no word lost or repeated | bench `workload` run, **fails** |
+| Throughput through grow and shrink steps | at least 999 words per 1,000 cycles on every port | **991.46** (least port), no word lost or repeated | bench `workload` run, judged by the sign-off goal, **open** |
 | Grant to data | at most 8 cycles | 6 cycles, every answer | bench `latency` run |
 | Slot-map switch | at most 5 cycles after `mf_start` | the `mf_start` word looked up 2 cycles after, all armed ports in one cycle | bench `switch` run |
 | Resize at full load | every resize finishes, no word lost | **a two-to-one shrink hangs on 3 ports and loses a word on 1** | bench `resize` run, **fails** |
@@ -102,9 +106,9 @@ typical-only timing view are estimates.
 
 Known limits, each with its cause in the run records:
 
-- The two failing tests above, with coverage and mutants not judged.
+- The two open items above, with coverage and mutants not judged.
 - Four mutants of the top's 1.0 draw survive (`doc/verification.rst`,
-  section 7); the 1.1 draw could not be run while two runs fail.
+  section 7); the 1.1 draw could not be run while the resize run fails.
 - The cell count is 31% over the plan, for the reasons in specification
   section 9.
 - Paths through the memories, and the power and drop that rest on them, are
