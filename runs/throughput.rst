@@ -19,10 +19,12 @@ the unit's return to idle. The reference model checks every word that
 leaves the block, on every port, from the first cycle to the last, and every
 answer of a resized channel against its ramp, cycle by cycle.
 
-The figures of this record are to be recorded from the ``workload`` run of
-the sign-off command's bench check (``signoff run signoff/duvetyn_es.toml
---only design,bench``) on the commit that brings this window in, at
-``ref_clk`` 6.4 ns and ``apb_clk`` 4 ns, seed 1.
+The figures of this record were printed by the ``workload`` run of the
+sign-off command's bench check in the record run of release 1.1 (``make
+signoff RECORD=1`` on a clean clone of commit c3bccd0, partition
+configuration ``es_port_eco``), at ``ref_clk`` 6.4 ns and ``apb_clk`` 4 ns,
+seed 1. The run of release 1.0's bench on the same commit prints the same
+window, steps and figures, since the 1.1 patch adds register checks alone.
 
 2 The window
 ============
@@ -52,19 +54,19 @@ The figure is the number of words delivered in the window for every 1,000
 cycles of it, on each port, and ``FIGURE words_per_kcycle`` gives the least
 of the eight. The specification requires at least 999.
 
-.. table:: Words delivered in the window
+.. table:: Words delivered in the window, cycles 102,132 to 111,849 (9,718 cycles)
 
    ====  ==============  ==============  ==============  ==============
    Port  Words           Grants          Words entered   Words per 1,000
    ====  ==============  ==============  ==============  ==============
-   0     to be recorded  to be recorded  to be recorded  to be recorded
-   1     to be recorded  to be recorded  to be recorded  to be recorded
-   2     to be recorded  to be recorded  to be recorded  to be recorded
-   3     to be recorded  to be recorded  to be recorded  to be recorded
-   4     to be recorded  to be recorded  to be recorded  to be recorded
-   5     to be recorded  to be recorded  to be recorded  to be recorded
-   6     to be recorded  to be recorded  to be recorded  to be recorded
-   7     to be recorded  to be recorded  to be recorded  to be recorded
+   0     9,635           9,718           9,639           991.459       
+   1     9,636           9,718           9,640           991.562       
+   2     9,637           9,718           9,641           991.665       
+   3     9,638           9,718           9,642           991.768       
+   4     9,640           9,718           9,644           991.974       
+   5     9,641           9,718           9,645           992.077       
+   6     9,643           9,718           9,646           992.282       
+   7     9,644           9,718           9,647           992.385       
    ====  ==============  ==============  ==============  ==============
 
 3 Grow and shrink steps
@@ -75,7 +77,26 @@ the cycles of its command's answer, of the status read that showed
 ``READY``, of the switching ``mf_start`` and of the status read that showed
 phase 0. It also prints the idle answers of the window by channel, with the
 first and last cycle in which one was seen, and those of unassigned slots.
-These lines are to be recorded.
+The lines of port 0, the least, follow.
+
+::
+
+   workload: port 0 window cycles 102132 to 111849 (9718 cycles): 9635 words, 9718 grants, 9639 words entered, idle answers: unassigned slot 43, channel 5 24 in cycles 102622 to 104687, channel 6 8 in cycles 109365 to 110885, channel 7 8 in cycles 106781 to 108541
+   workload: port 0 steps in the window with command, READY, switch and idle in cycles: shrink 5 102380/104165/104282/105565 grow 7 106381/107613/107736/109017 grow 6 109105/109945/110080/111361
+   workload: port 0 delivered 9635 words in 9718 cycles, 991.459 words per 1,000 cycles
+   FIGURE words_per_kcycle 991.459
+   workload: throughput 991.459 words per 1,000 cycles, under the limit of 999, which sign-off judges
+
+Every port falls short of 999 in the same way. The design answers idle only
+where it holds no word: port 0 took in 9,639 words in the window and
+delivered 9,635, the difference being the new fill of the resized rings. Its
+83 idle answers fall on the slot that the shrink freed, which stays
+unassigned from the shrink's switch to the next growth's switch (43), on the
+shrinking channel while its source sends at the ramp's rate (24), and on the
+two growing channels while their sources ramp and their fill rises to the
+larger ring's centre (8 each). The shortfall is the one that design review
+finding R9 foresaw, and it stands as an open item of the sign-off goal
+(``signoff/pending``).
 
 4 Lost and repeated words
 =========================
@@ -83,7 +104,8 @@ These lines are to be recorded.
 The model counts a word of the right channel that comes out of turn as lost
 (for each word skipped) or as repeated (a word already read). The run fails
 if either count is not zero. The counts cover the whole run, the steps in
-the window included, and are to be recorded.
+the window included. In the record run every port lost 0 and repeated 0 of
+about 68,260 words checked (68,258 on port 0).
 
 5 Activity for power and drop
 =============================
