@@ -65,8 +65,8 @@ in `signoff/pending` with their figures, so both levels are SIGNOFF OPEN:
 While the resize run fails, coverage and mutants cannot be judged at either
 level, and the gate-level runs fail with it; they are listed too, with a
 weakness of the bench that the gate-level runs found: from one random start
-of the clocks, the bench's guard stops the switch and refuse runs where it
-would place a command's acceptance 4 ps from a core edge. The
+of the clocks, the bench's guard stops the workload, switch and refuse runs
+where it would place a command's acceptance 4 ps from a core edge. The
 release runs of sign-off (`--release`) need nothing open, so they were not
 made for 1.1. Release 1.0's configurations are open in the same way on
 today's bench.
