@@ -195,3 +195,58 @@ included, since the ECO names them as synthesis does, and proved every next
 state and output equal to the patched RTL synthesized again. The first
 frozen comparison also named the filler pattern under ``except``, and
 failed it as matching no change, since the comparison leaves fillers out.
+
+6 Record run
+============
+
+The record run is ``make signoff RECORD=1 THREADS=8`` on a clean clone of
+commit c3bccd0 with the lock beside it. It built release 1.0's layouts of
+both levels from nothing, the ECO of both, the patched copy and its
+synthesis, then ran the sign-off command on both ECO configurations and the
+project's own checks on the ECO'd layouts. The ECO'd partition's DEF came out
+byte for byte as in the working build of section 3. The following table
+gives the verdicts.
+
+.. table:: Verdicts of the record run
+
+   ==================  ====================================================================
+   Level               Verdict
+   ==================  ====================================================================
+   ``es_port_eco``     SIGNOFF OPEN, 25 passed; open: bench, coverage, mutants, gatesim
+   ``duvetyn_es_eco``  TOP_VERDICT
+   own checks          OWN_VERDICT
+   ==================  ====================================================================
+
+Every open item stands in ``signoff/pending`` with its cause: the resize
+run's two-to-one shrink at full load, a fault of the 1.0 RTL that the exact
+ramp checks found (design review S1), the throughput figure of 991.459
+against 999 (R9, ``runs/throughput.rst``), the checks that need every run to
+pass, and the bench's clock-phase guard in three gate-level runs from one
+random start. The partition's lines follow, the notes left out.
+
+::
+
+   PASS  frozen       5 of 5 items passed, 153 s
+   PASS  slack        48 of 48 items passed, 186 s
+   PASS  equiv        6 of 6 items passed, 200 s
+   PASS  lvs          7 of 7 items passed, 237 s
+   PASS  rtl          7 of 7 items passed, 549 s
+   PASS  routing      6 of 6 items passed, 574 s
+   OPEN  bench        10 of 11 items passed, 650 s
+   OPEN  mutants      0 of 1 items passed, 994 s
+   PASS  drc          3 of 3 items passed, 1095 s
+   OPEN  gatesim      8 of 16 items passed, 1246 s
+   PASS  power        3 of 3 items passed, 1572 s
+   PASS  ir           2 of 2 items passed, 1633 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF OPEN es_port_eco (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+
+The figures equal those of the first run (section 4): partition setup
++17.7 ps at SS, hold +18.7 ps at SS and +10.5 ps at FF, 60.74 mW and a
+static drop of 0.41%, 695 cells added, 81 resized, none moved or removed.
+The bench's patched registers run passed, and the workload and switch runs
+read each port's ``MF_SLIP_COUNT`` against the model (204 or 203 slips a port
+in the workload run).
+
+The release runs of sign-off (``--release``) were not made, since a release
+run needs nothing open.

@@ -86,18 +86,18 @@ typical-only timing view are estimates.
 | Lines and branches covered | at least 90% | not judged while two runs fail | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | not judged while two runs fail | sign-off `mutants` |
 | ECO cells moved and removed | 0 | 0 and 0 at both levels | sign-off `frozen` |
-| ECO cells added (fillers aside) | 800 partition, 1,200 top | PORT_ADDED partition, TOP_ADDED top | sign-off `goals` |
+| ECO cells added (fillers aside) | 800 partition, 1,200 top | 695 partition, TOP_ADDED top | sign-off `goals` |
 | Equivalence to the patched RTL | proved | proved at both levels | sign-off `equiv` |
-| Partition setup, SS | at least 0 | PORT_SETUP | partition sign-off `slack` |
-| Partition hold, SS / FF | at least 0 | PORT_HOLD | partition sign-off `slack` |
+| Partition setup, SS | at least 0 | +17.7 ps | partition sign-off `slack` |
+| Partition hold, SS / FF | at least 0 | +18.7 ps / +10.5 ps | partition sign-off `slack` |
 | Top setup, SS | at least 0 | TOP_SETUP | top sign-off `slack` |
 | Top hold, SS / FF | at least 0 | TOP_HOLD | top sign-off `slack` |
-| Flat setup, func SS | at least 0 | FLAT_SETUP | `make check-own-eco` (flat timing) |
-| Flat hold, SS / FF (func and shift) | at least 0 | FLAT_HOLD | same run |
-| Insertion delay from `u_pll/clk_out` | at most 600 ps | FLAT_INSERTION | same run |
-| Skew across both levels | at most 100 ps | FLAT_SKEW | same run |
-| Partition views against its layout | within 5 ps | ABSTRACT | same run |
-| SLVT share | at most 32% of cells | SLVT_SHARE | same run |
+| Flat setup, func SS | at least 0 | +7.1 ps | `make check-own-eco` (flat timing) |
+| Flat hold, SS / FF (func and shift) | at least 0 | +18.4 ps / +10.8 ps | same run |
+| Insertion delay from `u_pll/clk_out` | at most 600 ps | 493.1 ps (SS) | same run |
+| Skew across both levels | at most 100 ps | 22.0 ps (SS), 30.9 ps (FF) | same run |
+| Partition views against its layout | within 5 ps | -0.8 / -0.4 / +0.3 ps (SS / TT / FF) | same run |
+| SLVT share | at most 32% of cells | 7.1% of 304,916 | same run |
 | Spare groups within reach | every row within 15 um | 14.9 um partition, 15.0 um top | ECO stages, `runs/eco_1_1.rst` |
 | Scan | every chain shifts | 17 of 17 chains, 3,613 flops in each partition chain | same run |
 | DRC, LVS, routing, both levels | no marker | 0 | sign-off `drc`, `lvs`, `routing` |
