@@ -667,13 +667,14 @@ timing. Spare instances are named ``spare_`` followed by the group and cell,
 and their count and area are reported apart from the function's cells. The
 groups stand on a grid whose pitch is 20 um across and 21.6 um (80 rows) up,
 starting half a pitch from the core's corner, at every grid point whose
-neighbourhood holds standard-cell rows. A point of the standard-cell area
-therefore lies within 10 um across and 10.8 um up of its group's grid point,
-less than 15 um in a straight line, which is a short wire for a metal-only fix
-at 1.0 GHz. At the top the grid covers the band and the centre column and
-skips the partitions and the PLL's keep-out. Legalization may move a group's
-cells from their grid point by a few microns, and the ECO's report gives the
-largest distance from a row to its nearest spare group.
+neighbourhood holds standard-cell rows. A grid point on a macro or off the
+rows moves to the nearest free point within half a pitch. A point of the
+standard-cell area therefore lies within about 10 um across and 10.8 um up
+of a group, about 15 um in a straight line, which is a short wire for a
+metal-only fix at 1.0 GHz. At the top the grid covers the band and the
+centre column and skips the partitions and the PLL's keep-out. The ECO's
+report gives the largest distance from a row to its nearest group: 14.9 um
+in the partition and 15.0 um at the top.
 
 11.4 ECO limits
 ---------------
