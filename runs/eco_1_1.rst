@@ -213,7 +213,7 @@ gives the verdicts.
    Level               Verdict
    ==================  ====================================================================
    ``es_port_eco``     SIGNOFF OPEN, 25 passed; open: bench, coverage, mutants, gatesim
-   ``duvetyn_es_eco``  TOP_VERDICT
+   ``duvetyn_es_eco``  SIGNOFF OPEN, 25 passed; open: bench, coverage, mutants, gatesim, levels, goals
    own checks          OWN_VERDICT
    ==================  ====================================================================
 
@@ -247,6 +247,31 @@ static drop of 0.41%, 695 cells added, 81 resized, none moved or removed.
 The bench's patched registers run passed, and the workload and switch runs
 read each port's ``MF_SLIP_COUNT`` against the model (204 or 203 slips a port
 in the workload run).
+
+The top's lines follow in the same way.
+
+::
+
+   PASS  slack        42 of 42 items passed, 106 s
+   PASS  frozen       7 of 7 items passed, 108 s
+   PASS  equiv        6 of 6 items passed, 133 s
+   OPEN  bench        12 of 13 items passed, 372 s
+   PASS  power        4 of 4 items passed, 484 s
+   PASS  routing      6 of 6 items passed, 525 s
+   OPEN  gatesim      9 of 18 items passed, 528 s
+   PASS  ir           3 of 3 items passed, 706 s
+   PASS  lvs          7 of 7 items passed, 771 s
+   OPEN  mutants      0 of 1 items passed, 822 s
+   PASS  drc          3 of 3 items passed, 2827 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   OPEN  goals        4 of 5 items passed, 0 s
+   SIGNOFF OPEN duvetyn_es_eco (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels, goals
+
+The top's figures are those of the first run, with the frozen clock tree now
+passing: setup +25.4 ps at SS, hold +47.2 ps at SS and +17.3 ps at FF,
+498.0 mW and a static drop of 1.62% on its worst net, 976 cells added, none
+resized, moved or removed. Its open goal is the throughput figure, and its
+``levels`` item follows the partition's open verdict.
 
 The release runs of sign-off (``--release``) were not made, since a release
 run needs nothing open.

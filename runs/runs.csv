@@ -27,3 +27,5 @@ es_port_signoff_8,es_port,signoff,17.0,0,10.5,0,0,5392.2,7e2a2b9
 duvetyn_es_signoff_7,duvetyn_es,signoff,25.4,0,16.9,0,0,3308.8,7e2a2b9
 es_port_eco_1,es_port,eco_6_final,16.9,0,10.8,0,0,,74b60e5
 duvetyn_es_eco_1,duvetyn_es,eco_6_final,7.1,0,18.1,0,0,,74b60e5
+es_port_eco_signoff_1,es_port,signoff,17.7,0,10.5,0,0,5471.3,c3bccd0
+duvetyn_es_eco_signoff_1,duvetyn_es,signoff,25.4,0,17.3,0,0,3416.6,c3bccd0

@@ -13,6 +13,20 @@ duvetyn_es,setup_slack_ns,0.025361
 duvetyn_es,synth_cells,18216
 duvetyn_es,timed_endpoints,20518
 duvetyn_es,wire_length_um,269553
+duvetyn_es_eco,bench_words_per_kcycle,991.459
+duvetyn_es_eco,cell_area_um2,3416.6
+duvetyn_es_eco,core_area_um2,145991
+duvetyn_es_eco,die_area_um2,172455
+duvetyn_es_eco,excepted_endpoints,456
+duvetyn_es_eco,exceptions,12
+duvetyn_es_eco,hold_slack_ns,0.017302
+duvetyn_es_eco,max_delays_ns,11
+duvetyn_es_eco,period_ns,6.4
+duvetyn_es_eco,power_mw,497.995
+duvetyn_es_eco,setup_slack_ns,0.02536
+duvetyn_es_eco,synth_cells,18314
+duvetyn_es_eco,timed_endpoints,20518
+duvetyn_es_eco,wire_length_um,270023
 es_port,bench_words_per_kcycle,1000
 es_port,cell_area_um2,5392.17
 es_port,core_area_um2,15696
@@ -26,3 +40,16 @@ es_port,setup_slack_ns,0.01701
 es_port,synth_cells,29276
 es_port,timed_endpoints,30804
 es_port,wire_length_um,297173
+es_port_eco,bench_words_per_kcycle,991.459
+es_port_eco,cell_area_um2,5471.35
+es_port_eco,core_area_um2,15696
+es_port_eco,die_area_um2,16324.6
+es_port_eco,excepted_endpoints,0
+es_port_eco,exceptions,4
+es_port_eco,hold_slack_ns,0.010505
+es_port_eco,period_ns,1
+es_port_eco,power_mw,60.7445
+es_port_eco,setup_slack_ns,0.017692
+es_port_eco,synth_cells,29460
+es_port_eco,timed_endpoints,30876
+es_port_eco,wire_length_um,299453

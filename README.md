@@ -73,7 +73,8 @@ the same way on today's bench: `make signoff-base RECORD=1` on commit c3bccd0
 rebuilt none of the layouts, which make had built from nothing in that clone
 at commits db1c4f6 and c3bccd0, whose layout sources are the same, and gave
 SIGNOFF OPEN for the partition, 24 passed, with release 1.0's figures (setup
-+17.0 ps, hold +10.5 ps at FF, 5,392.2 um2 of cells). BASE_TOP
++17.0 ps, hold +10.5 ps at FF, 5,392.2 um2 of cells). The top's sign-off of release 1.0 on today's bench had not ended when this
+record was written, and was stopped unfinished.
 
 The following table gives each target against its measured figure for
 release 1.1. Unless a row says otherwise, the figures come from the record
@@ -90,12 +91,12 @@ typical-only timing view are estimates.
 | Lines and branches covered | at least 90% | not judged while two runs fail | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 in control | not judged while two runs fail | sign-off `mutants` |
 | ECO cells moved and removed | 0 | 0 and 0 at both levels | sign-off `frozen` |
-| ECO cells added (fillers aside) | 800 partition, 1,200 top | 695 partition, TOP_ADDED top | sign-off `goals` |
+| ECO cells added (fillers aside) | 800 partition, 1,200 top | 695 partition, 976 top | sign-off `goals` |
 | Equivalence to the patched RTL | proved | proved at both levels | sign-off `equiv` |
 | Partition setup, SS | at least 0 | +17.7 ps | partition sign-off `slack` |
 | Partition hold, SS / FF | at least 0 | +18.7 ps / +10.5 ps | partition sign-off `slack` |
-| Top setup, SS | at least 0 | TOP_SETUP | top sign-off `slack` |
-| Top hold, SS / FF | at least 0 | TOP_HOLD | top sign-off `slack` |
+| Top setup, SS | at least 0 | +25.4 ps | top sign-off `slack` |
+| Top hold, SS / FF | at least 0 | +47.2 ps / +17.3 ps | top sign-off `slack` |
 | Flat setup, func SS | at least 0 | +7.1 ps | `make check-own-eco` (flat timing) |
 | Flat hold, SS / FF (func and shift) | at least 0 | +18.4 ps / +10.8 ps | same run |
 | Insertion delay from `u_pll/clk_out` | at most 600 ps | 493.1 ps (SS) | same run |
@@ -105,7 +106,7 @@ typical-only timing view are estimates.
 | Spare groups within reach | every row within about 15 um | 14.9 um partition, 15.0 um top | ECO stages, `runs/eco_1_1.rst` |
 | Scan | every chain shifts | 17 of 17 chains, 3,613 flops in each partition chain | same run |
 | DRC, LVS, routing, both levels | no marker | 0 | sign-off `drc`, `lvs`, `routing` |
-| Static IR drop | 0.5% partition, 2.0% top and VDDA | IR_DROP | sign-off `ir` |
+| Static IR drop | 0.5% partition, 2.0% top and VDDA | partition 0.41% at 60.74 mW; top 1.62% on its worst net at 498.0 mW (TT) | sign-off `ir` |
 | Outline (goal) | 16,500 and 174,000 um2 | 16,325 and 172,455 um2, as 1.0 | sign-off `goals` |
 
 Known limits, each with its cause in the run records:
