@@ -221,8 +221,8 @@ Every open item stands in ``signoff/pending`` with its cause: the resize
 run's two-to-one shrink at full load, a fault of the 1.0 RTL that the exact
 ramp checks found (design review S1), the throughput figure of 991.459
 against 999 (R9, ``runs/throughput.rst``), the checks that need every run to
-pass, and the bench's clock-phase guard in three gate-level runs from one
-random start. The partition's lines follow, the notes left out.
+pass, and the bench's clock-phase guard in three or four gate-level runs from
+one random start. The partition's lines follow, the notes left out.
 
 ::
 

@@ -115,6 +115,7 @@ the specified APB clock of 10 ns (``+test=workload +apb_period_ns=10``), on
 the routed netlist of each level without cell delays. In the release run of
 the earlier window, that simulation took 283,435 cycles and 4,532 APB
 accesses, and gave the power and the static drop that the README and the run
-record *Release 1.0* list. The run with the present window has not been
-made at 10 ns. Glitch power is left out, because the simulation has no cell
+record *Release 1.0* list. With the present window, the record run of
+release 1.1 made that simulation on both ECO'd levels, and gave 60.74 mW for
+the partition and 498.0 mW for the top (``runs/signoff.csv``). Glitch power is left out, because the simulation has no cell
 delays.

@@ -66,7 +66,8 @@ While the resize run fails, coverage and mutants cannot be judged at either
 level, and the gate-level runs fail with it; they are listed too, with a
 weakness of the bench that the gate-level runs found: from one random start
 of the clocks, the bench's guard stops the workload, switch and refuse runs
-where it would place a command's acceptance 4 ps from a core edge. The
+(and the registers run at the top) where it would place a command's
+acceptance or a write's landing 4 ps or 1 ns from a core edge. The
 release runs of sign-off (`--release`) need nothing open, so they were not
 made for 1.1. Release 1.0 still rebuilds from the same sources and is open in
 the same way on today's bench: `make signoff-base RECORD=1` on commit c3bccd0
@@ -97,14 +98,14 @@ typical-only timing view are estimates.
 | Partition hold, SS / FF | at least 0 | +18.7 ps / +10.5 ps | partition sign-off `slack` |
 | Top setup, SS | at least 0 | +25.4 ps | top sign-off `slack` |
 | Top hold, SS / FF | at least 0 | +47.2 ps / +17.3 ps | top sign-off `slack` |
-| Flat setup, func SS | at least 0 | +7.1 ps | `make check-own-eco` (flat timing) |
+| Flat setup, func SS | at least 0 | +7.1 ps | `make check-own-eco` of the record run (flat timing) |
 | Flat hold, SS / FF (func and shift) | at least 0 | +18.4 ps / +10.8 ps | same run |
 | Insertion delay from `u_pll/clk_out` | at most 600 ps | 493.1 ps (SS) | same run |
 | Skew across both levels | at most 100 ps | 22.0 ps (SS), 30.9 ps (FF) | same run |
 | Partition views against its layout | within 5 ps | -0.8 / -0.4 / +0.3 ps (SS / TT / FF) | same run |
 | SLVT share | at most 32% of cells | 7.1% of 304,916 | same run |
 | Spare groups within reach | every row within about 15 um | 14.9 um partition, 15.0 um top | ECO stages, `runs/eco_1_1.rst` |
-| Scan | every chain shifts | 17 of 17 chains, 3,613 flops in each partition chain | same run |
+| Scan | every chain shifts | 17 of 17 chains, 3,613 flops in each partition chain | `make check-own-eco` (scan shift) |
 | DRC, LVS, routing, both levels | no marker | 0 | sign-off `drc`, `lvs`, `routing` |
 | Static IR drop | 0.5% partition, 2.0% top and VDDA | partition 0.41% at 60.74 mW; top 1.62% on its worst net at 498.0 mW (TT) | sign-off `ir` |
 | Outline (goal) | 16,500 and 174,000 um2 | 16,325 and 172,455 um2, as 1.0 | sign-off `goals` |
