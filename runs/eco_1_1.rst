@@ -214,7 +214,7 @@ gives the verdicts.
    ==================  ====================================================================
    ``es_port_eco``     SIGNOFF OPEN, 25 passed; open: bench, coverage, mutants, gatesim
    ``duvetyn_es_eco``  SIGNOFF OPEN, 25 passed; open: bench, coverage, mutants, gatesim, levels, goals
-   own checks          OWN_VERDICT
+   own checks          all passed (``make check-own-eco``, run again, see below)
    ==================  ====================================================================
 
 Every open item stands in ``signoff/pending`` with its cause: the resize
@@ -272,6 +272,20 @@ passing: setup +25.4 ps at SS, hold +47.2 ps at SS and +17.3 ps at FF,
 498.0 mW and a static drop of 1.62% on its worst net, 976 cells added, none
 resized, moved or removed. Its open goal is the throughput figure, and its
 ``levels`` item follows the partition's open verdict.
+
+The record run's own checks were stopped from another shell during the scan
+exit check, by a command meant for a copy of them in the working build, so
+the run ended with exit 2. ``make check-own-eco`` was then run again in the
+same clone on the same build, and all six checks passed: 17 of 17 chains
+shifted, 20 of 20 scan exit checks, the four-state reset of the patched RTL,
+flat timing (setup +7.1 ps at SS, hold +18.4 ps at SS and +10.8 ps at FF,
+insertion 493.1 ps, skew 22.0 ps at SS and 30.9 ps at FF), the targets (SLVT
+7.1% of 304,916 cells) and the partition's views against its layout (-0.8,
+-0.4 and +0.3 ps at SS, TT and FF). The targets step ran the floorplan
+checker on release 1.0's final DEFs rather than the ECO'd ones, which the
+check's DEF settings do not yet follow; the ECO'd DEFs were held to the same
+targets by the checker in the ECO stage rules (``make eco-es_port`` and
+``make eco-duvetyn_es``, 0 faults each).
 
 The release runs of sign-off (``--release``) were not made, since a release
 run needs nothing open.

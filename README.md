@@ -119,6 +119,10 @@ Known limits, each with its cause in the run records:
   section 9.
 - Paths through the memories, and the power and drop that rest on them, are
   estimates: the memories have a typical view only.
+- The own checks of the record run were stopped by mistake and run again in
+  the same clone, where all passed; their targets step ran the floorplan
+  checker on release 1.0's DEFs, and the ECO'd DEFs were checked by the ECO
+  stage rules instead (`runs/eco_1_1.rst`, section 6).
 
 ## Building and testing
 
