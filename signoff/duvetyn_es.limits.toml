@@ -79,9 +79,20 @@ load_ff   = 4.0
 # Throughput
 # ----------------------------------------------------------------------
 
-# Least data words delivered per 1,000 cycles over the eight ports
+# Least data words delivered per 1,000 cycles over the eight ports, in
+# a window where every slot of every port is assigned, granted and fed
+# at its channel's full rate
 [[goal]]
 figure = "bench_words_per_kcycle"
+min    = 999.0
+
+# Least data words delivered per 1,000 words taken in over the eight
+# ports, in a window of full load that holds a whole grow and a whole
+# shrink sequence on every port, from command to idle. The slot that a
+# shrink frees and the ramping sources carry no data (G.7044), so the
+# rate per cycle is not the bar in this window.
+[[goal]]
+figure = "bench_step_words_per_kword"
 min    = 999.0
 
 # ----------------------------------------------------------------------
