@@ -6,6 +6,7 @@ SHELL      := /bin/bash
 ROOT       := $(abspath .)
 BUILD      := $(ROOT)/build
 ECO_SRC    := $(BUILD)/eco/src
+ECO12_SRC  := $(BUILD)/eco12/src
 THREADS    ?= 8
 
 # Install locations of the layout flow and the kits on this machine, where
@@ -23,9 +24,11 @@ all: lint
 # ----------------------------------------------------------------------
 # The stamps come first, since every level's rules name them.
 include tools/stamps.mk
-include $(sort $(filter-out tools/stamps.mk tools/eco.mk,$(wildcard tools/*.mk)))
-# The ECO's rules name both levels' stages, so they come last
+include $(sort $(filter-out tools/stamps.mk tools/eco.mk tools/eco12.mk,$(wildcard tools/*.mk)))
+# The ECOs' rules name both levels' stages, so they come last, 1.2's
+# after 1.1's, whose layouts it starts from
 include tools/eco.mk
+include tools/eco12.mk
 -include model/murphi/model.mk
 
 # ----------------------------------------------------------------------
@@ -100,6 +103,29 @@ ECO_LINT_FILES := $(patsubst %,$(ECO_SRC)/%,$(filter-out rtl/es_pll.sv,$(filter 
 
 eco-lint: eco-src
 	verilator --lint-only --timing --no-sched-zero-delay --timescale 1ns/1ps -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module duvetyn_es lint/waivers.vlt $(ECO_LINT_FILES)
+
+# ----------------------------------------------------------------------
+# Release 1.2: the fix of the two-to-one shrink, on release 1.1
+# ----------------------------------------------------------------------
+# Release 1.2's patches apply after release 1.1's, to a copy of their
+# own, so that releases 1.0 and 1.1 build exactly as before.
+ECO12_PATCHES := $(ECO_PATCHES) eco/rtl_1_2.patch $(wildcard eco/bench_1_2.patch)
+
+.PHONY: eco12-src eco12-lint
+eco12-src: $(ECO12_SRC)/applied
+
+$(ECO12_SRC)/applied: $(call stamp,eco12-src)
+	rm -rf $(ECO12_SRC)
+	mkdir -p $(ECO12_SRC)
+	cp -r rtl tb model $(ECO12_SRC)/
+	for patch in $(ECO12_PATCHES); do patch -p1 -s -d $(ECO12_SRC) < $$patch || exit 1; done
+	@find $(ECO12_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
+	touch $@
+
+$(eval $(call source_stamp,eco12-src,$(ECO12_PATCHES) $(ECO_SOURCES)))
+
+eco12-lint: eco12-src
+	verilator --lint-only --timing --no-sched-zero-delay --timescale 1ns/1ps -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module duvetyn_es lint/waivers.vlt $(subst $(ECO_SRC),$(ECO12_SRC),$(ECO_LINT_FILES))
 
 # ----------------------------------------------------------------------
 # Continuous integration: the test command

@@ -258,9 +258,11 @@ one cycle before the decision, and the unit takes a command's channel when it
 accepts it. The last value holds until the switch, and the grant that comes
 with the switching ``mf_start`` is the first decided at 65536 again. Once the
 ramp has ended and a grant of the channel has seen a fill no greater than the
-smaller ring's centre, the unit reports ready. The spare grants of the ramp
-make that drain possible at full load: after the switch the channel's grants
-only match its words, and the fill cannot fall. After the switch the nominal rate returns to 65536, and the
+smaller ring's centre, the unit reports ready. After the switch the channel's
+grants only match its words, so the fill cannot fall, and the drain must be
+complete before it. Releases 1.0 and 1.1 relied on the ramp's spare grants
+for that, which a ramp that ends exactly at the new rate does not give, and
+release 1.2 corrects the decision of the grants in phase 9 (section 12.1). After the switch the nominal rate returns to 65536, and the
 write path removes the segment ``B`` that follows the writer's segment ``A``
 at the next point where the writer leaves ``A``, provided the fill plus the
 channel's words in W3 (the word that leaves ``A``) and W4 is at most four words
@@ -689,3 +691,60 @@ comes to about 175 cells and 40 spare groups to 560, and 1,200 at the top,
 where the change is 40 cells and 72 spare groups come to 1,008. A 1.0 cell
 may change its threshold voltage in place, which keeps its footprint and
 wires, where a path through the change needs it.
+
+12 Release 1.2
+==============
+
+Release 1.2 fixes a fault of the resize unit that has been in the RTL since
+release 1.0, as a metal-only ECO on the routed databases of release 1.1. Its
+RTL change is a patch that the build applies after those of release 1.1, to a
+copy of its own, so that releases 1.0 and 1.1 still build exactly as before.
+
+12.1 Grants in phase 9
+----------------------
+
+A shrink of a two-segment channel to one at full load, on the normal ramp
+from 65536 to 32768, hangs in phase 9 on some ports and loses a word on
+others. The cause is the increment that the channel's first grant after the
+switch adds to its accumulator. That increment was computed at the channel's
+previous grant, before the switch, from the ramp's last value, which for a
+channel of two slots is 32768. After the switch the channel has one slot, its
+source sends a word in every slot, and the nominal rate is 65536 again. A
+grant that the old increment leaves idle therefore raises the fill by one
+word, and no later grant can take it back. The removal needs the fill plus the
+channel's words in W3 and W4 to be at most four words less than the ring
+(section 4.4), that is at most 4 for a two-segment ring, where the smaller
+ring's centre is 2. With the fill at 3 before the switch, the idle grant
+leaves it at 4 at every segment end, and the removal never comes. Where the
+removal comes at a segment end before that grant, the one-segment ring holds
+4 words after the idle grant, and the next word is dropped and counted in
+``OVERFLOW_COUNT``. Which of the two a port meets depends on the order of its
+ingress and grant slots and on the phase of its writer's segment end against
+the switch.
+
+From release 1.2 two rules apply to the resizing channel.
+
+- In phase 9, each grant of the channel reads a word whenever the channel
+  holds one (its fill before the grant is above 0), whatever its accumulator
+  and stored increment give. The accumulator and the increment for the next
+  grant are computed as before. The underflow count still follows the
+  accumulator's own carry, so a grant that finds no word counts an underflow
+  only where the loop of release 1.1 would.
+- The write path holds the removal until the channel's first grant after the
+  switch has been decided. A flag is set in phase 8 and cleared by the first
+  grant of the channel that G3 decides outside phase 8, and no removal takes
+  place while it is set. The core reset clears it.
+
+The first grant after the switch therefore reads the word that the old
+increment would have left, and the removal comes only after it, at the next
+segment end with room. A grant reads only a word that is counted, so the relink
+rule of section 4.5 is unchanged. The rest of phase 9 lasts at most until the
+writer's next segment end, so the reads that these grants add do not lower the
+fill below the smaller ring's centre by more than the words that a slow source
+leaves out in that time.
+
+The fill at the switch must still allow the removal. A shrink's ramp must end
+at the new rate, 65536 * (n - 1) / n for n slots, as the G.7044 BWR ramp does.
+A ramp that ends above or below it leaves the loop an offset of its
+difference over 8192 words, which a two-segment ring, with one word of room for
+the removal, cannot absorb.
