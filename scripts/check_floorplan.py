@@ -574,8 +574,17 @@ class Checker:
             lengths.append(length)
             self.notes.append(f"chain {scan_in} -> {scan_out}: {length} flops")
         # Spare flops stand apart, with their inputs tied, and no chain
-        # may pass through one
-        spares = {n for n in scan_flops if any(fnmatch.fnmatch(n, p) for p in rules.get("spares", []))}
+        # may pass through one. A spare whose D a later metal-only change
+        # joined to logic is in use, and belongs to a chain like any other.
+        def in_use(flop):
+            net = pin_net.get((flop, "D"))
+            if net is None:
+                return False
+            return not any(instance != "PIN" and self.layout.components[instance][0].startswith("TIELO")
+                           for instance, _ in self.layout.nets[net])
+
+        spares = {n for n in scan_flops if any(fnmatch.fnmatch(n, p) for p in rules.get("spares", []))
+                  and not in_use(n)}
         for name in sorted(spares & stitched):
             self.fault(f"spare flop {name} is in a chain")
         missing = scan_flops - stitched - spares
