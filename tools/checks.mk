@@ -163,17 +163,18 @@ endif
 # Targets that sign-off does not measure
 # ----------------------------------------------------------------------
 # The SLVT share and the flat timing figures, then the floorplan checker
-# on both final layouts for utilization, channels, pin order and the
-# PLL keep-out. A trial on estimated parasitics never passes.
+# on both final layouts of the release judged, the same DEFs that flat
+# timing reads, for utilization, channels, pin order and the PLL
+# keep-out. A trial on estimated parasitics never passes.
 CHECK_TARGETS_ARGS = $(if $(filter estimated,$(FLAT_PARASITICS)),--trial) \
 	$(foreach run,func_ss func_ff shift_ss shift_ff,--flat $(FLAT_DIR)/$(run).txt) \
 	--netlist $(CHECK_NETLISTS)/duvetyn_es.v --netlist $(CHECK_NETLISTS)/es_port.v
 
 check-targets:
 	python3 scripts/check_targets.py $(CHECK_TARGETS_ARGS)
-	python3 scripts/check_floorplan.py --stage route --def $(BUILD)/es_port/final/es_port.def \
+	python3 scripts/check_floorplan.py --stage route --def $(FLAT_PORT_DEF) \
 	  --targets flow/es_port/floorplan_targets.toml --config flow/es_port/config.mk
-	python3 scripts/check_floorplan.py --stage route --def $(BUILD)/duvetyn_es/final/duvetyn_es.def \
+	python3 scripts/check_floorplan.py --stage route --def $(FLAT_TOP_DEF) \
 	  --targets flow/duvetyn_es/floorplan_targets.toml --config flow/duvetyn_es/config.mk
 
 # ----------------------------------------------------------------------

@@ -237,3 +237,37 @@ eco12: eco12-es_port eco12-views-es_port eco12-duvetyn_es
 $(ECO12_TOP_BUILD)/power_sources.toml: $(ECO12_PORT_LEF) flow/duvetyn_es/bumps.tcl flow/duvetyn_es/outline.tcl
 	@mkdir -p $(@D)
 	tclsh flow/duvetyn_es/bumps.tcl $< > $@
+
+# ----------------------------------------------------------------------
+# The project's own checks on the 1.2 layouts
+# ----------------------------------------------------------------------
+# Every step reads release 1.2's databases, DEFs and views: scan, flat
+# timing, the targets and floorplan checks, the abstract, and the
+# four-state reset of the patched RTL.
+ECO12_CHECK_VARS = CHECKS_BUILD=$(ECO12_BUILD)/checks CHECK_PORT_DB=$(ECO12_PORT_RESULTS) CHECK_TOP_DB=$(ECO12_TOP_RESULTS) \
+	FLAT_PORT_DEF=$(ECO12_PORT_FINAL)/es_port.def FLAT_TOP_DEF=$(ECO12_TOP_FINAL)/duvetyn_es.def \
+	FLAT_PORT_LEF=$(ECO12_PORT_LEF) FLAT_PORT_LIB=$(ECO12_PORT_LIB) HANDOFF_RELEASE=1.2 ABSTRACT_VIEWS=$(ECO12_PORT_VIEWS) \
+	RESET_X_ARGS="--design designs/duvetyn_es_eco12.json --models $(ECO12_SRC)/model"
+
+.PHONY: check-own-eco12
+check-own-eco12: eco12-src
+	$(MAKE) --no-print-directory check-own $(ECO12_CHECK_VARS)
+
+# ----------------------------------------------------------------------
+# Pictures of the 1.2 layouts, the spares used in cyan, the others magenta
+# ----------------------------------------------------------------------
+.PHONY: image-eco12
+image-eco12: $(ECO12_PORT_FINAL)/es_port_eco12.png $(ECO12_TOP_FINAL)/duvetyn_es_eco12.png
+
+# $(1) level, $(2) extra LEFs, $(3) um a pixel, $(4) further marks
+define eco12_image
+$(ECO12_BUILD)/$(1)/final/$(1)_eco12.png: $(ECO12_BUILD)/$(1)/final/$(1).def flow/common/eco_picture.tcl scripts/mark_picture.py
+	DEF=$$< PNG=$$(@D)/$(1)_plain.png EXTRA_LEFS="$(2)" RESOLUTION=$(3) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(ROOT)/flow/common/eco_picture.tcl > $$(@D)/image.log 2>&1
+	python3 scripts/mark_picture.py --png $$(@D)/$(1)_plain.png --def $$< --resolution $(3) \
+	  $(4) --mark 'spare_*' FF00FF --out $$(@D)/$(1)_spares.png
+	python3 scripts/mark_picture.py --png $$(@D)/$(1)_spares.png --def $$< --resolution $(3) --size 9 \
+	  $$$$(awk '$$$$1 ~ /^spare_/ {print "--mark", $$$$1, "00E0FF"}' $(ECO12_BUILD)/$(1)/joins.txt | sort -u) --out $$@
+endef
+$(eval $(call eco12_image,es_port,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,0.3,))
+$(eval $(call eco12_image,duvetyn_es,$(ECO12_PORT_LEF) $(PLL_LEF),1.0,--mark '*u_revision*' FFFF00))

@@ -10,16 +10,19 @@ HANDOFF_JOBS     ?= 4
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift
 
-# The release handed off: 1.1, the ECO'd layouts, unless
-# HANDOFF_RELEASE=1.0 asks for the layouts of release 1.0. This file is
-# read before the flows' own, so the final layouts are named here again.
-HANDOFF_RELEASE ?= 1.1
+# The release handed off: 1.2, the metal-only ECO's layouts, unless
+# HANDOFF_RELEASE asks for 1.1 or 1.0. This file is read before the
+# flows' own, so the final layouts are named here again.
+HANDOFF_RELEASE ?= 1.2
 ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_VARIANT      := base
 HANDOFF_LEVELS       := $(BUILD)
-else
+else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_VARIANT      := eco
 HANDOFF_LEVELS       := $(BUILD)/eco
+else
+HANDOFF_VARIANT      := eco12
+HANDOFF_LEVELS       := $(BUILD)/eco12
 endif
 HANDOFF_PORT_RESULTS := $(BUILD)/es_port/orfs/results/asap7/es_port/$(HANDOFF_VARIANT)
 HANDOFF_TOP_RESULTS  := $(BUILD)/duvetyn_es/orfs/results/asap7/duvetyn_es/$(HANDOFF_VARIANT)
