@@ -136,13 +136,14 @@ test:
 # ----------------------------------------------------------------------
 # Sign-off of every level from a clean checkout
 # ----------------------------------------------------------------------
-# Release 1.1 is the ECO of release 1.0, so make signoff builds both
-# releases' layouts and judges the ECO's: each level's sign-off, the
-# partition first since the top's reads its verdict, then the project's
-# own checks on the ECO'd layouts. make signoff-base judges release 1.0
-# the same way.
-.PHONY: signoff signoff-base signoff-es_port signoff-duvetyn_es signoff-es_port_eco signoff-duvetyn_es_eco \
-        power-sources power-sources-eco
+# Release 1.2 is the metal-only ECO of release 1.1, itself the ECO of
+# release 1.0, so make signoff builds all three releases' layouts and
+# judges 1.2's: each level's sign-off, the partition first since the
+# top's reads its verdict, then the project's own checks on the 1.2
+# layouts. make signoff-1.1 and make signoff-base judge releases 1.1 and
+# 1.0 the same way.
+.PHONY: signoff signoff-1.1 signoff-base signoff-es_port signoff-duvetyn_es signoff-es_port_eco \
+        signoff-duvetyn_es_eco signoff-es_port_eco12 signoff-duvetyn_es_eco12 power-sources power-sources-eco
 
 # Both levels are judged even when the partition's verdict fails, and the
 # target fails at the end on either verdict. RECORD=1 renews the recorded
@@ -166,6 +167,9 @@ define signoff_run
 endef
 
 signoff:
+	$(call signoff_run,signoff-es_port_eco12 signoff-duvetyn_es_eco12,check-own-eco12,es_port_eco12 duvetyn_es_eco12)
+
+signoff-1.1:
 	$(call signoff_run,signoff-es_port_eco signoff-duvetyn_es_eco,check-own-eco,es_port_eco duvetyn_es_eco)
 
 signoff-base:
@@ -188,6 +192,16 @@ signoff-duvetyn_es_eco: eco-synth-duvetyn_es final-duvetyn_es eco-views-es_port 
                         signoff-es_port_eco
 	@mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/duvetyn_es_eco.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/duvetyn_es_eco
+
+# The frozen comparison starts from release 1.1's final DEF
+signoff-es_port_eco12: eco12-src eco12-synth-es_port eco-es_port eco12-es_port
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/es_port_eco12.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/es_port_eco12
+
+signoff-duvetyn_es_eco12: eco12-synth-duvetyn_es eco-duvetyn_es eco12-views-es_port eco12-duvetyn_es \
+                          $(BUILD)/eco12/duvetyn_es/power_sources.toml signoff-es_port_eco12
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/duvetyn_es_eco12.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/duvetyn_es_eco12
 
 # Sign-off's power sources under the top's bumps, from the partition's
 # abstract; sign-off compares them with the committed table

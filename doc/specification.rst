@@ -728,8 +728,7 @@ From release 1.2 two rules apply to the resizing channel.
   holds one (its fill before the grant is above 0), whatever its accumulator
   and stored increment give. The accumulator and the increment for the next
   grant are computed as before. The underflow count still follows the
-  accumulator's own carry, so a grant that finds no word counts an underflow
-  only where the loop of release 1.1 would.
+  accumulator's own carry, for a grant that finds no word.
 - The write path holds the removal until the channel's first grant after the
   switch has been decided. A flag is set in phase 8 and cleared by the first
   grant of the channel that G3 decides outside phase 8, and no removal takes
@@ -738,10 +737,16 @@ From release 1.2 two rules apply to the resizing channel.
 The first grant after the switch therefore reads the word that the old
 increment would have left, and the removal comes only after it, at the next
 segment end with room. A grant reads only a word that is counted, so the relink
-rule of section 4.5 is unchanged. The rest of phase 9 lasts at most until the
-writer's next segment end, so the reads that these grants add do not lower the
-fill below the smaller ring's centre by more than the words that a slow source
-leaves out in that time.
+rule of section 4.5 is unchanged. Phase 9 now ends at the first segment end
+with room after that grant, up to one multiframe later than in release 1.1.
+At full load the added reads take only the word that the old increment left,
+and the fill then holds. A source that sends fewer words than the channel
+has grants in phase 9, which a G.7044 ramp never does, is read down to an
+empty ring, and the grants that then find no word count underflows where the
+accumulator carries, more often than in release 1.1. A shrink now needs the
+channel's grants as well as its words after the switch: a channel whose
+grant slot stays silent keeps the unit in phase 9, as one whose source sends
+no word does (section 4.5), until its grants resume or a core reset.
 
 The fill at the switch must still allow the removal. A shrink's ramp must end
 at the new rate, 65536 * (n - 1) / n for n slots, as the G.7044 BWR ramp does.

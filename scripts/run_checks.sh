@@ -84,15 +84,15 @@ background_names=()
 check lock               signoff lock
 check lint               make -s lint
 
-# Release 1.1 is the patched copy of the sources, which the function
-# checks judge; the layout checks below are release 1.0's, whose
-# database the ECO starts from
-check eco-source         make -s eco-src eco-lint
+# Release 1.2 is the twice-patched copy of the sources, which the
+# function checks judge; the layout checks below are release 1.0's, whose
+# database both ECOs start from
+check eco-source         make -s eco-src eco-lint eco12-src eco12-lint
 rm -f "$LOGS"/*.status
-start_background top-function signoff_only signoff/duvetyn_es_eco.toml lock,design,bench,coverage,mutants \
+start_background top-function signoff_only signoff/duvetyn_es_eco12.toml lock,design,bench,coverage,mutants \
   "$LOGS/duvetyn_es_function" "$BACKGROUND_THREADS"
-check reset-x            make -s check-reset-x RESET_X_ARGS="--design designs/duvetyn_es_eco.json --models build/eco/src/model"
-check port-function      signoff_only signoff/es_port_eco.toml lock,design,bench,coverage,mutants "$LOGS/es_port_function"
+check reset-x            make -s check-reset-x RESET_X_ARGS="--design designs/duvetyn_es_eco12.json --models build/eco12/src/model"
+check port-function      signoff_only signoff/es_port_eco12.toml lock,design,bench,coverage,mutants "$LOGS/es_port_function"
 
 # Partition: synthesis, flow through global placement, equivalence
 check port-synthesis     make -s synth-es_port
