@@ -191,6 +191,27 @@ proc eco_write_joins {path} {
   close $out
 }
 
+# The spares that the change uses, one a line with cell and place in um,
+# for the record and the picture
+proc eco_write_used {path} {
+  set used $::eco_used
+  foreach entry $::eco_joined {
+    if {[string match spare_* [lindex $entry 0]]} {
+      lappend used [lindex $entry 0]
+    }
+  }
+  set out [open $path w]
+  foreach name [lsort -unique $used] {
+    set inst [eco_inst $name]
+    lassign [inst_centre $inst] x y
+    set micron [[eco_block] getDbUnitsPerMicron]
+    puts $out [format "%-24s %-24s %8.3f %8.3f" $name [[$inst getMaster] getName] \
+      [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+  }
+  close $out
+}
+
 set ::eco_joined {}
 set ::eco_reserved {}
+set ::eco_used {}
 set ::eco_extended [dict create]

@@ -34,6 +34,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
   } else {
     # A group's tie-low already holds its spares' inputs
     spare_join $load A2 [pin_net $spare L]
+    lappend ::eco_used $spare
   }
   spare_release $tie [expr {$old_bit ? "H" : "L"}]
   lappend emptied $old_net
@@ -52,4 +53,5 @@ foreach name $emptied {
 }
 utl::info FLW 332 "[llength $::eco_joined] pins joined, $unrouted nets to route"
 eco_write_joins $::env(ECO_REPORT_DIR)/joins.txt
+eco_write_used $::env(ECO_REPORT_DIR)/spares_used.txt
 write_db $::env(ECO_PLACED)

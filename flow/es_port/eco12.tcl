@@ -117,4 +117,5 @@ spare_join $shrink_flop D eco12_resize_match
 set unrouted [eco_unroute_touched]
 utl::info FLW 332 "spares $and_or $phase_nor $carry_nor $inverter $high $flag $flag_or $clear_nor $hold_nor $ready_nor $match_and; [llength $::eco_joined] pins joined, $unrouted nets to route"
 eco_write_joins $::env(ECO_REPORT_DIR)/joins.txt
+eco_write_used $::env(ECO_REPORT_DIR)/spares_used.txt
 write_db $::env(ECO_PLACED)
