@@ -267,7 +267,7 @@ $(ECO12_BUILD)/$(1)/final/$(1)_eco12.png: $(ECO12_BUILD)/$(1)/final/$(1).def flo
 	python3 scripts/mark_picture.py --png $$(@D)/$(1)_plain.png --def $$< --resolution $(3) \
 	  $(4) --mark 'spare_*' FF00FF --out $$(@D)/$(1)_spares.png
 	python3 scripts/mark_picture.py --png $$(@D)/$(1)_spares.png --def $$< --resolution $(3) --size 9 \
-	  $$$$(awk '$$$$1 ~ /^spare_/ {print "--mark", $$$$1, "00E0FF"}' $(ECO12_BUILD)/$(1)/joins.txt | sort -u) --out $$@
+	  $$$$(awk '{print "--mark", $$$$1, "00E0FF"}' $(ECO12_BUILD)/$(1)/spares_used.txt) --out $$@
 endef
 $(eval $(call eco12_image,es_port,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,0.3,))
 $(eval $(call eco12_image,duvetyn_es,$(ECO12_PORT_LEF) $(PLL_LEF),1.0,--mark '*u_revision*' FFFF00))
