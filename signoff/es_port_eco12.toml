@@ -27,9 +27,8 @@ reason = "the fix is wired from spare cells placed in release 1.1, so no cell is
 figure = "cells_moved"
 max    = 0
 
-# Both databases hold the same instances in the same places, and the
-# comparison counts one cell added: the spare flop, which now holds a
-# register on a clock leaf
+# Both databases hold the same instances in the same places; the
+# comparison counts one of the spares that the fix joins as added
 [[goal]]
 figure = "cells_added"
 max    = 1
