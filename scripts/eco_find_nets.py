@@ -12,7 +12,7 @@ outputs, and this script finds the nets that carry exactly that function
 pin names for the ECO script, and fails when a function has no net.
 
 Usage: eco_find_nets.py --netlist NET.json --liberty LIB [--liberty LIB ...]
-                        --out NETS.tcl [--patterns N] [--seed N]
+                        --out NETS.tcl [--patterns N] [--seed N] [--cut NET]
 NET.json is the netlist written as JSON by Yosys (cells of the kit read
 as black boxes), so that each connection is a bit number.
 """
@@ -82,6 +82,7 @@ class Netlist:
                 self.names.setdefault(bit, name if len(bits) == 1 else '%s[%d]' % (name, index))
         self.driver = {}
         self.loads = {}
+        self.free = []
         for name, cell in self.cells.items():
             directions = cell.get('port_directions', {})
             for pin, bits in cell['connections'].items():
@@ -118,6 +119,8 @@ class Netlist:
             if port['direction'] == 'input':
                 for index, bit in enumerate(port['bits']):
                     values[bit] = source(name, None, None, index)
+        for bit in self.free:
+            values[bit] = source('cut', None, None, 0)
 
         # Cells in an order that puts every driver before its loads
         order = []
@@ -317,10 +320,21 @@ def main():
     parser.add_argument('--out', required=True)
     parser.add_argument('--patterns', type=int, default=1024)
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--cut', action='append', default=[],
+                        help='a net whose driver is taken away, to see the search fail')
     args = parser.parse_args()
 
     functions, sequential = read_liberty(args.liberty)
     netlist = Netlist(args.netlist, args.top, functions, sequential)
+    for name in args.cut:
+        bits = [bit for bit, net in netlist.names.items() if net == name]
+        if not bits:
+            sys.exit('eco_find_nets: no net %s to cut' % name)
+        for bit in bits:
+            cell, pin = netlist.driver.pop(bit)
+            netlist.cells[cell]['connections'][pin] = ['x']
+            netlist.free.append(bit)
+        print('%-20s %-12s %s' % ('cut', 'undriven', name))
     patterns = Patterns(args.patterns, args.seed)
     values = netlist.simulate(patterns.source, args.patterns // 64)
     wanted = change_functions(patterns)
