@@ -271,3 +271,14 @@ $(ECO12_BUILD)/$(1)/final/$(1)_eco12.png: $(ECO12_BUILD)/$(1)/final/$(1).def flo
 endef
 $(eval $(call eco12_image,es_port,$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef,0.3,))
 $(eval $(call eco12_image,duvetyn_es,$(ECO12_PORT_LEF) $(PLL_LEF),1.0,--mark '*u_revision*' FFFF00))
+
+# The net search on a copy of the netlist with the carry's driver taken
+# away must fail, naming the carry
+.PHONY: check-find-nets-selftest
+check-find-nets-selftest: $(ECO12_PORT_BUILD)/nets.tcl
+	@carry=$$(sed -n 's/^set eco_net(carry) {\(.*\)}$$/\1/p' $<); \
+	output=$$(python3 scripts/eco_find_nets.py --netlist $(ECO12_PORT_BUILD)/netlist_1_1.json \
+	  $(addprefix --liberty ,$(ECO12_FIND_LIBS)) --out $(ECO12_PORT_BUILD)/nets_cut.tcl --cut $$carry 2>&1); status=$$?; \
+	echo "$$output" | tail -n 2; \
+	if [ $$status -eq 1 ] && echo "$$output" | grep -q "no net carries carry"; then echo "pass: cut $$carry fails as expected"; \
+	else echo "FAIL: the search did not fail on the cut carry (exit $$status)"; exit 1; fi
