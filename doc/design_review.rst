@@ -127,7 +127,62 @@ following table lists the cases that the reading found.
          ``MF_SLIP`` and counts.
    ====  ==============================================  ========  ==================================================  ==================================
 
-6 Outcome
+6 Release 1.2
+=============
+
+The fix of release 1.2 (specification, section 12.1) was worked through
+before the ECO by two reviews that wrote none of the RTL. Each read the
+specification's resize sections and the patch, worked the cases by hand
+against the RTL, and swept ramps, slot layouts and switch phases in a cycle
+model of one channel, which is not the RTL and is kept outside the project.
+The first review, of a version that read the phase-9 grant only above the
+smaller ring's centre, found F1 and F2, and the fix was changed for them. The
+second review worked the changed fix. The following table lists the cases
+that the reviews found, with the test that covers each.
+
+.. table:: Release 1.2
+
+   ====  ==============================================  ========  ==================================================  ==================================
+   No.   Failing case                                    Severity  Fix or reason                                       Test or run
+   ====  ==============================================  ========  ==================================================  ==================================
+   F0    Two segments to one at full load, normal        high      In phase 9 the channel's grants read whenever it    ``resize``, case
+         ramp, channel keeps slot 79 of 79 and 0: the              holds a word, so the first grant after the switch  ``two_to_one_full_rate`` on every
+         first grant after the switch adds the                     reads the word that the old increment would        port
+         increment stored at the ramp's last value                 leave.
+         and leaves the fill one word high for good.
+   F1    The kept grant slot comes after the kept        high      The removal waits, behind a flag set in phase 8,    ``resize``, case ``split_shrink``
+         ingress slot: the removal comes before the                for the channel's first grant after the switch.
+         first grant after the switch, outside phase 9,
+         and the ring of one segment overflows.
+   F2    The channel keeps slot 0 of 79 and 0: its       high      The phase-9 grant reads at any fill above 0, not    ``resize``, case
+         first grant sees the fill before the word of              only above the centre.                              ``two_to_one_keep_slot_0``
+         slot 79 is counted, at the centre.
+   F3    A two-to-one ramp that ends off the new rate    medium    No fix in phase 9: the ramp must end at the new     ``resize``, case
+         leaves the fill one word high at the switch,              rate, as G.7044's ramp does (section 12.1). With    ``three_to_two`` (ramp 8192 off at
+         and the removal finds no room.                            the fix such a shrink can hang, and drops no        three segments, which holds)
+                                                                   word.
+   R1    A source that sends fewer words than the        low       Stated in section 12.1; a G.7044 ramp never does    reasoning and the cycle model
+         channel's grants in phase 9 is read to an                 so.
+         empty ring, and later grants count
+         underflows where the accumulator carries.
+   R2    Phase 9 now needs the channel's grants: a       medium    Stated in section 12.1, as section 4.5 states it    reasoning and the cycle model
+         silent grant slot keeps the unit in phase 9               for a silent source.
+         until the grants resume or a core reset.
+   R3    The reference model allowed the removal one     medium    The model takes the flag as the RTL does and       ``resize``, every case
+         cycle earlier than the RTL and accepted a                 checks the removal's cycle.
+         late one, so a hang showed only by time-out.
+   R4    A core reset in phase 7, 8 or 9 must leave      medium    The flag has the partition's reset.                 ``core_reset``, resets in phases
+         no flag set.                                                                                                   7, 8 and 9
+   R5    The fix lies on the read decision's path,       medium    The read carry is built so that the late carry      ECO timing, section 4 of the
+         which had 32.8 ps of setup at SS.                         passes one AND-OR in place of an inverter and       run record
+                                                                   XOR; sign-off measures the result.
+   ====  ==============================================  ========  ==================================================  ==================================
+
+Both reviews found the rest to hold: growths, shrinks from three and more
+segments, back-to-back commands on one and on two channels, the relink rule
+of section 4.5, the ``target`` of phase 9, and switches of other ports.
+
+7 Outcome
 =========
 
 The following table gives the outcome of each covering test or run. The bench

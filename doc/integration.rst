@@ -52,6 +52,16 @@ are in the run record *Release 1.1 ECO* and in ``runs/signoff.csv``. Its
 bench finds two failing tests, listed in ``signoff/pending``, so neither
 level of release 1.1 is signed off (see the README's status).
 
+Release 1.2 fixes a fault of the resize unit (*Duvetyn-ES design
+specification*, section 12) as a metal-only ECO of release 1.1, and
+``make handoff`` hands it off by default. No cell of release 1.1 changed
+place or kind, so every table of this document holds for it. ``REVISION``
+reads 0x0102, and the partition's chain that passes ``w3_channel[1]`` holds
+one flop more, 3,614, where a spare flop became a register. Eleven spare
+cells of each partition and two spare ties of the top are in use, and the
+other spares stay as release 1.1 placed them. Its sign-off figures are in the
+run record *Release 1.2 ECO* and in ``runs/signoff.csv``.
+
 The tables marked as generated were printed by ``scripts/pin_table.py`` from
 the routed top and the partition's abstract of the release run, and from the
 PLL's committed abstract. The script fails when a pin is not placed, a pin
@@ -600,7 +610,9 @@ chain.
    Chains                                      Flops per chain   Place
    ==========================================  ================  ==========================================
    ``scan_in[0..15]`` to ``scan_out[0..15]``   3,604 (1.0),      two per partition
-                                               3,613 (1.1)
+                                               3,613 (1.1),
+                                               3,614 and 3,613
+                                               (1.2)
    ``scan_in[16]`` to ``scan_out[16]``         3,814             the top, core flops first, APB flops last
    ==========================================  ================  ==========================================
 

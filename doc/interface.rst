@@ -149,7 +149,7 @@ written.
    0x010     ``STATUS``        RO      --           [0] ``PLL_LOCK``, [1] ``CORE_IN_RESET``
    0x014     ``IRQ_STATUS``    mixed   0x0          [7:0] ``PORT_IRQ`` (RO, each port's ``irq``), [8] ``LOCK_LOST`` (RW1C)
    0x018     ``IRQ_ENABLE``    RW      0x0          [8:0] enables for ``IRQ_STATUS``
-   0x01C     ``REVISION``      RO      0x0000_0101  [15:8] major, [7:0] minor release number (1.1)
+   0x01C     ``REVISION``      RO      0x0000_0102  [15:8] major, [7:0] minor release number (1.2)
    ========  ================  ======  ===========  ================================================
 
 ``CORE_IN_RESET`` reads 1 from the access that follows the write that sets
@@ -173,8 +173,8 @@ software writes ``PLL_CFG`` and ``PLL_BYPASS`` only while ``CORE_SOFT_RESET`` is
 1.
 The reset setting gives 156.25 MHz x 32 / (1 x 5) = 1.0 GHz.
 
-``REVISION`` is new in release 1.1. In release 1.0 its offset is unmapped and
-answers with ``apb_pslverr``. A write to ``REVISION`` completes with
+``REVISION`` is new in release 1.1, where it reads 0x0000_0101. In release
+1.0 its offset is unmapped and answers with ``apb_pslverr``. A write to ``REVISION`` completes with
 ``apb_pslverr`` and changes nothing, as for ``ID``.
 
 2.4 Top registers in the core domain

@@ -753,3 +753,53 @@ at the new rate, 65536 * (n - 1) / n for n slots, as the G.7044 BWR ramp does.
 A ramp that ends above or below it leaves the loop an offset of its
 difference over 8192 words, which a two-segment ring, with one word of room for
 the removal, cannot absorb.
+
+The models of the resize protocol and the pipeline (*Duvetyn-ES resize and
+pipeline models*) did not find the fault in releases 1.0 and 1.1. The
+pipeline model chose every grant's carry freely and left out the
+accumulator, the stored increment, the slot maps, the ramp and the switch, so
+a grant decided by an increment stored before the switch was one free choice
+that a later free carry could always make up, while in the design the grants
+after the switch only match the words. The message model took the drain as
+one event, with no fill. Neither could show the fill rising by one word for
+good, nor that the removal has one word of room at two segments. The
+pipeline model now holds a two-segment channel at full load through its
+ramp, switch and removal, and fails with the rule of release 1.1.
+
+12.2 Revision register
+----------------------
+
+``REVISION`` reads 0x0102 from release 1.2. Bits 0 and 1 change, and each
+moves, in metal alone, from its own tie cell to a spare tie cell of the new
+value (section 11.2). The two tie cells of release 1.1 stay in place with
+their outputs open.
+
+12.3 Metal-only ECO
+-------------------
+
+Release 1.2 changes no cell of release 1.1's layouts. Its gates are spare
+cells of section 11.3, wired in metal with their places and the base layers
+unchanged, and the new register is a spare flop, joined to a clock leaf, the
+scan enable and a scan chain by metal. Synthesis leaves the nets that the
+change joins unnamed, so the ECO finds them in release 1.1's final netlist by
+the function that each must carry. The read decision is the partition's
+path with the least slack, so the read carry is built to pass the late
+carry of the accumulator's adder through one gate, in place of the XOR of
+its last bit. A stored increment is at most 65536, so the sum's top bit
+equals the OR of the increment's bit 16 and the carry out of the lower 16
+bits, and the RTL states the carry in that form.
+
+12.4 Throughput figures
+-----------------------
+
+The bench gives two throughput figures of a port, each taken over its least
+port. ``words_per_kcycle`` is the data words delivered per 1,000 cycles in a
+window where every slot of every port is assigned, granted and fed at its
+channel's full rate, as release 1.0 measured it, and must be at least 999.
+``step_words_per_kword`` is the data words delivered per 1,000 words taken in
+over a window of full load that holds a whole grow and a whole shrink
+sequence on every port, from command to idle, and must be at least 999. The
+slot that a shrink frees and the slots of ramping sources carry no data
+(G.7044), so the words per 1,000 cycles through the steps are a property of
+the traffic, which the bench prints apart from both figures.
+
