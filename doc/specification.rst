@@ -748,11 +748,16 @@ channel's grants as well as its words after the switch: a channel whose
 grant slot stays silent keeps the unit in phase 9, as one whose source sends
 no word does (section 4.5), until its grants resume or a core reset.
 
-The fill at the switch must still allow the removal. A shrink's ramp must end
-at the new rate, 65536 * (n - 1) / n for n slots, as the G.7044 BWR ramp does.
-A ramp that ends above or below it leaves the loop an offset of its
-difference over 8192 words, which a two-segment ring, with one word of room for
-the removal, cannot absorb.
+The fill at the switch must still allow the removal, which two conditions on
+a shrink's ramp give. The ramp must end at the new rate, 65536 * (n - 1) / n
+for n slots, as the G.7044 BWR ramp does: a ramp that ends above or below it
+leaves the loop an offset of its difference over 8192 words, which a
+two-segment ring, with one word of room for the removal, cannot absorb. And
+each value must hold for at least one multiframe (``RAMP_INTERVAL`` of 80 or
+more), as G.7044's values do for many: with shorter steps the loop can reach
+phase 8 with the fill two words above the smaller ring's centre, and the
+removal finds no room. A shrink that breaks either condition can stay in
+phase 9 until a core reset, and drops no word.
 
 The models of the resize protocol and the pipeline (*Duvetyn-ES resize and
 pipeline models*) did not find the fault in releases 1.0 and 1.1. The

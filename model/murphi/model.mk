@@ -55,11 +55,20 @@ model:
 	$(call model_run,pipeline,pipeline,,pass)
 
 # ----------------------------------------------------------------------
-# Faults and the proposed fix
+# Faults, their fixes and an open fault
 # ----------------------------------------------------------------------
+# The ingress keeps the last slot unless a run sets the slot 0 pair.
+SLOT_0 := KEEP_SLOT_ZERO=true KEEP_LAST_SLOT=false
+
 model-variants:
 	$(call model_run,resize_messages,messages_no_switch_wait,WAIT_FOR_SWITCH=false,a channel never has more slots than segments)
 	$(call model_run,resize_messages,messages_switch_mid_command,WAIT_FOR_SWITCH=false REFUSE_WHILE_ARMED=false MAPS_BEFORE_COMMAND=false,switch of an armed partition that is not ready)
 	$(call model_run,pipeline,pipeline_bypass_omitted,BYPASS_COMMAND_WRITES=false,write context taken from a closed channel)
 	$(call model_run,pipeline,pipeline_open_starved,FULL_GRANTS=true,liveness property)
 	$(call model_run,pipeline,pipeline_open_from_flops,FULL_GRANTS=true OPEN_FROM_FLOPS=true,pass)
+	$(call model_run,pipeline,pipeline_phase9_stale_increment,PHASE9_CATCH_UP=false,word dropped at full load)
+	$(call model_run,pipeline,pipeline_phase9_stale_increment_slot_0,PHASE9_CATCH_UP=false $(SLOT_0),word dropped at full load)
+	$(call model_run,pipeline,pipeline_catch_up_without_wait,UNLINK_WAIT=false $(SLOT_0),word dropped at full load)
+	$(call model_run,pipeline,pipeline_switch_at_ready,READY_EDGES=0 $(SLOT_0),word dropped at full load)
+	$(call model_run,pipeline,pipeline_slot_0_slow_ramp,RAMP_INTERVAL_MIN=3 $(SLOT_0),pass)
+	$(call model_run,pipeline,pipeline_shrink_keeps_slot_0,$(SLOT_0),liveness property)
