@@ -205,7 +205,9 @@ $(ECO_TOP_RESULTS)/6_1_fill.odb: $(ECO_TOP_BUILD)/eco_placed.odb $(call stamp,ec
 	  || { tail -n 30 $(ECO_TOP_BUILD)/eco_route.log; exit 1; }
 	@grep -h "Number of violations" $(ECO_TOP_BUILD)/eco_route.log | tail -n 1
 
-$(ECO_TOP_RESULTS)/6_final.odb: $(ECO_TOP_RESULTS)/6_1_fill.odb $(ECO_PORT_GDS)
+# The flow's final report reads the partition's views of every corner
+$(ECO_TOP_RESULTS)/6_final.odb: $(ECO_TOP_RESULTS)/6_1_fill.odb $(ECO_PORT_GDS) \
+                                $(ECO_PORT_VIEWS)/es_port_tt.lib $(ECO_PORT_VIEWS)/es_port_ff.lib
 	rm -f $(ECO_TOP_RESULTS)/6_final.* $(TOP_WORK)/logs/asap7/duvetyn_es/eco/6_*
 	{ $(ECO_TOP_ORFS) do-6_report && $(ECO_TOP_ORFS) do-gds; } > $(ECO_TOP_BUILD)/finish.log 2>&1 \
 	  || { tail -n 40 $(ECO_TOP_BUILD)/finish.log; exit 1; }

@@ -204,7 +204,9 @@ $(ECO12_TOP_RESULTS)/6_1_fill.odb: $(ECO12_TOP_BUILD)/eco_placed.odb $(call stam
 	  || { tail -n 30 $(ECO12_TOP_BUILD)/eco_route.log; exit 1; }
 	@grep -h "Number of violations" $(ECO12_TOP_BUILD)/eco_route.log | tail -n 1
 
-$(ECO12_TOP_RESULTS)/6_final.odb: $(ECO12_TOP_RESULTS)/6_1_fill.odb $(ECO12_PORT_GDS) $(ECO12_PORT_LEF) $(ECO12_PORT_LIB)
+# The flow's final report reads the partition's views of every corner
+$(ECO12_TOP_RESULTS)/6_final.odb: $(ECO12_TOP_RESULTS)/6_1_fill.odb $(ECO12_PORT_GDS) $(ECO12_PORT_LEF) \
+                                  $(ECO12_PORT_VIEWS)/es_port_ss.lib $(ECO12_PORT_VIEWS)/es_port_tt.lib $(ECO12_PORT_VIEWS)/es_port_ff.lib
 	rm -f $(ECO12_TOP_RESULTS)/6_final.* $(TOP_WORK)/logs/asap7/duvetyn_es/eco12/6_*
 	{ $(ECO12_TOP_ORFS) do-6_report && $(ECO12_TOP_ORFS) do-gds; } > $(ECO12_TOP_BUILD)/finish.log 2>&1 \
 	  || { tail -n 40 $(ECO12_TOP_BUILD)/finish.log; exit 1; }
