@@ -148,7 +148,11 @@ test:
 # Both levels are judged even when the partition's verdict fails, and the
 # target fails at the end on either verdict. RECORD=1 renews the recorded
 # figures in runs/signoff.csv, which is then committed, and RELEASE=1
-# holds both levels to the release bars in the same run.
+# holds both levels to the release bars. A release run compares its
+# figures with the record, so the two are runs of their own.
+ifeq ($(RECORD)$(RELEASE),11)
+$(error RECORD=1 and RELEASE=1 are runs of their own: record first, then release)
+endif
 SIGNOFF_FLAGS := -j $(THREADS) $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release)
 SIGNOFF_STATUS = $(BUILD)/signoff_status
 
