@@ -284,3 +284,33 @@ check-find-nets-selftest: $(ECO12_PORT_BUILD)/nets.tcl
 	echo "$$output" | tail -n 2; \
 	if [ $$status -eq 1 ] && echo "$$output" | grep -q "no net carries carry"; then echo "pass: cut $$carry fails as expected"; \
 	else echo "FAIL: the search did not fail on the cut carry (exit $$status)"; exit 1; fi
+
+# ----------------------------------------------------------------------
+# Release 1.2's resize run on the RTL of releases 1.1 and 1.0
+# ----------------------------------------------------------------------
+# It must still fail on both, on the two-to-one shrink: a phase-9 hang or
+# a dropped word. Release 1.0's package lacks the offsets of
+# MF_SLIP_COUNT and REVISION, which the bench names, so 1.0 is built with
+# 1.1's package.
+ECO12_OLDER := $(ECO12_BUILD)/older
+ECO12_OLDER_RTL = $(filter-out %/es_pll.sv,$(call eco12_json,' '.join(d['files'])))
+ECO12_OLDER_MODELS := es_pll_control es_pll fakeregfile_128x64 ICGx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R
+
+.PHONY: eco12-resize-older
+eco12-resize-older: eco-src eco12-src
+	@rm -rf $(ECO12_OLDER) && mkdir -p $(ECO12_OLDER)/rtl1.0
+	@cp rtl/*.sv $(ECO12_OLDER)/rtl1.0/ && cp $(ECO_SRC)/rtl/es_pkg.sv $(ECO12_OLDER)/rtl1.0/
+	@failed=""; for release in 1.1 1.0; do \
+	  if [ $$release = 1.1 ]; then source=$(ECO_SRC)/rtl; models=$(ECO_SRC)/model; \
+	  else source=$(ECO12_OLDER)/rtl1.0; models=model; fi; \
+	  files=""; for file in $(notdir $(ECO12_OLDER_RTL)); do [ -f $$source/$$file ] && files="$$files $$source/$$file"; done; \
+	  for model in $(ECO12_OLDER_MODELS); do [ -f $$models/$$model.sv ] && files="$$files $$models/$$model.sv"; done; \
+	  verilator $(VERILATOR_OPTS) -Mdir $(ECO12_OLDER)/obj$$release $$files $(call eco12_json,' '.join(d['bench']['files'])) \
+	    > $(ECO12_OLDER)/build$$release.log 2>&1 || { tail -n 20 $(ECO12_OLDER)/build$$release.log; exit 1; }; \
+	  $(ECO12_OLDER)/obj$$release/Vduvetyn_es_tb +test=resize +period_ns=$(REF_PERIOD_NS) > $(ECO12_OLDER)/resize$$release.log 2>&1; \
+	  last=$$(grep -v '^- ' $(ECO12_OLDER)/resize$$release.log | tail -n 1); \
+	  shrink=$$(grep -c 'phase 9 after\|OVERFLOW_COUNT' $(ECO12_OLDER)/resize$$release.log); \
+	  echo "release $$release: $$last, $$shrink lines of a phase-9 hang or a dropped word"; \
+	  if [ "$$last" != "BENCH FAIL" ] || [ $$shrink -eq 0 ]; then failed="$$failed $$release"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL: the resize run does not fail on the shrink on:$$failed"; exit 1; fi
