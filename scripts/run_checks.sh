@@ -93,6 +93,7 @@ start_background top-function signoff_only signoff/duvetyn_es_eco12.toml lock,de
   "$LOGS/duvetyn_es_function" "$BACKGROUND_THREADS"
 check reset-x            make -s check-reset-x RESET_X_ARGS="--design designs/duvetyn_es_eco12.json --models build/eco12/src/model"
 check port-function      signoff_only signoff/es_port_eco12.toml lock,design,bench,coverage,mutants "$LOGS/es_port_function"
+check resize-older       make -s eco12-resize-older
 
 # Partition: synthesis, flow through global placement, equivalence
 check port-synthesis     make -s synth-es_port
