@@ -43,7 +43,10 @@ The stage that the checks read is ``6_final`` for both levels unless
 ``CHECK_PORT_STAGE`` or ``CHECK_TOP_STAGE`` names another saved stage. Each
 run writes its netlists afresh from the layout databases. ``make
 check-own-eco`` runs the same checks on the ECO'd layouts of release 1.1,
-with their views and the patched RTL, and ``make signoff`` runs it.
+with their views and the patched RTL, and ``make check-own-eco12`` on those
+of release 1.2, which ``make signoff`` runs. Every step reads the layouts of
+the release that it judges, the floorplan checker of the targets step
+included.
 ``check-scan-es_port`` shifts through the partition's two chains alone, from
 its own pins, at a stage that the top has not reached.
 
@@ -59,7 +62,9 @@ together at 10 ns. The PLL passes ``ref_clk`` in bypass, so one run covers the
 16 chains of the partitions, which reach the top's pins through
 ``u_port0`` to ``u_port7``, and the top's own chain from ``scan_in[16]`` to
 ``scan_out[16]``. The chains must hold every scan flop of the netlists but
-the spare flops of release 1.1 (``spare_*``), whose inputs are tied low.
+the spare flops of release 1.1 (``spare_*``), whose inputs are tied low. A
+spare flop whose D a later metal-only change joined to logic is a register
+again, and its chain must hold it, as the floorplan checker requires too.
 
 Each chain is first traced in the netlist from its ``scan_in`` pin, through
 buffers, inverters and partition ports, to find its flops and inversions.
@@ -321,6 +326,14 @@ the RTL.
 The scan exit's cases are listed in ``tests/cases/scan_exit`` and run by
 ``make check-scan-exit-selftest``, each as a whole simulation of the
 netlists.
+
+Two checks of release 1.2 run under rules of their own. ``make
+check-find-nets-selftest`` takes the driver of the carry away from a copy of
+release 1.1's netlist, and the ECO's net search must then fail and name the
+carry. ``make eco12-resize-older`` runs release 1.2's resize run on the RTL
+of releases 1.1 and 1.0, where it must fail on the two-to-one shrink with a
+phase-9 hang or a dropped word; with release 1.2's RTL in place of 1.1's it
+was seen to fail as it should, since the run then passes.
 
 8 Partition view and hand-off
 =============================
