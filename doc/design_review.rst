@@ -168,9 +168,13 @@ that the reviews found, with the test that covers each.
    R2    Phase 9 now needs the channel's grants: a       medium    Stated in section 12.1, as section 4.5 states it    reasoning and the cycle model
          silent grant slot keeps the unit in phase 9               for a silent source.
          until the grants resume or a core reset.
-   R3    The reference model allowed the removal one     medium    The model takes the flag as the RTL does and       ``resize``, every case
-         cycle earlier than the RTL and accepted a                 checks the removal's cycle.
-         late one, so a hang showed only by time-out.
+   R3    The reference model allowed the removal one     medium    The removal is not seen at the pins. The model     ``resize``, every case
+         cycle earlier than the RTL and accepted a                 follows section 12.1 and, from the first segment
+         late one, so a hang showed only by time-out.              end with room after the channel's first phase-9
+                                                                   grant, keeps the loop's answers with and without
+                                                                   the removal, dropping whichever an answer rules
+                                                                   out. A hang still shows by the phase read's
+                                                                   time-out, 800 cycles.
    R4    A core reset in phase 7, 8 or 9 must leave      medium    The flag has the partition's reset.                 ``core_reset``, resets in phases
          no flag set.                                                                                                   7, 8 and 9
    R5    The fix lies on the read decision's path,       medium    The read carry is built so that the late carry      ECO timing, section 4 of the
@@ -229,4 +233,19 @@ project's own script on the routed layouts of both levels.
                                and 0 (20 of 20 checks). Either reset alone leaves the scan data and fails, as the
                                check's two self-test cases require.
    M1, M3                      Both Murphi models pass, and their fault variants fail as expected.
+   F0, F1, F2                  Release 1.2: ``resize`` passes its 11 named cases on every port, ``two_to_one_full_rate``,
+                               ``two_to_one_keep_slot_0`` and ``split_shrink`` among them, at gate level too, and fails
+                               on the RTL of releases 1.1 and 1.0 (``make eco12-resize-older``). The pipeline model
+                               drops a word with the rule of 1.0 and 1.1 and with the read rule alone, and passes with
+                               both parts of the fix.
+   F3                          Stated as two conditions on a shrink's ramp in specification section 12.1. The pipeline
+                               model hangs in phase 9 with ramp steps shorter than a round of its calendar and passes
+                               with longer ones (variants ``pipeline_shrink_keeps_slot_0`` and
+                               ``pipeline_slot_0_slow_ramp``).
+   R1, R2                      Stated in specification section 12.1; not tested.
+   R3                          ``resize`` passes with the model of release 1.2's bench.
+   R4                          ``core_reset`` passes with the core reset in phases 7, 8 and 9 of a shrink, then a
+                               shrink that finishes; the four-state reset of the 1.2 RTL leaves no control output
+                               unknown.
+   R5                          Partition setup at SS +13.9 ps in release 1.2's record run (release 1.1: +17.7 ps).
    ==========================  ==========================================================================================

@@ -119,3 +119,35 @@ record *Release 1.0* list. With the present window, the record run of
 release 1.1 made that simulation on both ECO'd levels, and gave 60.74 mW for
 the partition and 498.0 mW for the top (``runs/signoff.csv``). Glitch power is left out, because the simulation has no cell
 delays.
+
+6 Release 1.2
+=============
+
+Release 1.2's bench measures the two figures that the top's locked limits
+now give (design specification, section 12.4), in the run of ``make
+eco12-bench`` on the 1.2 RTL, seed 1, whose figures the record runs of both
+1.2 configurations repeat (``runs/signoff.csv``). The following table gives
+them.
+
+.. table:: Throughput of release 1.2
+
+   =========================================  ======================  ==============================================
+   Figure                                     Least port              Window
+   =========================================  ======================  ==============================================
+   ``words_per_kcycle``                       1000.000                cycles 102,132 to 104,531, every slot of every
+                                                                      port assigned, granted and fed at full rate:
+                                                                      2,400 words in 2,400 cycles on each port
+   ``step_words_per_kword``                   999.585                 cycles 104,544 to 114,249 (9,706 cycles), a
+                                                                      shrink and two growths on every port from
+                                                                      command to idle: port 0 delivered 9,623 of
+                                                                      9,627 words taken in
+   Words per 1,000 cycles through the steps   991.449                 the same window, printed as a property of the
+                                                                      traffic
+   =========================================  ======================  ==============================================
+
+Through the steps port 0 answered 83 grants idle, as in release 1.1: 43 on
+the slot that the shrink frees until the next growth's switch, 24 on the
+shrinking channel while its source follows the ramp and 16 on the growing
+channels, none on other channels. The four words taken in but not delivered
+in the window were still held in the rings at its end. No word was
+lost or repeated over the whole run (70,658 words checked on port 0).
