@@ -27,6 +27,21 @@ duvetyn_es_eco,setup_slack_ns,0.02536
 duvetyn_es_eco,synth_cells,18314
 duvetyn_es_eco,timed_endpoints,20518
 duvetyn_es_eco,wire_length_um,270023
+duvetyn_es_eco12,bench_step_words_per_kword,999.585
+duvetyn_es_eco12,bench_words_per_kcycle,1000
+duvetyn_es_eco12,cell_area_um2,3416.6
+duvetyn_es_eco12,core_area_um2,145991
+duvetyn_es_eco12,die_area_um2,172455
+duvetyn_es_eco12,excepted_endpoints,456
+duvetyn_es_eco12,exceptions,12
+duvetyn_es_eco12,hold_slack_ns,0.017302
+duvetyn_es_eco12,max_delays_ns,11
+duvetyn_es_eco12,period_ns,6.4
+duvetyn_es_eco12,power_mw,498.164
+duvetyn_es_eco12,setup_slack_ns,0.02536
+duvetyn_es_eco12,synth_cells,18314
+duvetyn_es_eco12,timed_endpoints,20518
+duvetyn_es_eco12,wire_length_um,270039
 es_port,bench_words_per_kcycle,1000
 es_port,cell_area_um2,5392.17
 es_port,core_area_um2,15696
@@ -53,3 +68,17 @@ es_port_eco,setup_slack_ns,0.017692
 es_port_eco,synth_cells,29460
 es_port_eco,timed_endpoints,30876
 es_port_eco,wire_length_um,299453
+es_port_eco12,bench_step_words_per_kword,999.585
+es_port_eco12,bench_words_per_kcycle,1000
+es_port_eco12,cell_area_um2,5471.35
+es_port_eco12,core_area_um2,15696
+es_port_eco12,die_area_um2,16324.6
+es_port_eco12,excepted_endpoints,0
+es_port_eco12,exceptions,4
+es_port_eco12,hold_slack_ns,0.010505
+es_port_eco12,period_ns,1
+es_port_eco12,power_mw,60.7643
+es_port_eco12,setup_slack_ns,0.013926
+es_port_eco12,synth_cells,30080
+es_port_eco12,timed_endpoints,30880
+es_port_eco12,wire_length_um,299673
