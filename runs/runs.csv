@@ -29,3 +29,12 @@ es_port_eco_1,es_port,eco_6_final,16.9,0,10.8,0,0,,74b60e5
 duvetyn_es_eco_1,duvetyn_es,eco_6_final,7.1,0,18.1,0,0,,74b60e5
 es_port_eco_signoff_1,es_port,signoff,17.7,0,10.5,0,0,5471.3,c3bccd0
 duvetyn_es_eco_signoff_1,duvetyn_es,signoff,25.4,0,17.3,0,0,3416.6,c3bccd0
+es_port_eco12_fill_compare,es_port,eco12_6_final,-185.5,-30085.3,18.4,0,0,,95612fc+wt
+es_port_eco12_oa21_after_xor,es_port,eco12_6_final,-19.3,-87.8,18.4,0,0,,95612fc+wt
+es_port_eco12_nand_far_end,es_port,eco12_6_final,-36.4,-312.8,18.4,0,0,,95612fc+wt
+es_port_eco12_inv_nand,es_port,eco12_6_final,-4.2,-6.9,18.4,0,0,,95612fc+wt
+es_port_eco12_inv_nand_kept_wires,es_port,eco12_6_final,4.5,0,18.4,0,0,,95612fc+wt
+es_port_eco12_ao21,es_port,eco12_6_final,5.4,0,18.4,0,0,,95612fc+wt
+es_port_eco12,es_port,eco12_6_final,4.8,0,18.4,0,0,,b54fac2
+duvetyn_es_eco12,duvetyn_es,eco12_6_final,7.1,0,46.7,0,0,,b54fac2
+es_port_eco12_signoff,es_port,signoff,13.9,0,10.5,0,0,5471.3,006022a
