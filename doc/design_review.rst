@@ -146,9 +146,9 @@ that the reviews found, with the test that covers each.
    No.   Failing case                                    Severity  Fix or reason                                       Test or run
    ====  ==============================================  ========  ==================================================  ==================================
    F0    Two segments to one at full load, normal        high      In phase 9 the channel's grants read whenever it    ``resize``, case
-         ramp, channel keeps slot 79 of 79 and 0: the              holds a word, so the first grant after the switch  ``two_to_one_full_rate`` on every
-         first grant after the switch adds the                     reads the word that the old increment would        port
-         increment stored at the ramp's last value                 leave.
+         ramp, channel keeps slot 79 of 79 and 0: the              holds a word, so the first grant after the          ``two_to_one_full_rate`` on every
+         first grant after the switch adds the                     switch reads the word that the old increment        port
+         increment stored at the ramp's last value                 would leave.
          and leaves the fill one word high for good.
    F1    The kept grant slot comes after the kept        high      The removal waits, behind a flag set in phase 8,    ``resize``, case ``split_shrink``
          ingress slot: the removal comes before the                for the channel's first grant after the switch.
@@ -168,7 +168,7 @@ that the reviews found, with the test that covers each.
    R2    Phase 9 now needs the channel's grants: a       medium    Stated in section 12.1, as section 4.5 states it    reasoning and the cycle model
          silent grant slot keeps the unit in phase 9               for a silent source.
          until the grants resume or a core reset.
-   R3    The reference model allowed the removal one     medium    The removal is not seen at the pins. The model     ``resize``, every case
+   R3    The reference model allowed the removal one     medium    The removal is not seen at the pins. The model      ``resize``, every case
          cycle earlier than the RTL and accepted a                 follows section 12.1 and, from the first segment
          late one, so a hang showed only by time-out.              end with room after the channel's first phase-9
                                                                    grant, keeps the loop's answers with and without

@@ -880,9 +880,10 @@ it also keeps, beside each accumulator state of phase 9, one in which the
 unit is idle again and the plain loop decides, and an answer that a state
 does not allow drops that state, as for the link of a growth (section 2).
 
-The 1.1 model on the 1.2 RTL fails the resize run at the first grant after
-the switch of its two-to-one shrink, which the 1.2 RTL answers with data
-where the old loop gives idle. The 1.2 model fails the resize run on the RTL
+Release 1.1's model on the 1.2 RTL fails the resize run at the first grant
+after the switch of each shrink from two segments to one, port 2's channel 6
+and then channel 40 of every port, which the 1.2 RTL answers with data where
+the old loop gives idle. The 1.2 model fails the resize run on the RTL
 of releases 1.0 and 1.1 (section 10.3).
 
 10.2 Resize cases at full load
@@ -908,9 +909,9 @@ the cases in their order on every port.
 
 .. table:: Resize cases of release 1.2
 
-   ==========================  ==================================================================
+   ==========================  ======================================================================
    Case                        Steps
-   ==========================  ==================================================================
+   ==========================  ======================================================================
    ``one_to_two_ramps``        Channel 40 grows from slot 79 into slot 0, with the ramps of section
                                4.2 and all ports switching with ``mf_start`` on slot 0.
    ``two_to_one_full_rate``    Release 1.1's failing case. Channel 40 shrinks from slots 79 and 0
@@ -941,7 +942,7 @@ the cases in their order on every port.
    ``split_shrink``            At once, SPLIT shrinks back to ingress slot 47, switching with
                                ``mf_start`` on it, so that the grant it keeps comes one slot after
                                its word on even ports and one slot before it on odd ones.
-   ==========================  ==================================================================
+   ==========================  ======================================================================
 
 Every case is checked by the model's exact rate loop, and the run then reads
 every channel under test in the fill band, with ``OVERFLOW_COUNT``,
