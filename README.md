@@ -134,7 +134,7 @@ and the equivalence proof of release 1.0, whose databases both ECOs start
 from, the floorplan checker's and the pin-table script's self-tests, and the
 early sign-off runs of both levels. It ends with a line `checks: N passed, N
 failed`. The top's function checks run beside the others at 10 threads, and
-the rest at 4. A rehearsal on a clean clone of commit ba5b225 (empty `HOME`, `CI=true`), on a machine busy with the release runs, passed its 17 checks in 1,270 s; the commits after it change only documents and run records.
+the rest at 4. A rehearsal on a clean clone of commit 0fc52f2 (empty `HOME`, `CI=true`) passed its 17 checks in 796 s; the commit after it changes only this sentence.
 
 Make reruns a stage when the content of one of its inputs, settings or tools
 changes, and only then, so a fresh checkout beside a restored `build/`
