@@ -9,6 +9,18 @@ ECO_SRC    := $(BUILD)/eco/src
 ECO12_SRC  := $(BUILD)/eco12/src
 THREADS    ?= 8
 
+# Speed grade of the layout: empty for 1.0 GHz, 1125 for the 1.125 GHz
+# grade, whose make runs under build/g1125 with the grade's constraints,
+# flow settings and design files (GRADE_TAG names them)
+GRADE      ?=
+ifeq ($(GRADE),)
+GRADE_TAG  :=
+else ifeq ($(GRADE),1125)
+GRADE_TAG  := _1125
+else
+$(error GRADE is empty or 1125, not $(GRADE))
+endif
+
 # Install locations of the layout flow and the kits on this machine, where
 # the environment does not name them
 FLOW_HOME  ?= /opt/orfs/flow
@@ -126,6 +138,39 @@ $(eval $(call source_stamp,eco12-src,$(ECO12_PATCHES) $(ECO_SOURCES)))
 
 eco12-lint: eco12-src
 	verilator --lint-only --timing --no-sched-zero-delay --timescale 1ns/1ps -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module duvetyn_es lint/waivers.vlt $(subst $(ECO_SRC),$(ECO12_SRC),$(ECO_LINT_FILES))
+
+# ----------------------------------------------------------------------
+# The 1.125 GHz grade: release 1.2's function at a 0.888 ns core period
+# ----------------------------------------------------------------------
+# The grade's RTL changes are a patch applied after release 1.2's, to a
+# copy of its own, so that releases 1.0 to 1.2 build exactly as before.
+# Every layout target of the grade runs as g1125-TARGET, which makes
+# TARGET under build/g1125 with the grade's constraints and settings.
+G1125_SRC     := $(ROOT)/build/g1125/src
+G1125_BUILD   := $(ROOT)/build/g1125
+G1125_PATCHES := $(ECO12_PATCHES) $(wildcard eco/rtl_1125.patch)
+G1125_MAKE     = $(MAKE) --no-print-directory GRADE=1125 BUILD=$(G1125_BUILD)
+
+.PHONY: g1125-src g1125-lint
+g1125-src: $(G1125_SRC)/applied
+
+$(G1125_SRC)/applied: $(call stamp,g1125-src)
+	rm -rf $(G1125_SRC)
+	mkdir -p $(G1125_SRC)
+	cp -r rtl tb model $(G1125_SRC)/
+	for patch in $(G1125_PATCHES); do patch -p1 -s -d $(G1125_SRC) < $$patch || exit 1; done
+	@find $(G1125_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
+	touch $@
+
+$(eval $(call source_stamp,g1125-src,$(G1125_PATCHES) $(ECO_SOURCES)))
+
+g1125-lint: g1125-src
+	verilator --lint-only --timing --no-sched-zero-delay --timescale 1ns/1ps -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module duvetyn_es lint/waivers.vlt $(subst $(ECO_SRC),$(G1125_SRC),$(ECO_LINT_FILES))
+
+ifeq ($(GRADE),)
+g1125-%: g1125-src
+	+$(G1125_MAKE) $*
+endif
 
 # ----------------------------------------------------------------------
 # Continuous integration: the test command

@@ -225,10 +225,18 @@ def read_pending(path):
     return rows
 
 
-def read_config(path):
-    settings = {}
+# A grade's settings include the level's own with a line of the form
+# 'include $(dir $(DESIGN_CONFIG))config.mk', which is read in its place
+def read_config(path, settings=None):
+    settings = {} if settings is None else settings
     with open(path) as config:
         for line in config:
+            included = re.match(r"\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$", line)
+            if included:
+                read_config(os.path.join(os.path.dirname(path), included.group(1)), settings)
+                continue
+            if re.match(r"\s*-?include\s", line):
+                raise SystemExit(f"check_floorplan: {path}: include not understood: {line.strip()}")
             match = re.match(r"\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
