@@ -5,9 +5,9 @@
 PORT_BUILD    := $(BUILD)/es_port
 PORT_WORK     := $(PORT_BUILD)/orfs
 PORT_RESULTS  := $(PORT_WORK)/results/asap7/es_port/base
-PORT_CONFIG   := $(ROOT)/flow/es_port/config.mk
+PORT_CONFIG   := $(ROOT)/flow/es_port/config$(GRADE_TAG).mk
 PORT_NETLIST  := $(PORT_BUILD)/synth/es_port.v
-PORT_SDC      := $(ROOT)/constraints/es_port.sdc
+PORT_SDC      := $(ROOT)/constraints/es_port$(GRADE_TAG).sdc
 LAYPNR        := /usr/local/bin/laypnr
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the
@@ -50,7 +50,7 @@ $(call stamp,es_port-start): $(PORT_NETLIST) FORCE
 # nothing when the content of one of its own scripts or settings does,
 # and every later stage follows. The flow's location, the barred cells,
 # the thread count and laypnr's version count at the floorplan.
-PORT_FLOORPLAN := $(PORT_CONFIG) flow/common/scan.tcl $(addprefix flow/es_port/, \
+PORT_FLOORPLAN := $(sort $(PORT_CONFIG) $(ROOT)/flow/es_port/config.mk) flow/common/scan.tcl $(addprefix flow/es_port/, \
 	macro_place.tcl scan_swap.tcl pdn.tcl pins.tcl)
 PORT_STITCH    := flow/es_port/scan_stitch.tcl
 PORT_REPAIR    := flow/es_port/place_repair.tcl
@@ -293,3 +293,22 @@ check-gpl-selftest: $(PORT_RESULTS)/3_3_place_gp.odb
 	done < $(GPL_CASES)/cases.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------
+# Worst setup path of each group of paths at one saved stage
+# ----------------------------------------------------------------------
+# make groups-es_port GROUPS_STAGE=5_1_grt: the groups are listed in
+# flow/es_port/path_groups.txt, timed at SS as the stage's own report.
+GROUPS_STAGE ?= 3_place
+groups_parasitics = $(if $(filter 3_% 4_%,$(1)),placement,$(if $(filter 5_1_grt,$(1)),global_routing,$(2)/$(1).spef))
+groups_tree       = $(if $(filter 3_%,$(1)),0,1)
+
+.PHONY: groups-es_port
+groups-es_port:
+	@mkdir -p $(PORT_BUILD)/$(GROUPS_STAGE)
+	LAYOUT_DB=$(PORT_RESULTS)/$(GROUPS_STAGE).odb TIMING_SDC=$(PORT_SDC) TIMING_LIBS="$(call corner_libs,SS) $(MEMORY_LIB)" \
+	TIMING_PARASITICS=$(call groups_parasitics,$(GROUPS_STAGE),$(PORT_RESULTS)) TIMING_TREE=$(call groups_tree,$(GROUPS_STAGE)) \
+	GROUPS_FILE=$(ROOT)/flow/es_port/path_groups.txt GROUPS_REPORT=$(PORT_BUILD)/$(GROUPS_STAGE)/groups_SS.rpt \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -exit -no_init $(ROOT)/flow/common/path_groups.tcl \
+	  > $(PORT_BUILD)/$(GROUPS_STAGE)/groups_SS.log 2>&1 || { grep -h "FAIL\|Error" $(PORT_BUILD)/$(GROUPS_STAGE)/groups_SS.log; exit 1; }
+	python3 scripts/path_groups.py $(PORT_BUILD)/$(GROUPS_STAGE)/groups_SS.rpt | tee $(PORT_BUILD)/$(GROUPS_STAGE)/groups_SS.txt

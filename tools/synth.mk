@@ -69,11 +69,11 @@ $(call stamp,$(1)-synth): FORCE
 	  $$@ $(2) $(3) $$(call design_files,$(2)) $(filter-out /%,$(5)) tools/synth.tcl tools/synth.mk
 endef
 
-$(eval $(call synth_level,es_port,designs/es_port.json,constraints/es_port.sdc,,$(MEMORY_LIB),rst_n))
+$(eval $(call synth_level,es_port,designs/es_port$(GRADE_TAG).json,constraints/es_port$(GRADE_TAG).sdc,,$(MEMORY_LIB),rst_n))
 
 # The top sees the PLL through its committed view and each partition as
 # a black box with no timing: its ports are registered on both sides, and
 # a view that exists only after the partition's layout would make the
 # netlist depend on the order of the build.
 TOP_MACRO_LIBS := $(MEMORY_LIB) views/es_pll_ss.lib
-$(eval $(call synth_level,duvetyn_es,design.json,constraints/duvetyn_es.sdc,es_port es_pll,$(TOP_MACRO_LIBS),rst_n apb_rst_n))
+$(eval $(call synth_level,duvetyn_es,$(if $(GRADE_TAG),designs/duvetyn_es$(GRADE_TAG).json,design.json),constraints/duvetyn_es$(GRADE_TAG).sdc,es_port es_pll,$(TOP_MACRO_LIBS),rst_n apb_rst_n))

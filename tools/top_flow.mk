@@ -6,10 +6,10 @@ TOP_BUILD     := $(BUILD)/duvetyn_es
 TOP_WORK      := $(TOP_BUILD)/orfs
 TOP_RESULTS   := $(TOP_WORK)/results/asap7/duvetyn_es/base
 TOP_LOGS      := $(TOP_WORK)/logs/asap7/duvetyn_es/base
-TOP_CONFIG    := $(ROOT)/flow/duvetyn_es/config.mk
+TOP_CONFIG    := $(ROOT)/flow/duvetyn_es/config$(GRADE_TAG).mk
 TOP_TARGETS   := flow/duvetyn_es/floorplan_targets.toml
 TOP_NETLIST   ?= $(TOP_BUILD)/synth/duvetyn_es.v
-TOP_SDC       := $(ROOT)/constraints/duvetyn_es.sdc
+TOP_SDC       := $(ROOT)/constraints/duvetyn_es$(GRADE_TAG).sdc
 TOP_THREADS   := 6
 TOP_PNR       := /usr/local/bin/laypnr
 
@@ -75,13 +75,13 @@ $(call stamp,duvetyn_es-start): $(TOP_NETLIST) FORCE
 # partition's views count by content, so a partition rebuilt to the same
 # abstract and timing leaves the top alone. Its GDS enters the final
 # stage by date, since every GDS written holds the time of writing.
-TOP_FLOORPLAN := $(TOP_CONFIG) flow/common/scan.tcl $(addprefix flow/duvetyn_es/, \
+TOP_FLOORPLAN := $(sort $(TOP_CONFIG) $(ROOT)/flow/duvetyn_es/config.mk) flow/common/scan.tcl $(addprefix flow/duvetyn_es/, \
 	outline.tcl macro_place.tcl scan_swap.tcl band.tcl pdn.tcl post_pdn.tcl pll_join.tcl \
 	bumps.tcl bump_pins.tcl pins.tcl fastroute.tcl)
 TOP_STITCH    := flow/duvetyn_es/scan_stitch.tcl
-TOP_REPAIR    := flow/duvetyn_es/place_repair.tcl flow/duvetyn_es/port_budgets.tcl constraints/es_port.sdc
+TOP_REPAIR    := flow/duvetyn_es/place_repair.tcl flow/duvetyn_es/port_budgets.tcl constraints/es_port$(GRADE_TAG).sdc
 TOP_CTS       := flow/duvetyn_es/cts_prepare.tcl flow/duvetyn_es/cts_repair.tcl flow/duvetyn_es/port_budgets.tcl \
-                 constraints/es_port.sdc
+                 constraints/es_port$(GRADE_TAG).sdc
 
 # The flow reads the fast views from its first step too, so they must
 # exist; their content counts from the clock tree stage on
@@ -223,3 +223,18 @@ image-duvetyn_es: $(TOP_FINAL)/duvetyn_es.png
 $(TOP_BUILD)/%/duvetyn_es.png: $(TOP_BUILD)/%/duvetyn_es.def
 	DEF=$< PNG=$@ EXTRA_LEFS="$(PORT_LEF) $(PLL_LEF)" RESOLUTION=$(TOP_IMAGE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit $(ROOT)/flow/duvetyn_es/picture.tcl > $(@D)/image.log 2>&1
+
+# ----------------------------------------------------------------------
+# Worst setup path of each group of paths at one saved stage
+# ----------------------------------------------------------------------
+# make groups-duvetyn_es GROUPS_STAGE=5_1_grt, with the groups of
+# flow/duvetyn_es/path_groups.txt; the rule's helpers are port_flow.mk's.
+.PHONY: groups-duvetyn_es
+groups-duvetyn_es:
+	@mkdir -p $(TOP_BUILD)/$(GROUPS_STAGE)
+	LAYOUT_DB=$(TOP_RESULTS)/$(GROUPS_STAGE).odb TIMING_SDC=$(TOP_SDC) TIMING_LIBS="$(call corner_libs,SS) $(call top_view_libs,SS)" \
+	TIMING_PARASITICS=$(call groups_parasitics,$(GROUPS_STAGE),$(TOP_RESULTS)) TIMING_TREE=$(call groups_tree,$(GROUPS_STAGE)) \
+	GROUPS_FILE=$(ROOT)/flow/duvetyn_es/path_groups.txt GROUPS_REPORT=$(TOP_BUILD)/$(GROUPS_STAGE)/groups_SS.rpt \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(TOP_PNR) -exit -no_init $(ROOT)/flow/common/path_groups.tcl \
+	  > $(TOP_BUILD)/$(GROUPS_STAGE)/groups_SS.log 2>&1 || { grep -h "FAIL\|Error" $(TOP_BUILD)/$(GROUPS_STAGE)/groups_SS.log; exit 1; }
+	python3 scripts/path_groups.py $(TOP_BUILD)/$(GROUPS_STAGE)/groups_SS.rpt | tee $(TOP_BUILD)/$(GROUPS_STAGE)/groups_SS.txt
