@@ -7,6 +7,7 @@ ROOT       := $(abspath .)
 BUILD      := $(ROOT)/build
 ECO_SRC    := $(BUILD)/eco/src
 ECO12_SRC  := $(BUILD)/eco12/src
+G1125_SRC  := $(ROOT)/build/g1125/src
 THREADS    ?= 8
 
 # Speed grade of the layout: empty for 1.0 GHz, 1125 for the 1.125 GHz
@@ -146,7 +147,6 @@ eco12-lint: eco12-src
 # copy of its own, so that releases 1.0 to 1.2 build exactly as before.
 # Every layout target of the grade runs as g1125-TARGET, which makes
 # TARGET under build/g1125 with the grade's constraints and settings.
-G1125_SRC     := $(ROOT)/build/g1125/src
 G1125_BUILD   := $(ROOT)/build/g1125
 G1125_PATCHES := $(ECO12_PATCHES) $(wildcard eco/rtl_1125.patch)
 G1125_MAKE     = $(MAKE) --no-print-directory GRADE=1125 BUILD=$(G1125_BUILD)
@@ -171,6 +171,28 @@ ifeq ($(GRADE),)
 g1125-%: g1125-src
 	+$(G1125_MAKE) $*
 endif
+
+# Sign-off of the grade from a clean checkout: both levels' layouts, the
+# sign-off command on each, then the project's own checks on the grade's
+# layouts. The top's frozen comparison starts from release 1.2's final
+# DEF, so release 1.2's layouts are built too.
+.PHONY: signoff-1125 signoff-es_port_1125 signoff-duvetyn_es_1125 check-own-1125
+
+signoff-1125:
+	$(call signoff_run,signoff-es_port_1125 signoff-duvetyn_es_1125,check-own-1125,es_port_1125 duvetyn_es_1125)
+
+signoff-es_port_1125: g1125-src
+	+$(G1125_MAKE) synth-es_port final-es_port views-es_port
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/es_port_1125.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/es_port_1125
+
+signoff-duvetyn_es_1125: signoff-es_port_1125 $(ECO12_TOP_FINAL)/duvetyn_es.def
+	+$(G1125_MAKE) synth-duvetyn_es final-duvetyn_es power-sources
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/duvetyn_es_1125.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/duvetyn_es_1125
+
+check-own-1125: g1125-src
+	+$(G1125_MAKE) check-own
 
 # ----------------------------------------------------------------------
 # Continuous integration: the test command

@@ -124,6 +124,15 @@ set_input_delay  {*}$core_edge -min 0            $test_inputs
 set_output_delay {*}$core_edge -max $test_budget $scan_outputs
 set_output_delay {*}$core_edge -min 0            $scan_outputs
 
+# In the flow's own mode scan_en is timed at the core period only so that
+# its tree to the eight partitions is built fast. Sign-off holds it at 0
+# in func and times it at 10 ns in shift, so the grade keeps the 1.0 GHz
+# tree's bound: the external delay is shorter by the 112 ps that the
+# period lost.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core_edge -max [expr {$test_budget - 112}] [get_ports scan_en]
+}
+
 # ----------------------------------------------------------------------
 # APB
 # ----------------------------------------------------------------------

@@ -87,11 +87,11 @@ set_load 4 $test_outputs
 # and the 0.888 ns cycle is split between the top and the partition,
 # counted from the mean clock arrival at the port registers. On the
 # switch-core edge the top keeps its 1.0 GHz budgets, and the partition
-# takes the 112 ps less. On the centre column the top gives up 50 ps of
+# takes the 112 ps less. On the centre column the top gives up 100 ps of
 # the control inputs, 35 ps of the control outputs and 30 ps of the scan
-# inputs, where its wires had over 150 ps to spare at placement, so that
-# the partition's fast-corner hold buffers at those inputs fit beside
-# their setup.
+# inputs, where its wires had over 130 ps to spare at global routing. At
+# 650 ps the control inputs' setup left no room for their fast-corner
+# hold buffers (seg_gnt_id passes a mux before its register).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -102,7 +102,7 @@ set_output_delay {*}$outside -max 550 $edge_outputs
 set_output_delay {*}$outside -min -15 $edge_outputs
 
 # Centre column
-set_input_delay  {*}$outside -max 650 $control_inputs
+set_input_delay  {*}$outside -max 600 $control_inputs
 set_input_delay  {*}$outside -min 0   $control_inputs
 set_output_delay {*}$outside -max 590 $control_outputs
 set_output_delay {*}$outside -min -20 $control_outputs

@@ -85,13 +85,13 @@ load_ff   = 4.0
 [[timing.port]]
 name      = ["map_arm", "cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "seg_empty", "seg_gnt", "seg_gnt_id", "rst_n"]
 modes     = ["func", "shift"]
-input_ns  = [0.0, 0.7]
+input_ns  = [0.0, 0.6]
 driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name      = ["map_ready", "irq", "cfg_ack", "cfg_err", "cfg_rdata", "seg_req", "seg_ret", "seg_ret_id"]
 modes     = ["func", "shift"]
-output_ns = [-0.02, 0.625]
+output_ns = [-0.02, 0.59]
 load_ff   = 4.0
 
 # The top's clock tree drives the clock pin
@@ -105,7 +105,7 @@ driver    = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name      = ["scan_in"]
 modes     = ["func"]
-input_ns  = [0.010, 0.67]
+input_ns  = [0.010, 0.64]
 driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

@@ -12,3 +12,8 @@ include $(dir $(DESIGN_CONFIG))config.mk
 # ----------------------------------------------------------------------
 export SDC_FILE            = $(PROJECT_DIR)/constraints/duvetyn_es_1125.sdc
 export PORT_BUDGET_SDC     = $(PROJECT_DIR)/constraints/es_port_1125.sdc
+
+# ----------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_spares.tcl

@@ -12,3 +12,8 @@ include $(dir $(DESIGN_CONFIG))config.mk
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/g1125/es_port/synth/es_port.v
 export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
 export SDC_FILE            = $(PROJECT_DIR)/constraints/es_port_1125.sdc
+
+# ----------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------
+export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_spares.tcl
