@@ -96,7 +96,7 @@ check-scan-exit-selftest: checks-netlists
 # the first clock edge, while their reset is still unknown.
 RESET_X_SIM = $(CHECKS_SIM) --timescale 1ns/1ps
 
-RESET_X_ARGS ?=
+RESET_X_ARGS ?= $(if $(GRADE),--design designs/duvetyn_es$(GRADE_TAG).json --models $(G1125_SRC)/model)
 check-reset-x:
 	bash scripts/four_state_reset.sh --work $(CHECKS_BUILD)/reset_x --simulator "$(RESET_X_SIM)" $(RESET_X_ARGS)
 
@@ -128,7 +128,7 @@ define flat_run
 	FLAT_LIBS="$(call flat_libs,$(2))" FLAT_TOP=duvetyn_es \
 	FLAT_TOP_NETLIST=$(CHECK_NETLISTS)/duvetyn_es.v FLAT_PORT_NETLIST=$(CHECK_NETLISTS)/es_port.v \
 	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PORT_SPEF=$(FLAT_PORT_SPEF) FLAT_PARASITICS=$(FLAT_PARASITICS) \
-	FLAT_SDC=$(ROOT)/constraints/duvetyn_es.sdc FLAT_MODE=$(1) FLAT_CORNER=$(call checks_corner,$(2)) \
+	FLAT_SDC=$(ROOT)/constraints/duvetyn_es$(GRADE_TAG).sdc FLAT_MODE=$(1) FLAT_CORNER=$(call checks_corner,$(2)) \
 	FLAT_SUMMARY=$(FLAT_DIR)/$(1)_$(call checks_corner,$(2)).txt FLAT_REPORT=$(FLAT_DIR)/$(1)_$(call checks_corner,$(2)).rpt \
 	FLAT_LATENCIES=$(FLAT_DIR)/$(1)_$(call checks_corner,$(2))_latency.txt \
 	FLAT_THREADS=$(CHECKS_THREADS) \
@@ -173,9 +173,9 @@ CHECK_TARGETS_ARGS = $(if $(filter estimated,$(FLAT_PARASITICS)),--trial) \
 check-targets:
 	python3 scripts/check_targets.py $(CHECK_TARGETS_ARGS)
 	python3 scripts/check_floorplan.py --stage route --def $(FLAT_PORT_DEF) \
-	  --targets flow/es_port/floorplan_targets.toml --config flow/es_port/config.mk
+	  --targets flow/es_port/floorplan_targets.toml --config flow/es_port/config$(GRADE_TAG).mk
 	python3 scripts/check_floorplan.py --stage route --def $(FLAT_TOP_DEF) \
-	  --targets flow/duvetyn_es/floorplan_targets.toml --config flow/duvetyn_es/config.mk
+	  --targets flow/duvetyn_es/floorplan_targets.toml --config flow/duvetyn_es/config$(GRADE_TAG).mk
 
 # ----------------------------------------------------------------------
 # All of them, each run whatever the others gave

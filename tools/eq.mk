@@ -5,7 +5,7 @@
 # eqcheck refuses a path through a link and inputs in its own folder,
 # so it runs in the real build folder with the inputs one level down.
 EQ_PORT_DIR   = $(realpath $(BUILD))/es_port/eq
-EQ_PORT_FILES = $(call design_files,designs/es_port.json)
+EQ_PORT_FILES = $(call design_files,designs/es_port$(GRADE_TAG).json)
 EQ_PLACED     = $(BUILD)/es_port/orfs/results/asap7/es_port/base/3_3_place_gp.odb
 EQ_SYNTH      = $(BUILD)/es_port/synth
 EQ_LIBS       = $(SS_LIBS) $(MEMORY_LIB)

@@ -11,10 +11,14 @@ HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift
 
 # The release handed off: 1.2, the metal-only ECO's layouts, unless
-# HANDOFF_RELEASE asks for 1.1 or 1.0. This file is read before the
-# flows' own, so the final layouts are named here again.
+# HANDOFF_RELEASE asks for 1.1 or 1.0. A grade's make hands off that
+# grade's own layouts. This file is read before the flows' own, so the
+# final layouts are named here again.
+ifneq ($(GRADE),)
+HANDOFF_RELEASE ?= $(GRADE)
+endif
 HANDOFF_RELEASE ?= 1.2
-ifeq ($(HANDOFF_RELEASE),1.0)
+ifneq ($(filter 1.0 $(GRADE),$(HANDOFF_RELEASE)),)
 HANDOFF_VARIANT      := base
 HANDOFF_LEVELS       := $(BUILD)
 else ifeq ($(HANDOFF_RELEASE),1.1)
@@ -101,7 +105,7 @@ $(HANDOFF)/$(1)/$(1).lef: $(2)/6_final.odb flow/common/write_abstract.tcl
 
 # The views' SDC, without the set_driving_cell lines that would add the
 # clock driver to every arc
-$(HANDOFF_WORK)/$(1)/$(1)_views.sdc: constraints/$(1).sdc
+$(HANDOFF_WORK)/$(1)/$(1)_views.sdc: constraints/$(1)$(GRADE_TAG).sdc
 	@mkdir -p $$(@D)
 	grep -v '^set_driving_cell' $$< > $$@
 
@@ -140,14 +144,14 @@ endef
 # The mode's constraints as the slow corner resolves them on the final
 # layout, with the reference registers of the port budgets named
 define handoff_mode
-$(HANDOFF)/$(1)/$(1)_$(3).sdc: $(2)/6_final.odb $(HANDOFF)/$(1)/$(1)_SS.spef constraints/$(1).sdc \
+$(HANDOFF)/$(1)/$(1)_$(3).sdc: $(2)/6_final.odb $(HANDOFF)/$(1)/$(1)_SS.spef constraints/$(1)$(GRADE_TAG).sdc \
 	flow/common/write_constraints.tcl \
 	$(if $(filter duvetyn_es,$(1)),$(HANDOFF)/es_port/es_port_ss.lib $(HANDOFF)/es_pll/es_pll_ss.lib)
 	$$(call handoff_session,write_constraints.tcl,CONSTRAINTS_LIBS="$$(call handoff_libs,$(1),SS)" LAYOUT_DB=$$< \
-	  CONSTRAINTS_SPEF=$(HANDOFF)/$(1)/$(1)_SS.spef CONSTRAINTS_SDC=$(ROOT)/constraints/$(1).sdc MODE=$(3) \
+	  CONSTRAINTS_SPEF=$(HANDOFF)/$(1)/$(1)_SS.spef CONSTRAINTS_SDC=$(ROOT)/constraints/$(1)$(GRADE_TAG).sdc MODE=$(3) \
 	  LAYOUT_OUT=$$@,$(HANDOFF_WORK)/$(1)/sdc_$(3).log)
 	$$(HANDOFF_RECORD) --file $(1)/$(1)_$(3).sdc --level $(1) --target $$@ --layout $$< \
-	  --input "SDC=constraints/$(1).sdc" --input "SPEF=$(HANDOFF)/$(1)/$(1)_SS.spef=$(1)/$(1)_SS.spef" \
+	  --input "SDC=constraints/$(1)$(GRADE_TAG).sdc" --input "SPEF=$(HANDOFF)/$(1)/$(1)_SS.spef=$(1)/$(1)_SS.spef" \
 	  $$(call handoff_views,$(1),SS) --out $(HANDOFF_RECORDS)/$(1)/$(1)_$(3).sdc.json
 endef
 

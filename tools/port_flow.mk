@@ -53,7 +53,7 @@ $(call stamp,es_port-start): $(PORT_NETLIST) FORCE
 PORT_FLOORPLAN := $(sort $(PORT_CONFIG) $(ROOT)/flow/es_port/config.mk) flow/common/scan.tcl $(addprefix flow/es_port/, \
 	macro_place.tcl scan_swap.tcl pdn.tcl pins.tcl)
 PORT_STITCH    := flow/es_port/scan_stitch.tcl
-PORT_REPAIR    := flow/es_port/place_repair.tcl
+PORT_REPAIR    := flow/es_port/place_repair.tcl $(if $(GRADE_TAG),flow/es_port/place_spares.tcl flow/common/eco.tcl)
 PORT_CTS       := flow/es_port/cts_prepare.tcl flow/es_port/cts_repair.tcl
 
 # The thread count is config.mk's unless make's command line sets

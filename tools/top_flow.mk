@@ -79,7 +79,8 @@ TOP_FLOORPLAN := $(sort $(TOP_CONFIG) $(ROOT)/flow/duvetyn_es/config.mk) flow/co
 	outline.tcl macro_place.tcl scan_swap.tcl band.tcl pdn.tcl post_pdn.tcl pll_join.tcl \
 	bumps.tcl bump_pins.tcl pins.tcl fastroute.tcl)
 TOP_STITCH    := flow/duvetyn_es/scan_stitch.tcl
-TOP_REPAIR    := flow/duvetyn_es/place_repair.tcl flow/duvetyn_es/port_budgets.tcl constraints/es_port$(GRADE_TAG).sdc
+TOP_REPAIR    := flow/duvetyn_es/place_repair.tcl flow/duvetyn_es/port_budgets.tcl constraints/es_port$(GRADE_TAG).sdc \
+                 $(if $(GRADE_TAG),flow/duvetyn_es/place_spares.tcl flow/common/eco.tcl)
 TOP_CTS       := flow/duvetyn_es/cts_prepare.tcl flow/duvetyn_es/cts_repair.tcl flow/duvetyn_es/port_budgets.tcl \
                  constraints/es_port$(GRADE_TAG).sdc
 
