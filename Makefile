@@ -42,6 +42,7 @@ include $(sort $(filter-out tools/stamps.mk tools/eco.mk tools/eco12.mk,$(wildca
 # after 1.1's, whose layouts it starts from
 include tools/eco.mk
 include tools/eco12.mk
+include tests/formal/formal.mk
 -include model/murphi/model.mk
 
 # ----------------------------------------------------------------------
