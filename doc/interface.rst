@@ -172,6 +172,8 @@ The APB side sees the core leave reset up to 3 ``apb_clk`` cycles late, so
 software writes ``PLL_CFG`` and ``PLL_BYPASS`` only while ``CORE_SOFT_RESET`` is
 1.
 The reset setting gives 156.25 MHz x 32 / (1 x 5) = 1.0 GHz.
+The 1.125 GHz grade keeps that reset value, and software then writes
+0x0000_5124, which gives 156.25 MHz x 36 / (1 x 5) = 1.125 GHz.
 
 ``REVISION`` is new in release 1.1, where it reads 0x0000_0101. In release
 1.0 its offset is unmapped and answers with ``apb_pslverr``. A write to ``REVISION`` completes with

@@ -808,3 +808,90 @@ slot that a shrink frees and the slots of ramping sources carry no data
 (G.7044), so the words per 1,000 cycles through the steps are a property of
 the traffic, which the bench prints apart from both figures.
 
+
+13 The 1.125 GHz grade
+======================
+
+The 1.125 GHz grade runs release 1.2's function at a core period of
+0.888 ns, for a switch core clocked at 1.125 GHz. It replaces release 1.2 in
+the chip as it stands: every pin and register does the same thing in the same
+cycle, and the top keeps release 1.2's outline, pins and pin order. Its RTL
+change is a patch that the build applies after release 1.2's, to a copy of its
+own, so that releases 1.0 to 1.2 still build exactly as before. Its layouts of
+both levels are built anew from synthesis at 0.888 ns.
+
+13.1 Clock
+----------
+
+The PLL gives 1.125 GHz from the 156.25 MHz reference with N 36, M 1 and P 5,
+``PLL_CFG`` 0x0000_5124. The register still resets to 0x0000_5120, and
+software writes the grade's setting while the core is held in soft reset
+(interface, section 2). ``core_clk`` has a period of 0.888 ns in ``func``,
+1.125 GHz rounded down to the picosecond. Every other target stands as for
+1.0 GHz, and the set_max_delay bounds of one core period across the clock
+domains, on the reset inputs and on the PLL's lock become 888 ps.
+
+13.2 Pipeline
+-------------
+
+The partition's pipeline is that of section 2, stage for stage. At 0.888 ns
+the read context's read, modify and write still fits one cycle, since
+synthesis at the shorter period builds its decision and pointer logic from
+faster cells, and the context memories, the bypass registers and the rate
+loop are unchanged. A grant on the pins in cycle 0 returns its word in cycle
+6, and the map switch's first lookup comes two cycles after ``mf_start``.
+
+At the top, each port's free-segment list searched its 128 segments in
+rotating order in one cycle, 20 cells deep. In the grade the search is split
+across two cycles without changing its answer. Registers beside the free map
+hold, for each group of eight segments, whether it has a free segment and
+which is its first, which groups lie after the start's group, and the first
+free segment at or after the start within its own group. They are formed from
+the map's and the start's next values and load on the same gated clock as
+the map, so in every cycle they describe the map and the start that the
+registers hold. The choice then takes the start's own group, else the first
+group after it, else the first group from segment 0, and the list grants the
+same segment in the same cycle as release 1.2's. A proof by induction shows
+the two lists equal at every output (section 13.4).
+
+13.3 Budgets
+------------
+
+The partition's port budgets of the grade are given in the following table,
+in ps after the mean clock arrival at the port registers. On the switch-core
+edge the top keeps its 1.0 GHz budgets, since its wires there are short, and
+the partition takes the shorter cycle. On the centre column the top gives up
+part of its share, where its wires had over 130 ps to spare at global
+routing.
+
+.. table:: Partition budgets of the grade
+
+   ==============================  ===============  ===============
+   Pins                            1.0 GHz, max     1.125 GHz, max
+   ==============================  ===============  ===============
+   Edge inputs                     500              500
+   Edge outputs                    550              550
+   Control inputs                  700              600
+   Control outputs                 625              590
+   Scan inputs in ``func``         670              640
+   ==============================  ===============  ===============
+
+The minima stand as for 1.0 GHz. At 650 ps the control inputs left no room
+for the fast corner's hold buffers beside their setup, since ``seg_gnt_id``
+passes a multiplexer before its register.
+
+In the flow's own mode, where ``scan_en`` is free so that its tree is built
+fast, the top's external delay on ``scan_en`` is 112 ps shorter, so that
+the tree keeps the bound of 1.0 GHz. Sign-off holds ``scan_en`` at 0 in
+``func`` and times it at 10 ns in ``shift``, so the change touches no
+sign-off path.
+
+13.4 Verification
+-----------------
+
+Release 1.2's bench runs unchanged on the grade's RTL and netlists. The free
+list's change is proved equal to release 1.2's list at every output, in every
+cycle after reset, by k-induction over both modules, with ``seg_gnt_id``
+compared from the first grant on, since neither version resets it; a broken
+copy that gives the later groups priority over the start's own group fails
+the proof with a counterexample.

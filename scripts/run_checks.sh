@@ -84,30 +84,35 @@ background_names=()
 check lock               signoff lock
 check lint               make -s lint
 
-# Release 1.2 is the twice-patched copy of the sources, which the
-# function checks judge; the layout checks below are release 1.0's, whose
-# database both ECOs start from
-check eco-source         make -s eco-src eco-lint eco12-src eco12-lint
+# The 1.125 GHz grade's RTL is release 1.2's with the grade's patch, and
+# is the copy that now changes, so the function checks and the partition's
+# layout checks below judge the grade. Release 1.2's own function checks
+# and release 1.0's layout checks ran here until the grade; make signoff
+# still judges release 1.2 in full.
+check source-copies      make -s eco-src eco-lint eco12-src eco12-lint g1125-src g1125-lint
 rm -f "$LOGS"/*.status
-start_background top-function signoff_only signoff/duvetyn_es_eco12.toml lock,design,bench,coverage,mutants \
+start_background top-function signoff_only signoff/duvetyn_es_1125.toml lock,design,bench,coverage,mutants \
   "$LOGS/duvetyn_es_function" "$BACKGROUND_THREADS"
-check reset-x            make -s check-reset-x RESET_X_ARGS="--design designs/duvetyn_es_eco12.json --models build/eco12/src/model"
-check port-function      signoff_only signoff/es_port_eco12.toml lock,design,bench,coverage,mutants "$LOGS/es_port_function"
+check reset-x            make -s check-reset-x RESET_X_ARGS="--design designs/duvetyn_es_1125.json --models build/g1125/src/model"
+check port-function      signoff_only signoff/es_port_1125.toml lock,design,bench,coverage,mutants "$LOGS/es_port_function"
 check resize-older       make -s eco12-resize-older
+check free-list-proof    make -s check-free-list-equiv check-free-list-equiv-selftest
 
-# Partition: synthesis, flow through global placement, equivalence
-check port-synthesis     make -s synth-es_port
-check port-placement     make -s gpl-es_port
-check port-equivalence   make -s eq-es_port
-check port-scan          make -s check-scan-es_port CHECK_PORT_STAGE=3_3_place_gp
+# Partition of the grade: synthesis, flow through global placement,
+# equivalence
+check port-synthesis     make -s g1125-synth-es_port
+check port-placement     make -s g1125-gpl-es_port
+check port-equivalence   make -s g1125-eq-es_port
+check port-scan          make -s g1125-check-scan-es_port CHECK_PORT_STAGE=3_3_place_gp
 check floorplan-selftest make -s check-floorplan-selftest
 check pin-table-selftest make -s check-pin-table-selftest
-check placement-selftest make -s check-gpl-selftest
-check port-early         signoff_early signoff/es_port.toml build/es_port/3_3_place_gp/es_port.def "$LOGS/es_port_early"
+check placement-selftest make -s g1125-check-gpl-selftest
+check port-early         signoff_early signoff/es_port_1125.toml build/g1125/es_port/3_3_place_gp/es_port.def "$LOGS/es_port_early"
 
-# Top: synthesis with the partitions as black boxes, then its constraints
-check top-synthesis      make -s synth-duvetyn_es
-check top-early          signoff_early signoff/duvetyn_es.toml build/duvetyn_es/synth/duvetyn_es.v "$LOGS/duvetyn_es_early"
+# Top of the grade: synthesis with the partitions as black boxes, then its
+# constraints
+check top-synthesis      make -s g1125-synth-duvetyn_es
+check top-early          signoff_early signoff/duvetyn_es_1125.toml build/g1125/duvetyn_es/synth/duvetyn_es.v "$LOGS/duvetyn_es_early"
 
 finish_background
 
