@@ -120,6 +120,10 @@ FLAT_PORT_SPEF   = $(CHECK_PORT_DB)/$(CHECK_PORT_STAGE).spef
 FLAT_TOP_SPEF    = $(CHECK_TOP_DB)/$(CHECK_TOP_STAGE).spef
 endif
 
+# The grade's partition budgets that differ from 1.0 GHz's, as its SDC
+# gives them, for the boundary report
+FLAT_LATE_BUDGETS ?= $(if $(GRADE),control_inputs 600 control_outputs 590 scan_inputs 640)
+
 checks_corner = $(subst SS,ss,$(subst FF,ff,$(1)))
 flat_libs     = $(call corner_libs,$(1)) $(MEMORY_LIB) views/es_pll_$(call checks_corner,$(1)).lib
 
@@ -131,7 +135,7 @@ define flat_run
 	FLAT_SDC=$(ROOT)/constraints/duvetyn_es$(GRADE_TAG).sdc FLAT_MODE=$(1) FLAT_CORNER=$(call checks_corner,$(2)) \
 	FLAT_SUMMARY=$(FLAT_DIR)/$(1)_$(call checks_corner,$(2)).txt FLAT_REPORT=$(FLAT_DIR)/$(1)_$(call checks_corner,$(2)).rpt \
 	FLAT_LATENCIES=$(FLAT_DIR)/$(1)_$(call checks_corner,$(2))_latency.txt \
-	FLAT_THREADS=$(CHECKS_THREADS) \
+	FLAT_THREADS=$(CHECKS_THREADS) FLAT_LATE_BUDGETS="$(FLAT_LATE_BUDGETS)" \
 	  $(CHECKS_PNR) -exit -no_init $(ROOT)/scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(call checks_corner,$(2)).log 2>&1 \
 	  || { tail -n 20 $(FLAT_DIR)/$(1)_$(call checks_corner,$(2)).log; exit 1; }
 	@tail -n 1 $(FLAT_DIR)/$(1)_$(call checks_corner,$(2)).log
