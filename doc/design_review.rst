@@ -186,7 +186,28 @@ Both reviews found the rest to hold: growths, shrinks from three and more
 segments, back-to-back commands on one and on two channels, the relink rule
 of section 4.5, the ``target`` of phase 9, and switches of other ports.
 
-7 Outcome
+7 The 1.125 GHz grade
+=====================
+
+The 1.125 GHz grade (specification, section 13) leaves the partition's read
+path, its bypass and its resize unit as release 1.2 has them, since the read
+context's loop closes at 0.888 ns without a change, so it needs no review of
+a changed read path. Its one RTL change splits each free-segment list's
+search across two cycles. The following table gives the case that the change
+had to meet and the run that covers it.
+
+.. table:: 1.125 GHz grade
+
+   ====  ==============================================  ========  ==================================================  ==================================
+   No.   Case                                            Severity  Fix or reason                                       Test or run
+   ====  ==============================================  ========  ==================================================  ==================================
+   G1    The split search must grant the same segment    high      The summaries load on the free map's own gated      ``check-free-list-equiv``, a proof
+         in the same cycle as release 1.2's, through               clock from the map's and the start's next values,   by induction at every output, and
+         grants, returns and resets.                               so they always describe the registers' map and      release 1.2's bench on the grade's
+                                                                   start; reset loads a full map's summaries.          RTL
+   ====  ==============================================  ========  ==================================================  ==================================
+
+8 Outcome
 =========
 
 The following table gives the outcome of each covering test or run. The bench

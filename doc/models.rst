@@ -345,6 +345,15 @@ edge that the flag needs. A
 shrink from the reset start still passes its ramp, drain and switch at the
 command.
 
+3.5 The 1.125 GHz grade
+-----------------------
+
+The 1.125 GHz grade keeps the partition's pipeline, its context memories and
+its bypass registers as section 3.1 gives them (design specification,
+section 13.2), so the pipeline model stands for the grade as it is. The
+grade's only RTL change is in the top's free-segment lists, which no model
+here holds; a proof by induction covers it instead.
+
 4 Counterexamples
 =================
 

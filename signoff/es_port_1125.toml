@@ -66,10 +66,9 @@ vars = { MODE = "shift" }
 # Partition budgets
 # ----------------------------------------------------------------------
 
-# Every signal port is registered inside the partition, and the cycle is
-# split with the top as flat timing across both levels gave it: the
-# centre column's wires take the top most of the cycle on the control
-# pins.
+# Every signal port is registered inside the partition. The top keeps its
+# 1.0 GHz budgets on the switch-core edge and gives up part of them on the
+# centre column, where flat timing of the grade left it room.
 [[timing.port]]
 name      = ["ing_*", "gnt_*", "mf_start"]
 modes     = ["func", "shift"]
