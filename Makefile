@@ -187,13 +187,20 @@ signoff-es_port_1125: g1125-src
 	@mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/es_port_1125.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/es_port_1125
 
-signoff-duvetyn_es_1125: signoff-es_port_1125 $(ECO12_TOP_FINAL)/duvetyn_es.def
+signoff-duvetyn_es_1125: signoff-es_port_1125 layouts-1.2
 	+$(G1125_MAKE) synth-duvetyn_es final-duvetyn_es power-sources
 	@mkdir -p $(SIGNOFF_STATUS)
 	signoff run signoff/duvetyn_es_1125.toml $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_STATUS)/duvetyn_es_1125
 
 check-own-1125: g1125-src
 	+$(G1125_MAKE) check-own
+
+# Release 1.2's layouts of both levels, in the order that make signoff
+# builds them, also under make -j
+.PHONY: layouts-1.2
+layouts-1.2:
+	+$(MAKE) --no-print-directory -j1 eco12-src eco12-synth-es_port eco-es_port eco12-es_port \
+	  eco12-synth-duvetyn_es eco-duvetyn_es eco12-views-es_port eco12-duvetyn_es
 
 # ----------------------------------------------------------------------
 # Continuous integration: the test command
