@@ -126,3 +126,201 @@ that its tree is built fast. Sign-off holds it at 0 in the functional mode
 and times it at 10 ns in shift, so that path needs no change beyond a
 partition budget that the tree can meet. Every other group keeps at least
 76 ps at placement.
+
+2 The change
+============
+
+2.1 RTL
+-------
+
+The grade's only RTL change is ``eco/rtl_1125.patch``, applied after release
+1.2's patches. It splits each free-segment list's rotating search across two
+cycles (*Duvetyn-ES design specification*, section 13.2): registers beside
+the free map hold each group's summary, the groups after the start's group
+and the first free segment at or after the start in its own group, formed
+from the map's and the start's next values on the map's gated clock. Each
+list gains 84 registers, 672 at the top, and the top's cells rose from 3,527
+to 3,630 um2 in synthesis.
+
+The partition's RTL is release 1.2's. Its read context loop kept 30.9 ps at
+global routing (section 1.2), so the earlier read with forwarding from
+registers was not built, and the read path, its bypass and the pipeline
+model stand as in release 1.2.
+
+2.2 Proof and bench
+-------------------
+
+``make check-free-list-equiv`` proves the grade's list equal to release
+1.2's at every output by k-induction (base case of 6 steps, induction of 4,
+about 4 s), with ``seg_gnt_id`` compared from the first grant on, since
+neither version resets it, and with the summaries' invariant and the shared
+registers' equality asserted and so proved too. Its self-test, which gives
+the groups after the start priority over the start's own group, fails with
+a counterexample in which ``seg_gnt_id`` differs. Release 1.2's bench passed
+all nine runs on the grade's RTL (``make g1125-bench``), and again with the
+simulator's assertions on, so ``summaries_match`` held through every run.
+
+2.3 Budgets
+-----------
+
+The partition's port budgets were revised twice before the layouts that
+were signed off. At the 1.0 GHz budgets, global routing left the control
+inputs 1.0 ps of setup and -10.5 ps of hold at FF, since their hold buffers
+could not fit beside the setup. At 650 ps the hold still missed by 2.5 ps at
+sign-off on ``seg_gnt_id``, which passes a multiplexer before its register.
+At 600 ps, with the control outputs at 590 ps and the scan inputs at 640 ps,
+both levels closed. The top gives up that time on the centre column, where
+its wires to the partitions had 130 ps or more to spare at global routing
+(section 3.3).
+
+At the top's first global routing with the grade's partition, ``scan_en``
+reached the partitions 107.5 ps late in the flow's own mode. That path
+exists only there: sign-off holds ``scan_en`` at 0 in ``func`` and times it
+at 10 ns in ``shift``. The grade's top SDC therefore shortens the external
+delay of ``scan_en`` by 112 ps in the flow's mode alone, which keeps the
+tree to the bound that it had at 1.0 GHz.
+
+3 Layouts
+=========
+
+3.1 Partition
+-------------
+
+The partition was built anew from synthesis at 0.888 ns, on release 1.0's
+outline, hooks and settings (``flow/es_port/config_1125.mk``). Its pins
+stand where they stood, since flat timing asked for no move. The spare
+groups are placed by the grade's own flow after detailed placement, on the
+grid and with the cells of release 1.1's ECO: 40 groups, 560 cells of
+58.3 um2, every row within 14.5 um of a group, the same counts as release
+1.1's. The following table gives the figures of the layout flow's own
+timing.
+
+.. table:: es_port of the grade, the flow's own figures
+
+   ==============================  ================================================
+   Figure                          Value
+   ==============================  ================================================
+   Synthesis                       29,714 cells, 7,228 flops, 7,270.7 um2
+   Global routing                  overflow 11 tracks on 11 gcell edges, none short
+   Routed, SS                      setup +23.6 ps, hold +18.2 ps
+   Routed, FF                      hold +8.0 ps
+   Utilization after routing       54.0%, against 52% with 2 points and 3 more for
+                                   the clock tree and hold repair
+   Routing and antennas            0 violations
+   ==============================  ================================================
+
+The partition's power at sign-off's workload is 68.34 mW at TT against
+60.76 mW at 1.0 GHz, and its static drop 0.434% on VDD and 0.366% on VSS
+against the limit of 0.5% (0.415% at 1.0 GHz), from a partial sign-off run
+of the layout of section 3.1. The grid of release 1.0 therefore stands; it
+has 0.066 points in hand.
+
+3.2 Top
+-------
+
+The top was built anew from synthesis at 0.888 ns with the grade's partition
+views, on release 1.0's outline, pin placement and settings
+(``flow/duvetyn_es/config_1125.mk``). Its spare groups are placed as the
+partition's: 72 groups, 1,008 cells of 105.0 um2, as in release 1.1. The
+following table gives the flow's own figures.
+
+.. table:: duvetyn_es of the grade, the flow's own figures
+
+   ==============================  ================================================
+   Figure                          Value
+   ==============================  ================================================
+   Synthesis                       17,043 cells, 4,504 flops, 3,629.8 um2
+   Global routing                  overflow 1 track on 1 gcell edge, none short
+   Routed, SS                      setup +37.2 ps, hold +41.4 ps
+   Routed, FF                      hold +16.4 ps
+   Utilization                     79.2%, against 78% with 2 points
+   Routing and antennas            0 violations
+   ==============================  ================================================
+
+Sign-off's frozen check against release 1.2's final DEF found the ports,
+the pins, their order and the outline unchanged. The layouts are pictured in
+``runs/es_port_1125.png`` and ``runs/duvetyn_es_1125.png`` (``make
+g1125-image-es_port``, ``make g1125-image-duvetyn_es``).
+
+3.3 Paths before and after
+--------------------------
+
+The following table gives the worst path of each group at SS, before any
+change (section 1, release 1.2's RTL, global routing for the partition and
+placement for the top) and on the routed layouts with extracted parasitics
+(``make g1125-groups-es_port GROUPS_STAGE=6_final`` and its top twin).
+
+.. table:: Worst setup slack of each group, ps
+
+   ===================  ===================  ========  ======  ===================================
+   Level                Group                Before    After   Path after
+   ===================  ===================  ========  ======  ===================================
+   es_port              rd_context_rmw       30.9      38.7    16 cells, 239.8 ps in the memory
+   es_port              wr_context_rmw       24.5      48.0    22 cells
+   es_port              data_macro_inputs    71.1      104.6   ``w3_select`` to a data memory
+   es_port              edge_inputs          100.4     89.6    ``ing_data`` to ``w2_data``
+   es_port              edge_outputs         81.2      88.8    ``egr_data`` to its pin
+   es_port              control_inputs       1.0       24.1    ``cfg_req`` to ``request_a``
+   es_port              control_outputs      3.2       51.7    ``cfg_rdata`` to its pin
+   es_port              scan_ports           5.9       23.6    ``scan_en`` to a map's clock gate
+   es_port              rd_select_fanout     23.0      39.0    ``g3_select`` to ``ready``
+   es_port              wr_select_fanout     19.8      35.6    ``w3_select`` to a ring's gate
+   duvetyn_es           free_list_search     -42.3     66.7    13 cells from ``group_any``
+   duvetyn_es           free_list_other      -42.3     37.2    ``chosen_q`` to ``start_first``
+   duvetyn_es           edge_inputs          101.2     101.8   ``ing_data`` to its edge register
+   duvetyn_es           centre_to_partition  281.5     212.7   ``map_arm`` to the partition
+   duvetyn_es           partition_to_centre  198.5     261.7   the partition to ``ready_q``
+   duvetyn_es           scan_enable          -71.2     47.0    ``scan_en`` in the flow's mode
+   duvetyn_es           core_reset           76.2      118.4   the core reset to a free count
+   ===================  ===================  ========  ======  ===================================
+
+The free list's new critical path runs from ``chosen_q`` through the start's
+increment to the summary of the start's group, 16 cells, with 37.2 ps to
+spare.
+
+4 Own checks
+============
+
+``make check-own-1125`` ran every own check on the layouts of section 3 and
+all passed. The following table gives its figures.
+
+.. table:: Own checks of the grade
+
+   ==============================  ================================================
+   Check                           Result
+   ==============================  ================================================
+   Scan shift                      17 of 17 chains, 62,302 scan flops, the spare
+                                   flops left out
+   Scan exit                       20 of 20 checks
+   Four-state reset                no control output unknown after reset
+   Flat timing, func, SS           setup +31.2 ps, hold +18.2 ps, insertion
+                                   493.6 ps, skew 28.4 ps
+   Flat timing, func, FF           hold +10.4 ps, insertion 338.7 ps, skew 28.5 ps
+   Flat timing, shift              setup +341.5 ps (SS), hold +10.4 ps (FF)
+   SLVT share                      16.1% of the whole design, 17.3% in a
+                                   partition, against 32%
+   Utilization                     54.0% partition, 79.2% top, within the
+                                   checker's tolerance
+   Views against the layout        within 0.7 ps at SS, TT and FF, tolerance 5 ps
+   ==============================  ================================================
+
+Flat timing's boundary report, against the grade's budgets, gives the time
+that the top's side takes of each partition pin group's cycle and the
+largest budget that the partition's own paths would leave. The following
+table gives the late side in ps.
+
+.. table:: Boundary at SS, func
+
+   ==================  ======  ==========  =====================
+   Pins                Budget  Top's use   Partition's room
+   ==================  ======  ==========  =====================
+   Edge inputs         500     279.9       618.1
+   Edge outputs        550     379.6       657.1
+   Control inputs      600     496.9       634.7
+   Control outputs     590     507.0       606.3
+   Scan inputs         640     546.2       673.2
+   ==================  ======  ==========  =====================
+
+Every group holds its budget by 83 ps or more on the top's side, and the
+partition's own paths would allow each budget to rise further, so the split
+stands.
