@@ -38,3 +38,7 @@ es_port_eco12_ao21,es_port,eco12_6_final,5.4,0,18.4,0,0,,95612fc+wt
 es_port_eco12,es_port,eco12_6_final,4.8,0,18.4,0,0,,b54fac2
 duvetyn_es_eco12,duvetyn_es,eco12_6_final,7.1,0,46.7,0,0,,b54fac2
 es_port_eco12_signoff,es_port,signoff,13.9,0,10.5,0,0,5471.3,006022a
+es_port_1125_item2_grt,es_port,5_1_grt,1.0,0,-10.5,10,,,f0fd3cb+wt
+duvetyn_es_1125_item2_place,duvetyn_es,3_place,-71.2,-461.1,,,,,f0fd3cb+wt
+es_port_1125,es_port,6_final,23.6,0,8.0,0,0,,721e65e
+duvetyn_es_1125,duvetyn_es,6_final,37.2,0,16.4,0,0,,721e65e
