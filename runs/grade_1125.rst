@@ -324,3 +324,91 @@ table gives the late side in ps.
 Every group holds its budget by 83 ps or more on the top's side, and the
 partition's own paths would allow each budget to rise further, so the split
 stands.
+
+5 Sign-off
+==========
+
+5.1 Record runs
+---------------
+
+``make -j2 signoff-1125 RECORD=1`` ran on a clean clone of commit 9868663
+with an empty ``build/``, from 01:28 to 02:51. It built release 1.2's
+layouts of both levels beside the grade's partition, then the grade's top,
+ran the sign-off command on ``es_port_1125`` and ``duvetyn_es_1125`` and then
+``make check-own-1125``, and wrote the figures into ``runs/signoff.csv``. The
+clone's grade layouts equal those of section 3 (the partition's DEF and
+netlist compared), and its release 1.1 and 1.2 DEFs and release 1.0 and 1.2
+netlists equal the ones signed off for release 1.2. The verdict lines were
+these.
+
+::
+
+    SIGNOFF OPEN es_port_1125 (not signed off): 24 passed; open: bench, coverage, mutants, gatesim;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN duvetyn_es_1125 (not signed off): 30 passed; open: levels;
+      not applicable: antenna, faults, record
+    check-own: all passed
+
+Every item open stands in ``signoff/pending`` and comes from release 1.2's
+locked bench, which the partition's sign-off runs at the grade's 0.888 ns:
+
+- In ``resize``, the bench places three CMD writes one core cycle early
+  (``port 0: CMD write's access edge in cycle 55357, placed in cycle 55356``,
+  and ports 6 and 3). Its ``place_write`` rounds the ratio of the APB and
+  core periods, 2.0 / 0.888 = 2.25, to 2 where it stretches the APB low
+  phase, which holds only at a whole ratio. The writes are taken, and every
+  word is delivered.
+- In ``core_reset``, the bench writes ``PLL_CFG`` 0x5240 and expects
+  ``edge_clk`` at a fixed 1.0 ns. At 0.888 ns the bench runs ``ref_clk`` at
+  5.683 ns, so the PLL gives 0.888 ns: ``edge_clk period 0.888 ns with
+  PLL_CFG 5240``.
+
+Release 1.2's own RTL fails both runs the same way at 0.888 ns (``make
+eco12-bench REF_PERIOD_NS=0.888``), with the same three cycles and the same
+message, and the grade's RTL passes them at the bench's 1.0 ns. Coverage
+and mutants need every run to pass with no mutant on, so they were not
+judged at the partition's level; the gate-level runs fail on the same two
+runs and pass the other 12 items. The top's sign-off, whose bench runs the
+grade's RTL through the PLL's reset setting at 1.0 GHz, passed its bench,
+coverage, mutants and gate-level runs, and is open only because the
+partition's verdict is. No bench patch was made for the grade.
+
+No release run was made: ``--release`` admits no open item, so both levels
+would fail it on the items above alone.
+
+5.2 Figures
+-----------
+
+The following table gives the record runs' figures, beside release 1.2's.
+
+.. table:: Sign-off figures of the grade
+
+   ===================================  ==========================  ==========================
+   Figure                               1.125 GHz grade             Release 1.2, 1.0 GHz
+   ===================================  ==========================  ==========================
+   Partition setup, SS                  +28.6 ps (``scan_in``)      +13.9 ps
+   Partition hold, SS / FF              +18.1 / +10.2 ps            +18.7 / +10.5 ps
+   Partition power, TT                  68.34 mW                    60.76 mW
+   Partition static drop                0.434% VDD, 0.366% VSS      0.415%
+   Partition cells, synthesis           29,704                      30,080
+   Partition utilization                54.0%                       53.2%
+   Top setup, SS                        +51.1 ps (free list)        +25.4 ps
+   Top hold, SS / FF                    +40.7 / +16.6 ps            +47.2 / +17.3 ps
+   Top power, TT                        558.9 mW                    498.2 mW
+   Top static drop                      1.69% VSS, 1.40% VDD,       1.62% VSS
+                                        0.15% VDDA
+   Top mutants, all / control           26 of 30, 18 of 20          26 of 30, 18 of 20
+   Top coverage, lines / branches       99.05% / 99.16%             99.72% / 99.71%
+   Top gate-level runs                  18 of 18                    18 of 18
+   Frozen against release 1.2           ports, pins, pin order and  \-
+                                        outline unchanged
+   DRC, LVS, routing                    0 at both levels            0 at both levels
+   ===================================  ==========================  ==========================
+
+The top's power takes the partitions' figure from their report, at
+0.888 ns, and its own cells' activity from its workload, which runs the
+PLL's reset setting, 1.0 GHz; the top's own cells drew about 12 mW at
+1.0 GHz, so this leaves out about 1.5 mW. Of the top's 7 lines not covered, 5
+are the failure branches of the free list's ``summaries_hold``, which the
+invariant never takes, and 2 are the resize unit's default branch, which
+release 1.2's run left uncovered too.

@@ -8,7 +8,8 @@ frame-aligned map switchover, the edge retiming registers and the clock PLL.
 Each partition stores 128-bit words in rings of 64-byte segments held in eight
 1R1W memories, answers fabric grants at a fixed latency of six cycles, and
 grows or shrinks a channel by one slot at a time following the G.7044 LCR and
-BWR sequences.
+BWR sequences. A 1.125 GHz grade runs release 1.2's function, cycle for
+cycle, at a core period of 0.888 ns on the same outline and pins.
 
 ![Partition of release 1.2, the spares that its metal-only fix uses in cyan, the other spares in magenta](runs/es_port_eco12.png)
 
@@ -19,7 +20,8 @@ groups that the fix of release 1.2 wires in metal in cyan.
 `runs/duvetyn_es_eco12.png` shows the top with the two spare ties that
 `REVISION` now reads, `runs/es_port_eco.png` and `runs/duvetyn_es_eco.png`
 show release 1.1, and `runs/duvetyn_es_layout.png` and
-`runs/es_port_layout.png` release 1.0.
+`runs/es_port_layout.png` release 1.0. `runs/es_port_1125.png` and
+`runs/duvetyn_es_1125.png` show the 1.125 GHz grade's layouts.
 
 The specification is `doc/specification.rst`, the pins and registers are in
 `doc/interface.rst`, the review findings with their tests are in
@@ -34,9 +36,13 @@ ECO on the routed databases of release 1.0, with spare cell groups at both
 levels for later metal-only changes (specification, section 11). Release 1.2
 fixes a fault of the resize unit that has been in the RTL since release 1.0,
 as a metal-only ECO on release 1.1's routed databases that wires spare cells
-and moves no cell (specification, section 12). Each release's RTL, bench and
-model changes are patches in `eco/`, applied in order to copies of the
-sources, so make rebuilds releases 1.0 and 1.1 exactly as before. Tags do not
+and moves no cell (specification, section 12). The 1.125 GHz grade runs
+release 1.2's function at a core period of 0.888 ns, with its layouts of both
+levels built anew, the top's outline, pins and pin order kept, and the
+free-segment lists' search split across two cycles (specification, section
+13). Each release's RTL, bench and model changes are patches in `eco/`,
+applied in order to copies of the sources, so make rebuilds releases 1.0 to
+1.2 exactly as before. Tags do not
 reach the landed repository, so each release is named by its commit in the
 following table.
 
@@ -45,6 +51,7 @@ following table.
 | 1.0 | 7e2a2b9 | built by the layout flow | SIGNOFF PASS in its release run (`runs/release_1_0.rst`); **open** on today's bench | the two-to-one shrink at full load hangs or drops a word (specification 12.1) |
 | 1.1 | c3bccd0 | the 1.0 databases changed by `flow/es_port/eco.tcl` and `flow/duvetyn_es/eco.tcl` | **open** at both levels (`runs/eco_1_1.rst`) | the same shrink fault; throughput through steps 991.46 per 1,000 cycles measured over steps |
 | 1.2 | 006022a | the 1.1 databases changed in metal by `flow/es_port/eco12.tcl` and `flow/duvetyn_es/eco12.tcl` | **SIGNOFF PASS** at both levels, in the record runs and in the release runs (`runs/eco_1_2.rst`) | none known; the shrink's ramp must end at the new rate and hold each value for a multiframe (specification 12.1) |
+| 1.125 GHz grade | 9868663 | built anew at 0.888 ns by the layout flow with `flow/LEVEL/config_1125.mk` | **not signed off**: SIGNOFF OPEN at both levels in the record runs, open only on release 1.2's locked bench at 0.888 ns (`runs/grade_1125.rst`, section 5); no release run | none known in the design; those of 1.2 |
 
 Releases 1.0 and 1.1 stay open with the shrink fault, in rows of
 `signoff/pending` that name their configurations alone (`es_port`,
@@ -52,6 +59,24 @@ Releases 1.0 and 1.1 stay open with the shrink fault, in rows of
 shows release 1.2's resize run failing on their RTL on the shrink.
 
 ## Status
+
+The 1.125 GHz grade is **not signed off**. In the record runs on a clean
+clone of commit 9868663 (`make -j2 signoff-1125 RECORD=1`), the partition
+gave SIGNOFF OPEN with 24 checks passed and the top SIGNOFF OPEN with 30
+checks passed, and the project's own checks all passed on the grade's
+layouts. Every open item comes from release 1.2's bench, which is locked and
+which the partition's sign-off runs at 0.888 ns: its `resize` run places
+three configuration writes one cycle early, because it rounds the ratio of
+the APB and core periods (2.25) to a whole number, and its `core_reset` run
+expects the core clock at a fixed 1.0 ns. Release 1.2's RTL fails both runs
+the same way at 0.888 ns, and every word is delivered. Coverage, mutants and
+two gate-level runs of the partition rest on those runs, and the top's level
+check on the partition's verdict; they stand in `signoff/pending`. All other
+checks pass at both levels, timing, power, drop, DRC and LVS among them, and
+the top's frozen check found release 1.2's outline, pins and pin order
+unchanged. No release run was made, since `--release` admits no open item.
+The commits after 9868663 add the record's figures and documents; none
+changes a source of the layouts, the bench or the sign-off configurations.
 
 Release 1.2 is **signed off** at both levels: in the record runs on a clean
 clone of commit 006022a both configurations gave SIGNOFF PASS (partition 29
@@ -67,40 +92,53 @@ the older RTL to CI, and change documents and run records; none changes a
 source of the layouts, the bench or the sign-off configurations.
 
 The following table gives each target against its measured figure for
-release 1.2. Unless a row says otherwise, the figures come from the record
-runs on a clean clone of commit 006022a (section 5 of `runs/eco_1_2.rst`),
-recorded in `runs/signoff.csv`. Figures that rest on the memories'
+release 1.2 and for the 1.125 GHz grade. Unless a row says otherwise,
+release 1.2's figures come from the record runs on a clean clone of commit
+006022a (section 5 of `runs/eco_1_2.rst`), and the grade's from the record
+runs on a clean clone of commit 9868663 and `make check-own-1125` in the same
+build (section 5 of `runs/grade_1125.rst`), both recorded in
+`runs/signoff.csv`. The grade's top runs its bench through the PLL's reset
+setting, at 1.0 GHz, and its partition at 0.888 ns. Figures that rest on the memories'
 typical-only timing view are estimates.
 
-| Target | Limit | Measured (1.2) | Run |
-|---|---|---|---|
-| Throughput at full rate | at least 999 words per 1,000 cycles on every port | 1000.000 (least port) | bench `workload`, sign-off goal `bench_words_per_kcycle` |
-| Throughput through a grow and a shrink sequence | at least 999 words per 1,000 words taken in | 999.585 (least port), no word lost or repeated | bench `workload`, sign-off goal `bench_step_words_per_kword` |
-| Resize at full load | every resize finishes, no word lost | 11 named cases on every port pass, release 1.1's failing case (`two_to_one_full_rate`) among them | bench `resize` |
-| Grant to data | at most 8 cycles | 6 cycles, every answer | bench `latency` |
-| Slot-map switch | at most 5 cycles after `mf_start` | 2 cycles, all armed ports in one cycle | bench `switch` |
-| Gate-level runs | every run from three random starts and all ones | 16 of 16 partition, 18 of 18 top | sign-off `gatesim` |
-| Lines and branches covered | at least 90% | partition 99.55% and 99.57%; top 99.72% and 99.71% | sign-off `coverage` |
-| Mutants caught | 26 of 30 (85%), 14 of 20 in control (70%) | partition 29 of 30, 20 of 20; top 26 of 30, 18 of 20, one more of each proved equivalent | sign-off `mutants` |
-| ECO cells moved, added, removed | 0 moved; added and removed as the goals state | partition 0, 1, 0; top 0, 1, 2; base layers kept at both | sign-off `frozen`, `goals` |
-| ECO nets rerouted | 40 partition, 12 top | 29 partition, 4 top | sign-off `frozen` |
-| Equivalence to the patched RTL | proved | proved at both levels | sign-off `equiv` |
-| Partition setup, SS | at least 0 | +13.9 ps (1.1: +17.7) | partition sign-off `slack` |
-| Partition hold, SS / FF | at least 0 | +18.7 ps / +10.5 ps | partition sign-off `slack` |
-| Top setup, SS | at least 0 | +25.4 ps | top sign-off `slack` |
-| Top hold, SS / FF | at least 0 | +47.2 ps / +17.3 ps | top sign-off `slack` |
-| Flat setup, func SS | at least 0 | +4.8 ps (1.1: +7.1) | `make check-own-eco12` on the clean clone (flat timing) |
-| Flat hold, SS / FF (func and shift) | at least 0 | +18.4 ps / +10.8 ps | same run |
-| Insertion delay from `u_pll/clk_out` | at most 600 ps | 493.1 ps (SS) | same run |
-| Skew across both levels | at most 100 ps | 22.0 ps (SS), 30.9 ps (FF) | same run |
-| Partition views against its layout | within 5 ps | -0.8 / -0.4 / +0.3 ps (SS / TT / FF) | same run |
-| SLVT share | at most 32% of cells | 7.1% of 304,916 | same run |
-| Scan | every chain shifts | 17 of 17 chains, 3,614 and 3,613 flops in each partition's two chains | same run (scan shift); 20 of 20 scan exit checks |
-| DRC, LVS, routing, both levels | no marker | 0 | sign-off `drc`, `lvs`, `routing` |
-| Static IR drop | 0.5% partition, 2.0% top and VDDA | partition 0.415% at 60.76 mW; top 1.62% on its worst net at 498.2 mW (TT) | sign-off `ir` |
-| Outline (goal) | 16,500 and 174,000 um2 | 16,325 and 172,455 um2, as 1.0 | sign-off `goals` |
+| Target | Limit | Measured (1.2) | Measured (1.125 GHz grade) | Run |
+|---|---|---|---|---|
+| Throughput at full rate | at least 999 words per 1,000 cycles on every port | 1000.000 (least port) | 1000.000 (least port) in both levels' runs | bench `workload`, sign-off goal `bench_words_per_kcycle` |
+| Throughput through a grow and a shrink sequence | at least 999 words per 1,000 words taken in | 999.585 (least port), no word lost or repeated | 999.585 at the top, 999.674 in the partition's run at 0.888 ns | bench `workload`, sign-off goal `bench_step_words_per_kword` |
+| Resize at full load | every resize finishes, no word lost | 11 named cases on every port pass, release 1.1's failing case (`two_to_one_full_rate`) among them | passes at the top; at 0.888 ns the partition's run delivers every word but fails on the locked bench's placement of three writes (open) | bench `resize` |
+| Grant to data | at most 8 cycles | 6 cycles, every answer | 6 cycles, every answer | bench `latency` |
+| Slot-map switch | at most 5 cycles after `mf_start` | 2 cycles, all armed ports in one cycle | 2 cycles, all armed ports in one cycle | bench `switch` |
+| Gate-level runs | every run from three random starts and all ones | 16 of 16 partition, 18 of 18 top | top 18 of 18; partition 12 of 16, `resize` and `core_reset` open on the bench | sign-off `gatesim` |
+| Lines and branches covered | at least 90% | partition 99.55% and 99.57%; top 99.72% and 99.71% | top 99.05% and 99.16%; partition not judged (open on the bench) | sign-off `coverage` |
+| Mutants caught | 26 of 30 (85%), 14 of 20 in control (70%) | partition 29 of 30, 20 of 20; top 26 of 30, 18 of 20, one more of each proved equivalent | top 26 of 30, 18 of 20, one more of each proved equivalent; partition not judged (open on the bench) | sign-off `mutants` |
+| ECO cells moved, added, removed | 0 moved; added and removed as the goals state | partition 0, 1, 0; top 0, 1, 2; base layers kept at both | not an ECO: built anew, the top's ports, pins, pin order and outline those of 1.2 | sign-off `frozen`, `goals` |
+| ECO nets rerouted | 40 partition, 12 top | 29 partition, 4 top | not an ECO | sign-off `frozen` |
+| Equivalence to the patched RTL | proved | proved at both levels | proved at both levels; the free list also proved equal to 1.2's by induction | sign-off `equiv` |
+| Partition setup, SS | at least 0 | +13.9 ps (1.1: +17.7) | +28.6 ps at 0.888 ns | partition sign-off `slack` |
+| Partition hold, SS / FF | at least 0 | +18.7 ps / +10.5 ps | +18.1 ps / +10.2 ps | partition sign-off `slack` |
+| Top setup, SS | at least 0 | +25.4 ps | +51.1 ps at 0.888 ns | top sign-off `slack` |
+| Top hold, SS / FF | at least 0 | +47.2 ps / +17.3 ps | +40.7 ps / +16.6 ps | top sign-off `slack` |
+| Flat setup, func SS | at least 0 | +4.8 ps (1.1: +7.1) | +31.2 ps at 0.888 ns | `make check-own-eco12` on the clean clone (flat timing) |
+| Flat hold, SS / FF (func and shift) | at least 0 | +18.4 ps / +10.8 ps | +18.2 ps / +10.4 ps | same run |
+| Insertion delay from `u_pll/clk_out` | at most 600 ps | 493.1 ps (SS) | 493.6 ps (SS) | same run |
+| Skew across both levels | at most 100 ps | 22.0 ps (SS), 30.9 ps (FF) | 28.4 ps (SS), 28.5 ps (FF) | same run |
+| Partition views against its layout | within 5 ps | -0.8 / -0.4 / +0.3 ps (SS / TT / FF) | -0.7 / -0.4 / -0.3 ps | same run |
+| SLVT share | at most 32% of cells | 7.1% of 304,916 | 16.1% of 315,353 | same run |
+| Scan | every chain shifts | 17 of 17 chains, 3,614 and 3,613 flops in each partition's two chains | 17 of 17 chains, 62,302 scan flops; 20 of 20 scan exit checks | same run (scan shift); 20 of 20 scan exit checks |
+| DRC, LVS, routing, both levels | no marker | 0 | 0 | sign-off `drc`, `lvs`, `routing` |
+| Static IR drop | 0.5% partition, 2.0% top and VDDA | partition 0.415% at 60.76 mW; top 1.62% on its worst net at 498.2 mW (TT) | partition 0.434% at 68.34 mW; top 1.69% on VSS at 558.9 mW (TT) | sign-off `ir` |
+| Outline (goal) | 16,500 and 174,000 um2 | 16,325 and 172,455 um2, as 1.0 | 16,325 and 172,455 um2, as 1.2 | sign-off `goals` |
 
 Known limits, each with its cause in the run records:
+
+- The 1.125 GHz grade is open on release 1.2's locked bench, which assumes a
+  1.0 ns core period in two places when the partition's sign-off runs it at
+  0.888 ns (`signoff/pending`, `runs/grade_1125.rst` section 5). A bench that
+  derives both from the clock it is given would close them; none was made
+  for the grade.
+- The grade's top takes its own cells' activity from a workload at the PLL's
+  reset setting, 1.0 GHz, so its power figure leaves out about 1.5 mW of
+  the 558.9 mW; the partitions' power is that of their run at 0.888 ns.
 
 - A shrink's ramp must end at the new rate and hold each value for at least
   a multiframe, as G.7044's ramp does; otherwise a two-to-one shrink can stay
@@ -125,16 +163,20 @@ Known limits, each with its cause in the run records:
 ## Building and testing
 
 The test command is `make test`, which `.ci/run` calls. It runs the RTL
-lint, the patched copies of releases 1.1 and 1.2 with their lint, the lock,
-design, bench, coverage and mutant checks of the sign-off command on the 1.2
-configurations of both levels, the four-state reset of the 1.2 RTL, release
+lint, the patched copies of releases 1.1 and 1.2 and of the 1.125 GHz grade
+with their lint, the lock, design, bench, coverage and mutant checks of the
+sign-off command on the grade's configurations of both levels, whose RTL is
+the one that now changes, the four-state reset of the grade's RTL, release
 1.2's resize run on the RTL of releases 1.1 and 1.0 (which must fail there on
-the shrink), the partition's flow through global placement with its checks
-and the equivalence proof of release 1.0, whose databases both ECOs start
-from, the floorplan checker's and the pin-table script's self-tests, and the
-early sign-off runs of both levels. It ends with a line `checks: N passed, N
-failed`. The top's function checks run beside the others at 10 threads, and
-the rest at 4. A rehearsal on a clean clone of commit 0fc52f2 (empty `HOME`, `CI=true`) passed its 17 checks in 796 s; the commit after it changes only this sentence.
+the shrink), the proof of the grade's free list against release 1.2's with
+its self-test, the grade's partition through global placement with its
+checks and its equivalence proof, the floorplan checker's and the pin-table
+script's self-tests, and the early sign-off runs of both levels of the
+grade. It ends with a line `checks: N passed, N failed`. The top's function
+checks run beside the others at 10 threads, and the rest at 4. To make room
+for the grade, release 1.2's function checks and release 1.0's partition
+flow, equivalence and early runs left CI; `make signoff` still judges
+release 1.2 in full. A rehearsal on a clean clone of commit 9868663 (empty `HOME`, `CI=true`) passed its 18 checks in 836 s, beside a sign-off run.
 
 Make reruns a stage when the content of one of its inputs, settings or tools
 changes, and only then, so a fresh checkout beside a restored `build/`
@@ -157,9 +199,13 @@ rebuilds nothing (`runs/rebuild_by_content.rst`).
 | `make signoff-1.1`, `make signoff-base` | the same for release 1.1 or 1.0 |
 | `make check-own`, `make check-own-eco`, `make check-own-eco12` | the project's own checks on the routed levels of 1.0, 1.1 or 1.2: scan shift, scan exit, four-state reset, flat timing, the targets and the partition's views against its layout |
 | `make model`, `make model-variants` | the two models, and their fault variants, among them the rule of releases 1.0 and 1.1 and release 1.2's rule without its flag (needs Debian's `rumur`; outside CI) |
-| `make handoff` | writes the hand-off of both levels of release 1.2 (`HANDOFF_RELEASE=1.1` or `1.0` for the earlier ones: databases, GDS, DEF, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC of each mode, and the PLL's views and model) into `build/handoff`, checks the partition's views against its layout, and writes `MANIFEST.txt`; needs no sign-off run |
+| `make handoff` | writes the hand-off of both levels of release 1.2 (`HANDOFF_RELEASE=1.1` or `1.0` for the earlier ones, `make g1125-handoff` for the grade: databases, GDS, DEF, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC of each mode, and the PLL's views and model) into `build/handoff`, checks the partition's views against its layout, and writes `MANIFEST.txt`; needs no sign-off run |
 | `make check-abstract`, `make check-handoff-selftest`, `make check-abstract-selftest` | the partition's views against its layout at each corner, and both checks on their own bad inputs |
 | `make check-pin-table-selftest` | the script that prints the integration notes' pin tables, on small good and faulty layouts |
+| `make g1125-src`, `make g1125-lint`, `make g1125-bench` | the 1.125 GHz grade's copy of the sources in `build/g1125/src`, its lint, and release 1.2's bench on it |
+| `make g1125-TARGET` | any layout, check or hand-off target of the grade under `build/g1125`, for example `make g1125-final-es_port`, `make g1125-final-duvetyn_es`, `make g1125-groups-es_port GROUPS_STAGE=5_1_grt` (worst path of each group) or `make g1125-handoff` (the grade's hand-off at 0.888 ns, with its manifest) |
+| `make check-free-list-equiv`, `make check-free-list-equiv-selftest` | the proof of the grade's free list against release 1.2's, and the proof on a broken copy, which must fail |
+| `make signoff-1125` | both levels of the grade from a clean checkout (and release 1.2's layouts, for the top's frozen comparison), the sign-off command on `es_port_1125` and `duvetyn_es_1125`, then `make check-own-1125`, the own checks on the grade's layouts; `RECORD=1` and `RELEASE=1` as for `make signoff` |
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools that `tools/README.rst`
