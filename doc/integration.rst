@@ -62,6 +62,19 @@ cells of each partition and two spare ties of the top are in use, and the
 other spares stay as release 1.1 placed them. Its sign-off figures are in the
 run record *Release 1.2 ECO* and in ``runs/signoff.csv``.
 
+The 1.125 GHz grade (*Duvetyn-ES design specification*, section 13) runs
+release 1.2's function at 1.125 GHz, and ``make g1125-handoff`` hands it
+off with its SDC, Liberty and SPEF at 0.888 ns. Its layouts of both levels
+are built anew, but the top keeps release 1.2's outline, pins, pin order,
+bumps and supplies, so the pin and bump tables of this document hold for
+it. Software writes ``PLL_CFG`` 0x0000_5124 while the core is held in soft
+reset (*Duvetyn-ES interface*, section 2.3). The partition's budgets on the
+centre column differ (specification, section 13.3), the top's chain holds
+4,486 flops with the free lists' new registers, and the spare groups stand
+on release 1.1's grid, all free. Sign-off's workload gives 558.9 mW at TT,
+68.34 mW in each partition. Its figures are in the run record *The 1.125 GHz
+grade*, and it is not signed off (see the README's status).
+
 The tables marked as generated were printed by ``scripts/pin_table.py`` from
 the routed top and the partition's abstract of the release run, and from the
 PLL's committed abstract. The script fails when a pin is not placed, a pin
@@ -612,8 +625,10 @@ chain.
    ``scan_in[0..15]`` to ``scan_out[0..15]``   3,604 (1.0),      two per partition
                                                3,613 (1.1),
                                                3,614 and 3,613
-                                               (1.2)
-   ``scan_in[16]`` to ``scan_out[16]``         3,814             the top, core flops first, APB flops last
+                                               (1.2 and the
+                                               1.125 GHz grade)
+   ``scan_in[16]`` to ``scan_out[16]``         3,814, 4,486      the top, core flops first, APB flops last
+                                               (the grade)
    ==========================================  ================  ==========================================
 
 Scan shifting leaves arbitrary bits in ``PLL_CFG`` and ``PLL_BYPASS``, so

@@ -826,7 +826,7 @@ both levels are built anew from synthesis at 0.888 ns.
 The PLL gives 1.125 GHz from the 156.25 MHz reference with N 36, M 1 and P 5,
 ``PLL_CFG`` 0x0000_5124. The register still resets to 0x0000_5120, and
 software writes the grade's setting while the core is held in soft reset
-(interface, section 2). ``core_clk`` has a period of 0.888 ns in ``func``,
+(interface, section 2.3). ``core_clk`` has a period of 0.888 ns in ``func``,
 1.125 GHz rounded down to the picosecond. Every other target stands as for
 1.0 GHz, and the set_max_delay bounds of one core period across the clock
 domains, on the reset inputs and on the PLL's lock become 888 ps.
