@@ -229,7 +229,7 @@ $(TOP_BUILD)/%/duvetyn_es.png: $(TOP_BUILD)/%/duvetyn_es.def
 # Worst setup path of each group of paths at one saved stage
 # ----------------------------------------------------------------------
 # make groups-duvetyn_es GROUPS_STAGE=5_1_grt, with the groups of
-# flow/duvetyn_es/path_groups.txt; the rule's helpers are port_flow.mk's.
+# flow/duvetyn_es/path_groups.txt; its functions are port_flow.mk's.
 .PHONY: groups-duvetyn_es
 groups-duvetyn_es:
 	@mkdir -p $(TOP_BUILD)/$(GROUPS_STAGE)
