@@ -176,7 +176,7 @@ grade. It ends with a line `checks: N passed, N failed`. The top's function
 checks run beside the others at 10 threads, and the rest at 4. To make room
 for the grade, release 1.2's function checks and release 1.0's partition
 flow, equivalence and early runs left CI; `make signoff` still judges
-release 1.2 in full. A rehearsal on a clean clone of commit 9868663 (empty `HOME`, `CI=true`) passed its 18 checks in 836 s, beside a sign-off run.
+release 1.2 in full. A rehearsal on a clean clone of commit d58afa2 (empty `HOME`, `CI=true`) passed its 18 checks in 1,058 s, beside a sign-off run of release 1.2 on the same machine.
 
 Make reruns a stage when the content of one of its inputs, settings or tools
 changes, and only then, so a fresh checkout beside a restored `build/`
