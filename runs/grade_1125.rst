@@ -412,3 +412,13 @@ PLL's reset setting, 1.0 GHz; the top's own cells drew about 12 mW at
 are the failure branches of the free list's ``summaries_hold``, which the
 invariant never takes, and 2 are the resize unit's default branch, which
 release 1.2's run left uncovered too.
+
+5.3 Release 1.2 on the same build
+---------------------------------
+
+On the same clone, after the record runs, ``make signoff`` judged release
+1.2 on the layouts that the clone had rebuilt from nothing, from 02:52 to
+04:16. Both configurations gave SIGNOFF PASS (``es_port_eco12`` 30 checks
+passed, ``duvetyn_es_eco12`` 32), and ``check-own-eco12`` passed every own
+check, so the grade's changes to the shared make files leave release 1.2
+buildable and signed off.

@@ -78,7 +78,12 @@ unchanged. No release run was made, since `--release` admits no open item.
 The commits after 9868663 add the record's figures and documents; none
 changes a source of the layouts, the bench or the sign-off configurations.
 
-Release 1.2 is **signed off** at both levels: in the record runs on a clean
+Release 1.2 stays **signed off**. On the clean clone of commit 9868663 that
+made the grade's record runs, make rebuilt release 1.2's netlists and
+layouts from nothing, equal to those signed off, and `make signoff` gave
+SIGNOFF PASS for both 1.2 configurations again (partition 30 checks passed,
+top 32), with the project's own checks all passed. Release 1.2 was signed
+off at both levels as follows: in the record runs on a clean
 clone of commit 006022a both configurations gave SIGNOFF PASS (partition 29
 checks passed, top 31), the partition's release run gave SIGNOFF PASS with
 its figures compared with the record, the top's release run gave SIGNOFF PASS too (32 checks passed, its figures compared with the record), and the project's own
