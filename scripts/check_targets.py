@@ -49,8 +49,15 @@ FIELDS = {
 }
 LATENCY = re.compile(r"^latency_(\w+)\s+" + NUMBER + r" " + NUMBER + r" (\S+) (\S+)$")
 
-# Port budgets across the partitions' boundary are reported, not judged
-BOUNDARY = re.compile(r"^boundary_\w+\s+late .* early .*$")
+# Port budgets across the partitions' boundary: each group's late and
+# early figure against the budget that the partition's SDC gives it.
+# Case analysis leaves only the test controls untimed.
+BOUNDARY = re.compile(r"^boundary_(\w+)\s+(late .*) (early .*)$")
+BOUNDARY_SIDE = re.compile(r"^(late|early) (?:(untimed)|(-?\d+(?:\.\d+)?) of (-?\d+(?:\.\d+)?) (holds|fails) by "
+                           r"(-?\d+(?:\.\d+)?) \(([^\s()]+)\) (?:room|need) .*)$")
+BOUNDARY_GROUPS = ("edge_inputs", "edge_outputs", "control_inputs", "control_outputs",
+                   "scan_inputs", "test_controls", "scan_outputs")
+UNTIMED_GROUPS = ("test_controls",)
 HEADER  = re.compile(r"^flat_timing mode (\w+) corner (\w+) parasitics (extracted|estimated)$")
 
 
@@ -63,9 +70,20 @@ def read_summary(path):
     if not header:
         raise Failure(f"{path}: first line not understood: {lines[0]}")
     summary = {"mode": header.group(1), "corner": header.group(2), "parasitics": header.group(3),
-               "latency": {}, "path": path}
+               "latency": {}, "boundary": {}, "path": path}
     for line in lines[1:]:
-        if BOUNDARY.match(line):
+        match = BOUNDARY.match(line)
+        if match:
+            group = match.group(1)
+            if group in summary["boundary"]:
+                raise Failure(f"{path}: boundary of {group} given twice")
+            sides = []
+            for text in match.group(2, 3):
+                side = BOUNDARY_SIDE.match(text)
+                if not side:
+                    raise Failure(f"{path}: unparsed boundary line: {line}")
+                sides.append(side.groups())
+            summary["boundary"][group] = sides
             continue
         match = LATENCY.match(line)
         if match:
@@ -186,6 +204,16 @@ def check_flat(report, paths, trial, partitions):
         mean = float(summary["edge_register_mean_ps"][0])
         report.judge(abs(offset) <= SKEW_PS, f"{label}: edge_clk {offset:+.1f} ps from the edge registers' "
                                              f"mean of {mean:.1f} ps, limit {SKEW_PS:.0f}")
+        for group in BOUNDARY_GROUPS:
+            if group not in summary["boundary"]:
+                report.judge(False, f"{label}: no boundary figures of {group}")
+                continue
+            for side, untimed, outside, budget, verdict, margin, pin in summary["boundary"][group]:
+                if untimed:
+                    report.judge(group in UNTIMED_GROUPS, f"{label}: boundary {group} {side} untimed")
+                    continue
+                report.judge(verdict == "holds", f"{label}: boundary {group} {side} {outside} of {budget} ps "
+                                                 f"{verdict} by {margin} ({pin})")
         for group, (low, high, low_pin, high_pin) in sorted(summary["latency"].items()):
             print(f"note: {label}: {group:<9} {low:6.1f} to {high:6.1f} ps ({low_pin} to {high_pin})")
     return estimated

@@ -220,29 +220,13 @@ set edge_clk  [expr {[get_property [sta::find_pin edge_clk] arrival_max_rise] - 
 # ----------------------------------------------------------------------
 # Partition port budgets seen across the boundary
 # ----------------------------------------------------------------------
-# The groups and budgets of es_port.sdc in this mode, late and early. A
-# speed grade's partition SDC moves some late budgets of func, which
-# FLAT_LATE_BUDGETS then gives as pairs of group and ps.
-set late_budgets [dict create edge_inputs 500 edge_outputs 550 control_inputs 700 control_outputs 625 scan_inputs 670]
-if {[info exists ::env(FLAT_LATE_BUDGETS)] && $mode eq "func"} {
-  foreach {group late} $::env(FLAT_LATE_BUDGETS) {
-    if {![dict exists $late_budgets $group] || ![string is double -strict $late]} {
-      fail "FLAT_LATE_BUDGETS: $group $late is not a group and a budget"
-    }
-    dict set late_budgets $group $late
-  }
+# The groups and their late and early budgets in this mode come from the
+# partition's own SDC, the file that its layout and sign-off take them
+# from. A group whose ports the SDC gives different budgets stops the run.
+source [file join [file dirname [info script]] partition_budgets.tcl]
+if {[catch {partition_group_budgets [need_file [setting FLAT_PORT_SDC] "partition SDC"] $mode} port_groups]} {
+  fail "port budgets: $port_groups"
 }
-set scan_late    [expr {$mode eq "func" ? [dict get $late_budgets scan_inputs] : 2500}]
-set control_late [dict get {func 500 shift 2500} $mode]
-set output_late  [dict get {func 660 shift 2500} $mode]
-set port_groups [list \
-  edge_inputs     in  {ing_valid ing_slot* ing_data* gnt_valid gnt_slot* mf_start}                         [list [dict get $late_budgets edge_inputs] 0] \
-  edge_outputs    out {egr_valid egr_data*}                                                               [list [dict get $late_budgets edge_outputs] -15] \
-  control_inputs  in  {rst_n map_arm cfg_req cfg_write cfg_addr* cfg_wdata* seg_empty seg_gnt seg_gnt_id*} [list [dict get $late_budgets control_inputs] 0] \
-  control_outputs out {map_ready irq cfg_ack cfg_err cfg_rdata* seg_req seg_ret seg_ret_id*}              [list [dict get $late_budgets control_outputs] -20] \
-  scan_inputs     in  {scan_in*}                                                                          [list $scan_late 10] \
-  test_controls   in  {scan_en test_mode}                                                                 [list $control_late 10] \
-  scan_outputs    out {scan_out*}                                                                         [list $output_late -15]]
 
 # The SDC's clock uncertainty, which the required times at registers
 # carry and which each side of the boundary counts once
