@@ -15,7 +15,7 @@ CHECK_PORT_DB     = $(BUILD)/es_port/orfs/results/asap7/es_port/base
 CHECK_TOP_DB      = $(BUILD)/duvetyn_es/orfs/results/asap7/duvetyn_es/base
 CHECK_NETLISTS    = $(CHECKS_BUILD)/netlists
 
-.PHONY: check-own check-scan check-scan-es_port check-scan-exit check-scan-exit-selftest check-reset-x flat-timing \
+.PHONY: flat-budget-selftest check-own check-scan check-scan-es_port check-scan-exit check-scan-exit-selftest check-reset-x flat-timing \
 	check-targets check-own-selftest checks-netlists
 
 # ----------------------------------------------------------------------
@@ -120,9 +120,8 @@ FLAT_PORT_SPEF   = $(CHECK_PORT_DB)/$(CHECK_PORT_STAGE).spef
 FLAT_TOP_SPEF    = $(CHECK_TOP_DB)/$(CHECK_TOP_STAGE).spef
 endif
 
-# The grade's partition budgets that differ from 1.0 GHz's, as its SDC
-# gives them, for the boundary report
-FLAT_LATE_BUDGETS ?= $(if $(GRADE),control_inputs 600 control_outputs 590 scan_inputs 640)
+# The boundary report reads the partition's budgets from its own SDC
+FLAT_PORT_SDC ?= $(ROOT)/constraints/es_port$(GRADE_TAG).sdc
 
 checks_corner = $(subst SS,ss,$(subst FF,ff,$(1)))
 flat_libs     = $(call corner_libs,$(1)) $(MEMORY_LIB) views/es_pll_$(call checks_corner,$(1)).lib
@@ -135,7 +134,7 @@ define flat_run
 	FLAT_SDC=$(ROOT)/constraints/duvetyn_es$(GRADE_TAG).sdc FLAT_MODE=$(1) FLAT_CORNER=$(call checks_corner,$(2)) \
 	FLAT_SUMMARY=$(FLAT_DIR)/$(1)_$(call checks_corner,$(2)).txt FLAT_REPORT=$(FLAT_DIR)/$(1)_$(call checks_corner,$(2)).rpt \
 	FLAT_LATENCIES=$(FLAT_DIR)/$(1)_$(call checks_corner,$(2))_latency.txt \
-	FLAT_THREADS=$(CHECKS_THREADS) FLAT_LATE_BUDGETS="$(FLAT_LATE_BUDGETS)" \
+	FLAT_THREADS=$(CHECKS_THREADS) FLAT_PORT_SDC=$(FLAT_PORT_SDC) \
 	  $(CHECKS_PNR) -exit -no_init $(ROOT)/scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(call checks_corner,$(2)).log 2>&1 \
 	  || { tail -n 20 $(FLAT_DIR)/$(1)_$(call checks_corner,$(2)).log; exit 1; }
 	@tail -n 1 $(FLAT_DIR)/$(1)_$(call checks_corner,$(2)).log
@@ -182,6 +181,29 @@ check-targets:
 	  --targets flow/duvetyn_es/floorplan_targets.toml --config flow/duvetyn_es/config$(GRADE_TAG).mk
 
 # ----------------------------------------------------------------------
+# The boundary report on a budget that disagrees with the layout
+# ----------------------------------------------------------------------
+# Flat timing reads a copy of the partition SDC whose control inputs
+# take 450 ps, less than the top takes at SS, and the targets must
+# then fail on that group. Not in CI: it times the routed layouts.
+FLAT_BUDGET_SELFTEST = $(CHECKS_BUILD)/flat_budget_selftest
+
+flat-budget-selftest: checks-netlists
+	@rm -rf $(FLAT_BUDGET_SELFTEST)
+	@mkdir -p $(FLAT_BUDGET_SELFTEST)/sdc
+	cp $(FLAT_PORT_SDC) $(FLAT_BUDGET_SELFTEST)/sdc/
+	patch -s -d $(FLAT_BUDGET_SELFTEST)/sdc -p1 < $(OWN_CASES)/budgets/overrun.patch
+	+$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_BUDGET_SELFTEST)/flat \
+	  FLAT_PORT_SDC=$(FLAT_BUDGET_SELFTEST)/sdc/$(notdir $(FLAT_PORT_SDC))
+	@if python3 scripts/check_targets.py $(subst $(FLAT_DIR),$(FLAT_BUDGET_SELFTEST)/flat,$(CHECK_TARGETS_ARGS)) \
+	    > $(FLAT_BUDGET_SELFTEST)/targets.log 2>&1; then \
+	  echo "FAIL: the targets passed on a budget of 450 ps"; exit 1; fi
+	@grep '^FAIL' $(FLAT_BUDGET_SELFTEST)/targets.log
+	@grep -q '^FAIL: func ss: boundary control_inputs late .* of 450 ps fails by' $(FLAT_BUDGET_SELFTEST)/targets.log \
+	  || { echo "FAIL: the targets did not fail on the control inputs' budget"; exit 1; }
+	@echo "flat-budget-selftest: the boundary report failed on the disagreeing budget, as it must"
+
+# ----------------------------------------------------------------------
 # All of them, each run whatever the others gave
 # ----------------------------------------------------------------------
 check-own:
@@ -197,8 +219,9 @@ check-own:
 # Each check on its own bad inputs
 # ----------------------------------------------------------------------
 # Every case must fail with its own message. Scan cases break a copy of
-# the stage's netlists, reset cases patch a copy of the RTL, and target
-# cases read small summaries and netlists of their own.
+# the stage's netlists, reset cases patch a copy of the RTL, target
+# cases read small summaries and netlists of their own, and budget cases
+# patch a copy of a partition SDC.
 OWN_CASES := tests/cases/own
 
 check-own-selftest: checks-netlists
@@ -216,6 +239,9 @@ check-own-selftest: checks-netlists
 	    reset-x) bash scripts/four_state_reset.sh --work $$work --patch $(OWN_CASES)/$$input \
 	               --simulator "$(RESET_X_SIM)" > $$log 2>&1;; \
 	    targets) python3 scripts/check_targets.py $$flats $$netlists > $$log 2>&1;; \
+	    budgets) mkdir -p $$work && cp $$more $$work/ && \
+	             { [ "$$input" = - ] || patch -s -d $$work -p1 < $(OWN_CASES)/$$input; } && \
+	             tclsh scripts/partition_budgets.tcl $$work/$$(basename $$more) func > $$log 2>&1;; \
 	    *)       echo "unknown check $$check" > $$log; false;; \
 	  esac; \
 	  status=$$?; \
