@@ -8,6 +8,7 @@ BUILD      := $(ROOT)/build
 ECO_SRC    := $(BUILD)/eco/src
 ECO12_SRC  := $(BUILD)/eco12/src
 G1125_SRC  := $(ROOT)/build/g1125/src
+G1125_SRC12 := $(ROOT)/build/g1125/src12
 THREADS    ?= 8
 
 # Speed grade of the layout: empty for 1.0 GHz, 1125 for the 1.125 GHz
@@ -149,7 +150,7 @@ eco12-lint: eco12-src
 # Every layout target of the grade runs as g1125-TARGET, which makes
 # TARGET under build/g1125 with the grade's constraints and settings.
 G1125_BUILD   := $(ROOT)/build/g1125
-G1125_PATCHES := $(ECO12_PATCHES) $(wildcard eco/rtl_1125.patch)
+G1125_PATCHES := $(ECO12_PATCHES) $(wildcard eco/rtl_1125.patch) $(wildcard eco/bench_1125.patch)
 G1125_MAKE     = $(MAKE) --no-print-directory GRADE=1125 BUILD=$(G1125_BUILD)
 
 .PHONY: g1125-src g1125-lint
@@ -164,6 +165,22 @@ $(G1125_SRC)/applied: $(call stamp,g1125-src)
 	touch $@
 
 $(eval $(call source_stamp,g1125-src,$(G1125_PATCHES) $(ECO_SOURCES)))
+
+# Release 1.2's RTL with the grade's bench, for the bench's own evidence
+G1125_SRC12_PATCHES := $(ECO12_PATCHES) $(wildcard eco/bench_1125.patch)
+
+.PHONY: g1125-src12
+g1125-src12: $(G1125_SRC12)/applied
+
+$(G1125_SRC12)/applied: $(call stamp,g1125-src12)
+	rm -rf $(G1125_SRC12)
+	mkdir -p $(G1125_SRC12)
+	cp -r rtl tb model $(G1125_SRC12)/
+	for patch in $(G1125_SRC12_PATCHES); do patch -p1 -s -d $(G1125_SRC12) < $$patch || exit 1; done
+	@find $(G1125_SRC12) -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
+	touch $@
+
+$(eval $(call source_stamp,g1125-src12,$(G1125_SRC12_PATCHES) $(ECO_SOURCES)))
 
 g1125-lint: g1125-src
 	verilator --lint-only --timing --no-sched-zero-delay --timescale 1ns/1ps -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module duvetyn_es lint/waivers.vlt $(subst $(ECO_SRC),$(G1125_SRC),$(ECO_LINT_FILES))

@@ -50,14 +50,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +apb_period_ns=4",
-      "+test=resize",
-      "+test=switch",
-      "+test=refuse +apb_period_ns=4",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=latency",
-      "+test=registers"
+      "+test=workload +apb_period_ns=4 +pll_cfg=5124",
+      "+test=resize +pll_cfg=5124",
+      "+test=switch +pll_cfg=5124",
+      "+test=refuse +apb_period_ns=4 +pll_cfg=5124",
+      "+test=core_reset +pll_cfg=5124",
+      "+test=apb_reset +pll_cfg=5124",
+      "+test=latency +pll_cfg=5124",
+      "+test=registers +pll_cfg=5124"
     ]
   },
   "spec": "doc/specification.rst",

@@ -889,8 +889,17 @@ sign-off path.
 13.4 Verification
 -----------------
 
-Release 1.2's bench runs unchanged on the grade's RTL and netlists. The free
-list's change is proved equal to release 1.2's list at every output, in every
+The grade's bench is release 1.2's with a patch of its own, which changes it
+only where it assumed a 1.0 ns core period. It places a configuration write
+at the core cycle asked for at any ratio of the APB and core periods, and
+expects ``edge_clk``'s period from the reference and the ``PLL_CFG`` setting
+in force. With the grade's argument it runs as the grade's software does, at
+a 6.4 ns reference, with ``PLL_CFG`` 0x0000_5124 written while the core is
+held in soft reset and the core released after lock, so that every run,
+gate-level run and power workload of both levels runs the core at 0.888 ns.
+The reset value 0x0000_5120 is read at every power-up and after both resets.
+
+The free list's change is proved equal to release 1.2's list at every output, in every
 cycle after reset, by k-induction over both modules, with ``seg_gnt_id``
 compared from the first grant on, since neither version resets it; a broken
 copy that gives the later groups priority over the start's own group fails

@@ -185,7 +185,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # The PLL's 3 mW comes from its Liberty view's leakage on VDDA, so it is
 # not added again here.
 [power]
-workload        = "+test=workload +apb_period_ns=10"
+workload        = "+test=workload +apb_period_ns=10 +pll_cfg=5124"
 
 # The committed power sources must follow the bump plan and the
 # partition's abstract
