@@ -607,7 +607,8 @@ def main():
 
     # A spare pattern that names chained flops leaves the count short of
     # the chains, as a stitched spare would
-    if args.break_kind and args.break_kind.startswith("spare:"):
+    spare_case = bool(args.break_kind and args.break_kind.startswith("spare:"))
+    if spare_case:
         args.spare.append(args.break_kind.split(":", 1)[1])
         print(f"scan: spare pattern {args.spare[-1]} names chained flops")
         args.break_kind = None
@@ -681,7 +682,10 @@ def main():
         else:
             print(f"pass: {label}: {chain.length} flops, output {parity}, {compared} bits compared")
     # The spare case names chained flops as spares whatever drives them
-    placed = scan_flop_count(modules, top, args.spare, not (args.break_kind or "").startswith("spare:"))
+    placed = scan_flop_count(modules, top, args.spare, not spare_case)
+    if spare_case and placed == scan_flop_count(modules, top, args.spare[:-1]):
+        print(f"FAIL: spare pattern {args.spare[-1]} names no scan flop, so the case breaks nothing")
+        failed += 1
     if not failed and lengths != placed:
         print(f"FAIL: the chains hold {lengths} flops, the netlist {placed} scan flops")
         failed += 1
