@@ -207,6 +207,61 @@ had to meet and the run that covers it.
                                                                    start; reset loads a full map's summaries.          RTL
    ====  ==============================================  ========  ==================================================  ==================================
 
+The grade's bench is release 1.2's with a patch of its own (specification,
+section 13.4). It was compared with release 1.2's bench check by check by an
+engineer who wrote none of it, who worked placed writes at APB to core
+period ratios of 2.0, 2.25, 4.0 and 4.5, a placed write within 10 ps of a
+core edge, ``core_reset``'s PLL changes at 0x5120, 0x5124 and 0x5240 from a
+6.4 ns reference and the bypass period check through it, and ran the patch's
+self-test. The comparison found no check of release 1.2's bench weakened.
+The following table gives each finding with its test.
+
+.. table:: Review of the grade's bench patch
+
+   ====  ==============================================  ========  ==================================================  ==================================
+   No.   Case                                            Severity  Fix or reason                                       Test or run
+   ====  ==============================================  ========  ==================================================  ==================================
+   G2    Release 1.2's bench fails at 0.888 ns: three    high      The patch places writes from the core edges'        ``resize`` and ``core_reset`` of
+         CMD writes a cycle early in ``resize``, and a             times, and expects the period of the setting in     release 1.2's bench at 0.888 ns
+         fixed 1.0 ns after 0x5240 in ``core_reset``.              force.                                              (run record, section 5.1)
+   G3    A placed write must land in the cycle asked     high      Each of 44 placed writes logged landed in its       ``resize`` and ``switch`` at both
+         for at ratios 2.0, 2.25, 4.0 and 4.5.                     cycle, the access edge 0.11 to 0.78 ns into it.     periods; self-test ``aim_late``
+                                                                                                                       at all four ratios
+   G4    An access edge within 10 ps of a core edge.     medium    The search never takes a time nearer than 0.11 ns.  A copy that forces an edge 5 ps
+                                                                   Forced to 5 ps, the clock's guard moves the edge    from a core edge, with the guard
+                                                                   0.3 ns within its cycle, and without the guard      on and off
+                                                                   the race check fails the run.
+   G5    The PLL changes of ``core_reset`` from a        high      0x5120 gave 1.000 ns, 0x5124 0.888 ns (half         ``core_reset`` with
+         6.4 ns reference, and the bypass period.                  period 444.44 ps rounded to 444), 0x5240 1.000 ns,  ``+pll_cfg=5124``; self-test
+                                                                   bypass 6.400 ns, each checked within 1%.            ``write_5128``, ``write_5244``,
+                                                                                                                       ``wrong_reference``
+   G6    Some changed checks were not seen to fail:      medium    Cases added.                                        Self-test ``offset_wide``,
+         the ramp poll's per-port offset, ``LOCK_LOST``                                                                ``lose_lock_lost``,
+         set and ``CORE_IN_RESET`` in the bring-up, and                                                                ``no_soft_reset``, ``aim_late_2.0``
+         placement at a ratio of 2.0.
+   G7    The self-test passed on an empty case list or   medium    It now fails on either.                             ``make g1125-bench-selftest``
+         a case with no message.
+   G8    At whole ratios each placement moves the APB    low       Harmless: the window excludes the middle of the     Placement log of ``resize`` at
+         phase 10 ps earlier.                                      third APB cycle, and the guard holds.               1.0 ns
+   G9    Each run spends 446 to 542 core cycles at       low       As the grade's software does. No channel is open    Core-period counter in a copy
+         1.0 ns before the grade's write, and                      in those cycles; the power workload spends 540 of   of the bench, every run and the
+         ``core_reset`` and ``apb_reset`` 613 and 501              330,363 cycles at 1.0 ns.                           power workload
+         at 1.0 ns or in bypass.
+   G10   Words and registers checked must not fall.      high      At 1.0 ns without the argument every log equals     Counters in copies of both
+                                                                   release 1.2's but ``switch``, whose first placed    benches, every run of both
+                                                                   shrink switches a multiframe earlier (706 to 708    configurations
+                                                                   accesses, 12,192 to 12,193 words). At 0.888 ns
+                                                                   every run makes more accesses and checks more
+                                                                   words than release 1.2's at 1.0 ns.
+   G11   Bench state left unset could differ between     medium    The patch's variables are set before use. From      Random starts (seeds 22, 33, all
+         random starts.                                            random starts the runs pass, except that seed 12    ones) of six runs on the RTL
+                                                                   stops at 2 ns on the free list's
+                                                                   ``return_not_free`` assertion, before reset, with
+                                                                   release 1.2's bench and RTL too.
+   G12   Specification section 13.4 said release 1.2's   low       Rewritten.                                          \-
+         bench ran unchanged on the grade.
+   ====  ==============================================  ========  ==================================================  ==================================
+
 8 Outcome
 =========
 

@@ -1050,3 +1050,39 @@ was left undecided on each.
                                                                     analysis did not reach
    =====  ========================================================  ================================================
 
+
+11 The 1.125 GHz grade
+======================
+
+The grade's bench is release 1.2's with ``eco/bench_1125.patch``, which make
+applies to the grade's copy alone (specification, section 13.4). Its runs,
+their arguments and their time are release 1.2's, and the grade's
+configurations add ``+pll_cfg=5124`` to each run and to the top's power
+workload. The argument sets the reference to 6.4 ns at both levels, and the
+bench then writes the setting with the core held in soft reset, releases the
+core after lock, clears ``LOCK_LOST`` and checks ``edge_clk``'s period. Where
+a run returns ``PLL_CFG`` to its reset value or changes it for its own
+checks, the run brings the grade's setting back in the same way before its
+traffic. At a partition's sign-off a period that the setting does not make
+from 6.4 ns stops the run at once.
+
+A placed write finds a time in the core cycle asked for from the core edges'
+times, so any ratio of the APB and core periods works, and keeps its access
+edge and the two rising edges before it 10 ps beyond the clock's 0.1 ns
+guard. Periods measured after a change of ``PLL_CFG`` are checked within 1%
+against ref_clk x M x P / N of the setting in force, with the half period
+rounded to the picosecond as the PLL rounds it, and against ref_clk in
+bypass.
+
+``make g1125-bench-matrix`` runs every run of both configurations on release
+1.2's RTL at 1.0 ns without the argument, and on release 1.2's and the
+grade's RTL at 0.888 ns with it. ``make g1125-bench-selftest`` builds a copy
+of the grade's bench with each case of ``tests/cases/bench_1125/faults.sed``
+behind a plusarg of its own, and needs every case to end in ``BENCH FAIL``
+with its own message: writes placed one core cycle late at ratios of 2.0,
+2.25, 4.0 and 4.5, ``PLL_CFG`` settings other than those that the period
+checks expect, a wrong reference in bypass, periods and references that the
+setting does not make, ``LOCK_LOST`` set or cleared wrongly, the setting
+written without the soft reset, and the kept and reset values taken from the
+wrong setting. The review findings are in the design review, section 7, and
+the runs in the run record *The 1.125 GHz grade*, section 6.

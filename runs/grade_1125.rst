@@ -422,3 +422,195 @@ On the same clone, after the record runs, ``make signoff`` judged release
 passed, ``duvetyn_es_eco12`` 32), and ``check-own-eco12`` passed every own
 check, so the grade's changes to the shared make files leave release 1.2
 buildable and signed off.
+
+6 The grade's bench
+===================
+
+6.1 Why it changes
+------------------
+
+Section 5.1 gives the two failures of release 1.2's bench at 0.888 ns, with
+their messages, on the grade's RTL and on release 1.2's. Both come from the
+bench's assumption of a 1.0 ns core period, which it states in
+``core_reset`` and assumes in ``place_write``. The top's runs, gate-level
+runs and power workload also ran the core at the PLL's reset setting,
+1.0 GHz, so the top never ran at the grade's clock. Release 1.2's bench is
+locked; the grade's copy alone takes a patch of its own,
+``eco/bench_1125.patch``, which make applies after ``eco/bench.patch`` and
+``eco/bench_1_2.patch``. Releases 1.0 to 1.2 keep their benches byte for
+byte.
+
+6.2 The patch
+-------------
+
+The patch changes the bench where it states or assumes a 1.0 ns core period,
+and adds one argument, ``+pll_cfg=5124``, which the grade's two
+configurations append to every run and to the top's power workload. The
+following table gives its changes.
+
+.. table:: Changes of the grade's bench patch
+
+   ==========================  ==================================================  ==================================================
+   Place                       Release 1.2's bench                                 The grade's bench
+   ==========================  ==================================================  ==================================================
+   ``place_write``             rounds the ratio of the APB and core periods to a   finds, in the next APB cycle, a time inside the
+                               whole number and stretches the APB low phase by     core cycle asked for, from the core edges' times,
+                               the remainder of the slots still short, in core     whose access edge and the two rising edges before
+                               periods                                             it keep the clock's 0.1 ns guard plus 10 ps from
+                                                                                   every core edge, and stretches the low phase to it
+   ``arm_pinned``,             ``int'(apb_period_ns + 0.5)``, the APB period in    whole core cycles of one APB cycle plus one, from
+   ``sweep_every_slot``        ns taken as core cycles                             the measured core period (the same at 1.0 ns)
+   ``read_status_until``,      40 cycles as the room for a status read             40 ns of cycles (40 at 1.0 ns, 46 at 0.888 ns)
+   ``run_setup_steps``
+   ``check_ramp_lengths``      ``apb_period_ns`` ns taken as cycles for each       the same APB cycles converted to core cycles
+                               port's offset
+   ``core_reset`` after        ``edge_clk`` between 0.99 and 1.01 ns               within 1% of ref_clk x M x P / N of 0x5240, with
+   ``PLL_CFG`` 0x5240                                                              the half period rounded as the PLL rounds it
+   Bring-up (``+pll_cfg``)     none; the core runs at the reset setting            reads ``PLL_CFG`` 0x5120, sets
+                                                                                   ``CORE_SOFT_RESET``, writes and reads back
+                                                                                   0x5124, releases the core, waits for lock,
+                                                                                   expects ``LOCK_LOST`` and clears it, and checks
+                                                                                   ``edge_clk`` against 0x5124's period
+   Reference (``+pll_cfg``)    a partition's core period x 6.4                     6.4 ns at both levels; a run stops at once if the
+                                                                                   setting's period differs from the partition's by
+                                                                                   over 1%, or the top's reference is not 6.4 ns
+   ``core_reset``,             traffic at 0x5240 after the run's PLL checks; the   with the argument, the grade's setting is brought
+   ``apb_reset``               value kept through one domain's reset is 0x5240     back after those checks, and the value kept
+                                                                                   through each reset is 0x5124; 0x5240 is still
+                                                                                   written, read back and its period checked
+   ``registers``               ``PLL_CFG`` against its reset value after           against the setting in force; its reset value is
+                               bring-up                                            read by the bring-up before the write
+   ==========================  ==================================================  ==================================================
+
+Without the argument the patched bench behaves as release 1.2's: on release
+1.2's RTL at 1.0 ns every run's log equals the unpatched bench's line for
+line, except ``switch``, whose first placed shrink now switches one
+multiframe earlier (cycle 6,961 for 7,041), since release 1.2's placement
+overshot by a multiframe where fewer slots than the rounded ratio were left,
+and which makes 708 APB accesses for 706. With the argument every run makes
+at least as many APB accesses and checks at least as many words as release
+1.2's bench at 1.0 ns (``workload`` 627,547 words against 565,272,
+``registers`` 8,629 accesses against 8,519). Each run starts at the reset
+setting until 0x5124 locks, about 0.5 to 1 us, as a chip does, and in
+``core_reset`` the core also runs at 1.0 ns in the 0x5240 window, with idle
+grants, while the run's PLL checks execute.
+
+Placed writes come from three runs: ``resize`` (17 writes, APB at 2 ns, a
+ratio of 2.0 at 1.0 ns and 2.25 at 0.888 ns), ``switch`` and ``workload``
+(5 and 8 writes, APB at 4 ns, ratios 4.0 and 4.5). The closest placed access
+edge to a core edge was 0.114 ns, in one ``resize`` write at 2.25.
+
+6.3 Review
+----------
+
+An engineer who wrote none of the patch compared the patched bench with
+release 1.2's, check by check, and worked the cases of the design review,
+section 7, through it with instrumented copies of both benches. Every check
+that the patch touches was found kept or tightened, none loosened, and the
+checks it adds are the bring-up's ``PLL_CFG`` reads, ``CORE_IN_RESET``,
+``LOCK_LOST`` set and cleared, the period after every write of the grade's
+setting, and the start check of the run's arguments. The following table
+gives the PLL changes of ``core_reset`` with the argument, from its log.
+
+.. table:: PLL changes of ``core_reset`` at a 6.4 ns reference
+
+   ===================  ================  ==========  =================================  ===================
+   Setting              Expected period   Measured    Change and lock                    Core out of reset
+   ===================  ================  ==========  =================================  ===================
+   0x5120, power-up     1.000 ns          1,000 ps    2.0 ns, 412.8 ns                   415.5 ns
+   0x5124, bring-up     0.888 ns          888 ps      470.0 ns, 880.0 ns                 882.5 ns
+   0x5240               1.000 ns          1,000 ps    bypass off 4,185.8 ns, 4,598.4 ns  4,601.0 ns
+   Bypass               6.400 ns          6,400 ps    \-                                 \-
+   0x5124, brought      0.888 ns          888 ps      4,773.8 ns, 5,187.2 ns             5,189.5 ns
+   back
+   ===================  ================  ==========  =================================  ===================
+
+The review's findings, three self-test cases and a guard of the self-test
+against an empty case list among them, were fixed before the runs below.
+
+7 One source for the partition's budgets
+========================================
+
+Flat timing's boundary report took the partition's late budgets from a copy:
+1.0 GHz's in the script, and the grade's three changed ones from a make
+variable, in ``func`` alone. In ``shift`` it therefore reported the grade's
+control inputs and outputs against 700 and 625 ps, where the grade's SDC
+gives 600 and 590 in every mode. Flat timing now reads every group's late
+and early budget from the partition's own SDC, the file that its layout and
+sign-off take them from (``constraints/es_port_1125.sdc`` for the grade),
+with ``scripts/partition_budgets.tcl``, which runs the SDC in a scratch
+interpreter in the mode timed. A group whose ports the SDC gives different
+budgets stops the run, and ``scripts/check_targets.py`` now fails on a
+boundary figure beyond its budget, where it used to report them only.
+
+On the grade's routed layouts (``make g1125-flat-timing
+g1125-check-targets`` at commit 9e30bbf) every group held in both modes at
+both corners, with the figures of section 5 and 87 targets passed. Shown
+failing once:
+
+- ``make g1125-flat-budget-selftest`` timed the same layouts against a copy
+  of the SDC whose control inputs take 450 ps, less than the top takes at
+  SS, and the targets failed on that group alone::
+
+      FAIL: func ss: boundary control_inputs late 496.9 of 450 ps fails by 46.9 (u_port3/cfg_wdata[8])
+      FAIL: shift ss: boundary control_inputs late 499.3 of 450 ps fails by 49.3 (u_port3/cfg_wdata[8])
+
+- The own checks' self-test reads the grade's SDC, which passes, and a copy
+  that gives ``cfg_wdata`` a budget of its own, which fails with ``group
+  control_inputs: max budgets disagree``, and a flat summary whose control
+  inputs miss their budget, which fails the targets.
+
+6.4 Evidence on three designs
+-----------------------------
+
+``make g1125-bench-matrix`` at commit 6601333 ran the patched bench on three
+designs, each as both configurations run it. The following table gives the
+result of each set. Its run times were taken beside the record run's layouts
+and a sign-off run of release 1.2, so they are not given; sign-off's own
+bench times follow in section 8.
+
+.. table:: The grade's bench on three designs
+
+   ==================================  ============  =========  ==========  ========================
+   Design and configuration            Period        Argument   Runs        Words per 1,000 taken in
+   ==================================  ============  =========  ==========  ========================
+   Release 1.2's RTL, top              6.4 ns ref    none       9 of 9      999.585
+   Release 1.2's RTL, partition        1.0 ns        none       8 of 8      999.585
+   Release 1.2's RTL, top              6.4 ns ref    0x5124     9 of 9      999.656
+   Release 1.2's RTL, partition        0.888 ns      0x5124     8 of 8      999.656
+   The grade's RTL, top                6.4 ns ref    0x5124     9 of 9      999.656
+   The grade's RTL, partition          0.888 ns      0x5124     8 of 8      999.656
+   ==================================  ============  =========  ==========  ========================
+
+Every run passed, and ``workload`` gave 1000.000 words per 1,000 cycles in
+each set. The unpatched bench's two failures at 0.888 ns, with their
+messages, are those of section 5.1. ``make eco12-bench REF_PERIOD_NS=0.888``
+at commit 6601333, release 1.2's bench on its own RTL at the partition's
+0.888 ns, gave them again, and passed the other seven runs::
+
+    ERROR 49159356: port 0: CMD write's access edge in cycle 55357, placed in cycle 55356
+    ERROR 50864316: port 6: CMD write's access edge in cycle 57277, placed in cycle 57276
+    ERROR 62178324: port 3: CMD write's access edge in cycle 70018, placed in cycle 70017
+    ERROR 4026756: edge_clk period 0.888 ns with PLL_CFG 5240
+
+6.5 Self-test
+-------------
+
+``make g1125-bench-selftest`` passed its 22 cases at commit 6601333: the
+copy with no fault passes, and each faulty input ends in ``BENCH FAIL`` with
+its own message. The following lines are some of them, from its summary.
+
+::
+
+    pass aim_late_2.25            BENCH FAIL
+           ERROR 13804796: port 2: CMD write's access edge in cycle 15488, placed in cycle 15487
+    pass write_5244               BENCH FAIL
+           ERROR 4614166: edge_clk period 0.942 ns with PLL_CFG 5240, expected 1.000 ns from ref_clk at 6.400 ns
+    pass wrong_reference          BENCH FAIL
+           ERROR 4156800: edge_clk period 6.400 ns in bypass, ref_clk period 5.683 ns
+    pass period_1.0               BENCH FAIL
+           ERROR 0: PLL_CFG 5124 gives a core period of 0.888 ns from ref_clk at 6.4 ns, not 1.000 ns
+    pass lose_lock_lost           BENCH FAIL
+           ERROR 910200: IRQ_STATUS (0014) reads 00000000, expected 00000100 (mask 00000100)
+    pass no_soft_reset            BENCH FAIL
+           ERROR 445000: STATUS (0010) reads 00000001, expected 00000002 (mask 00000002)
