@@ -614,3 +614,88 @@ its own message. The following lines are some of them, from its summary.
            ERROR 910200: IRQ_STATUS (0014) reads 00000000, expected 00000100 (mask 00000100)
     pass no_soft_reset            BENCH FAIL
            ERROR 445000: STATUS (0010) reads 00000001, expected 00000002 (mask 00000002)
+
+8 Sign-off with the grade's bench
+=================================
+
+8.1 Record runs
+---------------
+
+``make -j2 signoff-1125 RECORD=1`` ran on a clean clone of commit 6601333
+with an empty ``build/``, from 06:05 to 07:34, beside the bench matrix, a CI
+rehearsal and, until 06:30, release 1.2's sign-off in another clone. It
+built release 1.2's layouts of both levels and the grade's, ran the sign-off
+command on ``es_port_1125`` and ``duvetyn_es_1125``, then ``make
+check-own-1125``, and wrote the figures into ``runs/signoff.csv``. The
+clone's grade netlists and DEFs, and its release 1.2 DEFs, equal those of
+the record runs of section 5, byte for byte, so the layouts and pictures of
+sections 3 and 5 stand. The verdict lines were these.
+
+::
+
+    SIGNOFF PASS es_port_1125: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS duvetyn_es_1125: 31 passed; not applicable: antenna, faults, record
+    check_targets: 87 passed, 0 failed
+    check-own: all passed
+
+Every run and gate-level run of both levels took ``+pll_cfg=5124``. The
+partition's bench check found the runs applying 0.8883 to 0.8937 ns to
+``clk`` against its 0.888 ns, the top's found ``ref_clk`` at 6.4 ns, and
+both power checks read workloads at the grade's clock: the partition's
+``clk`` at 0.88832 ns, the top's ``ref_clk`` at 6.4 ns through 0x5124.
+``signoff/pending`` holds no row of either grade configuration.
+
+8.2 Figures
+-----------
+
+The following table gives the record runs' figures beside those of
+section 5, which ran release 1.2's bench at the PLL's reset setting at the
+top.
+
+.. table:: Sign-off figures of the grade with its own bench
+
+   ===================================  ==========================  ==========================
+   Figure                               Record, commit 6601333      Section 5, commit 9868663
+   ===================================  ==========================  ==========================
+   Partition verdict                    PASS, 28 checks             OPEN, 24 checks
+   Partition setup, SS                  +28.6 ps (``scan_in``)      +28.6 ps
+   Partition hold, SS / FF              +18.1 / +10.2 ps            +18.1 / +10.2 ps
+   Partition power, TT                  68.36 mW                    68.34 mW
+   Partition static drop                0.434% VDD, 0.366% VSS      0.434% VDD, 0.366% VSS
+   Partition coverage, lines/branches   99.55% / 99.57%             not judged
+   Partition mutants, all / control     29 of 30, 20 of 20          not judged
+   Partition gate-level runs            16 of 16                    12 of 16
+   Top verdict                          PASS, 31 checks             OPEN, 30 checks
+   Top setup, SS                        +51.1 ps                    +51.1 ps
+   Top hold, SS / FF                    +40.7 / +16.6 ps            +40.7 / +16.6 ps
+   Top power, TT                        560.3 mW                    558.9 mW
+   Top static drop                      1.77% VSS, 1.40% VDD,       1.69% VSS, 1.40% VDD,
+                                        0.15% VDDA                  0.15% VDDA
+   Top coverage, lines / branches       99.05% / 99.16%             99.05% / 99.16%
+   Top mutants, all / control           26 of 30, 18 of 20          26 of 30, 18 of 20
+   Top gate-level runs                  18 of 18                    18 of 18
+   Bench time, sign-off's figure        33.5 s partition,           \-
+                                        33.6 s top
+   Words per 1,000 taken in             999.656 at both levels      999.674 and 999.585
+   ===================================  ==========================  ==========================
+
+The top's own cells now run at 0.888 ns in its workload, which adds 1.3 mW
+and 0.08 points of drop on VSS, whose worst point is still beside a clock
+buffer of port 0's tap at the die's lower edge. The partition's drop stays
+at 0.434%, under its 0.5%, so its grid was left as it is. Both mutant draws
+caught what release 1.2's bench caught: the partition's one survivor is
+release 1.2's (the reset of ``ACTIVE`` over an open at the reset's first
+edge), and the top's four are those of section 5.
+
+8.3 Release 1.2
+---------------
+
+Release 1.2's ``make signoff`` ran on the build of section 5's clone, moved
+to commit 9e30bbf (flat timing's budgets read from the SDC and the boundary
+judged), from 05:06 to 06:30. Make rebuilt no layout. Both configurations
+gave SIGNOFF PASS (``es_port_eco12`` 30 checks passed, ``duvetyn_es_eco12``
+32) and ``check-own-eco12`` passed every own check, the boundary report's 87
+targets among them. Of the files that release 1.2's rules read, the commits
+after 9e30bbf change only the Makefile, in the grade's rules alone, and the
+scan check, in its self-test's spare case alone; this run was not repeated
+after them.

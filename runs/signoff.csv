@@ -13,7 +13,7 @@ duvetyn_es,setup_slack_ns,0.025361
 duvetyn_es,synth_cells,18216
 duvetyn_es,timed_endpoints,20518
 duvetyn_es,wire_length_um,269553
-duvetyn_es_1125,bench_step_words_per_kword,999.585
+duvetyn_es_1125,bench_step_words_per_kword,999.656
 duvetyn_es_1125,bench_words_per_kcycle,1000
 duvetyn_es_1125,cell_area_um2,3611.17
 duvetyn_es_1125,core_area_um2,145991
@@ -23,7 +23,7 @@ duvetyn_es_1125,exceptions,12
 duvetyn_es_1125,hold_slack_ns,0.016582
 duvetyn_es_1125,max_delays_ns,10.888
 duvetyn_es_1125,period_ns,6.4
-duvetyn_es_1125,power_mw,558.938
+duvetyn_es_1125,power_mw,560.265
 duvetyn_es_1125,setup_slack_ns,0.051098
 duvetyn_es_1125,synth_cells,17034
 duvetyn_es_1125,timed_endpoints,23190
@@ -70,7 +70,7 @@ es_port,setup_slack_ns,0.01701
 es_port,synth_cells,29276
 es_port,timed_endpoints,30804
 es_port,wire_length_um,297173
-es_port_1125,bench_step_words_per_kword,999.674
+es_port_1125,bench_step_words_per_kword,999.656
 es_port_1125,bench_words_per_kcycle,1000
 es_port_1125,cell_area_um2,5603.49
 es_port_1125,core_area_um2,15696
@@ -79,7 +79,7 @@ es_port_1125,excepted_endpoints,0
 es_port_1125,exceptions,4
 es_port_1125,hold_slack_ns,0.010233
 es_port_1125,period_ns,0.888
-es_port_1125,power_mw,68.3379
+es_port_1125,power_mw,68.3613
 es_port_1125,setup_slack_ns,0.028591
 es_port_1125,synth_cells,29704
 es_port_1125,timed_endpoints,30880
