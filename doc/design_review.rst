@@ -324,4 +324,11 @@ project's own script on the routed layouts of both levels.
                                shrink that finishes; the four-state reset of the 1.2 RTL leaves no control output
                                unknown.
    R5                          Partition setup at SS +13.9 ps in release 1.2's record run (release 1.1: +17.7 ps).
+   G1                          ``check-free-list-equiv`` proves the grade's free list equal to release 1.2's, and its
+                               broken copy fails; the grade's bench passes on the grade's RTL.
+   G2 to G12                   The grade's bench passes every run on release 1.2's RTL at 1.0 ns and 0.888 ns and on
+                               the grade's RTL at 0.888 ns, its self-test's 22 cases fail as they must, and the
+                               grade's record runs on a clean clone of commit 6601333 gave SIGNOFF PASS at both
+                               levels, with every run, gate-level run and power workload at 0.888 ns (run record
+                               *The 1.125 GHz grade*, sections 6 and 8).
    ==========================  ==========================================================================================

@@ -71,9 +71,9 @@ it. Software writes ``PLL_CFG`` 0x0000_5124 while the core is held in soft
 reset (*Duvetyn-ES interface*, section 2.3). The partition's budgets on the
 centre column differ (specification, section 13.3), the top's chain holds
 4,486 flops with the free lists' new registers, and the spare groups stand
-on release 1.1's grid, all free. Sign-off's workload gives 558.9 mW at TT,
-68.34 mW in each partition. Its figures are in the run record *The 1.125 GHz
-grade*, and it is not signed off (see the README's status).
+on release 1.1's grid, all free. Sign-off's workload at 1.125 GHz gives
+560.3 mW at TT, 68.36 mW in each partition. Its figures are in the run record
+*The 1.125 GHz grade*, section 8, and its verdicts in the README's status.
 
 The tables marked as generated were printed by ``scripts/pin_table.py`` from
 the routed top and the partition's abstract of the release run, and from the
