@@ -699,3 +699,24 @@ targets among them. Of the files that release 1.2's rules read, the commits
 after 9e30bbf change only the Makefile, in the grade's rules alone, and the
 scan check, in its self-test's spare case alone; this run was not repeated
 after them.
+
+8.4 Release runs
+----------------
+
+``make -j2 signoff-1125 RELEASE=1`` ran on the record's clone and build,
+from 08:16 to 09:22, as a run of its own: the sign-off command held both
+grade configurations to the release bars and compared their figures with
+the record of section 8.1 in the clone's ``runs/signoff.csv``. Make rebuilt
+no layout. The verdicts were these, each line shortened to its verdict and count.
+
+::
+
+    SIGNOFF PASS es_port_1125: 29 passed
+    SIGNOFF PASS duvetyn_es_1125: 32 passed
+    check_targets: 87 passed, 0 failed
+    check-own: all passed
+
+The record check passed 16 of 16 figures in the partition and 17 of 17 at
+the top, and the clone's ``runs/signoff.csv`` was left as the record wrote
+it. The run's log stayed on the machine that made it and was lost with it;
+the lines above were read from it before.

@@ -51,7 +51,7 @@ following table.
 | 1.0 | 7e2a2b9 | built by the layout flow | SIGNOFF PASS in its release run (`runs/release_1_0.rst`); **open** on today's bench | the two-to-one shrink at full load hangs or drops a word (specification 12.1) |
 | 1.1 | c3bccd0 | the 1.0 databases changed by `flow/es_port/eco.tcl` and `flow/duvetyn_es/eco.tcl` | **open** at both levels (`runs/eco_1_1.rst`) | the same shrink fault; throughput through steps 991.46 per 1,000 cycles measured over steps |
 | 1.2 | 006022a | the 1.1 databases changed in metal by `flow/es_port/eco12.tcl` and `flow/duvetyn_es/eco12.tcl` | **SIGNOFF PASS** at both levels, in the record runs and in the release runs (`runs/eco_1_2.rst`) | none known; the shrink's ramp must end at the new rate and hold each value for a multiframe (specification 12.1) |
-| 1.125 GHz grade | 9868663 | built anew at 0.888 ns by the layout flow with `flow/LEVEL/config_1125.mk` | **not signed off**: SIGNOFF OPEN at both levels in the record runs, open only on release 1.2's locked bench at 0.888 ns (`runs/grade_1125.rst`, section 5); no release run | none known in the design; those of 1.2 |
+| 1.125 GHz grade | 6601333 | built anew at 0.888 ns by the layout flow with `flow/LEVEL/config_1125.mk` | **SIGNOFF PASS** at both levels in the record runs, with the grade's own bench at the grade's clock, and in the release runs (`runs/grade_1125.rst`, sections 6 to 8) | none known in the design; those of 1.2 |
 
 Releases 1.0 and 1.1 stay open with the shrink fault, in rows of
 `signoff/pending` that name their configurations alone (`es_port`,
@@ -60,29 +60,40 @@ shows release 1.2's resize run failing on their RTL on the shrink.
 
 ## Status
 
-The 1.125 GHz grade is **not signed off**. In the record runs on a clean
-clone of commit 9868663 (`make -j2 signoff-1125 RECORD=1`), the partition
-gave SIGNOFF OPEN with 24 checks passed and the top SIGNOFF OPEN with 30
-checks passed, and the project's own checks all passed on the grade's
-layouts. Every open item comes from release 1.2's bench, which is locked and
-which the partition's sign-off runs at 0.888 ns: its `resize` run places
-three configuration writes one cycle early, because it rounds the ratio of
-the APB and core periods (2.25) to a whole number, and its `core_reset` run
-expects the core clock at a fixed 1.0 ns. Release 1.2's RTL fails both runs
-the same way at 0.888 ns, and every word is delivered. Coverage, mutants and
-two gate-level runs of the partition rest on those runs, and the top's level
-check on the partition's verdict; they stand in `signoff/pending`. All other
-checks pass at both levels, timing, power, drop, DRC and LVS among them, and
-the top's frozen check found release 1.2's outline, pins and pin order
-unchanged. No release run was made, since `--release` admits no open item.
-The commits after 9868663 add the record's figures and documents; none
-changes a source of the layouts, the bench or the sign-off configurations.
+The 1.125 GHz grade is **signed off** in its record runs. On a clean clone
+of commit 6601333 (`make -j2 signoff-1125 RECORD=1`), the partition gave
+SIGNOFF PASS with 28 checks passed and the top SIGNOFF PASS with 31, and the
+project's own checks all passed on the grade's layouts. In release runs of
+their own on the same clone (`make -j2 signoff-1125 RELEASE=1`, 08:16 to
+09:22 on 22 December), which compared their figures with the record, both
+configurations gave SIGNOFF PASS (partition 29 checks passed, top 32) and
+the own checks all passed.
+The grade's bench is release 1.2's with a patch of its own,
+`eco/bench_1125.patch`, which changes it only where it assumed a 1.0 ns core
+period: it places configuration writes at any ratio of the APB and core
+periods, expects the core clock's period from the reference and the
+`PLL_CFG` setting in force, and with `+pll_cfg=5124` brings the grade up as
+its software does, so that every run, gate-level run and power workload of
+both levels runs the core at 0.888 ns. An engineer who wrote none of the
+patch compared it with release 1.2's bench check by check and found none
+weakened (design review, section 7). The patched bench passes every run on
+release 1.2's RTL at 1.0 GHz and at 0.888 ns and on the grade's RTL at
+0.888 ns (`make g1125-bench-matrix`), and release 1.2's unpatched bench still
+fails two runs at 0.888 ns, as the run record gives. Flat timing's boundary
+report now reads the partition's budgets from the partition's own SDC.
+The commits after 6601333 add the record's figures and documents, a fix of
+the scan check's spare self-test case, and the self-test's description;
+none changes a source of the layouts, the bench or the sign-off
+configurations.
 
 Release 1.2 stays **signed off**. On the clean clone of commit 9868663 that
-made the grade's record runs, make rebuilt release 1.2's netlists and
+made the grade's earlier record runs, make rebuilt release 1.2's netlists and
 layouts from nothing, equal to those signed off, and `make signoff` gave
 SIGNOFF PASS for both 1.2 configurations again (partition 30 checks passed,
-top 32), with the project's own checks all passed. Release 1.2 was signed
+top 32), with the project's own checks all passed; on the same build at
+commit 9e30bbf, whose flat timing reads the budgets from the SDC and judges
+the boundary, it gave the same verdicts and own checks
+(`runs/grade_1125.rst`, section 8.3). Release 1.2 was signed
 off at both levels as follows: in the record runs on a clean
 clone of commit 006022a both configurations gave SIGNOFF PASS (partition 29
 checks passed, top 31), the partition's release run gave SIGNOFF PASS with
@@ -100,22 +111,22 @@ The following table gives each target against its measured figure for
 release 1.2 and for the 1.125 GHz grade. Unless a row says otherwise,
 release 1.2's figures come from the record runs on a clean clone of commit
 006022a (section 5 of `runs/eco_1_2.rst`), and the grade's from the record
-runs on a clean clone of commit 9868663 and `make check-own-1125` in the same
-build (section 5 of `runs/grade_1125.rst`), both recorded in
-`runs/signoff.csv`. The grade's top runs its bench through the PLL's reset
-setting, at 1.0 GHz, and its partition at 0.888 ns. Figures that rest on the memories'
+runs on a clean clone of commit 6601333 and `make check-own-1125` in the same
+build (section 8 of `runs/grade_1125.rst`), both recorded in
+`runs/signoff.csv`. Both levels of the grade run their bench, gate-level
+runs and power workload at 0.888 ns. Figures that rest on the memories'
 typical-only timing view are estimates.
 
 | Target | Limit | Measured (1.2) | Measured (1.125 GHz grade) | Run |
 |---|---|---|---|---|
 | Throughput at full rate | at least 999 words per 1,000 cycles on every port | 1000.000 (least port) | 1000.000 (least port) in both levels' runs | bench `workload`, sign-off goal `bench_words_per_kcycle` |
-| Throughput through a grow and a shrink sequence | at least 999 words per 1,000 words taken in | 999.585 (least port), no word lost or repeated | 999.585 at the top, 999.674 in the partition's run at 0.888 ns | bench `workload`, sign-off goal `bench_step_words_per_kword` |
-| Resize at full load | every resize finishes, no word lost | 11 named cases on every port pass, release 1.1's failing case (`two_to_one_full_rate`) among them | passes at the top; at 0.888 ns the partition's run delivers every word but fails on the locked bench's placement of three writes (open) | bench `resize` |
+| Throughput through a grow and a shrink sequence | at least 999 words per 1,000 words taken in | 999.585 (least port), no word lost or repeated | 999.656 at both levels | bench `workload`, sign-off goal `bench_step_words_per_kword` |
+| Resize at full load | every resize finishes, no word lost | 11 named cases on every port pass, release 1.1's failing case (`two_to_one_full_rate`) among them | 11 named cases on every port pass at both levels | bench `resize` |
 | Grant to data | at most 8 cycles | 6 cycles, every answer | 6 cycles, every answer | bench `latency` |
 | Slot-map switch | at most 5 cycles after `mf_start` | 2 cycles, all armed ports in one cycle | 2 cycles, all armed ports in one cycle | bench `switch` |
-| Gate-level runs | every run from three random starts and all ones | 16 of 16 partition, 18 of 18 top | top 18 of 18; partition 12 of 16, `resize` and `core_reset` open on the bench | sign-off `gatesim` |
-| Lines and branches covered | at least 90% | partition 99.55% and 99.57%; top 99.72% and 99.71% | top 99.05% and 99.16%; partition not judged (open on the bench) | sign-off `coverage` |
-| Mutants caught | 26 of 30 (85%), 14 of 20 in control (70%) | partition 29 of 30, 20 of 20; top 26 of 30, 18 of 20, one more of each proved equivalent | top 26 of 30, 18 of 20, one more of each proved equivalent; partition not judged (open on the bench) | sign-off `mutants` |
+| Gate-level runs | every run from three random starts and all ones | 16 of 16 partition, 18 of 18 top | 16 of 16 partition, 18 of 18 top, at 0.888 ns | sign-off `gatesim` |
+| Lines and branches covered | at least 90% | partition 99.55% and 99.57%; top 99.72% and 99.71% | partition 99.55% and 99.57%; top 99.05% and 99.16% | sign-off `coverage` |
+| Mutants caught | 26 of 30 (85%), 14 of 20 in control (70%) | partition 29 of 30, 20 of 20; top 26 of 30, 18 of 20, one more of each proved equivalent | partition 29 of 30, 20 of 20; top 26 of 30, 18 of 20, one more of each proved equivalent | sign-off `mutants` |
 | ECO cells moved, added, removed | 0 moved; added and removed as the goals state | partition 0, 1, 0; top 0, 1, 2; base layers kept at both | not an ECO: built anew, the top's ports, pins, pin order and outline those of 1.2 | sign-off `frozen`, `goals` |
 | ECO nets rerouted | 40 partition, 12 top | 29 partition, 4 top | not an ECO | sign-off `frozen` |
 | Equivalence to the patched RTL | proved | proved at both levels | proved at both levels; the free list also proved equal to 1.2's by induction | sign-off `equiv` |
@@ -131,19 +142,17 @@ typical-only timing view are estimates.
 | SLVT share | at most 32% of cells | 7.1% of 304,916 | 16.1% of 315,353 | same run |
 | Scan | every chain shifts | 17 of 17 chains, 3,614 and 3,613 flops in each partition's two chains | 17 of 17 chains, 62,302 scan flops; 20 of 20 scan exit checks | same run (scan shift); 20 of 20 scan exit checks |
 | DRC, LVS, routing, both levels | no marker | 0 | 0 | sign-off `drc`, `lvs`, `routing` |
-| Static IR drop | 0.5% partition, 2.0% top and VDDA | partition 0.415% at 60.76 mW; top 1.62% on its worst net at 498.2 mW (TT) | partition 0.434% at 68.34 mW; top 1.69% on VSS at 558.9 mW (TT) | sign-off `ir` |
+| Static IR drop | 0.5% partition, 2.0% top and VDDA | partition 0.415% at 60.76 mW; top 1.62% on its worst net at 498.2 mW (TT) | partition 0.434% at 68.36 mW; top 1.77% on VSS at 560.3 mW (TT), both from workloads at 0.888 ns | sign-off `ir` |
 | Outline (goal) | 16,500 and 174,000 um2 | 16,325 and 172,455 um2, as 1.0 | 16,325 and 172,455 um2, as 1.2 | sign-off `goals` |
 
 Known limits, each with its cause in the run records:
 
-- The 1.125 GHz grade is open on release 1.2's locked bench, which assumes a
-  1.0 ns core period in two places when the partition's sign-off runs it at
-  0.888 ns (`signoff/pending`, `runs/grade_1125.rst` section 5). A bench that
-  derives both from the clock it is given would close them; none was made
-  for the grade.
-- The grade's top takes its own cells' activity from a workload at the PLL's
-  reset setting, 1.0 GHz, so its power figure leaves out about 1.5 mW of
-  the 558.9 mW; the partitions' power is that of their run at 0.888 ns.
+- The grade's margins are thin in two places: the partition's static drop is
+  0.434% against 0.5%, and its hold at FF +10.2 ps. The top's drop on VSS is
+  1.77% against 2.0%.
+- Each grade run spends its first 0.5 to 1 us at the PLL's reset setting,
+  1.0 GHz, before the grade's setting locks, as the chip does; `core_reset`
+  also runs at 1.0 ns in its 0x5240 window (design review G9).
 
 - A shrink's ramp must end at the new rate and hold each value for at least
   a multiframe, as G.7044's ramp does; otherwise a two-to-one shrink can stay
@@ -181,7 +190,10 @@ grade. It ends with a line `checks: N passed, N failed`. The top's function
 checks run beside the others at 10 threads, and the rest at 4. To make room
 for the grade, release 1.2's function checks and release 1.0's partition
 flow, equivalence and early runs left CI; `make signoff` still judges
-release 1.2 in full. A rehearsal on a clean clone of commit d58afa2 (empty `HOME`, `CI=true`) passed its 18 checks in 1,058 s, beside a sign-off run of release 1.2 on the same machine.
+release 1.2 in full. The grade's function checks run its own bench, so the
+partition's coverage and mutants are judged in CI too. A rehearsal on a
+clean clone of commit 9f25da7 (empty `HOME`, `CI=true`) passed its 18 checks
+in 1,044 s, beside the grade's record sign-off run on the same machine.
 
 Make reruns a stage when the content of one of its inputs, settings or tools
 changes, and only then, so a fresh checkout beside a restored `build/`
@@ -207,7 +219,9 @@ rebuilds nothing (`runs/rebuild_by_content.rst`).
 | `make handoff` | writes the hand-off of both levels of release 1.2 (`HANDOFF_RELEASE=1.1` or `1.0` for the earlier ones, `make g1125-handoff` for the grade: databases, GDS, DEF, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC of each mode, and the PLL's views and model) into `build/handoff`, checks the partition's views against its layout, and writes `MANIFEST.txt`; needs no sign-off run |
 | `make check-abstract`, `make check-handoff-selftest`, `make check-abstract-selftest` | the partition's views against its layout at each corner, and both checks on their own bad inputs |
 | `make check-pin-table-selftest` | the script that prints the integration notes' pin tables, on small good and faulty layouts |
-| `make g1125-src`, `make g1125-lint`, `make g1125-bench` | the 1.125 GHz grade's copy of the sources in `build/g1125/src`, its lint, and release 1.2's bench on it |
+| `make g1125-src`, `make g1125-lint`, `make g1125-bench` | the 1.125 GHz grade's copy of the sources in `build/g1125/src`, its lint, and the grade's bench on it |
+| `make g1125-bench-matrix`, `make g1125-bench-selftest` | the grade's bench on release 1.2's RTL at 1.0 ns and 0.888 ns and on the grade's RTL, as both configurations run it; the grade's bench on the bad inputs of `tests/cases/bench_1125`, each of which must fail |
+| `make g1125-flat-budget-selftest`, `make g1125-check-own-selftest` | flat timing of the grade against a partition SDC whose budget disagrees with the layout, which must fail the targets; the own checks on their bad inputs |
 | `make g1125-TARGET` | any layout, check or hand-off target of the grade under `build/g1125`, for example `make g1125-final-es_port`, `make g1125-final-duvetyn_es`, `make g1125-groups-es_port GROUPS_STAGE=5_1_grt` (worst path of each group) or `make g1125-handoff` (the grade's hand-off at 0.888 ns, with its manifest) |
 | `make check-free-list-equiv`, `make check-free-list-equiv-selftest` | the proof of the grade's free list against release 1.2's, and the proof on a broken copy, which must fail |
 | `make signoff-1125` | both levels of the grade from a clean checkout (and release 1.2's layouts, for the top's frozen comparison), the sign-off command on `es_port_1125` and `duvetyn_es_1125`, then `make check-own-1125`, the own checks on the grade's layouts; `RECORD=1` and `RELEASE=1` as for `make signoff` |
