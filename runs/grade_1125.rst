@@ -720,3 +720,22 @@ The record check passed 16 of 16 figures in the partition and 17 of 17 at
 the top, and the clone's ``runs/signoff.csv`` was left as the record wrote
 it. The run's log stayed on the machine that made it and was lost with it;
 the lines above were read from it before.
+
+On a replaced machine, ``make -j2 signoff-1125 RELEASE=1`` ran again on a
+clean clone of commit 93cf905 with an empty ``build/``, from 14:15 to 15:35
+on 22 December. It built every layout anew and compared the figures with
+the committed record. Its log gave these lines; the lock check found no
+locked copy beside the clone, so it counts as not applicable here.
+
+::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS es_port_1125: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS duvetyn_es_1125: 31 passed; not applicable: lock, antenna, faults
+    check_targets: 87 passed, 0 failed
+    check-own: all passed
+
+A CI rehearsal on a clean clone of the same commit (empty ``HOME``,
+``CI=true``) passed its 18 checks in 1,141 s beside it. Release 1.2's
+``make signoff`` was not repeated on this machine.

@@ -67,7 +67,11 @@ project's own checks all passed on the grade's layouts. In release runs of
 their own on the same clone (`make -j2 signoff-1125 RELEASE=1`, 08:16 to
 09:22 on 22 December), which compared their figures with the record, both
 configurations gave SIGNOFF PASS (partition 29 checks passed, top 32) and
-the own checks all passed.
+the own checks all passed. On a replaced machine, a release run from an
+empty `build/` on a clean clone of commit 93cf905 rebuilt every layout and
+gave SIGNOFF PASS again (partition 28 checks passed, top 31, the lock check
+not applicable there), its figures equal to the record, and the own checks
+all passed (`runs/grade_1125.rst`, section 8.4).
 The grade's bench is release 1.2's with a patch of its own,
 `eco/bench_1125.patch`, which changes it only where it assumed a 1.0 ns core
 period: it places configuration writes at any ratio of the APB and core
@@ -192,8 +196,8 @@ for the grade, release 1.2's function checks and release 1.0's partition
 flow, equivalence and early runs left CI; `make signoff` still judges
 release 1.2 in full. The grade's function checks run its own bench, so the
 partition's coverage and mutants are judged in CI too. A rehearsal on a
-clean clone of commit 9f25da7 (empty `HOME`, `CI=true`) passed its 18 checks
-in 1,044 s, beside the grade's record sign-off run on the same machine.
+clean clone of commit 93cf905 (empty `HOME`, `CI=true`) passed its 18 checks
+in 1,141 s, beside the grade's release run on the same machine.
 
 Make reruns a stage when the content of one of its inputs, settings or tools
 changes, and only then, so a fresh checkout beside a restored `build/`
