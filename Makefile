@@ -89,6 +89,44 @@ check-pin-table-selftest:
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # ----------------------------------------------------------------------
+# The PLL's behavioural model alone, in an event-driven simulator
+# ----------------------------------------------------------------------
+# Icarus Verilog wakes the processes that a change of cfg reaches in
+# another order than the project's simulators, so a model whose clock
+# depends on that order stops there. check-pll-model counts clk_out's
+# edges after three changes of cfg (tb/pll_model_tb.sv) and passes only
+# on the bench's closing PASS line with three windows passed;
+# check-pll-model-selftest runs the same check on a copy of the model
+# that reads continuous assignments of cfg after waiting on it
+# (tests/cases/pll_model), where it must fail in the first two windows.
+PLL_MODEL_DIR := $(BUILD)/pll_model
+PLL_MODEL_SIM  = iverilog -g2012 -o $(1)/pll_model.vvp $(1)/es_pll_control.sv $(1)/es_pll.sv tb/pll_model_tb.sv \
+                 && vvp -n $(1)/pll_model.vvp
+
+.PHONY: check-pll-model check-pll-model-selftest
+check-pll-model:
+	@rm -rf $(PLL_MODEL_DIR)/good && mkdir -p $(PLL_MODEL_DIR)/good
+	@cp model/es_pll_control.sv model/es_pll.sv $(PLL_MODEL_DIR)/good/
+	@set -o pipefail; $(call PLL_MODEL_SIM,$(PLL_MODEL_DIR)/good) 2>&1 | tee $(PLL_MODEL_DIR)/good.log
+	@[ "$$(grep -c '^pll_model: pass ' $(PLL_MODEL_DIR)/good.log)" = 3 ] && ! grep -q 'FAIL' $(PLL_MODEL_DIR)/good.log \
+	  && [ "$$(grep -v 'finish called' $(PLL_MODEL_DIR)/good.log | tail -n 1)" = "PLL MODEL PASS" ] \
+	  || { echo "check-pll-model: FAIL: the model's clock does not run as set (see $(PLL_MODEL_DIR)/good.log)"; exit 1; }
+
+check-pll-model-selftest:
+	@rm -rf $(PLL_MODEL_DIR)/stale && mkdir -p $(PLL_MODEL_DIR)/stale
+	@cp model/es_pll_control.sv model/es_pll.sv $(PLL_MODEL_DIR)/stale/
+	@patch -p1 -s -d $(PLL_MODEL_DIR)/stale < tests/cases/pll_model/stale_cfg_wait.patch
+	@$(call PLL_MODEL_SIM,$(PLL_MODEL_DIR)/stale) > $(PLL_MODEL_DIR)/stale.log 2>&1; status=$$?; \
+	  cat $(PLL_MODEL_DIR)/stale.log; \
+	  if [ $$status -eq 0 ] && grep -q '^pll_model: FAIL unknown to 0x5120: 0 rising edges' $(PLL_MODEL_DIR)/stale.log \
+	     && grep -q '^pll_model: FAIL 0x0000 to 0x5120: 0 rising edges' $(PLL_MODEL_DIR)/stale.log \
+	     && [ "$$(grep -v 'finish called' $(PLL_MODEL_DIR)/stale.log | tail -n 1)" = "PLL MODEL FAIL" ]; then \
+	    echo "check-pll-model-selftest: pass: the check fails on the stale model, its clock stopped in both windows"; \
+	  else \
+	    echo "check-pll-model-selftest: FAIL: the check did not fail on the stale model as expected"; exit 1; \
+	  fi
+
+# ----------------------------------------------------------------------
 # Release 1.1: the patched copy of the sources
 # ----------------------------------------------------------------------
 # The 1.0 sources stay as they are. The 1.1 changes of the RTL, the

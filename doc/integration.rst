@@ -722,7 +722,11 @@ corner.
 
 The views draw 3 mW of leakage from ``VDDA`` at every corner. The behavioural
 model measures the reference period and divides it as above, stops
-``clk_out`` while a divider is 0, and counts 64 reference edges for lock. It
+``clk_out`` while a divider is 0, and counts 64 reference edges for lock. Its
+output loop reads ``cfg`` itself, so ``clk_out`` starts again as soon as
+``cfg`` holds three non-zero dividers, whichever process a change of ``cfg``
+wakes first; the project also runs the model alone in Icarus Verilog
+(own checks, section 8.4). It
 models no jitter, duty-cycle error, frequency range or supply dependence. The
 30 ps setup uncertainty of every clock includes the PLL's jitter.
 

@@ -37,7 +37,8 @@ and reports every failure.
 
 Two more checks, of the partition's timing views and of the hand-off, run
 under rules of their own (section 8), as does the self-test of the script
-that prints the integration notes' pin tables (section 8.3).
+that prints the integration notes' pin tables (section 8.3) and the check
+of the PLL's behavioural model (section 8.4).
 
 The stage that the checks read is ``6_final`` for both levels unless
 ``CHECK_PORT_STAGE`` or ``CHECK_TOP_STAGE`` names another saved stage. Each
@@ -509,3 +510,26 @@ written, and runs one layout with each fault above, each of which must fail
 with its own message. A changed figure in a committed table was seen to fail
 the check. The check says nothing of the real layouts' tables beyond what
 the script reads.
+
+8.4 PLL model in an event-driven simulator
+------------------------------------------
+
+The PLL's behavioural model goes to chip integration with the hand-off, so
+it must behave the same in any simulator. ``make check-pll-model``, which
+``make test`` runs, simulates the model alone in Icarus Verilog
+(``tb/pll_model_tb.sv``), with a 6.4 ns reference and ``bypass`` at 0, and
+counts the rising edges of ``clk_out`` in the 100 ns after each of three
+changes of ``cfg``: from unknown, as at power-up, to 0x5120 (1.0 GHz, 99 to
+101 edges), from 0x0000 to 0x5120 (the same), and from 0x5120 to 0x5124
+(1.125 GHz, 112 or 113 edges). It also requires ``clk_out`` at 0 while
+``cfg`` is 0x0000, and passes only on the bench's closing ``PLL MODEL PASS``
+line with all three windows passed. ``make check-pll-model-selftest`` runs
+the same bench on a copy of the model patched by
+``tests/cases/pll_model/stale_cfg_wait.patch``, whose output loop waits on
+``cfg`` and then reads continuous assignments of ``cfg``'s fields; Icarus
+Verilog resumes the loop before it updates them, so the clock stays stopped,
+and the self-test requires both of the first two windows to fail with no
+edge. The check covers these three changes and the bench's reference
+period only; it does not run the model with ``bypass`` at 1 or measure its
+lock time.
+

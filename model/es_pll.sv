@@ -22,15 +22,16 @@ module es_pll (
   logic [15:0] cfg_seen;
   logic        bypass_seen;
 
-  logic [7:0]  feedback;
-  logic [3:0]  reference;
-  logic [3:0]  output_div;
   logic        dividers_valid;
 
-  assign feedback       = cfg[7:0];
-  assign reference      = cfg[11:8];
-  assign output_div     = cfg[15:12];
-  assign dividers_valid = (feedback != 0) && (reference != 0) && (output_div != 0);
+  // The setting's fields: feedback divider N in cfg[7:0], reference
+  // divider M in cfg[11:8] and output divider P in cfg[15:12]. A setting
+  // with an unknown field is not valid.
+  function automatic logic setting_valid(input logic [15:0] setting);
+    return (setting[7:0] != 0) && (setting[11:8] != 0) && (setting[15:12] != 0);
+  endfunction
+
+  assign dividers_valid = setting_valid(cfg);
 
   initial begin
     ref_period    = REF_PERIOD_NOM;
@@ -53,9 +54,9 @@ module es_pll (
   // ------------------------------------------------------------------
   // Output clock
   // ------------------------------------------------------------------
-  function automatic int unsigned half_period_ps();
+  function automatic int unsigned half_period_ps(input logic [15:0] setting);
     realtime half;
-    half = ref_period * 1000.0 * reference * output_div / (2.0 * feedback);
+    half = ref_period * 1000.0 * setting[11:8] * setting[15:12] / (2.0 * setting[7:0]);
     return (half < 1.0) ? 1 : int'(half);
   endfunction
 
@@ -65,12 +66,15 @@ module es_pll (
     #(ps * 1ps);
   endtask
 
-  // A zero divider stops the output until the setting changes
+  // A zero divider stops the output until the setting changes. The loop
+  // reads cfg itself, never a continuous assignment of it, so that a
+  // change of cfg is seen whichever of the processes that it wakes runs
+  // first.
   initial begin
     vco_clk = 1'b0;
     forever begin
-      if (dividers_valid) begin
-        wait_ps(half_period_ps());
+      if (setting_valid(cfg)) begin
+        wait_ps(half_period_ps(cfg));
         vco_clk = ~vco_clk;
       end else begin
         vco_clk = 1'b0;

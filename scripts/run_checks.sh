@@ -97,6 +97,7 @@ check reset-x            make -s check-reset-x RESET_X_ARGS="--design designs/du
 check port-function      signoff_only signoff/es_port_1125.toml lock,design,bench,coverage,mutants "$LOGS/es_port_function"
 check resize-older       make -s eco12-resize-older
 check free-list-proof    make -s check-free-list-equiv check-free-list-equiv-selftest
+check pll-model          make -s check-pll-model check-pll-model-selftest
 
 # Partition of the grade: synthesis, flow through global placement,
 # equivalence

@@ -223,6 +223,7 @@ rebuilds nothing (`runs/rebuild_by_content.rst`).
 | `make handoff` | writes the hand-off of both levels of release 1.2 (`HANDOFF_RELEASE=1.1` or `1.0` for the earlier ones, `make g1125-handoff` for the grade: databases, GDS, DEF, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC of each mode, and the PLL's views and model) into `build/handoff`, checks the partition's views against its layout, and writes `MANIFEST.txt`; needs no sign-off run |
 | `make check-abstract`, `make check-handoff-selftest`, `make check-abstract-selftest` | the partition's views against its layout at each corner, and both checks on their own bad inputs |
 | `make check-pin-table-selftest` | the script that prints the integration notes' pin tables, on small good and faulty layouts |
+| `make check-pll-model`, `make check-pll-model-selftest` | the PLL's behavioural model alone in Icarus Verilog, an event-driven simulator: `clk_out`'s edges after `cfg` goes from unknown to 0x5120, from 0x0000 to 0x5120 and from 0x5120 to 0x5124; and the same on a model that reads continuous assignments of `cfg` after waiting on it, which must fail |
 | `make g1125-src`, `make g1125-lint`, `make g1125-bench` | the 1.125 GHz grade's copy of the sources in `build/g1125/src`, its lint, and the grade's bench on it |
 | `make g1125-bench-matrix`, `make g1125-bench-selftest` | the grade's bench on release 1.2's RTL at 1.0 ns and 0.888 ns and on the grade's RTL, as both configurations run it; the grade's bench on the bad inputs of `tests/cases/bench_1125`, each of which must fail |
 | `make g1125-flat-budget-selftest`, `make g1125-check-own-selftest` | flat timing of the grade against a partition SDC whose budget disagrees with the layout, which must fail the targets; the own checks on their bad inputs |
