@@ -82,7 +82,8 @@ TOP_STITCH    := flow/duvetyn_es/scan_stitch.tcl
 TOP_REPAIR    := flow/duvetyn_es/place_repair.tcl flow/duvetyn_es/port_budgets.tcl constraints/es_port$(GRADE_TAG).sdc \
                  $(if $(GRADE_TAG),flow/duvetyn_es/place_spares.tcl flow/common/eco.tcl)
 TOP_CTS       := flow/duvetyn_es/cts_prepare.tcl flow/duvetyn_es/cts_repair.tcl flow/duvetyn_es/port_budgets.tcl \
-                 constraints/es_port$(GRADE_TAG).sdc
+                 constraints/es_port$(GRADE_TAG).sdc \
+                 $(if $(GRADE_TAG),flow/duvetyn_es/apb_tree.tcl flow/duvetyn_es/cts_repair_1125.tcl)
 
 # The flow reads the fast views from its first step too, so they must
 # exist; their content counts from the clock tree stage on
