@@ -145,21 +145,32 @@ set_output_delay {*}$apb_edge -min 0            $top_scan_output
 # Crossings between apb_clk and core_clk
 # ----------------------------------------------------------------------
 
-# The bridge holds address and data stable around a request toggle that
-# crosses through two synchronizer stages, so these paths need only reach
-# their flops within one period of the capturing clock.
-set_max_delay 1000 -from [get_clocks apb_clk] -to [get_clocks core_clk] -ignore_clock_latency
+# In func, core_clk comes from the PLL and apb_clk from the bus master,
+# so the two are asynchronous. In shift, core_clk is ref_clk through the
+# PLL's bypass and the tester drives ref_clk and apb_clk together at
+# 10 ns, so the two clocks are related there: every path between them,
+# the top chain's step from its last core_clk flop to its first apb_clk
+# flop among them, is timed for setup and hold as a path between
+# synchronous clocks, and none of these exceptions applies. The flow's
+# mode keeps all four, because release 1.0's layout, which releases 1.1
+# and 1.2 change in metal alone, is built with them.
+if {$mode ne "shift"} {
+  # The bridge holds address and data stable around a request toggle that
+  # crosses through two synchronizer stages, so these paths need only reach
+  # their flops within one period of the capturing clock.
+  set_max_delay 1000 -from [get_clocks apb_clk] -to [get_clocks core_clk] -ignore_clock_latency
 
-# The acknowledge toggle and the status levels cross back through their
-# own synchronizers, within one period of apb_clk.
-set_max_delay 10000 -from [get_clocks core_clk] -to [get_clocks apb_clk] -ignore_clock_latency
+  # The acknowledge toggle and the status levels cross back through their
+  # own synchronizers, within one period of apb_clk.
+  set_max_delay 10000 -from [get_clocks core_clk] -to [get_clocks apb_clk] -ignore_clock_latency
 
-# Hold between unrelated clocks has no meaning, since the synchronizers
-# take care of metastability on the way into core_clk.
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+  # Hold between asynchronous clocks has no meaning in func, since the
+  # synchronizers take care of metastability on the way into core_clk.
+  set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
-# The same holds on the way back into apb_clk, for the same reason.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+  # The same holds on the way back into apb_clk, for the same reason.
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+}
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

@@ -154,21 +154,33 @@ set_output_delay {*}$apb_edge -min 0            $top_scan_output
 # Crossings between apb_clk and core_clk
 # ----------------------------------------------------------------------
 
-# The bridge holds address and data stable around a request toggle that
-# crosses through two synchronizer stages, so these paths need only reach
-# their flops within one period of the capturing clock.
-set_max_delay 888 -from [get_clocks apb_clk] -to [get_clocks core_clk] -ignore_clock_latency
+# In func, core_clk comes from the PLL and apb_clk from the bus master,
+# so the two are asynchronous. In shift, core_clk is ref_clk through the
+# PLL's bypass and the tester drives ref_clk and apb_clk together at
+# 10 ns, so the two clocks are related there: every path between them,
+# the top chain's step from its last core_clk flop to its first apb_clk
+# flop among them, is timed for setup and hold as a path between
+# synchronous clocks, and none of these exceptions applies.
+if {$mode ne "shift"} {
+  # The bridge holds address and data stable around a request toggle that
+  # crosses through two synchronizer stages, so these paths need only reach
+  # their flops within one period of the capturing clock. The flow's mode
+  # has func's clocks and keeps these bounds for the layout's setup repair.
+  set_max_delay 888 -from [get_clocks apb_clk] -to [get_clocks core_clk] -ignore_clock_latency
 
-# The acknowledge toggle and the status levels cross back through their
-# own synchronizers, within one period of apb_clk.
-set_max_delay 10000 -from [get_clocks core_clk] -to [get_clocks apb_clk] -ignore_clock_latency
+  # The acknowledge toggle and the status levels cross back through their
+  # own synchronizers, within one period of apb_clk.
+  set_max_delay 10000 -from [get_clocks core_clk] -to [get_clocks apb_clk] -ignore_clock_latency
+}
 
-# Hold between unrelated clocks has no meaning, since the synchronizers
-# take care of metastability on the way into core_clk.
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-
-# The same holds on the way back into apb_clk, for the same reason.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# Hold between asynchronous clocks has no meaning in func, since the
+# synchronizers take care of metastability on either way. The flow's mode
+# repairs the layout for shift as well, so it times hold between the two
+# clocks, whose rising edges it aligns at time 0 as the tester does.
+if {$mode eq "func"} {
+  set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+}
 
 # ----------------------------------------------------------------------
 # Asynchronous resets

@@ -60,6 +60,12 @@ BOUNDARY_GROUPS = ("edge_inputs", "edge_outputs", "control_inputs", "control_out
 UNTIMED_GROUPS = ("test_controls",)
 HEADER  = re.compile(r"^flat_timing mode (\w+) corner (\w+) parasitics (extracted|estimated)$")
 
+# The top chain's step from its last core_clk flop to its first apb_clk
+# flop, in shift only, where the two clocks are related: setup and hold
+# slack, or untimed where no constrained path reaches the step.
+CHAIN_STEP = re.compile(r"^chain_step\s+setup (untimed|-?\d+(?:\.\d+)?) hold (untimed|-?\d+(?:\.\d+)?) (\S+) (\S+)$")
+CHAIN_STEP_MODES = ("shift",)
+
 
 def read_summary(path):
     with open(path) as handle:
@@ -85,6 +91,14 @@ def read_summary(path):
                 sides.append(side.groups())
             summary["boundary"][group] = sides
             continue
+        match = CHAIN_STEP.match(line)
+        if match:
+            if "chain_step" in summary:
+                raise Failure(f"{path}: chain_step given twice")
+            summary["chain_step"] = match.groups()
+            continue
+        if line.startswith("chain_step"):
+            raise Failure(f"{path}: unparsed line: {line}")
         match = LATENCY.match(line)
         if match:
             summary["latency"][match.group(1)] = (float(match.group(2)), float(match.group(3)),
@@ -193,6 +207,22 @@ def check_flat(report, paths, trial, partitions):
             print(f"note: {label}: setup WNS {setup:.1f} ps, no target at this corner")
         if corner in HOLD_CORNERS:
             report.judge(hold >= 0.0, f"{label}: hold WNS {hold:.1f} ps")
+
+        if mode in CHAIN_STEP_MODES:
+            if "chain_step" not in summary:
+                report.judge(False, f"{label}: no figures of the top chain's step from core_clk to apb_clk")
+            else:
+                step_setup, step_hold, step_from, step_to = summary["chain_step"]
+                for kind, figure, corners in (("setup", step_setup, SETUP_CORNERS), ("hold", step_hold, HOLD_CORNERS)):
+                    if figure == "untimed":
+                        report.judge(False, f"{label}: chain step {step_from} to {step_to} {kind} untimed")
+                    elif corner in corners:
+                        report.judge(float(figure) >= 0.0,
+                                     f"{label}: chain step {step_from} to {step_to} {kind} slack {float(figure):.1f} ps")
+                    else:
+                        print(f"note: {label}: chain step {kind} slack {float(figure):.1f} ps, no target at this corner")
+        elif "chain_step" in summary:
+            report.judge(False, f"{label}: chain step figures in a mode whose clocks are asynchronous")
 
         insertion = float(summary["insertion_max_ps"][0])
         report.judge(insertion <= INSERTION_PS, f"{label}: insertion delay {insertion:.1f} ps, limit {INSERTION_PS:.0f}")

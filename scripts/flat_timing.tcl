@@ -410,6 +410,51 @@ proc budget_text {figures budget} {
 }
 
 # ----------------------------------------------------------------------
+# The top chain's step from core_clk to apb_clk, in shift
+# ----------------------------------------------------------------------
+# The top's chain runs through its core_clk flops first and its apb_clk
+# flops last, so exactly one apb_clk scan flop takes its scan input from
+# a core_clk flop. In shift both clocks come from the tester, and this
+# step is timed for setup and hold like any path between them. A figure
+# is "untimed" where the constraints leave no path of that kind, which
+# check_targets.py fails.
+proc path_slack {from to delay} {
+  set paths [find_timing_paths -from $from -to $to -path_delay $delay]
+  if {[llength $paths] == 0} {
+    return untimed
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
+set chain_step {}
+if {$mode eq "shift"} {
+  set core_flops [dict create]
+  foreach cell [all_registers -rise_clock core_clk -edge_triggered -cells] {
+    dict set core_flops [get_full_name $cell] 1
+  }
+  set steps {}
+  foreach cell [all_registers -rise_clock apb_clk -edge_triggered -cells] {
+    set si [sta::find_pin [get_full_name $cell]/SI]
+    if {$si eq "NULL" || $si eq ""} {
+      continue
+    }
+    foreach start [get_fanin -to $si -flat -only_cells -startpoints_only] {
+      if {[dict exists $core_flops [get_full_name $start]]} {
+        lappend steps [list [get_full_name $start] [get_full_name $cell]]
+      }
+    }
+  }
+  if {[llength $steps] != 1} {
+    fail "[llength $steps] scan steps from a core_clk flop to an apb_clk flop's SI, one expected: $steps"
+  }
+  lassign [lindex $steps 0] step_from step_to
+  set step_launch [get_cells $step_from]
+  set step_si     [get_pins $step_to/SI]
+  set chain_step [list [path_slack $step_launch $step_si max] [path_slack $step_launch $step_si min] \
+                  $step_from $step_to]
+}
+
+# ----------------------------------------------------------------------
 # Summary, one figure a line
 # ----------------------------------------------------------------------
 set summary [open [setting FLAT_SUMMARY] w]
@@ -436,6 +481,9 @@ foreach {group direction patterns budget} $port_groups {
   set worst [expr {[dict exists $group_worst $group] ? [dict get $group_worst $group] : {}}]
   puts $summary [format "boundary_%-16s %s" $group [budget_text $worst $budget]]
 }
+if {$chain_step ne ""} {
+  puts $summary [format "chain_step            setup %s hold %s %s %s" {*}$chain_step]
+}
 close $summary
 
 # ----------------------------------------------------------------------
@@ -459,6 +507,32 @@ with_output_to_variable text {
   report_checks -path_delay min -group_path_count 10 -digits 1
 }
 puts $handle $text
+if {$chain_step ne ""} {
+  puts $handle "The top chain's step from core_clk to apb_clk: $step_from to $step_to/SI\n"
+  foreach delay {max min} {
+    if {[llength [find_timing_paths -from $step_launch -to $step_si -path_delay $delay]] == 0} {
+      puts $handle "report_checks -path_delay $delay: no constrained path (untimed)\n"
+      continue
+    }
+    with_output_to_variable text {
+      report_checks -from $step_launch -to $step_si -path_delay $delay -format full_clock_expanded -digits 1
+    }
+    puts $handle $text
+  }
+  puts $handle "Paths between core_clk and apb_clk, both ways\n"
+  with_output_to_variable text {
+    foreach {from to} {core_clk apb_clk apb_clk core_clk} {
+      foreach delay {max min} {
+        report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay -group_path_count 3 -digits 1
+      }
+    }
+  }
+  puts $handle $text
+}
 close $handle
-puts "flat_timing: mode $mode, corner $corner, $parasitics parasitics: setup [format %.1f $setup_wns] ps, hold\
+set message "mode $mode, corner $corner, $parasitics parasitics: setup [format %.1f $setup_wns] ps, hold\
 [format %.1f $hold_wns] ps, insertion [format %.1f $high] ps, skew [format %.1f [expr {$high - $low}]] ps"
+if {$chain_step ne ""} {
+  append message ", chain step setup [lindex $chain_step 0] hold [lindex $chain_step 1]"
+}
+puts "flat_timing: $message"

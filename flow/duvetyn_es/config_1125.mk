@@ -17,3 +17,9 @@ export PORT_BUDGET_SDC     = $(PROJECT_DIR)/constraints/es_port_1125.sdc
 # Spare groups
 # ----------------------------------------------------------------------
 export POST_DETAIL_PLACE_TCL = $(LEVEL_DIR)/place_spares.tcl
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# apb_clk's root is delayed to the core tree before timing repair
+export POST_CTS_TCL        = $(LEVEL_DIR)/cts_repair_1125.tcl
