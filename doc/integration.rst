@@ -486,7 +486,12 @@ In ``func`` the case analysis holds ``scan_en`` and ``test_mode`` at 0. The
 top's own chain ends on its registers of ``apb_clk``, so ``scan_out[16]``
 counts from their mean arrival. ``ref_clk`` is a clock of 6.4 ns in ``func``
 and 10 ns in ``shift``, where ``core_clk`` follows it through the bypass, and
-``apb_clk`` one of 10 ns in both.
+``apb_clk`` one of 10 ns in both. In the 1.125 GHz grade the 143 ``apb_clk``
+registers are clocked at a mean of 512.9 ps (SS) and 318.4 ps (FF) after the
+``apb_clk`` pin, against 484.2 ps and 323.1 ps for the top's ``core_clk``
+registers after ``u_pll/clk_out``, so the grade's APB budgets count from
+that much later an edge than release 1.2's (flat timing of the grade's
+layout, run record *Paths between core_clk and apb_clk in shift*).
 
 Sign-off of the top met every budget of the table. The worst setup slack of
 the whole top was +25.4 ps (``func``, SS) and the worst hold slack +16.9 ps
@@ -630,6 +635,37 @@ chain.
    ``scan_in[16]`` to ``scan_out[16]``         3,814, 4,486      the top, core flops first, APB flops last
                                                (the grade)
    ==========================================  ================  ==========================================
+
+In ``shift`` both clocks come from the tester together, so every path
+between ``core_clk`` and ``apb_clk`` is timed there for setup and hold like a
+path within one clock, and the hand-off's ``shift`` SDC of each
+configuration carries no exception between the two. The top chain's step
+from its last ``core_clk`` flop to its first ``apb_clk`` flop is given in the
+following table, from flat timing (run record *Paths between core_clk and
+apb_clk in shift*).
+
+.. table:: The top chain's step in ``shift``
+
+   ===============  ==================================================  =============  ============
+   Configuration    Step                                                Hold, SS (ps)  Hold, FF (ps)
+   ===============  ==================================================  =============  ============
+   release 1.2      ``u_free3.free_map[107]`` to                        +448.8         +272.9
+                    ``u_bridge.held_wdata[18]``
+   1.125 GHz grade  ``u_free3.free_map[84]`` to                         +142.2         +62.7
+                    ``u_bridge.held_wdata[23]``
+   ===============  ==================================================  =============  ============
+
+Release 1.2's ``apb_clk`` tree is 290 ps (FF) to 440 ps (SS) shorter than its
+core tree, so in ``shift`` 53 paths from ``apb_clk`` into ``core_clk`` miss hold
+by up to 348.2 ps and the core reset synchronizer's two clears miss removal
+by up to 321.5 ps, and release 1.2 is not signed off in ``shift``. The
+registers that capture there are the bridge's ``core_clk`` registers, scan
+flops that take their scan input while ``scan_en`` is 1, and the first stages
+of two synchronizers outside every chain, so by reasoning, and not by any
+timing run, the chains still shift as the scan shift check simulated them.
+The grade's ``apb_clk`` tree starts with a chain of buffers that brings it to
+the core tree's arrival (*Duvetyn-ES design specification*, section 13.1),
+and the grade meets every path between the two clocks in ``shift``.
 
 Scan shifting leaves arbitrary bits in ``PLL_CFG`` and ``PLL_BYPASS``, so
 leaving test mode needs both resets together. The following table gives the

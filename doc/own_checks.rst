@@ -208,6 +208,14 @@ rising arrivals of ``core_clk`` at one corner less the arrival at
    ``edge_clk``        latency at the ``edge_clk`` pin less the mean over the edge registers
    ==================  =====================================================================
 
+In ``shift`` a session also finds the top chain's step from its last
+``core_clk`` flop to its first ``apb_clk`` flop, the one ``apb_clk`` scan
+flop whose scan input a ``core_clk`` flop drives, and gives the step's setup
+and hold slack (``chain_step``), or ``untimed`` where no constrained path
+reaches it. The session stops unless it finds exactly one such step. Its
+report adds the step's two paths in full and the worst paths between the
+two clocks both ways.
+
 Each session writes a summary of one figure a line, the latency of every
 sink, and a report of the worst paths and the tree. Without SPEF a level fails with a message. For a trial,
 ``FLAT_PARASITICS=estimated`` takes each level's parasitics from the
@@ -274,6 +282,8 @@ The following table gives the targets and where each figure comes from.
                                                          cells left out
    Setup                        slack of at least 0      flat timing, SS, both modes
    Hold                         slack of at least 0      flat timing, SS and FF, both modes
+   Top chain's step in          timed, slack of at       flat timing in ``shift``: setup at SS, hold
+   ``shift``                    least 0                  at SS and FF; no such figure in ``func``
    Insertion delay              at most 600 ps           flat timing, every corner and mode
    Skew over both levels        at most 100 ps           flat timing, every corner and mode
    ``edge_clk`` offset          within 100 ps            flat timing, against the edge registers'
@@ -316,6 +326,9 @@ the RTL.
    Targets         estimated parasitics, an unknown line, a         the check fails without judging
                    missing corner
    Targets         a block with 4 of 10 cells SLVT                  SLVT share of 40.9% failed
+   Targets         the top chain's step untimed for hold, missing   the step's figure failed
+                   hold by 40.1 ps, or given no figure in
+                   ``shift``; a step figure in ``func``
    Scan exit       ``rst_n`` asserted alone after the shift         ``cfg`` 0xffff and ``bypass`` 1 at
                                                                     ``u_pll`` after the reset, and wrong
                                                                     reads of the top's registers

@@ -349,11 +349,16 @@ constraints and must not change.
    ``apb_clk``   port ``apb_clk``                            10.0 ns   10.0 ns
    ============  ==========================================  ========  ==========================
 
-Uncertainty is 30 ps for setup and 8 ps for hold in every mode. ``apb_clk`` is
-asynchronous to the others. Signals cross between ``apb_clk`` and ``core_clk``
-only through ``es_sync`` synchronizers, as a request and acknowledge toggle
-pair in the bridge with its address and data held stable, and as status
-levels. The PLL lock is asynchronous to both.
+Uncertainty is 30 ps for setup and 8 ps for hold in every mode. In ``func``
+``apb_clk`` is asynchronous to the others. Signals cross between ``apb_clk``
+and ``core_clk`` only through ``es_sync`` synchronizers, as a request and
+acknowledge toggle pair in the bridge with its address and data held
+stable, and as status levels, so the paths between the two clocks are
+bounded to one period of the capturing clock and have no hold check. In
+``shift`` the tester drives ``ref_clk`` and ``apb_clk`` together, so
+``core_clk`` and ``apb_clk`` are related there, and every path between them
+is timed for setup and hold like a path within one clock. The PLL lock is
+asynchronous to both.
 
 Clock gates are ICGx1 cells behind the wrapper ``es_clock_gate``, with the test
 enable on ``scan_en``. They gate the slot map copies, the link table, the count
@@ -830,6 +835,20 @@ software writes the grade's setting while the core is held in soft reset
 1.125 GHz rounded down to the picosecond. Every other target stands as for
 1.0 GHz, and the set_max_delay bounds of one core period across the clock
 domains, on the reset inputs and on the PLL's lock become 888 ps.
+
+The core tree reaches the top's registers at the partitions' insertion,
+about 510 ps at SS, and ``apb_clk``'s own tree only about 105 ps, so in
+``shift`` the bridge's paths from ``apb_clk`` into ``core_clk`` would need
+some 300 ps of padding at FF, which at SS leaves them no room within their
+888 ps bound in ``func``. The grade's clock tree stage therefore puts a
+chain of SLVT buffers, the flavour of the core tree, between the
+``apb_clk`` port and its tree, as many as bring the mean arrival of the
+top's ``apb_clk`` registers to that of its ``core_clk`` registers (29 in
+the grade's layout). The two trees then track over the corners, and the
+paths between them in ``shift`` need only the padding of paths within one
+clock. In ``func`` the chain moves the reference of the APB pin budgets,
+which count from the mean arrival of the ``apb_clk`` registers, and nothing
+else. Release 1.2 keeps its short ``apb_clk`` tree.
 
 13.2 Pipeline
 -------------
