@@ -42,3 +42,7 @@ es_port_1125_item2_grt,es_port,5_1_grt,1.0,0,-10.5,10,,,f0fd3cb+wt
 duvetyn_es_1125_item2_place,duvetyn_es,3_place,-71.2,-461.1,,,,,f0fd3cb+wt
 es_port_1125,es_port,6_final,23.6,0,8.0,0,0,,721e65e
 duvetyn_es_1125,duvetyn_es,6_final,37.2,0,16.4,0,0,,721e65e
+duvetyn_es_eco12_shift_timed,duvetyn_es,eco12_flat_shift_ss,793.4,0,-342.2,,,,a0eee85+wt
+duvetyn_es_1125_shift_timed,duvetyn_es,flat_shift_ss,674.1,0,-361.9,,,,a0eee85+wt
+duvetyn_es_1125_shift_pad,duvetyn_es,6_final,2.0,0,15.7,,,,a0eee85+wt
+duvetyn_es_1125_apb_tree,duvetyn_es,6_final,45.7,0,16.6,,,,a0eee85+wt
