@@ -739,3 +739,14 @@ locked copy beside the clone, so it counts as not applicable here.
 A CI rehearsal on a clean clone of the same commit (empty ``HOME``,
 ``CI=true``) passed its 18 checks in 1,141 s beside it. Release 1.2's
 ``make signoff`` was not repeated on this machine.
+
+9 Shift timing between the clocks
+=================================
+
+With every path between ``core_clk`` and ``apb_clk`` timed in ``shift``, the
+grade's top was built anew with its ``apb_clk`` tree delayed to the core
+tree, and signed off again in the record runs of commit cd596e5. The runs,
+their figures and the partition's unchanged record are given in the run
+record *Paths between core_clk and apb_clk in shift*, sections 5 and 6.
+The record and release runs of sections 8.1 to 8.4 judged the top layout
+that this one replaces.

@@ -46,3 +46,4 @@ duvetyn_es_eco12_shift_timed,duvetyn_es,eco12_flat_shift_ss,793.4,0,-342.2,,,,a0
 duvetyn_es_1125_shift_timed,duvetyn_es,flat_shift_ss,674.1,0,-361.9,,,,a0eee85+wt
 duvetyn_es_1125_shift_pad,duvetyn_es,6_final,2.0,0,15.7,,,,a0eee85+wt
 duvetyn_es_1125_apb_tree,duvetyn_es,6_final,45.7,0,16.6,,,,a0eee85+wt
+duvetyn_es_1125_shift_signoff,duvetyn_es,signoff,54.6,0,16.7,0,0,3641.1,cd596e5

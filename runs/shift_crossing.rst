@@ -160,3 +160,73 @@ three hold buffers that the flow placed give the path its +62.7 ps. The
 sign-off command's ``slack`` and ``electrical`` checks on this top
 (``--only``) passed, 45 of 45 and 13 of 13 items, with setup +54.6 ps and
 hold +16.7 ps over every mode and corner.
+
+6 Record runs
+=============
+
+6.1 The grade
+-------------
+
+``make -j2 signoff-1125 RECORD=1`` ran on a clean clone of commit cd596e5
+with an empty ``build/``, from 00:13 to 03:03 on 23 December. It built
+every layout, release 1.2's included for the top's frozen comparison, and
+renewed the grade's figures in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS es_port_1125: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack        45 of 45 items passed, 141 s
+   SIGNOFF PASS duvetyn_es_1125: 31 passed; not applicable: antenna, faults, record
+   flat_timing: mode shift, corner ss, ... hold 18.2 ps, ..., chain step setup 9618.8 hold 142.2
+   flat_timing: mode shift, corner ff, ... hold 10.4 ps, ..., chain step setup 9784.8 hold 62.7
+   check_targets: 90 passed, 0 failed
+   check-own: all passed
+
+The partition's figures equal its earlier record. The top's, against the
+record of commit 6601333:
+
+.. table:: The grade's top before and after
+
+   ===========================  ================  ==================
+   Figure                       6601333           cd596e5
+   ===========================  ================  ==================
+   Setup, SS (ps)               +51.1             +54.6
+   Hold, SS / FF (ps)           +40.7 / +16.6     +37.9 / +16.7
+   Removal in ``shift``, FF     not timed         +51.1
+   Step hold in ``shift``, FF   not timed         +62.7
+   Cell area (um2)              3,611.2           3,641.1
+   Power, TT (mW)               560.3             560.2
+   Excepted endpoints           456               260
+   ===========================  ================  ==================
+
+The top's VSS drop stayed at 1.77% of 2.0%. ``make g1125-check-own-selftest``
+on the same layouts passed 24 of 24 cases, the four of the step among them.
+``make g1125-handoff`` wrote a ``shift`` SDC with no exception between the
+two clocks; its ``func`` SDC keeps the bounds and the hold false paths. No
+release run followed this record.
+
+6.2 Release 1.2
+---------------
+
+On the same clone, the top's timing and constraint checks of release 1.2
+(``signoff run signoff/duvetyn_es_eco12.toml --only
+slack,electrical,corners,clocks,sdc,constrained,exceptions,crossings,parasitics``)
+gave SIGNOFF PARTIAL with 8 checks passed and ``slack`` open on the rows of
+section 4, its figures those of section 3. Flat timing and the targets
+check (``flat-timing check-targets`` with release 1.2's layouts) gave the
+misses of section 3 and one more:
+
+.. code-block:: text
+
+   FAIL: shift ff: hold WNS -253.0 ps
+   FAIL: shift ss: hold WNS -342.2 ps
+   FAIL: shift ss: boundary control_outputs late 981.7 of 625 ps fails by 356.7 (u_port7/irq)
+   check_targets: 87 passed, 3 failed
+
+The boundary figure counts from the partitions' ``core_clk`` reference, and
+the path from ``u_port7/irq`` now ends at its ``apb_clk`` synchronizer, which
+release 1.2's short tree clocks about 440 ps earlier at SS, so the top seems
+to take 981.7 ps of the partition's 625 ps budget. The grade's figure for
+the same group holds. The rest of release 1.2's sign-off and its other own
+checks were not run again: its layouts, bench and partition constraints are
+unchanged.

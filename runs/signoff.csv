@@ -15,19 +15,19 @@ duvetyn_es,timed_endpoints,20518
 duvetyn_es,wire_length_um,269553
 duvetyn_es_1125,bench_step_words_per_kword,999.656
 duvetyn_es_1125,bench_words_per_kcycle,1000
-duvetyn_es_1125,cell_area_um2,3611.17
+duvetyn_es_1125,cell_area_um2,3641.12
 duvetyn_es_1125,core_area_um2,145991
 duvetyn_es_1125,die_area_um2,172455
-duvetyn_es_1125,excepted_endpoints,456
+duvetyn_es_1125,excepted_endpoints,260
 duvetyn_es_1125,exceptions,12
-duvetyn_es_1125,hold_slack_ns,0.016582
+duvetyn_es_1125,hold_slack_ns,0.016695
 duvetyn_es_1125,max_delays_ns,10.888
 duvetyn_es_1125,period_ns,6.4
-duvetyn_es_1125,power_mw,560.265
-duvetyn_es_1125,setup_slack_ns,0.051098
+duvetyn_es_1125,power_mw,560.248
+duvetyn_es_1125,setup_slack_ns,0.054589
 duvetyn_es_1125,synth_cells,17034
 duvetyn_es_1125,timed_endpoints,23190
-duvetyn_es_1125,wire_length_um,269777
+duvetyn_es_1125,wire_length_um,269931
 duvetyn_es_eco,bench_words_per_kcycle,991.459
 duvetyn_es_eco,cell_area_um2,3416.6
 duvetyn_es_eco,core_area_um2,145991

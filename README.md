@@ -50,8 +50,8 @@ following table.
 |---|---|---|---|---|
 | 1.0 | 7e2a2b9 | built by the layout flow | SIGNOFF PASS in its release run (`runs/release_1_0.rst`); **open** on today's bench | the two-to-one shrink at full load hangs or drops a word (specification 12.1) |
 | 1.1 | c3bccd0 | the 1.0 databases changed by `flow/es_port/eco.tcl` and `flow/duvetyn_es/eco.tcl` | **open** at both levels (`runs/eco_1_1.rst`) | the same shrink fault; throughput through steps 991.46 per 1,000 cycles measured over steps |
-| 1.2 | 006022a | the 1.1 databases changed in metal by `flow/es_port/eco12.tcl` and `flow/duvetyn_es/eco12.tcl` | **SIGNOFF PASS** at both levels, in the record runs and in the release runs (`runs/eco_1_2.rst`) | none known; the shrink's ramp must end at the new rate and hold each value for a multiframe (specification 12.1) |
-| 1.125 GHz grade | 6601333 | built anew at 0.888 ns by the layout flow with `flow/LEVEL/config_1125.mk` | **SIGNOFF PASS** at both levels in the record runs, with the grade's own bench at the grade's clock, and in the release runs (`runs/grade_1125.rst`, sections 6 to 8) | none known in the design; those of 1.2 |
+| 1.2 | 006022a | the 1.1 databases changed in metal by `flow/es_port/eco12.tcl` and `flow/duvetyn_es/eco12.tcl` | **SIGNOFF PASS** at both levels in the record and release runs of 006022a (`runs/eco_1_2.rst`); the top is **open** in `shift` since every path between `core_clk` and `apb_clk` is timed there (`runs/shift_crossing.rst`) | hold and removal in `shift` on 53 and 2 endpoints from `apb_clk` into `core_clk`, which metal alone can't mend; the shrink's ramp must end at the new rate and hold each value for a multiframe (specification 12.1) |
+| 1.125 GHz grade | cd596e5 | built anew at 0.888 ns by the layout flow with `flow/LEVEL/config_1125.mk`, the top at cd596e5 with its `apb_clk` tree delayed to the core tree | **SIGNOFF PASS** at both levels in the record runs of cd596e5, with every path between the clocks timed in `shift`; the earlier top passed its record and release runs at 6601333 (`runs/grade_1125.rst`, `runs/shift_crossing.rst`) | none known in the design; those of 1.2 |
 
 Releases 1.0 and 1.1 stay open with the shrink fault, in rows of
 `signoff/pending` that name their configurations alone (`es_port`,
@@ -60,18 +60,20 @@ shows release 1.2's resize run failing on their RTL on the shrink.
 
 ## Status
 
-The 1.125 GHz grade is **signed off** in its record runs. On a clean clone
-of commit 6601333 (`make -j2 signoff-1125 RECORD=1`), the partition gave
-SIGNOFF PASS with 28 checks passed and the top SIGNOFF PASS with 31, and the
-project's own checks all passed on the grade's layouts. In release runs of
-their own on the same clone (`make -j2 signoff-1125 RELEASE=1`, 08:16 to
-09:22 on 22 December), which compared their figures with the record, both
-configurations gave SIGNOFF PASS (partition 29 checks passed, top 32) and
-the own checks all passed. On a replaced machine, a release run from an
-empty `build/` on a clean clone of commit 93cf905 rebuilt every layout and
-gave SIGNOFF PASS again (partition 28 checks passed, top 31, the lock check
-not applicable there), its figures equal to the record, and the own checks
-all passed (`runs/grade_1125.rst`, section 8.4).
+The 1.125 GHz grade is **signed off** in its record runs. Every path
+between `core_clk` and `apb_clk` is now timed in `shift`, where the tester
+drives both clocks together, and the grade's top was built anew with its
+`apb_clk` tree delayed to the core tree by a chain of 29 buffers at its root
+(specification, section 13.1; `runs/shift_crossing.rst`). On a clean clone
+of commit cd596e5, `make -j2 signoff-1125 RECORD=1` built every layout from
+an empty `build/` (00:13 to 03:03 on 23 December) and gave SIGNOFF PASS for
+the partition with 28 checks passed and for the top with 31, and the
+project's own checks all passed on the grade's layouts (check_targets 90
+passed, the top chain's step among them). No release run followed the new
+record. The grade's partition is unchanged. Its earlier record runs at
+commit 6601333 and release runs at 6601333 and 93cf905
+(`runs/grade_1125.rst`, sections 8.1 to 8.4) judged the top layout that the
+new one replaces.
 The grade's bench is release 1.2's with a patch of its own,
 `eco/bench_1125.patch`, which changes it only where it assumed a 1.0 ns core
 period: it places configuration writes at any ratio of the APB and core
@@ -85,12 +87,35 @@ release 1.2's RTL at 1.0 GHz and at 0.888 ns and on the grade's RTL at
 0.888 ns (`make g1125-bench-matrix`), and release 1.2's unpatched bench still
 fails two runs at 0.888 ns, as the run record gives. Flat timing's boundary
 report now reads the partition's budgets from the partition's own SDC.
-The commits after 6601333 add the record's figures and documents, a fix of
-the scan check's spare self-test case, and the self-test's description;
-none changes a source of the layouts, the bench or the sign-off
-configurations.
+The commits after cd596e5 change documents, run records, the pending rows
+of release 1.0 and the tools' list; none changes a source of the layouts,
+the bench or the grade's sign-off configurations.
 
-Release 1.2 stays **signed off**. On the clean clone of commit 9868663 that
+The PLL's behavioural model, which goes to chip integration, now reads
+`cfg` itself in its output loop, so its clock runs again after a change of
+`cfg` whatever order an event-driven simulator wakes its processes in;
+`make check-pll-model` counts its edges in Icarus Verilog and fails on the
+earlier model (`runs/pll_model.rst`). The grade's record runs above ran the
+bench and gate-level runs with the changed model.
+
+Release 1.2 is **open** in `shift`. With every path between `core_clk` and
+`apb_clk` timed there, its top misses hold on 53 endpoints of paths from
+`apb_clk` into `core_clk`, by up to 348.2 ps at SS and 259.3 ps at FF, and
+removal on the core reset synchronizer's two clears, by up to 321.5 ps,
+because its `apb_clk` tree is 290 to 440 ps shorter than the core tree. A
+metal-only change can't add that delay within release 1.2's locked goals,
+so the misses stand in `signoff/pending` with their figures, for releases
+1.0 and 1.1 as well. On the clean clone of commit cd596e5 the top's timing
+and constraint checks (`signoff run signoff/duvetyn_es_eco12.toml --only
+slack,electrical,corners,clocks,sdc,constrained,exceptions,crossings,parasitics`)
+passed 8 of 9 checks, with `slack` open on those rows. Flat timing's
+targets check failed 3 of 90: hold in `shift` at SS and FF, and the
+partitions' control-output boundary in `shift` (981.7 ps of 625 at
+`u_port7/irq`, whose path now ends at its short-tree `apb_clk`
+synchronizer). The top chain's step itself holds with +448.8 ps (SS) and
++272.9 ps (FF). The rest of release 1.2's sign-off was not run again, since
+its layouts, bench and partition constraints are unchanged. Before this
+change release 1.2 was signed off as follows. On the clean clone of commit 9868663 that
 made the grade's earlier record runs, make rebuilt release 1.2's netlists and
 layouts from nothing, equal to those signed off, and `make signoff` gave
 SIGNOFF PASS for both 1.2 configurations again (partition 30 checks passed,
@@ -114,10 +139,13 @@ source of the layouts, the bench or the sign-off configurations.
 The following table gives each target against its measured figure for
 release 1.2 and for the 1.125 GHz grade. Unless a row says otherwise,
 release 1.2's figures come from the record runs on a clean clone of commit
-006022a (section 5 of `runs/eco_1_2.rst`), and the grade's from the record
-runs on a clean clone of commit 6601333 and `make check-own-1125` in the same
-build (section 8 of `runs/grade_1125.rst`), both recorded in
-`runs/signoff.csv`. Both levels of the grade run their bench, gate-level
+006022a (section 5 of `runs/eco_1_2.rst`), and its top's timing in `shift`
+from the runs at commit cd596e5 (`runs/shift_crossing.rst`). The grade's
+partition figures come from the record runs on a clean clone of commit
+6601333 (section 8 of `runs/grade_1125.rst`), which the record runs at
+commit cd596e5 gave again, and the grade's top and flat figures from the
+record runs at cd596e5 and `make check-own-1125` in the same build
+(`runs/shift_crossing.rst`), all recorded in `runs/signoff.csv`. Both levels of the grade run their bench, gate-level
 runs and power workload at 0.888 ns. Figures that rest on the memories'
 typical-only timing view are estimates.
 
@@ -136,20 +164,30 @@ typical-only timing view are estimates.
 | Equivalence to the patched RTL | proved | proved at both levels | proved at both levels; the free list also proved equal to 1.2's by induction | sign-off `equiv` |
 | Partition setup, SS | at least 0 | +13.9 ps (1.1: +17.7) | +28.6 ps at 0.888 ns | partition sign-off `slack` |
 | Partition hold, SS / FF | at least 0 | +18.7 ps / +10.5 ps | +18.1 ps / +10.2 ps | partition sign-off `slack` |
-| Top setup, SS | at least 0 | +25.4 ps | +51.1 ps at 0.888 ns | top sign-off `slack` |
-| Top hold, SS / FF | at least 0 | +47.2 ps / +17.3 ps | +40.7 ps / +16.6 ps | top sign-off `slack` |
+| Top setup, SS | at least 0 | +25.4 ps | +54.6 ps at 0.888 ns | top sign-off `slack` |
+| Top hold, SS / FF | at least 0 | func +47.2 ps / +17.3 ps; **shift -348.2 ps / -259.3 ps** on 53 endpoints from `apb_clk` into `core_clk`, and removal -321.5 ps / -248.2 ps, open | +37.9 ps / +16.7 ps in both modes; removal in shift +181.1 ps / +51.1 ps | top sign-off `slack` |
 | Flat setup, func SS | at least 0 | +4.8 ps (1.1: +7.1) | +31.2 ps at 0.888 ns | `make check-own-eco12` on the clean clone (flat timing) |
-| Flat hold, SS / FF (func and shift) | at least 0 | +18.4 ps / +10.8 ps | +18.2 ps / +10.4 ps | same run |
-| Insertion delay from `u_pll/clk_out` | at most 600 ps | 493.1 ps (SS) | 493.6 ps (SS) | same run |
-| Skew across both levels | at most 100 ps | 22.0 ps (SS), 30.9 ps (FF) | 28.4 ps (SS), 28.5 ps (FF) | same run |
+| Flat hold, SS / FF (func and shift) | at least 0 | func +18.4 ps / +10.8 ps; **shift -342.2 ps / -253.0 ps**, open | +18.2 ps / +10.4 ps | same run; 1.2's shift from cd596e5 |
+| Top chain's step from `core_clk` to `apb_clk`, hold in shift, SS / FF | timed, at least 0 | +448.8 ps / +272.9 ps | +142.2 ps / +62.7 ps | flat timing, `chain_step` |
+| Insertion delay from `u_pll/clk_out` | at most 600 ps | 493.1 ps (SS) | 494.9 ps (SS) | same run |
+| Skew across both levels | at most 100 ps | 22.0 ps (SS), 30.9 ps (FF) | 30.9 ps (SS), 28.9 ps (FF) | same run |
 | Partition views against its layout | within 5 ps | -0.8 / -0.4 / +0.3 ps (SS / TT / FF) | -0.7 / -0.4 / -0.3 ps | same run |
-| SLVT share | at most 32% of cells | 7.1% of 304,916 | 16.1% of 315,353 | same run |
+| SLVT share | at most 32% of cells | 7.1% of 304,916 | 16.1% of 315,573 | same run |
 | Scan | every chain shifts | 17 of 17 chains, 3,614 and 3,613 flops in each partition's two chains | 17 of 17 chains, 62,302 scan flops; 20 of 20 scan exit checks | same run (scan shift); 20 of 20 scan exit checks |
 | DRC, LVS, routing, both levels | no marker | 0 | 0 | sign-off `drc`, `lvs`, `routing` |
-| Static IR drop | 0.5% partition, 2.0% top and VDDA | partition 0.415% at 60.76 mW; top 1.62% on its worst net at 498.2 mW (TT) | partition 0.434% at 68.36 mW; top 1.77% on VSS at 560.3 mW (TT), both from workloads at 0.888 ns | sign-off `ir` |
+| Static IR drop | 0.5% partition, 2.0% top and VDDA | partition 0.415% at 60.76 mW; top 1.62% on its worst net at 498.2 mW (TT) | partition 0.434% at 68.36 mW; top 1.77% on VSS at 560.2 mW (TT), both from workloads at 0.888 ns | sign-off `ir` |
 | Outline (goal) | 16,500 and 174,000 um2 | 16,325 and 172,455 um2, as 1.0 | 16,325 and 172,455 um2, as 1.2 | sign-off `goals` |
 
 Known limits, each with its cause in the run records:
+
+- Releases 1.0 to 1.2 miss hold and removal in `shift` on paths from
+  `apb_clk` into `core_clk` (status above). The registers that capture there
+  are scan flops that take their scan input in `shift` and synchronizer
+  stages outside the chains, so by reasoning, not by a timing run, the
+  chains still shift; no timer says so, and the rows stay open.
+- The grade's top chain's step holds by +62.7 ps at FF in `shift`, where
+  three of the flow's hold buffers give it its margin, and its removal of the
+  core reset synchronizer's clears in `shift` by +51.1 ps.
 
 - The grade's margins are thin in two places: the partition's static drop is
   0.434% against 0.5%, and its hold at FF +10.2 ps. The top's drop on VSS is
@@ -189,8 +227,8 @@ the one that now changes, the four-state reset of the grade's RTL, release
 the shrink), the proof of the grade's free list against release 1.2's with
 its self-test, the grade's partition through global placement with its
 checks and its equivalence proof, the floorplan checker's and the pin-table
-script's self-tests, and the early sign-off runs of both levels of the
-grade. It ends with a line `checks: N passed, N failed`. The top's function
+script's self-tests, the PLL model's check in Icarus Verilog with its
+self-test, and the early sign-off runs of both levels of the grade. It ends with a line `checks: N passed, N failed`. The top's function
 checks run beside the others at 10 threads, and the rest at 4. To make room
 for the grade, release 1.2's function checks and release 1.0's partition
 flow, equivalence and early runs left CI; `make signoff` still judges
