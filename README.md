@@ -234,8 +234,8 @@ for the grade, release 1.2's function checks and release 1.0's partition
 flow, equivalence and early runs left CI; `make signoff` still judges
 release 1.2 in full. The grade's function checks run its own bench, so the
 partition's coverage and mutants are judged in CI too. A rehearsal on a
-clean clone of commit 93cf905 (empty `HOME`, `CI=true`) passed its 18 checks
-in 1,141 s, beside the grade's release run on the same machine.
+clean clone of commit ae60938 (empty `HOME`, `CI=true`) passed its 19
+checks in 1,801 s on an otherwise idle machine.
 
 Make reruns a stage when the content of one of its inputs, settings or tools
 changes, and only then, so a fresh checkout beside a restored `build/`
