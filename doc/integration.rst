@@ -589,8 +589,12 @@ The sequence is given in the following table.
    1     ``test_mode`` and ``scan_en`` at 0, ``ref_clk`` and         every register at its reset value, ``PLL_CFG``
          ``apb_clk`` running, ``rst_n`` and ``apb_rst_n`` asserted   0x5120, ``PLL_BYPASS`` 0
          together for at least 8 ``apb_clk`` cycles
-   2     release ``apb_rst_n``                                       APB transfers are taken once its synchronizer
-                                                                     has released the APB domain
+   2     release ``apb_rst_n``                                       its synchronizer releases the APB domain at the
+                                                                     second ``apb_clk`` rising edge after the release
+                                                                     (the third in silicon); the first transfer's
+                                                                     setup phase ends at the edge after that or
+                                                                     later, since one that ends earlier is never
+                                                                     answered (interface, section 2.2)
    3     release ``rst_n``                                           the PLL locks 64 ``ref_clk`` cycles after its
                                                                      setting last changed, and the core leaves reset
                                                                      at the third core edge after the later of the

@@ -110,13 +110,18 @@ core has answered through the bridge, for at most 16 cycles of the access
 phase. Such an access completes at once with ``apb_pslverr`` when the core
 domain is in reset, and it completes with ``apb_pslverr`` if the core domain
 enters reset before it answers. An unmapped address in any window, a write to
-a read-only register and a refused write complete with ``apb_pslverr`` and
-change nothing. A read that completes with ``apb_pslverr`` returns zero.
+a read-only register and a refused write to ``PLL_CFG`` or ``PLL_BYPASS``
+(section 2.3) complete with ``apb_pslverr`` and change nothing. A read that
+completes with ``apb_pslverr`` returns zero.
 
 A write to a port register (windows 1 to 8) takes effect in the core at the
 sixth ``core_clk`` rising edge after the ``apb_clk`` rising edge that ends the
-first cycle of its access phase. In silicon it may take effect one edge later,
-since the request's synchronizer can miss the first edge.
+first cycle of its access phase, and a read returns the values of the cycle
+that ends at that same edge. For the top's core registers (section 2.4) the
+edge is the fourth: a write to ``MAP_ARM`` takes effect there, and a read of
+``MAP_ARM``, ``SWITCH_STATUS`` or ``FREE_COUNT<p>`` returns the values of the
+cycle that ends at it. In silicon each may come one edge later, since the
+request's synchronizer can miss the first edge.
 
 The bridge carries one access at a time on a request and acknowledge toggle
 pair. A core-domain access waits, within its 16 ``apb_clk`` cycles, until the
@@ -129,7 +134,12 @@ are in reset.
 
 While ``apb_rst_n`` is asserted, and until the APB reset has been released by
 its synchronizer, ``apb_pready`` is low and the APB-domain registers return to
-their reset values. The core domain keeps running, and no access is taken.
+their reset values. The core domain keeps running, and no access is taken. The
+synchronizer releases the APB domain at the second ``apb_clk`` rising edge
+after ``apb_rst_n`` rises, or the third in silicon, where its first stage may
+miss the first edge. A transfer's setup phase must not end before the edge
+after the release: one whose setup phase ends at or before the release edge is
+never answered, and ``apb_pready`` stays low.
 
 2.3 Top registers in the APB domain
 -----------------------------------
@@ -204,8 +214,9 @@ The core domain is in reset while any of the following holds: ``rst_n`` is
 asserted, ``CORE_SOFT_RESET`` is 1, or the PLL is not locked while
 ``PLL_BYPASS`` is 0. Its reset is released 3 ``core_clk`` cycles after the last
 of these conditions ends. While it is in reset, ingress words and grants are
-ignored, ``egr<p>_valid`` and ``egr<p>_data`` are 0, and every core-domain
-register returns to its reset value. A grant in the first cycle after the
+ignored, ``egr<p>_valid`` and ``egr<p>_data`` are 0 from the first ``core_clk``
+rising edge after the reset is asserted, and every core-domain register returns
+to its reset value. A grant in the first cycle after the
 release is answered as usual, and a channel that was open before the reset is
 closed.
 
@@ -314,7 +325,8 @@ with offsets inside the window.
    0x800 + 4c       ``CHAN_STATUS<c>``     RO      0x0      [0] ``ACTIVE``, [1] ``PRIMED``, [14:8] ``SEGMENTS``, [24:16] ``FILL``
    0xC00            ``CMD``                WO      --       [2:0] ``OP`` (1 open, 2 close, 3 grow, 4 shrink), [14:8] ``CHANNEL``
    0xC04            ``RESIZE_STATUS``      RO      0x2      [0] ``BUSY``, [1] ``READY``, [7:4] ``PHASE``, [10:8] ``ERROR``, [22:16] ``CHANNEL``
-   0xC08            ``IRQ_STATUS``         RW1C    0x0      [0] ``DONE``, [1] ``REFUSED``, [2] ``READY``, [3] ``SWITCHED``, [4] ``OVERFLOW``, [5] ``UNDERFLOW``, [6] ``MF_SLIP``
+   0xC08            ``IRQ_STATUS``         RW1C    0x0      [0] ``DONE``, [1] ``REFUSED``, [2] ``READY``, [3] ``SWITCHED``, [4] ``OVERFLOW``, [5] ``UNDERFLOW``, [6] ``MF_SLIP``;
+                                                            ``READY`` is set when a growth enters phase 5 or a shrink enters phase 8
    0xC0C            ``IRQ_ENABLE``         RW      0x0      [6:0] enables for ``IRQ_STATUS``
    0xC10            ``RAMP_START``         RW      0x10000  [16:0] nominal rate at the first ramp step
    0xC14            ``RAMP_STEP``          RW      0x0      [17:0] signed change of the nominal rate at each step
@@ -328,19 +340,24 @@ with offsets inside the window.
 
 Slots 80 to 127 of the map windows and channels 80 to 127 of ``CHAN_STATUS``
 are unmapped. A ``CMD`` write with an ``OP`` outside 1 to 4 or a ``CHANNEL`` above
-79 is refused with ``ERROR`` 5 and changes nothing else.
+79 is refused with ``ERROR`` 5 and changes nothing else. A refused command
+completes its ``CMD`` write without ``apb_pslverr``, and reports the refusal in
+``REFUSED`` and ``ERROR``.
 
 ``FILL`` is the write count less the read count of the channel, and
 ``CHAN_STATUS`` of an inactive channel reads 0. ``PHASE`` is 0 when idle, and
 its other values are given in the specification. A read of ``CMD`` returns 0. A
 ``CMD`` write is answered 5 cycles after ``cfg_req`` and other accesses after 3,
 and ``READY`` falls as soon as a ``CMD`` write is decoded, so an arm raised on
-the old ``READY`` is always seen by the command. ``RAMP_START`` above 65536 is
-taken as 65536. ``OVERFLOW_COUNT`` and ``UNDERFLOW_COUNT`` saturate, and
-``SWITCH_COUNT`` wraps. An event in the same cycle as the clear of its
-``IRQ_STATUS`` bit leaves it set, and a count cleared in the same cycle as an
-event reads 1. A map entry that names channel 80 to 127 is unassigned. ``ERROR``
-holds the reason of the last refused command, as in the following table.
+the old ``READY`` is always seen by the command. ``RAMP_START`` above 65536
+reads back as written, and a ramp takes it as 65536. ``OVERFLOW_COUNT`` and
+``UNDERFLOW_COUNT`` saturate, and ``SWITCH_COUNT`` wraps. A drop is counted,
+and sets ``OVERFLOW``, at the edge that ends its word's W4 cycle, and an
+underflow at the edge that ends its grant's G4 cycle (specification, section
+2.1). An event in the same cycle as the clear of its ``IRQ_STATUS`` bit leaves
+it set, and a count cleared at the edge that counts an event reads 1. A map
+entry that names channel 80 to 127 is unassigned. ``ERROR`` holds the reason
+of the last refused command, as in the following table.
 
 .. table:: Refusal codes
 
@@ -363,8 +380,9 @@ together on the partition's pins (and so on the top's pins, since the edge
 registers delay them alike). A slip sets ``MF_SLIP`` and adds one to
 ``MF_SLIP_COUNT``, whether or not the port is armed. A start in a cycle
 without an ingress word, or with slot 0, is no slip. ``MF_SLIP_COUNT``
-saturates, and follows the same-cycle rules as the other counts, as
-``MF_SLIP`` does those of the other ``IRQ_STATUS`` bits. ``MF_SLIP``,
+saturates, counts a slip at the edge that ends its W2 cycle, and follows the
+same-cycle rules as the other counts, as ``MF_SLIP`` does those of the other
+``IRQ_STATUS`` bits. ``MF_SLIP``,
 bit 6 of ``IRQ_ENABLE`` and ``MF_SLIP_COUNT`` are new in release 1.1. In
 release 1.0 offset 0xC2C is unmapped and answers with ``cfg_err``, and the
 two bits read 0 and ignore writes.
@@ -423,8 +441,10 @@ address or resource.
                                                                  a write that would overwrite an unread word is dropped and counted.
    Command while a command runs or ``map_arm`` is high           Refused with ``ERROR`` 2. The running one, or the switch, continues unchanged.
    ``MAP_ARM`` write while arms are raised                       The new bits wait, and are raised after the current switch has completed.
-   ``RAMP_*`` write during a resize                              The ramp registers are read when the ramp starts, so the write affects only
-                                                                 later resizes.
+   ``RAMP_*`` write during a resize                              Each ramp reads the ramp registers when it starts: a shrink's when the command
+                                                                 is accepted, a growth's in its switching cycle. A write that takes effect in
+                                                                 phase 3, 4 or 5 before that cycle sets the running growth's ramp, and any
+                                                                 other affects only later resizes.
    APB access to a core register while the core is in reset      Completes at once with ``apb_pslverr``.
    Write to ``PLL_CFG`` or ``PLL_BYPASS`` while the core runs    Refused with ``apb_pslverr``, register unchanged.
    ============================================================  ================================================================================

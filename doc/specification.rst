@@ -134,7 +134,8 @@ priming overshoot.
 A channel is primed when its fill first reaches its target after the channel
 was opened. Until then its grants are answered idle and count no underflow,
 so a new channel starts half full. The grant that primes the channel is also
-answered idle, and the increment and accumulator start from 0.
+answered idle. It leaves the accumulator at 0 and stores the increment that
+its fill gives, as every grant does, for the channel's next grant.
 
 3 Memories
 ==========
@@ -184,7 +185,8 @@ partition, and the following table lists them.
    Command  Action
    =======  ==========================================================================================
    Open     Takes one free segment, links it to itself, makes it the anchor, clears the counts, and sets
-            the channel active with one segment, unprimed. It writes no context (section 2.3).
+            the channel active with one segment, unprimed, from the cycle in which ``PHASE`` returns to 0.
+            It writes no context (section 2.3).
    Close    Clears the channel's active bit, then returns its segments one a cycle, walking the ring
             from the anchor.
    Grow     Adds one segment to the ring, reports ready, and after the map switch ramps the nominal
@@ -214,8 +216,9 @@ word or grant of an unassigned slot is ignored.
 4.3 Growth: LCR, then BWR
 -------------------------
 
-The unit requests a free segment from the top and hands it to the write path.
-The write path links it in at the next point where the writer leaves a segment
+The unit requests a free segment from the top and hands it to the write path,
+which can link it in from the first cycle in which ``PHASE`` reads 4. The
+write path links it in at the next point where the writer leaves a segment
 ``A``: the writer moves to the new segment ``S`` instead of ``A``'s successor
 ``B``, and the link table takes ``A -> S`` at that edge and ``S -> B`` one cycle
 later, because the table has one write port. No reader can reach the end of
@@ -256,9 +259,10 @@ channel. It is still decided at 65536 and against the larger ring's centre,
 because the grant path compares each grant's channel with the unit's in G2,
 one cycle before the decision, and the unit takes a command's channel when it
 accepts it. The last value holds until the switch, and the grant that comes
-with the switching ``mf_start`` is the first decided at 65536 again. Once the
-ramp has ended and a grant of the channel has seen a fill no greater than the
-smaller ring's centre, the unit reports ready. After the switch the channel's
+with the switching ``mf_start`` is the first decided at 65536 again. The unit
+reports ready at the first grant of the channel, from the grant of cycle
+W + (``RAMP_COUNT`` + 1) * ``RAMP_INTERVAL`` on, whose fill before its own read
+is no greater than the smaller ring's centre. After the switch the channel's
 grants only match its words, so the fill cannot fall, and the drain must be
 complete before it. Releases 1.0 and 1.1 relied on the ramp's spare grants
 for that, which a ramp that ends exactly at the new rate does not give, and
@@ -735,15 +739,19 @@ From release 1.2 two rules apply to the resizing channel.
   grant are computed as before. The underflow count still follows the
   accumulator's own carry, for a grant that finds no word.
 - The write path holds the removal until the channel's first grant after the
-  switch has been decided. A flag is set in phase 8 and cleared by the first
-  grant of the channel that G3 decides outside phase 8, and no removal takes
-  place while it is set. The core reset clears it.
+  switch has been decided. A flag is set in phase 8 and cleared at the edge
+  that ends the G3 cycle of the first grant of the channel decided outside
+  phase 8. W2 registers with each word whether the flag is clear, and W3
+  removes a segment only at a word that W2 looked up with the flag clear, so
+  the first word that can remove is one in W3 two or more cycles after that
+  grant's G3 cycle. The core reset clears the flag.
 
 The first grant after the switch therefore reads the word that the old
-increment would have left, and the removal comes only after it, at the next
-segment end with room. A grant reads only a word that is counted, so the relink
-rule of section 4.5 is unchanged. Phase 9 now ends at the first segment end
-with room after that grant, up to one multiframe later than in release 1.1.
+increment would have left, and the removal comes only after it. A grant reads
+only a word that is counted, so the relink rule of section 4.5 is unchanged.
+Phase 9 now ends at the first segment end with room whose word leaving the
+segment is in W3 two or more cycles after that grant's G3 cycle; a segment end
+whose word is in W3 in the cycle after it passes without a removal.
 At full load the added reads take only the word that the old increment left,
 and the fill then holds. A source that sends fewer words than the channel
 has grants in phase 9, which a G.7044 ramp never does, is read down to an
