@@ -751,7 +751,8 @@ increment would have left, and the removal comes only after it. A grant reads
 only a word that is counted, so the relink rule of section 4.5 is unchanged.
 Phase 9 now ends at the first segment end with room whose word leaving the
 segment is in W3 two or more cycles after that grant's G3 cycle; a segment end
-whose word is in W3 in the cycle after it passes without a removal.
+whose word is in W3 in the cycle just after that G3 cycle passes without a
+removal.
 At full load the added reads take only the word that the old increment left,
 and the fill then holds. A source that sends fewer words than the channel
 has grants in phase 9, which a G.7044 ramp never does, is read down to an
