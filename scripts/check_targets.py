@@ -8,6 +8,8 @@ import re
 import sys
 from collections import Counter
 
+from check_floorplan import read_pending
+
 # ----------------------------------------------------------------------
 # Limits
 # ----------------------------------------------------------------------
@@ -156,18 +158,38 @@ def flavour_counts(modules, name, seen=()):
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
+# A figure's miss that the list of open items names under the key
+# CONFIGURATION-targets-ITEM stays printed but does not fail the run; a
+# row of the configuration that covers no miss fails instead. Only a
+# figure against its limit has an item: a summary that is missing,
+# untimed or unparsed always fails.
 class Report:
-    def __init__(self):
+    def __init__(self, configuration=None, pending=None):
         self.failed = 0
         self.passed = 0
+        self.prefix = f"{configuration}-targets-" if configuration else None
+        self.pending = pending or {}
+        self.opened = set()
 
-    def judge(self, good, text):
+    def judge(self, good, text, item=None):
+        key = self.prefix + item if self.prefix and item else None
         if good:
             self.passed += 1
             print(f"pass: {text}")
+        elif key in self.pending:
+            self.opened.add(key)
+            print(f"OPEN: {text} [open: {self.pending[key]}]")
         else:
             self.failed += 1
             print(f"FAIL: {text}")
+
+    def unused_rows(self):
+        if not self.prefix:
+            return
+        for key in sorted(self.pending):
+            if key.startswith(self.prefix) and key not in self.opened:
+                self.failed += 1
+                print(f"FAIL: the open item {key} covers no miss; remove its row")
 
 
 def check_flat(report, paths, trial, partitions):
@@ -186,6 +208,7 @@ def check_flat(report, paths, trial, partitions):
 
     for (mode, corner), summary in sorted(summaries.items()):
         label = f"{mode} {corner}"
+        item = f"{mode}-{corner}-"
         if summary["parasitics"] != "extracted":
             estimated = True
             if not trial:
@@ -202,11 +225,11 @@ def check_flat(report, paths, trial, partitions):
         setup = float(summary["setup_wns_ps"][0])
         hold = float(summary["hold_wns_ps"][0])
         if corner in SETUP_CORNERS:
-            report.judge(setup >= 0.0, f"{label}: setup WNS {setup:.1f} ps")
+            report.judge(setup >= 0.0, f"{label}: setup WNS {setup:.1f} ps", item + "setup")
         else:
             print(f"note: {label}: setup WNS {setup:.1f} ps, no target at this corner")
         if corner in HOLD_CORNERS:
-            report.judge(hold >= 0.0, f"{label}: hold WNS {hold:.1f} ps")
+            report.judge(hold >= 0.0, f"{label}: hold WNS {hold:.1f} ps", item + "hold")
 
         if mode in CHAIN_STEP_MODES:
             if "chain_step" not in summary:
@@ -218,22 +241,24 @@ def check_flat(report, paths, trial, partitions):
                         report.judge(False, f"{label}: chain step {step_from} to {step_to} {kind} untimed")
                     elif corner in corners:
                         report.judge(float(figure) >= 0.0,
-                                     f"{label}: chain step {step_from} to {step_to} {kind} slack {float(figure):.1f} ps")
+                                     f"{label}: chain step {step_from} to {step_to} {kind} slack {float(figure):.1f} ps",
+                                     item + f"step-{kind}")
                     else:
                         print(f"note: {label}: chain step {kind} slack {float(figure):.1f} ps, no target at this corner")
         elif "chain_step" in summary:
             report.judge(False, f"{label}: chain step figures in a mode whose clocks are asynchronous")
 
         insertion = float(summary["insertion_max_ps"][0])
-        report.judge(insertion <= INSERTION_PS, f"{label}: insertion delay {insertion:.1f} ps, limit {INSERTION_PS:.0f}")
+        report.judge(insertion <= INSERTION_PS, f"{label}: insertion delay {insertion:.1f} ps, limit {INSERTION_PS:.0f}",
+                     item + "insertion")
         skew = float(summary["skew_ps"][0])
         spread = float(summary["ocv_spread_ps"][0])
         report.judge(skew <= SKEW_PS, f"{label}: skew {skew:.1f} ps over both levels, limit {SKEW_PS:.0f} "
-                                      f"({spread:.1f} ps from earliest early to latest late)")
+                                      f"({spread:.1f} ps from earliest early to latest late)", item + "skew")
         offset = float(summary["edge_clk_offset_ps"][0])
         mean = float(summary["edge_register_mean_ps"][0])
         report.judge(abs(offset) <= SKEW_PS, f"{label}: edge_clk {offset:+.1f} ps from the edge registers' "
-                                             f"mean of {mean:.1f} ps, limit {SKEW_PS:.0f}")
+                                             f"mean of {mean:.1f} ps, limit {SKEW_PS:.0f}", item + "edge_clk")
         for group in BOUNDARY_GROUPS:
             if group not in summary["boundary"]:
                 report.judge(False, f"{label}: no boundary figures of {group}")
@@ -243,7 +268,7 @@ def check_flat(report, paths, trial, partitions):
                     report.judge(group in UNTIMED_GROUPS, f"{label}: boundary {group} {side} untimed")
                     continue
                 report.judge(verdict == "holds", f"{label}: boundary {group} {side} {outside} of {budget} ps "
-                                                 f"{verdict} by {margin} ({pin})")
+                                                 f"{verdict} by {margin} ({pin})", item + f"boundary-{group}-{side}")
         for group, (low, high, low_pin, high_pin) in sorted(summary["latency"].items()):
             print(f"note: {label}: {group:<9} {low:6.1f} to {high:6.1f} ps ({low_pin} to {high_pin})")
     return estimated
@@ -268,7 +293,8 @@ def check_slvt(report, paths):
         share = 100.0 * counts["SL"] / total
         note = f"{name}: {counts['SL']} SLVT of {total} cells, {share:.1f}% (LVT {counts['L']}, RVT {counts['R']})"
         if name == tops[0]:
-            report.judge(share <= SLVT_SHARE_PCT, f"SLVT share of the whole design, {note}, limit {SLVT_SHARE_PCT:.0f}%")
+            report.judge(share <= SLVT_SHARE_PCT, f"SLVT share of the whole design, {note}, limit {SLVT_SHARE_PCT:.0f}%",
+                         "slvt")
         else:
             print(f"note: {note}")
 
@@ -282,17 +308,23 @@ def main():
     parser.add_argument("--netlist", action="append", default=[], help="netlists of every level, for the SLVT share")
     parser.add_argument("--partitions", type=int, default=8, help="partition instances that flat timing must cover")
     parser.add_argument("--trial", action="store_true", help="judge figures from estimated parasitics too")
+    parser.add_argument("--configuration", help="sign-off configuration judged, whose open items apply")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     args = parser.parse_args()
     if not args.flat or not args.netlist:
         raise Failure("both --flat and --netlist are needed")
 
-    report = Report()
+    report = Report(args.configuration, read_pending(args.pending) if args.configuration else None)
     check_slvt(report, args.netlist)
     estimated = check_flat(report, args.flat, args.trial, args.partitions)
+    report.unused_rows()
+    counts = f"{report.passed} passed, {report.failed} failed"
+    if report.opened:
+        counts += f", {len(report.opened)} open in {args.pending}"
     if estimated:
-        print(f"check_targets: {report.passed} passed, {report.failed} failed, on estimated parasitics: a trial, not a result")
+        print(f"check_targets: {counts}, on estimated parasitics: a trial, not a result")
         return 1
-    print(f"check_targets: {report.passed} passed, {report.failed} failed")
+    print(f"check_targets: {counts}")
     return 1 if report.failed else 0
 
 
