@@ -168,8 +168,10 @@ endif
 # The SLVT share and the flat timing figures, then the floorplan checker
 # on both final layouts of the release judged, the same DEFs that flat
 # timing reads, for utilization, channels, pin order and the PLL
-# keep-out. A trial on estimated parasitics never passes.
-CHECK_TARGETS_ARGS = $(if $(filter estimated,$(FLAT_PARASITICS)),--trial) \
+# keep-out. A trial on estimated parasitics never passes. The targets
+# check reads the open items of the configuration judged.
+TARGETS_CONFIGURATION ?= duvetyn_es$(GRADE_TAG)
+CHECK_TARGETS_ARGS = $(if $(filter estimated,$(FLAT_PARASITICS)),--trial) --configuration $(TARGETS_CONFIGURATION) \
 	$(foreach run,func_ss func_ff shift_ss shift_ff,--flat $(FLAT_DIR)/$(run).txt) \
 	--netlist $(CHECK_NETLISTS)/duvetyn_es.v --netlist $(CHECK_NETLISTS)/es_port.v
 
@@ -232,7 +234,9 @@ check-own-selftest: checks-netlists
 	  index=$$((index + 1)); \
 	  work=$(CHECKS_BUILD)/selftest/$$index; \
 	  log=$$work.log; \
-	  flats=$$(for f in $${input//,/ }; do echo --flat $(OWN_CASES)/$$f; done); \
+	  flats=$$(for f in $${input//,/ }; do case $$f in \
+	    (@*) echo --configuration $${f#@};; (*.pending) echo --pending $(OWN_CASES)/$$f;; \
+	    (*) echo --flat $(OWN_CASES)/$$f;; esac; done); \
 	  netlists=$$(for f in $${more//,/ }; do echo --netlist $(OWN_CASES)/$$f; done); \
 	  case $$check in \
 	    scan)    python3 scripts/scan_shift_sim.py $(SCAN_ARGS) --work $$work --break $$input > $$log 2>&1;; \

@@ -248,6 +248,7 @@ eco: eco-es_port eco-views-es_port eco-duvetyn_es
 ECO_CHECK_VARS = CHECKS_BUILD=$(ECO_BUILD)/checks CHECK_PORT_DB=$(ECO_PORT_RESULTS) CHECK_TOP_DB=$(ECO_TOP_RESULTS) \
 	FLAT_PORT_DEF=$(ECO_PORT_FINAL)/es_port.def FLAT_TOP_DEF=$(ECO_TOP_FINAL)/duvetyn_es.def \
 	FLAT_PORT_LEF=$(ECO_PORT_LEF) FLAT_PORT_LIB=$(ECO_PORT_LIB) HANDOFF_RELEASE=1.1 ABSTRACT_VIEWS=$(ECO_PORT_VIEWS) \
+	TARGETS_CONFIGURATION=duvetyn_es_eco \
 	RESET_X_ARGS="--design designs/duvetyn_es_eco.json --models $(ECO_SRC)/model"
 
 .PHONY: check-own-eco
