@@ -230,3 +230,39 @@ to take 981.7 ps of the partition's 625 ps budget. The grade's figure for
 the same group holds. The rest of release 1.2's sign-off and its other own
 checks were not run again: its layouts, bench and partition constraints are
 unchanged.
+
+6.3 The targets check's open items
+----------------------------------
+
+The three misses of section 6.2 stand in ``signoff/pending`` under keys
+without a colon, ``duvetyn_es_eco12-targets-shift-ss-hold``,
+``duvetyn_es_eco12-targets-shift-ff-hold`` and
+``duvetyn_es_eco12-targets-shift-ss-boundary-control_outputs-late``, and
+the targets check reads the rows of the configuration that it judges: a
+listed miss is printed as open and does not fail the check, and a row that
+covers no miss fails it. Releases 1.1 and 1.0 have the same three rows
+(``duvetyn_es_eco-targets-*``, ``duvetyn_es-targets-*``). Their flat timing
+has not run since every path was timed in ``shift``, so those rows rest on
+reasoning: release 1.2 changes their layouts in metal only, and the top's
+sign-off ``slack`` check gives the same 53 hold endpoints within 0.1 ps on
+all three.
+
+No layout, flat timing or sign-off run was made for this. The check was run
+on its bad inputs (``make check-own-selftest`` with its netlist step left
+out, ``-o checks-netlists``, so that its five scan cases failed for want of
+netlists and are not counted here): all 25 target cases passed, nine of
+them new. Summaries that carry section 6.2's three figures, the other lines
+good ones, give for release 1.2's configuration:
+
+.. code-block:: text
+
+   OPEN: shift ff: hold WNS -253.0 ps [open: release 1.2: ...]
+   OPEN: shift ss: hold WNS -342.2 ps [open: release 1.2: ...]
+   OPEN: shift ss: boundary control_outputs late 981.7 of 625 ps fails by 356.7 (u_port7/irq) [open: ...]
+   check_targets: 87 passed, 0 failed, 3 open in signoff/pending
+
+and the same counts for release 1.1's and 1.0's, whose rows give their own
+reasons. They fail as before for the grade's configuration, with no list
+given, and with a list that leaves one of the misses out, and good
+summaries fail with release 1.2's list, each of whose three rows then
+covers no miss.

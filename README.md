@@ -88,8 +88,10 @@ release 1.2's RTL at 1.0 GHz and at 0.888 ns and on the grade's RTL at
 fails two runs at 0.888 ns, as the run record gives. Flat timing's boundary
 report now reads the partition's budgets from the partition's own SDC.
 The commits after cd596e5 change documents, run records, the pending rows
-of release 1.0 and the tools' list; none changes a source of the layouts,
-the bench or the grade's sign-off configurations.
+of releases 1.0 to 1.2, the targets check's reading of those rows with its
+bad inputs, and the tools' list; none changes a source of the layouts, the
+bench or the grade's sign-off configurations, and the grade has no row for
+the targets check.
 
 The PLL's behavioural model, which goes to chip integration, now reads
 `cfg` itself in its output loop, so its clock runs again after a change of
@@ -109,11 +111,17 @@ so the misses stand in `signoff/pending` with their figures, for releases
 and constraint checks (`signoff run signoff/duvetyn_es_eco12.toml --only
 slack,electrical,corners,clocks,sdc,constrained,exceptions,crossings,parasitics`)
 passed 8 of 9 checks, with `slack` open on those rows. Flat timing's
-targets check failed 3 of 90: hold in `shift` at SS and FF, and the
-partitions' control-output boundary in `shift` (981.7 ps of 625 at
-`u_port7/irq`, whose path now ends at its short-tree `apb_clk`
-synchronizer). The top chain's step itself holds with +448.8 ps (SS) and
-+272.9 ps (FF). The rest of release 1.2's sign-off was not run again, since
+targets check missed 3 of 90 targets: hold in `shift` at SS and FF
+(-342.2 ps and -253.0 ps), and the partitions' control-output boundary in
+`shift` (981.7 ps of 625 at `u_port7/irq`, whose path now ends at its
+short-tree `apb_clk` synchronizer). Those misses stand in
+`signoff/pending` under keys without a colon
+(`duvetyn_es_eco12-targets-ITEM`), which the targets check reads: it
+reports a listed miss as open and fails on any other miss and on a row
+that covers none. Releases 1.1 and 1.0 have the same three rows, whose
+misses are taken from release 1.2's figures by reasoning, since their flat
+timing has not run since every path was timed in `shift`. The top chain's
+step itself holds with +448.8 ps (SS) and +272.9 ps (FF). The rest of release 1.2's sign-off was not run again, since
 its layouts, bench and partition constraints are unchanged. Before this
 change release 1.2 was signed off as follows. On the clean clone of commit 9868663 that
 made the grade's earlier record runs, make rebuilt release 1.2's netlists and
@@ -256,7 +264,7 @@ rebuilds nothing (`runs/rebuild_by_content.rst`).
 | `make eco12-resize-older`, `make check-find-nets-selftest` | release 1.2's resize run on the RTL of 1.1 and 1.0, which must fail there; the ECO's net search on a netlist without the carry, which must fail |
 | `make signoff` | all three releases' layouts from a clean checkout, then the sign-off command on both 1.2 configurations and the project's own checks on the 1.2 layouts; `RECORD=1` renews `runs/signoff.csv`, and `RELEASE=1`, in a run of its own after the record, holds both levels to the release bars |
 | `make signoff-1.1`, `make signoff-base` | the same for release 1.1 or 1.0 |
-| `make check-own`, `make check-own-eco`, `make check-own-eco12` | the project's own checks on the routed levels of 1.0, 1.1 or 1.2: scan shift, scan exit, four-state reset, flat timing, the targets and the partition's views against its layout |
+| `make check-own`, `make check-own-eco`, `make check-own-eco12` | the project's own checks on the routed levels of 1.0, 1.1 or 1.2: scan shift, scan exit, four-state reset, flat timing, the targets (with the release's open items in `signoff/pending`) and the partition's views against its layout |
 | `make model`, `make model-variants` | the two models, and their fault variants, among them the rule of releases 1.0 and 1.1 and release 1.2's rule without its flag (needs Debian's `rumur`; outside CI) |
 | `make handoff` | writes the hand-off of both levels of release 1.2 (`HANDOFF_RELEASE=1.1` or `1.0` for the earlier ones, `make g1125-handoff` for the grade: databases, GDS, DEF, LEF, Liberty at SS, TT and FF, netlists, SPEF per corner, SDC of each mode, and the PLL's views and model) into `build/handoff`, checks the partition's views against its layout, and writes `MANIFEST.txt`; needs no sign-off run |
 | `make check-abstract`, `make check-handoff-selftest`, `make check-abstract-selftest` | the partition's views against its layout at each corner, and both checks on their own bad inputs |
